@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# gen_cases.py  sector cases for the testbench
+# ------------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kdc_model as model
+
+COMMAND = "python3 model/gen_cases.py"
+
+WORKLOAD_RADIUS  = 50
+WORKLOAD_MINIMUM = 3
+TARGET_TESTS     = 32.0
+
+
+def clamp(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def far_from(point, others, distance):
+    for other in others:
+        if all(abs(point[axis] - other[axis]) <= distance for axis in range(3)):
+            if sum((point[axis] - other[axis]) ** 2 for axis in range(3)) <= distance * distance:
+                return False
+    return True
+
+
+# ------------------------------------------------------------------------------
+# Workload sector
+# ------------------------------------------------------------------------------
+
+def object_sizes(rng, count, total):
+    while True:
+        sizes = [int(20 * math.exp(rng.uniform(0, math.log(20)))) for _ in range(count)]
+        scale = total / sum(sizes)
+        sizes = [max(20, min(400, round(size * scale))) for size in sizes]
+        sizes[-1] += total - sum(sizes)
+        if 20 <= sizes[-1] <= 400:
+            return sizes
+
+
+def face_grid(rng, spacing, origin, first, second, length, height):
+    """Jittered scan grid over one rectangular face."""
+    points = []
+    steps_first = max(1, round(length / spacing))
+    steps_second = max(1, round(height / spacing))
+    for i in range(steps_first):
+        for j in range(steps_second):
+            u = (i + 0.5 + rng.uniform(-0.2, 0.2)) * spacing
+            v = (j + 0.5 + rng.uniform(-0.2, 0.2)) * spacing
+            points.append(tuple(origin[axis] + first[axis] * u + second[axis] * v for axis in range(3)))
+    return points
+
+
+def surface_points(rng, size, spacing, kind, origin):
+    """Points on the visible faces of one object at a random heading."""
+    area = size * spacing * spacing
+    if kind == "car":
+        height = min(150.0, math.sqrt(area / 4))
+        length = (-1.4 * height + math.sqrt((1.4 * height) ** 2 + 1.6 * area)) / 0.8
+        width = 0.4 * length
+        points = face_grid(rng, spacing, (0, 0, 20), (1, 0, 0), (0, 0, 1), length, height)
+        points += face_grid(rng, spacing, (0, 0, 20), (0, 1, 0), (0, 0, 1), width, height)
+        points += face_grid(rng, spacing, (0, 0, 20 + height), (1, 0, 0), (0, 1, 0), length, width)
+    else:
+        height = {"person": 170.0, "pole": 400.0, "wall": 250.0}[kind]
+        points = face_grid(rng, spacing, (0, 0, 0), (0, 1, 0), (0, 0, 1), area / height, height)
+    rng.shuffle(points)
+    while len(points) < size:
+        base = rng.choice(points)
+        points.append((base[0] + rng.uniform(-spacing, spacing) / 2, base[1] + rng.uniform(-spacing, spacing) / 2, base[2]))
+    points = points[:size]
+
+    heading = rng.uniform(0.2, 1.4)
+    cosine, sine = math.cos(heading), math.sin(heading)
+    turned = []
+    for u, v, w in points:
+        turned.append((u * cosine - v * sine + rng.uniform(-2, 2), u * sine + v * cosine + rng.uniform(-2, 2),
+                       w + rng.uniform(-2, 2)))
+    low_x = min(point[0] for point in turned)
+    low_y = min(point[1] for point in turned)
+    moved = [(x - low_x + origin[0], y - low_y + origin[1], z) for x, y, z in turned]
+    extent = (max(point[0] for point in moved) - origin[0], max(point[1] for point in moved) - origin[1])
+    return moved, extent
+
+
+def workload_sector(seed, count=2048, density=1.0, radius=WORKLOAD_RADIUS):
+    """About 20 compact objects, one wall and 5% isolated points."""
+    rng = random.Random(seed)
+    isolated = round(count * 0.05)
+    wall = round(count * 150 / 2048)
+    objects = round(20 * count / 2048)
+    sizes = object_sizes(rng, objects, count - isolated - wall)
+    spacing = 25.0 / density
+
+    placed = []
+    points = []
+    for size in sizes:
+        kind = rng.choice(("car", "car", "pole", "person"))
+        for _ in range(1000):
+            origin = (rng.uniform(300, 5000), rng.uniform(-3000, 2600))
+            cloud, extent = surface_points(rng, size, spacing, kind, origin)
+            box = (origin[0] - 3 * radius, origin[1] - 3 * radius,
+                   origin[0] + extent[0] + 3 * radius, origin[1] + extent[1] + 3 * radius)
+            if all(box[2] < other[0] or other[2] < box[0] or box[3] < other[1] or other[3] < box[1] for other in placed):
+                placed.append(box)
+                points.extend(cloud)
+                break
+        else:
+            raise RuntimeError("no room for an object")
+
+    length = wall * spacing * spacing / 250.0
+    for _ in range(1000):
+        origin = (rng.uniform(5200, 5600), rng.uniform(-3000, 2600 - length))
+        cloud, extent = surface_points(rng, wall, spacing, "wall", origin)
+        box = (origin[0] - 3 * radius, origin[1] - 3 * radius,
+               origin[0] + extent[0] + 3 * radius, origin[1] + extent[1] + 3 * radius)
+        if all(box[2] < other[0] or other[2] < box[0] or box[3] < other[1] or other[3] < box[1] for other in placed):
+            break
+    points.extend(cloud)
+
+    points = [(clamp(x), clamp(y), clamp(z)) for x, y, z in points]
+    while len(points) < count:
+        candidate = (clamp(rng.uniform(300, 6000)), clamp(rng.uniform(-3000, 3000)), clamp(rng.uniform(0, 300)))
+        if far_from(candidate, points, radius):
+            points.append(candidate)
+
+    rng.shuffle(points)
+    return [(x, y, z, position) for position, (x, y, z) in enumerate(points)]
+
+
+def tests_per_query(points, radius):
+    tree = model.Tree(points[:model.SLOTS])
+    tests = 0
+    for slot in tree.valid_slots():
+        _, trace = tree.query(slot, radius)
+        tests += sum(tree.leaf_size[value] for kind, value, _ in trace if kind == "leaf")
+    return tests / tree.count
+
+
+def calibrated_density(seed):
+    """Density factor that gives about 32 distance tests per query."""
+    low, high = 0.2, 5.0
+    for _ in range(8):
+        middle = math.sqrt(low * high)
+        if tests_per_query(workload_sector(seed, density=middle), WORKLOAD_RADIUS) < TARGET_TESTS:
+            low = middle
+        else:
+            high = middle
+    return math.sqrt(low * high)
+
+
+# ------------------------------------------------------------------------------
+# Stress and directed sectors
+# ------------------------------------------------------------------------------
+
+def isolated_sector(rng, count=2048, radius=WORKLOAD_RADIUS):
+    spacing = 3 * radius
+    points = []
+    for position in range(count):
+        i, j, k = position % 16, (position // 16) % 16, position // 256
+        jitter = lambda: rng.randint(-radius // 2, radius // 2)
+        points.append((i * spacing + jitter() + 500, j * spacing + jitter() - 1200, k * spacing + jitter()))
+    rng.shuffle(points)
+    return [(x, y, z, position) for position, (x, y, z) in enumerate(points)]
+
+
+def fence_sector(rng, count=2048):
+    """One fence along y, four rows of posts 16 cm apart."""
+    points = []
+    for position in range(count):
+        column, row = position // 4, position % 4
+        points.append((1500 + rng.randint(-3, 3), -4096 + 16 * column + rng.randint(-2, 2), 30 + 40 * row + rng.randint(-2, 2)))
+    rng.shuffle(points)
+    return [(x, y, z, position) for position, (x, y, z) in enumerate(points)]
+
+
+def chain_sector(rng):
+    """Chain a-b-c and pairs among isolated points; a and c are out of range."""
+    radius = 100
+    points = [(1000, 1000, 100), (1090, 1000, 100), (1180, 1000, 100)]
+    for offset in range(4):
+        base = (2000 + 400 * offset, -500, 50)
+        points.append(base)
+        points.append((base[0] + 60, base[1] + 60, base[2]))
+    while len(points) < 40:
+        candidate = (rng.randint(-3000, 3000), rng.randint(-3000, 3000), rng.randint(0, 300))
+        if far_from(candidate, points, radius):
+            points.append(candidate)
+    order = list(range(len(points)))
+    rng.shuffle(order)
+    return [points[i] + (position,) for position, i in enumerate(order)], radius, 3
+
+
+def hot_slot_sector(rng):
+    """Many points within reach of one slot, and many equal coordinates."""
+    radius = 80
+    hub = (0, 0, 100)
+    points = [hub]
+    while len(points) < 400:
+        offset = [rng.uniform(-1, 1) for _ in range(3)]
+        norm = math.sqrt(sum(value * value for value in offset))
+        if 0 < norm <= 1:
+            points.append(tuple(clamp(hub[axis] + offset[axis] * radius * 0.49) for axis in range(3)))
+    for _ in range(300):
+        points.append((3000, 3000, 50))
+    for spoke in range(64):
+        angle = 2 * math.pi * spoke / 64
+        points.append((clamp(-3000 + 79 * math.cos(angle)), clamp(-3000 + 79 * math.sin(angle)), 100))
+    points.append((-3000, -3000, 100))
+    while len(points) < 1024:
+        candidate = (rng.randint(-6000, 6000), rng.randint(-6000, 6000), rng.randint(0, 400))
+        if far_from(candidate, points, radius):
+            points.append(candidate)
+    rng.shuffle(points)
+    return [point + (position,) for position, point in enumerate(points)], radius, 3
+
+
+def sizes_sector(rng, total):
+    """Clusters of 5, 1 and 4 points; points beyond 2,048 would join two of them."""
+    radius = 50
+    five = [(1000 + 30 * i, 0, 100) for i in range(5)]
+    single = [(1240, 0, 100)]
+    four = [(1480 + 30 * i, 0, 100) for i in range(4)]
+    points = five + single + four
+    extra = [(1165, 0, 100), (1205, 0, 100)] if total > model.SLOTS else []
+    filler = isolated_sector(rng, total - len(points) - len(extra), radius)
+    body = [(x - 4000, y, z) for x, y, z, _ in filler] + points
+    rng.shuffle(body)
+    body = body + extra
+    return [point + (position,) for position, point in enumerate(body)], radius, 3
+
+
+def limits_sector(rng):
+    """Coordinates at -32,768 and 32,767 with the largest radius."""
+    radius = 4095
+    low, high = -32768, 32767
+    points = []
+    for x in (low, high):
+        for y in (low, high):
+            for z in (low, high):
+                points.append((x, y, z))
+    points.append((high - radius, high, high))
+    points.append((low + radius + 1, low, low))
+    points.append((high, high - 2365, high - 2365))
+    points.append((high - 2364, high, low + 2365))
+    points.append((low + 2365, low + 2365, high - 2364))
+    points.append((high - 2365, low, high))
+    points.append((high - 2365 - 2365, low + 2364, high))
+    points.append((high - 2365, low + 2365, low + 2365))
+    points.append((high - 2364, low + 2364, low + 2364))
+    for _ in range(40):
+        points.append((low, low, low))
+        points.append((high, high, high))
+    for _ in range(100):
+        points.append((rng.choice((low, high, rng.randint(low, high))), rng.choice((low, high, rng.randint(low, high))),
+                       rng.choice((low, high, rng.randint(low, high)))))
+    rng.shuffle(points)
+    return [point + (position,) for position, point in enumerate(points)], radius, 2
+
+
+def lookahead_sector(rng):
+    """A point s just below the first three medians with four neighbours in other octants."""
+    radius = 100
+    reach = 55
+    seed_point = (-1, -1, -1)
+    neighbours = [(-1 + reach, -1 + reach, -1 + reach), (-1 + reach, -1 + reach, -1 - reach),
+                  (-1 + reach, -1 - reach, -1 + reach), (-1 - reach, -1 + reach, -1 + reach)]
+    octant = lambda point: tuple(value >= 0 for value in point)
+    counts = {}
+    for point in [seed_point] + neighbours:
+        counts[octant(point)] = counts.get(octant(point), 0) + 1
+    points = [seed_point] + neighbours
+    spacing = 3 * radius
+    for signs in [(a, b, c) for a in (False, True) for b in (False, True) for c in (False, True)]:
+        need = 256 - counts.get(signs, 0)
+        cells = [(i, j, k) for i in range(1, 12) for j in range(1, 12) for k in range(1, 12)]
+        rng.shuffle(cells)
+        for i, j, k in cells[:need]:
+            point = tuple((cell * spacing + rng.randint(-radius // 2, radius // 2)) * (1 if sign else -1)
+                          for cell, sign in zip((i, j, k), signs))
+            points.append(point)
+    rng.shuffle(points)
+    return [point + (position,) for position, point in enumerate(points)], radius, 3
+
+
+def equal_sector(rng):
+    """Radius 0 with many equal coordinates."""
+    points = []
+    for group in range(60):
+        spot = (rng.randint(-500, 500), rng.randint(-500, 500), rng.randint(0, 50))
+        points.extend([spot] * rng.randint(1, 12))
+    rng.shuffle(points)
+    return [point + (position,) for position, point in enumerate(points)], 0, 2
+
+
+def random_case(rng):
+    count = rng.choice((rng.randint(1, 64), rng.randint(65, 2048), rng.randint(1500, 2050)))
+    radius = rng.choice((rng.randint(0, 100), rng.randint(0, 4095)))
+    min_size = rng.randint(0, 8)
+    points = model.random_sector(rng, count, max(1, radius), rng.choice((500, 5000, 30000)),
+                                 equal=rng.random() < 0.3, extreme=rng.random() < 0.3)
+    return points, radius, min_size
+
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+def write_case(directory, name, points, radius, min_size, description, index_lines):
+    result = model.run_sector(points, radius, min_size)
+    path = os.path.join(directory, name + ".hex")
+    with open(path, "w") as handle:
+        handle.write(f"// generated by {COMMAND}; do not edit\n")
+        handle.write(f"// {name}: {description}\n")
+        handle.write(f"// N {len(points)} radius {radius} min_size {min_size} accepted {result['accepted']}\n")
+        header = (len(points) << 48) | (radius << 32) | (min_size << 16) | result["accepted"]
+        handle.write(f"{header:016x}\n")
+        for x, y, z, index in points:
+            handle.write(f"{model.pack_point(x, y, z, index):016x}\n")
+        for position, (_, _, _, index) in enumerate(points):
+            handle.write(f"{(result['groups'][position] << 16) | index:016x}\n")
+    index_lines.append(f"{name + '.hex':28s} {len(points):5d} {radius:5d} {min_size:4d} {result['accepted']:5d}  {description}")
+    print(f"wrote {path}: N={len(points)} r={radius} min={min_size} accepted={result['accepted']} "
+          f"clusters={len(result['clusters'])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the sector cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    directory = os.path.normpath(arguments.out)
+    os.makedirs(directory, exist_ok=True)
+    index_lines = []
+
+    density = calibrated_density(1000)
+    print(f"workload density factor {density:.4f}")
+    for number in range(4):
+        points = workload_sector(1000 + number, density=density)
+        write_case(directory, f"workload_{number}", points, WORKLOAD_RADIUS, WORKLOAD_MINIMUM,
+                   f"throughput workload, seed {1000 + number}, {tests_per_query(points, WORKLOAD_RADIUS):.1f} tests per query",
+                   index_lines)
+
+    rng = random.Random(2000)
+    write_case(directory, "stress_isolated", isolated_sector(rng), WORKLOAD_RADIUS, WORKLOAD_MINIMUM,
+               "every point isolated", index_lines)
+    write_case(directory, "stress_fence", fence_sector(rng), WORKLOAD_RADIUS, WORKLOAD_MINIMUM,
+               "one long fence, a single cluster", index_lines)
+
+    for count in (2047, 2000, 1800):
+        points = workload_sector(1100 + count, count=count, density=density)
+        write_case(directory, f"r7_size_{count}", points, WORKLOAD_RADIUS, WORKLOAD_MINIMUM,
+                   f"workload of {count} points, leaf sizes below 4", index_lines)
+
+    rng = random.Random(3000)
+    write_case(directory, "r2_chain", *chain_sector(rng), "chain a-b-c at minimum size 3, pairs below it", index_lines)
+    write_case(directory, "r3_hot_slot", *hot_slot_sector(rng), "many queries hitting one slot, equal coordinates",
+               index_lines)
+    write_case(directory, "r13_sizes", *sizes_sector(rng, 10), "clusters of 5, 1 and 4 at minimum size 3", index_lines)
+    write_case(directory, "r13_overflow", *sizes_sector(rng, 2050),
+               "2,050 points, the last two dropped, clusters of 5, 1 and 4", index_lines)
+    write_case(directory, "r14_limits", *limits_sector(rng), "coordinates at -32,768 and 32,767, radius 4,095",
+               index_lines)
+    write_case(directory, "lookahead_five_words", *lookahead_sector(rng),
+               "point beside the x, y and z medians with four neighbours in four other words", index_lines)
+    write_case(directory, "radius_zero_equal", *equal_sector(rng), "radius 0, many equal coordinates", index_lines)
+
+    for number in range(6):
+        points, radius, min_size = random_case(rng)
+        write_case(directory, f"random_{number}", points, radius, min_size, "random size, radius and minimum size",
+                   index_lines)
+
+    with open(os.path.join(directory, "index.txt"), "w") as handle:
+        handle.write(f"// generated by {COMMAND}; do not edit\n")
+        handle.write(f"// {'file':25s} {'N':>5s} {'r':>5s} {'min':>4s} {'acc':>5s}  description\n")
+        for line in index_lines:
+            handle.write(line + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
