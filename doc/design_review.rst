@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The plan of resia-kdc was reviewed before design work, from the requirements
+and the plan alone. Concrete cases were worked through it step by step and
+its budgets were recomputed, and only faults that a failing case shows were
+kept. The plan was fixed for every finding. A second reading of the fixed
+plan found four more cases (S1 to S4), which were fixed the same way.
+
+The findings are listed below. The last column names the bench run, model run
+or flow check that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1 One open cluster starves the lanes
+     - A seed query runs alone for about 85 cycles with 1 of 32 contexts busy.
+       A sector of 30 objects and 90 fragments takes about 14,500 cycles, and
+       an all-noise sector about 188,000.
+     - serious
+     - Look-ahead queries on idle contexts. Isolated points are labelled at
+       once, and other results become the next seed's first query. A second
+       open cluster is added if the model still misses 13,000 cycles.
+     - ``model throughput``, ``test=workload``
+   * - R2 Completion ignores hits in flight
+     - In a chain a, b, c with minimum size 3, b's last test hits c as its
+       context retires. The cluster closes as {a, b} before c is marked.
+     - serious
+     - Outstanding-work counter, idle contexts and an empty frontier and
+       write buffer before completion. Seed search through the write bypass.
+     - ``test=chain``, ``test=random,seed=N``
+   * - R3 Visited rate and double pushes
+     - One operation per hit makes 22,528 per sector. Two lanes hitting one
+       slot in one cycle both see it clear and push it twice.
+     - serious
+     - One masked test-and-set per hit word, pushed = mask & ~old, computed
+       once per operation.
+     - ``model throughput``, ``test=chain``, ``test=random,seed=N``
+   * - R4 Configuration not held per sector
+     - A radius written from 50 to 30 during expansion changes later queries.
+       After ``rst_n`` alone the core uses 50 while RADIUS reads 150.
+     - serious
+     - Snapshot per sector at its first point. The register side resends the
+       configuration after each reset, and ``pt_ready`` waits for it.
+     - ``test=random,seed=N``, ``test=resets``
+   * - R5 Toggle handshake breaks on a one-sided reset
+     - After an odd number of accesses ``cfg_rst_n`` alone leaves the toggles
+       unequal. The core runs a phantom access and a later write is
+       acknowledged before it arrives.
+     - serious
+     - Four-phase level handshake with both levels reset to 0, synchronized
+       core-in-reset flag, defined answer while the core is in reset.
+     - ``test=resets``
+   * - R6 Transfers at the reset edge
+     - ``rst_n`` falls with ``pt_valid`` high and a registered ``pt_ready``
+       still 1, so a point enters logic in reset. The sector's tail is then
+       taken as a new sector.
+     - serious
+     - ``pt_ready`` and ``lbl_valid`` gated directly by the asserted reset.
+       The first point after ``rst_n`` starts a sector.
+     - ``test=resets``
+   * - R7 Misaligned leaves cost bank reads
+     - At N = 2,047 every leaf from k = 1 spans three words, 0.75 reads per
+       test and 13,304 bank cycles.
+     - serious
+     - Each leaf in its own aligned words 2k and 2k + 1, leaf sizes in the
+       nodes of depth D - 1, empty slots marked visited.
+     - ``model throughput``, ``test=sizes``
+   * - R8 Centre zones do not fit
+     - The 84 um frontier cannot stand in a 51 um half zone, and the lane
+       half fills to about 90% while the builder half is 40% full.
+     - serious
+     - Centre macro column with lanes west and east of it and the builder in
+       a north strip. Zone widths follow the trial synthesis.
+     - ``floorplan check``
+   * - R9 SRAM power understated
+     - The Liberty gives every macro about 2.9 mW when clocked each cycle.
+       With free-running stacks, node banks and bitmap the macros draw
+       69 mW against the stated 42 mW.
+     - serious
+     - A clock gate in every SRAM wrapper. The IR analysis uses at least the
+       stated power per macro and feeds the grid at the bump pitch.
+     - ``signoff power/ir``, ``sram power check``
+   * - R10 Shared single-port memories
+     - The builder writes node 37 to node bank 1 in the cycle in which lane 4
+       reads node 205 there. The bitmap clear needs the busy write port.
+     - minor
+     - Lane reads first and builder writes queued. The bitmap clear uses idle
+       write cycles and ends before the set change.
+     - ``test=workload``
+   * - R11 Build budget and bin scan
+     - A 256-bin scan, twice for each of 31 large nodes, takes about 15,900
+       cycles.
+     - minor
+     - Eight keys counted a cycle and a two-level prefix. The build must end
+       within 10,900 cycles.
+     - ``model throughput``, ``test=workload``
+   * - R12 Kit SRAM models unusable
+     - Two models OR their writes, one is empty and the register file has
+       single-port pins, so the first partition corrupts the points.
+     - minor
+     - Own models for the four macro types, named in the sign-off
+       configuration.
+     - ``macro model test``
+   * - R13 Label and ID rules ambiguous
+     - A sector of 2,050 points, and clusters of 5, 1 and 4 points with
+       minimum size 3.
+     - minor
+     - The first 2,048 points get one label each, later ones none and the
+       overflow bit. Clusters below the minimum take no ID.
+     - ``test=limits``, ``test=chain``
+   * - R14 Coordinates at the range limits
+     - q[a] + r with q[a] = 32,767 and r = 4,095 overflows 16 bits.
+     - minor
+     - Split and distance arithmetic in 18 bits, signed.
+     - ``test=limits``
+   * - S1 Look-ahead with more than four hit words
+     - A look-ahead query hits five words and keeps four. When its point
+       becomes the seed, the neighbours in the fifth word are never pushed
+       and the cluster splits.
+     - serious
+     - Such a result is flagged incomplete, discarded, and the point is
+       queried again when it becomes the seed.
+     - ``test=workload``, ``test=random,seed=N``
+   * - S2 Reset behind closed clock gates
+     - A flop behind a gate whose enable is low sees no clock edge during
+       reset and keeps its power-up value.
+     - serious
+     - Every gate enable forced on while its domain's reset is asserted, and
+       the core reset stretched to at least 4 clocks.
+     - ``test=resets`` from random initial flop values, ``four-state reset check``
+   * - S3 Register access hangs while the core is in reset
+     - A status read during ``rst_n`` waits for a handshake that the core
+       never answers, so ``cfg_ack`` never comes.
+     - serious
+     - The register side acknowledges alone while the core is in reset and
+       sends the configuration after the core reset ends.
+     - ``test=resets``
+   * - S4 Length of ``cfg_ack`` undefined
+     - A ``cfg_ack`` two cycles long completes the next back-to-back write
+       too, so that write is lost.
+     - serious
+     - ``cfg_ack`` high for exactly one ``cfg_clk`` cycle per access.
+     - ``test=random,seed=N`` with back-to-back accesses
+
+One point was checked and found not to be a fault. The sign-off command
+records every ``FIGURE`` line under its own name with a ``bench_`` prefix, so
+the throughput goal binds ``bench_sector_cycles``.
