@@ -1,0 +1,558 @@
+// -----------------------------------------------------------------------------
+// kdc_lane_walk.sv  depth-first tree walk of the lane contexts
+// -----------------------------------------------------------------------------
+
+module kdc_lane_walk
+  import kdc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  // settings
+  input  logic                                  config_ready,
+  input  logic [RADIUS_BITS-1:0]                radius,
+  input  logic [3:0]                            depth,
+  input  logic [63:0]                           leaf_sizes,
+
+  // level copy
+  input  logic                                  copy_valid,
+  input  logic [4:0]                            copy_index,
+  input  logic [COORD_BITS-1:0]                 copy_split,
+
+  // issue
+  input  logic                                  issue_valid,
+  output logic                                  issue_ready,
+  input  logic [SLOT_BITS-1:0]                  issue_slot,
+  input  logic [3*COORD_BITS-1:0]               issue_point,
+  input  logic                                  issue_lookahead,
+
+  // node reads
+  output logic                                  node_req_valid,
+  input  logic                                  node_req_ready,
+  output logic [NODE_BITS-1:0]                  node_req_index,
+  output logic [1:0]                            node_req_tag,
+  input  logic                                  node_rsp_valid,
+  input  logic [1:0]                            node_rsp_tag,
+  input  logic [31:0]                           node_rsp_data,
+
+  // point reads
+  output logic                                  point_req_valid,
+  input  logic                                  point_req_ready,
+  output logic [WORD_BITS-1:0]                  point_req_word,
+  output logic [2:0]                            point_req_tag,
+  input  logic                                  point_rsp_valid,
+  input  logic [2:0]                            point_rsp_tag,
+  input  logic                                  buffer_credit,
+  output logic                                  word_request,
+  output logic [1:0]                            word_context,
+  output logic [CONTEXTS-1:0][NODE_BITS-1:0]    leaf_index,
+  output logic [CONTEXTS-1:0][1:0]              leaf_size,
+
+  // queries
+  output logic [CONTEXTS-1:0][3*COORD_BITS-1:0] query_point,
+  output logic [CONTEXTS-1:0][SLOT_BITS-1:0]    query_slot,
+  output logic [CONTEXTS-1:0]                   query_lookahead,
+  output logic [CONTEXTS-1:0]                   walk_done,
+  output logic [CONTEXTS-1:0]                   active,
+  input  logic                                  flush_valid,
+  input  logic [1:0]                            flush_context,
+
+  // stack
+  output logic                                  stack_ce,
+  output logic                                  stack_we,
+  output logic [5:0]                            stack_addr,
+  output logic [27:0]                           stack_wdata,
+  input  logic [27:0]                           stack_rdata
+);
+
+  // ---------------------------------------------------------------------------
+  // Context state
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE  = 3'd0,
+    STEP  = 3'd1,
+    BUSY  = 3'd2,
+    NREQ  = 3'd3,
+    NWAIT = 3'd4,
+    LEAF  = 3'd5,
+    DONE  = 3'd6
+  } walk_state_t;
+
+  localparam logic [1:0] KIND_LOCAL  = 2'd0;
+  localparam logic [1:0] KIND_REMOTE = 2'd1;
+  localparam logic [1:0] KIND_LEAF   = 2'd2;
+
+  // size is leaf size - 1, kept only for leaves
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] size;
+    logic [1:0] axis;
+    logic [3:0] level;
+    logic [9:0] heap;
+  } node_t;
+
+  walk_state_t           state [CONTEXTS];
+  node_t                 current [CONTEXTS];
+  node_t                 top [CONTEXTS];
+  logic [CONTEXTS-1:0]   top_valid;
+  logic [3:0]            stack_count [CONTEXTS];
+  logic [CONTEXTS-1:0]   refill_pending;
+  logic [1:0]            leaf_request [CONTEXTS];
+  logic [1:0]            leaf_response [CONTEXTS];
+  logic [COORD_BITS-1:0] split_copy [1:31];
+
+  logic [CONTEXTS-1:0]   idle;
+  logic [CONTEXTS-1:0]   step_request;
+  logic [CONTEXTS-1:0]   node_request;
+  logic [CONTEXTS-1:0]   point_request;
+  logic [CONTEXTS-1:0]   refill_request;
+  logic [CONTEXTS-1:0]   claim;
+  logic [COORD_BITS-1:0] axis_point [CONTEXTS];
+  logic [NODE_BITS-1:0]  leaf_mask;
+
+  function automatic walk_state_t kind_state(input logic [1:0] kind);
+    if (kind == KIND_LOCAL) begin
+      return STEP;
+    end else if (kind == KIND_REMOTE) begin
+      return NREQ;
+    end
+    return LEAF;
+  endfunction
+
+  assign leaf_mask = ~NODE_BITS'(10'd1 << depth);
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      idle[c]           = state[c] == IDLE;
+      step_request[c]   = state[c] == STEP;
+      node_request[c]   = state[c] == NREQ;
+      point_request[c]  = leaf_request[c] != 2'b00;
+      refill_request[c] = state[c] == LEAF && !top_valid[c] && stack_count[c] != 4'd0 && !refill_pending[c];
+      claim[c]          = state[c] == LEAF && leaf_request[c] == 2'b00 && leaf_response[c] == 2'b00
+                       && !refill_pending[c] && (top_valid[c] || stack_count[c] == 4'd0);
+      walk_done[c]      = state[c] == DONE && leaf_request[c] == 2'b00;
+      active[c]         = state[c] != IDLE;
+      case (current[c].axis)
+        2'd0:    axis_point[c] = query_point[c][COORD_BITS-1:0];
+        2'd1:    axis_point[c] = query_point[c][2*COORD_BITS-1:COORD_BITS];
+        default: axis_point[c] = query_point[c][3*COORD_BITS-1:2*COORD_BITS];
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue
+  // ---------------------------------------------------------------------------
+
+  logic        issue_take;
+  logic [1:0]  issue_context;
+  node_t       root;
+
+  always_comb begin
+    issue_context = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (idle[c]) begin
+        issue_context = 2'(c);
+      end
+    end
+  end
+
+  assign issue_ready = config_ready && (idle != '0);
+  assign issue_take  = issue_valid && issue_ready;
+
+  assign root.kind  = depth == 4'd0 ? KIND_LEAF : KIND_LOCAL;
+  assign root.size  = leaf_sizes[1:0];
+  assign root.axis  = 2'd0;
+  assign root.level = 4'd0;
+  assign root.heap  = 10'd1;
+
+  // ---------------------------------------------------------------------------
+  // Level copy
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (copy_valid && copy_index != 5'd0) begin
+      split_copy[copy_index] <= copy_split;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Select stage: node response first, else a local step
+  // ---------------------------------------------------------------------------
+
+  logic                  step_any;
+  logic [1:0]            step_grant;
+  logic                  select_valid;
+  logic [1:0]            select_context;
+  node_t                 select_node;
+  logic [COORD_BITS-1:0] select_split;
+  logic [3:0]            select_sizes;
+  logic [3:0]            pair_mask;
+  logic [3:0]            pair;
+  logic [3:0]            child_level;
+  logic [1:0]            child_kind;
+  logic [1:0]            child_axis;
+
+  kdc_lane_arbiter #(.WIDTH(CONTEXTS)) u_step_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (step_request),
+    .advance (!node_rsp_valid),
+    .any     (step_any),
+    .grant   (step_grant)
+  );
+
+  assign select_valid   = node_rsp_valid || step_any;
+  assign select_context = node_rsp_valid ? node_rsp_tag : step_grant;
+  assign select_node    = current[select_context];
+
+  // leaf sizes of a copied node whose children are leaves
+  assign pair_mask    = 4'((5'd1 << (depth - 4'd1)) - 5'd1);
+  assign pair         = select_node.heap[3:0] & pair_mask;
+  assign select_split = node_rsp_valid ? node_rsp_data[15:0] : split_copy[select_node.heap[4:0]];
+  assign select_sizes = node_rsp_valid ? node_rsp_data[19:16] : leaf_sizes[4*pair +: 4];
+
+  assign child_level = select_node.level + 4'd1;
+  assign child_axis  = select_node.axis == 2'd2 ? 2'd0 : select_node.axis + 2'd1;
+  assign child_kind  = child_level == depth ? KIND_LEAF
+                     : child_level <= 4'd4  ? KIND_LOCAL
+                     :                        KIND_REMOTE;
+
+  logic                  exec_valid;
+  logic [1:0]            exec_context;
+  logic [9:0]            exec_heap;
+  logic [3:0]            exec_level;
+  logic [1:0]            exec_axis;
+  logic [1:0]            exec_kind;
+  logic [COORD_BITS-1:0] exec_query;
+  logic [COORD_BITS-1:0] exec_split;
+  logic [3:0]            exec_sizes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exec_valid <= 1'b0;
+    end else begin
+      exec_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exec_context <= select_context;
+    exec_heap    <= select_node.heap;
+    exec_level   <= child_level;
+    exec_axis    <= child_axis;
+    exec_kind    <= child_kind;
+    exec_query   <= axis_point[select_context];
+    exec_split   <= select_split;
+    exec_sizes   <= select_sizes;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Split stage: choose children, push the right one when both are needed
+  // ---------------------------------------------------------------------------
+
+  logic signed [17:0] left_margin;
+  logic signed [17:0] right_margin;
+  logic               go_left;
+  logic               go_right;
+  logic               push;
+  logic               spill;
+  node_t              next_node;
+  node_t              push_node;
+
+  assign left_margin  = 18'(signed'(exec_split)) - 18'(signed'(exec_query)) + 18'(radius);
+  assign right_margin = 18'(signed'(exec_query)) + 18'(radius) - 18'(signed'(exec_split));
+  assign go_left      = !left_margin[17];
+  assign go_right     = !right_margin[17];
+  assign push         = exec_valid && go_left && go_right;
+  assign spill        = push && top_valid[exec_context];
+
+  assign next_node.kind  = exec_kind;
+  assign next_node.size  = go_left ? exec_sizes[1:0] : exec_sizes[3:2];
+  assign next_node.axis  = exec_axis;
+  assign next_node.level = exec_level;
+  assign next_node.heap  = {exec_heap[8:0], !go_left};
+
+  assign push_node.kind  = exec_kind;
+  assign push_node.size  = exec_sizes[3:2];
+  assign push_node.axis  = exec_axis;
+  assign push_node.level = exec_level;
+  assign push_node.heap  = {exec_heap[8:0], 1'b1};
+
+  // ---------------------------------------------------------------------------
+  // Node requests: a split result goes straight out, others queue by context
+  // ---------------------------------------------------------------------------
+
+  logic       node_free;
+  logic       exec_node_request;
+  logic       queue_node_request;
+  logic       node_any;
+  logic [1:0] node_grant;
+
+  assign node_free          = !node_req_valid || node_req_ready;
+  assign exec_node_request  = exec_valid && exec_kind == KIND_REMOTE && node_free;
+  assign queue_node_request = node_free && !exec_node_request && node_any;
+
+  kdc_lane_arbiter #(.WIDTH(CONTEXTS)) u_node_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (node_request),
+    .advance (queue_node_request),
+    .any     (node_any),
+    .grant   (node_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_req_valid <= 1'b0;
+    end else if (exec_node_request || queue_node_request) begin
+      node_req_valid <= 1'b1;
+    end else if (node_req_ready) begin
+      node_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exec_node_request) begin
+      node_req_index <= next_node.heap[NODE_BITS-1:0];
+      node_req_tag   <= exec_context;
+    end else if (queue_node_request) begin
+      node_req_index <= current[node_grant].heap[NODE_BITS-1:0];
+      node_req_tag   <= node_grant;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Point requests: one word a cycle while the buffer has room
+  // ---------------------------------------------------------------------------
+
+  logic       point_free;
+  logic       point_issue;
+  logic       point_any;
+  logic [1:0] point_grant;
+  logic       point_half;
+
+  assign point_free  = !point_req_valid || point_req_ready;
+  assign point_issue = point_free && buffer_credit && point_any;
+  assign point_half  = !leaf_request[point_grant][0];
+
+  kdc_lane_arbiter #(.WIDTH(CONTEXTS)) u_point_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (point_request),
+    .advance (point_issue),
+    .any     (point_any),
+    .grant   (point_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      point_req_valid <= 1'b0;
+    end else if (point_issue) begin
+      point_req_valid <= 1'b1;
+    end else if (point_req_ready) begin
+      point_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_issue) begin
+      point_req_word <= {leaf_index[point_grant], point_half};
+      point_req_tag  <= {point_grant, point_half};
+    end
+  end
+
+  assign word_request = point_issue;
+  assign word_context = point_grant;
+
+  // ---------------------------------------------------------------------------
+  // Stack: top entry in flops, the rest in the SRAM
+  // ---------------------------------------------------------------------------
+
+  // A spill is written in the cycle after the push, always, so that a read for
+  // a refill only waits one cycle and no spill waits at all.
+
+  logic        spill_valid;
+  logic [5:0]  spill_address;
+  node_t       spill_entry;
+  logic        read_valid;
+  logic [1:0]  read_context;
+  logic [5:0]  read_address;
+  logic        read_go;
+  logic        read_load;
+  logic        refill_any;
+  logic [1:0]  refill_context;
+  logic        return_valid;
+  logic [1:0]  return_context;
+  node_t       return_entry;
+
+  always_comb begin
+    refill_any     = 1'b0;
+    refill_context = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (refill_request[c]) begin
+        refill_any     = 1'b1;
+        refill_context = 2'(c);
+      end
+    end
+  end
+
+  assign read_go   = read_valid && !spill_valid;
+  assign read_load = refill_any && (!read_valid || read_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spill_valid  <= 1'b0;
+      read_valid   <= 1'b0;
+      return_valid <= 1'b0;
+    end else begin
+      spill_valid  <= spill;
+      return_valid <= read_go;
+      if (read_load) begin
+        read_valid <= 1'b1;
+      end else if (read_go) begin
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spill_address  <= {exec_context, stack_count[exec_context]};
+    spill_entry    <= top[exec_context];
+    return_context <= read_context;
+    if (read_load) begin
+      read_context <= refill_context;
+      read_address <= {refill_context, stack_count[refill_context] - 4'd1};
+    end
+  end
+
+  assign stack_ce     = spill_valid || read_valid;
+  assign stack_we     = spill_valid;
+  assign stack_addr   = spill_valid ? spill_address : read_address;
+  assign stack_wdata  = 28'(spill_entry);
+  assign return_entry = stack_rdata[$bits(node_t)-1:0];
+
+  // ---------------------------------------------------------------------------
+  // Context updates
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (rst) begin
+        state[c]          <= IDLE;
+        top_valid[c]      <= 1'b0;
+        stack_count[c]    <= '0;
+        refill_pending[c] <= 1'b0;
+        leaf_request[c]   <= '0;
+        leaf_response[c]  <= '0;
+      end else begin
+
+        // new query at the root
+        if (issue_take && issue_context == 2'(c)) begin
+          state[c]       <= kind_state(root.kind);
+          current[c]     <= root;
+          top_valid[c]   <= 1'b0;
+          stack_count[c] <= '0;
+        end
+
+        // selected for the split stage
+        if (select_valid && select_context == 2'(c)) begin
+          state[c] <= BUSY;
+        end
+
+        // split result
+        if (exec_valid && exec_context == 2'(c)) begin
+          current[c] <= next_node;
+          if (exec_kind == KIND_REMOTE) begin
+            state[c] <= exec_node_request ? NWAIT : NREQ;
+          end else begin
+            state[c] <= kind_state(exec_kind);
+          end
+          if (push) begin
+            top[c]       <= push_node;
+            top_valid[c] <= 1'b1;
+            if (top_valid[c]) begin
+              stack_count[c] <= stack_count[c] + 4'd1;
+            end
+          end
+        end
+
+        // queued node request sent
+        if (queue_node_request && node_grant == 2'(c)) begin
+          state[c] <= NWAIT;
+        end
+
+        // leaf taken, next node from the top of the stack
+        if (claim[c]) begin
+          leaf_index[c]   <= current[c].heap[NODE_BITS-1:0] & leaf_mask;
+          leaf_size[c]    <= current[c].size;
+          leaf_request[c] <= {current[c].size[1], 1'b1};
+          if (top_valid[c]) begin
+            current[c]   <= top[c];
+            top_valid[c] <= 1'b0;
+            state[c]     <= kind_state(top[c].kind);
+          end else begin
+            state[c] <= DONE;
+          end
+        end
+
+        // refill of the top entry
+        if (read_load && refill_context == 2'(c)) begin
+          refill_pending[c] <= 1'b1;
+          stack_count[c]    <= stack_count[c] - 4'd1;
+        end
+        if (return_valid && return_context == 2'(c)) begin
+          top[c]            <= return_entry;
+          top_valid[c]      <= 1'b1;
+          refill_pending[c] <= 1'b0;
+        end
+
+        // point words requested and returned
+        if (point_issue && point_grant == 2'(c)) begin
+          leaf_request[c][point_half]  <= 1'b0;
+          leaf_response[c][point_half] <= 1'b1;
+        end
+        if (point_rsp_valid && point_rsp_tag[2:1] == 2'(c)) begin
+          leaf_response[c][point_rsp_tag[0]] <= 1'b0;
+        end
+
+        // all hit words handed over
+        if (flush_valid && flush_context == 2'(c)) begin
+          state[c] <= IDLE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (issue_take && issue_context == 2'(c)) begin
+        query_point[c]     <= issue_point;
+        query_slot[c]      <= issue_slot;
+        query_lookahead[c] <= issue_lookahead;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // one entry a level, so at most D - 1 below the top entry and D <= 9
+  assert property (@(posedge clk) disable iff (rst)
+    spill |-> 5'(stack_count[exec_context]) + 5'd2 <= 5'(depth));
+
+  assert property (@(posedge clk) disable iff (rst)
+    node_rsp_valid |-> state[node_rsp_tag] == NWAIT);
+
+  assert property (@(posedge clk) disable iff (rst)
+    point_rsp_valid |-> leaf_response[point_rsp_tag[2:1]][point_rsp_tag[0]]);
+
+  assert property (@(posedge clk) disable iff (rst)
+    exec_valid |-> state[exec_context] == BUSY);
+
+  assert property (@(posedge clk) disable iff (rst)
+    issue_take |-> depth <= 4'd9);
+
+endmodule
