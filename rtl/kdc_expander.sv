@@ -1,0 +1,436 @@
+// -----------------------------------------------------------------------------
+// kdc_expander.sv  query lanes, dispatcher, bitmap, frontier and labels
+// -----------------------------------------------------------------------------
+
+module kdc_expander #(
+  parameter int LANES      = 8,
+  parameter int LOOKAHEADS = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic                 start,
+  input  logic                 expand_set,
+  input  logic [11:0]          num_points,
+  input  logic [3:0]           depth,
+  input  logic [11:0]          radius,
+  input  logic [11:0]          min_size,
+
+  output logic [3:0]           point_bank_ce,
+  output logic [3:0][7:0]      point_bank_addr,
+  input  logic [3:0][127:0]    point_bank_rdata,
+
+  output logic [3:0]           node_rd_ce,
+  output logic [3:0][7:0]      node_rd_addr,
+  input  logic [3:0][31:0]     node_rd_data,
+
+  input  logic                 clear_start,
+  input  logic                 clear_set,
+  input  logic [11:0]          clear_num_points,
+  input  logic [3:0]           clear_depth,
+  output logic                 clear_done,
+
+  output logic                 lbl_valid,
+  input  logic                 lbl_ready,
+  output logic [31:0]          lbl_data,
+  output logic                 lbl_last,
+
+  output logic                 sector_done,
+  output logic [11:0]          sector_clusters,
+  output logic                 expand_done,
+  output logic                 busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Sector configuration
+  // ---------------------------------------------------------------------------
+
+  logic        active;
+  logic        set_q;
+  logic [11:0] num_points_q;
+  logic [3:0]  depth_q;
+  logic [11:0] radius_q;
+  logic [11:0] min_size_q;
+  logic        accept_start;
+  logic        copy_start;
+  logic        copy_done;
+  logic        dispatcher_idle;
+  logic        label_finished;
+  logic        clear_busy;
+
+  assign accept_start = start && !active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active     <= 1'b0;
+      copy_start <= 1'b0;
+    end else begin
+      copy_start <= accept_start;
+      if (accept_start)
+        active <= 1'b1;
+      else if (active && !copy_start && label_finished && dispatcher_idle)
+        active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_start) begin
+      set_q        <= expand_set;
+      num_points_q <= num_points;
+      depth_q      <= depth;
+      radius_q     <= radius;
+      min_size_q   <= min_size;
+    end
+  end
+
+  assign expand_done = !active;
+  assign busy        = active || clear_busy;
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  logic                   copy_valid;
+  logic [4:0]             copy_index;
+  logic [15:0]            copy_split;
+
+  logic [LANES-1:0]       issue_valid;
+  logic [LANES-1:0]       issue_ready;
+  logic [10:0]            issue_slot;
+  logic [47:0]            issue_point;
+  logic                   issue_lookahead;
+
+  logic [LANES-1:0]       node_req_valid;
+  logic [LANES-1:0]       node_req_ready;
+  logic [LANES-1:0][8:0]  node_req_index;
+  logic [LANES-1:0][1:0]  node_req_tag;
+  logic [LANES-1:0]       node_rsp_valid;
+  logic [LANES-1:0][1:0]  node_rsp_tag;
+  logic [LANES-1:0][31:0] node_rsp_data;
+
+  logic [LANES-1:0]        point_req_valid;
+  logic [LANES-1:0]        point_req_ready;
+  logic [LANES-1:0][9:0]   point_req_word;
+  logic [LANES-1:0][2:0]   point_req_tag;
+  logic [LANES-1:0]        point_rsp_valid;
+  logic [LANES-1:0][2:0]   point_rsp_tag;
+  logic [LANES-1:0][127:0] point_rsp_data;
+
+  logic [LANES-1:0]       hit_valid;
+  logic [LANES-1:0]       hit_ready;
+  logic [LANES-1:0][4:0]  hit_word;
+  logic [LANES-1:0][63:0] hit_mask;
+  logic [LANES-1:0]       hit_last;
+  logic [LANES-1:0]       hit_lookahead;
+  logic [LANES-1:0][10:0] hit_slot;
+  logic [LANES-1:0]       lane_busy;
+  logic [LANES-1:0]       lane_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    kdc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lane_busy[l] || issue_valid[l] || copy_valid || rst),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk[l])
+    );
+
+    kdc_lane u_lane (
+      .clk             (lane_clk[l]),
+      .rst             (rst),
+      .scan_en         (scan_en),
+      .radius          (radius_q),
+      .depth           (depth_q),
+      .num_points      (num_points_q),
+      .copy_valid      (copy_valid),
+      .copy_index      (copy_index),
+      .copy_split      (copy_split),
+      .issue_valid     (issue_valid[l]),
+      .issue_ready     (issue_ready[l]),
+      .issue_slot      (issue_slot),
+      .issue_point     (issue_point),
+      .issue_lookahead (issue_lookahead),
+      .node_req_valid  (node_req_valid[l]),
+      .node_req_ready  (node_req_ready[l]),
+      .node_req_index  (node_req_index[l]),
+      .node_req_tag    (node_req_tag[l]),
+      .node_rsp_valid  (node_rsp_valid[l]),
+      .node_rsp_tag    (node_rsp_tag[l]),
+      .node_rsp_data   (node_rsp_data[l]),
+      .point_req_valid (point_req_valid[l]),
+      .point_req_ready (point_req_ready[l]),
+      .point_req_word  (point_req_word[l]),
+      .point_req_tag   (point_req_tag[l]),
+      .point_rsp_valid (point_rsp_valid[l]),
+      .point_rsp_tag   (point_rsp_tag[l]),
+      .point_rsp_data  (point_rsp_data[l]),
+      .hit_valid       (hit_valid[l]),
+      .hit_ready       (hit_ready[l]),
+      .hit_word        (hit_word[l]),
+      .hit_mask        (hit_mask[l]),
+      .hit_last        (hit_last[l]),
+      .hit_lookahead   (hit_lookahead[l]),
+      .hit_slot        (hit_slot[l]),
+      .busy            (lane_busy[l])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Crossbars
+  // ---------------------------------------------------------------------------
+
+  logic         fetch_req_valid;
+  logic         fetch_req_ready;
+  logic [9:0]   fetch_req_word;
+  logic         fetch_rsp_valid;
+  logic [127:0] fetch_rsp_data;
+
+  logic         label_req_valid;
+  logic         label_req_ready;
+  logic [9:0]   label_req_word;
+  logic         label_rsp_valid;
+  logic [127:0] label_rsp_data;
+
+  kdc_point_xbar #(.LANES(LANES)) u_point_xbar (
+    .clk             (clk),
+    .rst             (rst),
+    .lane_req_valid  (point_req_valid),
+    .lane_req_ready  (point_req_ready),
+    .lane_req_word   (point_req_word),
+    .lane_req_tag    (point_req_tag),
+    .lane_rsp_valid  (point_rsp_valid),
+    .lane_rsp_tag    (point_rsp_tag),
+    .lane_rsp_data   (point_rsp_data),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_word  (fetch_req_word),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_data  (fetch_rsp_data),
+    .label_req_valid (label_req_valid),
+    .label_req_ready (label_req_ready),
+    .label_req_word  (label_req_word),
+    .label_rsp_valid (label_rsp_valid),
+    .label_rsp_data  (label_rsp_data),
+    .bank_ce         (point_bank_ce),
+    .bank_addr       (point_bank_addr),
+    .bank_rdata      (point_bank_rdata)
+  );
+
+  kdc_node_xbar #(.LANES(LANES)) u_node_xbar (
+    .clk            (clk),
+    .rst            (rst),
+    .expand_set     (set_q),
+    .copy_start     (copy_start),
+    .copy_depth     (depth_q),
+    .copy_done      (copy_done),
+    .copy_valid     (copy_valid),
+    .copy_index     (copy_index),
+    .copy_split     (copy_split),
+    .lane_req_valid (node_req_valid),
+    .lane_req_ready (node_req_ready),
+    .lane_req_index (node_req_index),
+    .lane_req_tag   (node_req_tag),
+    .lane_rsp_valid (node_rsp_valid),
+    .lane_rsp_tag   (node_rsp_tag),
+    .lane_rsp_data  (node_rsp_data),
+    .node_rd_ce     (node_rd_ce),
+    .node_rd_addr   (node_rd_addr),
+    .node_rd_data   (node_rd_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Dispatcher, bitmap and frontier
+  // ---------------------------------------------------------------------------
+
+  logic        op_valid;
+  logic        op_ready;
+  logic [4:0]  op_word;
+  logic [63:0] op_mask;
+  logic        op_write;
+  logic [11:0] op_tag;
+  logic        res_valid;
+  logic        res_ready;
+  logic [4:0]  res_word;
+  logic [63:0] res_bits;
+  logic        res_full;
+  logic [11:0] res_tag;
+  logic        visited_idle;
+
+  logic        mask_valid;
+  logic        mask_ready;
+  logic [4:0]  mask_word;
+  logic [63:0] mask_bits;
+  logic        mask_done;
+  logic        seed_active;
+  logic [10:0] seed_slot;
+  logic        push_valid;
+  logic [10:0] push_slot;
+  logic        pop_valid;
+  logic        pop_ready;
+  logic [10:0] pop_slot;
+  logic [11:0] frontier_tail;
+  logic        frontier_empty;
+
+  logic        log_req_valid;
+  logic        log_req_ready;
+  logic [7:0]  log_req_word;
+  logic        log_rsp_valid;
+  logic [87:0] log_rsp_data;
+
+  logic        event_valid;
+  logic        event_ready;
+  logic        event_isolated;
+  logic [11:0] event_start;
+  logic [11:0] event_end;
+  logic [10:0] event_slot;
+
+  kdc_dispatcher #(
+    .LANES      (LANES),
+    .LOOKAHEADS (LOOKAHEADS)
+  ) u_dispatcher (
+    .clk             (clk),
+    .rst             (rst),
+    .go              (copy_done),
+    .depth           (depth_q),
+    .idle            (dispatcher_idle),
+    .issue_valid     (issue_valid),
+    .issue_ready     (issue_ready),
+    .issue_slot      (issue_slot),
+    .issue_point     (issue_point),
+    .issue_lookahead (issue_lookahead),
+    .hit_valid       (hit_valid),
+    .hit_ready       (hit_ready),
+    .hit_word        (hit_word),
+    .hit_mask        (hit_mask),
+    .hit_last        (hit_last),
+    .hit_lookahead   (hit_lookahead),
+    .hit_slot        (hit_slot),
+    .lane_busy       (lane_busy),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_word  (fetch_req_word),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_data  (fetch_rsp_data),
+    .op_valid        (op_valid),
+    .op_ready        (op_ready),
+    .op_word         (op_word),
+    .op_mask         (op_mask),
+    .op_write        (op_write),
+    .op_tag          (op_tag),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_word        (res_word),
+    .res_bits        (res_bits),
+    .res_full        (res_full),
+    .res_tag         (res_tag),
+    .visited_idle    (visited_idle),
+    .mask_valid      (mask_valid),
+    .mask_ready      (mask_ready),
+    .mask_word       (mask_word),
+    .mask_bits       (mask_bits),
+    .mask_done       (mask_done),
+    .seed_active     (seed_active),
+    .seed_slot       (seed_slot),
+    .push_valid      (push_valid),
+    .push_slot       (push_slot),
+    .pop_valid       (pop_valid),
+    .pop_ready       (pop_ready),
+    .pop_slot        (pop_slot),
+    .frontier_tail   (frontier_tail),
+    .frontier_empty  (frontier_empty),
+    .event_valid     (event_valid),
+    .event_ready     (event_ready),
+    .event_isolated  (event_isolated),
+    .event_start     (event_start),
+    .event_end       (event_end),
+    .event_slot      (event_slot)
+  );
+
+  kdc_visited #(.TAG_BITS(12)) u_visited (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .expand_set       (set_q),
+    .op_valid         (op_valid),
+    .op_ready         (op_ready),
+    .op_word          (op_word),
+    .op_mask          (op_mask),
+    .op_write         (op_write),
+    .op_tag           (op_tag),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_word         (res_word),
+    .res_bits         (res_bits),
+    .res_full         (res_full),
+    .res_tag          (res_tag),
+    .idle             (visited_idle),
+    .clear_start      (clear_start),
+    .clear_set        (clear_set),
+    .clear_num_points (clear_num_points),
+    .clear_depth      (clear_depth),
+    .clear_done       (clear_done),
+    .clear_busy       (clear_busy)
+  );
+
+  kdc_frontier u_frontier (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .start         (copy_start),
+    .mask_valid    (mask_valid),
+    .mask_ready    (mask_ready),
+    .mask_word     (mask_word),
+    .mask_bits     (mask_bits),
+    .mask_done     (mask_done),
+    .seed_active   (seed_active),
+    .seed_slot     (seed_slot),
+    .push_valid    (push_valid),
+    .push_slot     (push_slot),
+    .pop_valid     (pop_valid),
+    .pop_ready     (pop_ready),
+    .pop_slot      (pop_slot),
+    .log_req_valid (log_req_valid),
+    .log_req_ready (log_req_ready),
+    .log_req_word  (log_req_word),
+    .log_rsp_valid (log_rsp_valid),
+    .log_rsp_data  (log_rsp_data),
+    .tail          (frontier_tail),
+    .empty         (frontier_empty)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Labels
+  // ---------------------------------------------------------------------------
+
+  kdc_label u_label (
+    .clk             (clk),
+    .rst             (rst),
+    .start           (copy_start),
+    .num_points      (num_points_q),
+    .min_size        (min_size_q),
+    .event_valid     (event_valid),
+    .event_ready     (event_ready),
+    .event_isolated  (event_isolated),
+    .event_start     (event_start),
+    .event_end       (event_end),
+    .event_slot      (event_slot),
+    .log_req_valid   (log_req_valid),
+    .log_req_ready   (log_req_ready),
+    .log_req_word    (log_req_word),
+    .log_rsp_valid   (log_rsp_valid),
+    .log_rsp_data    (log_rsp_data),
+    .fetch_req_valid (label_req_valid),
+    .fetch_req_ready (label_req_ready),
+    .fetch_req_word  (label_req_word),
+    .fetch_rsp_valid (label_rsp_valid),
+    .fetch_rsp_data  (label_rsp_data),
+    .lbl_valid       (lbl_valid),
+    .lbl_ready       (lbl_ready),
+    .lbl_data        (lbl_data),
+    .lbl_last        (lbl_last),
+    .sector_done     (sector_done),
+    .sector_clusters (sector_clusters),
+    .finished        (label_finished)
+  );
+
+endmodule
