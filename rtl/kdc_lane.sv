@@ -61,10 +61,10 @@ module kdc_lane
   // ---------------------------------------------------------------------------
 
   logic                     config_ready;
+  logic                     config_running;
   logic                     config_changed;
   logic [RADIUS_BITS-1:0]   radius_held;
   logic [3:0]               depth_held;
-  logic [2*RADIUS_BITS-1:0] radius_square;
   logic [63:0]              leaf_sizes;
 
   kdc_lane_config u_config (
@@ -74,10 +74,10 @@ module kdc_lane
     .depth         (depth),
     .num_points    (num_points),
     .ready         (config_ready),
+    .running       (config_running),
     .changed       (config_changed),
     .radius_held   (radius_held),
     .depth_held    (depth_held),
-    .radius_square (radius_square),
     .leaf_sizes    (leaf_sizes)
   );
 
@@ -169,6 +169,7 @@ module kdc_lane
   logic [1:0]              test_context;
   logic [SLOT_BITS-1:0]    test_slot;
   logic [3*COORD_BITS-1:0] test_point;
+  logic [3*COORD_BITS-1:0] test_query;
   logic                    test_last;
   logic                    result_valid;
   logic [1:0]              result_context;
@@ -186,11 +187,13 @@ module kdc_lane
     .leaf_size       (leaf_size),
     .word_request    (word_request),
     .credit          (buffer_credit),
+    .query_point     (query_point),
     .hold            (hold),
     .test_valid      (test_valid),
     .test_context    (test_context),
     .test_slot       (test_slot),
     .test_point      (test_point),
+    .test_query      (test_query),
     .test_last       (test_last)
   );
 
@@ -203,9 +206,9 @@ module kdc_lane
     .in_slot       (test_slot),
     .in_point      (test_point),
     .in_last       (test_last),
-    .query_point   (query_point),
+    .in_query      (test_query),
     .radius        (radius_held),
-    .radius_square (radius_square),
+    .load_radius   (config_running),
     .out_valid     (result_valid),
     .out_context   (result_context),
     .out_slot      (result_slot),

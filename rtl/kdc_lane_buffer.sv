@@ -16,6 +16,7 @@ module kdc_lane_buffer
   input  logic [CONTEXTS-1:0][1:0]           leaf_size,
   input  logic                               word_request,
   output logic                               credit,
+  input  logic [CONTEXTS-1:0][3*COORD_BITS-1:0] query_point,
 
   // one slot a cycle to the distance test
   input  logic                               hold,
@@ -23,6 +24,7 @@ module kdc_lane_buffer
   output logic [1:0]                         test_context,
   output logic [SLOT_BITS-1:0]               test_slot,
   output logic [3*COORD_BITS-1:0]            test_point,
+  output logic [3*COORD_BITS-1:0]            test_query,
   output logic                               test_last
 );
 
@@ -114,6 +116,7 @@ module kdc_lane_buffer
       test_point   <= second ? entry_point[read_pointer][6*COORD_BITS-1:3*COORD_BITS]
                              : entry_point[read_pointer][3*COORD_BITS-1:0];
       test_last    <= last;
+      test_query   <= query_point[entry_context[read_pointer]];
     end
   end
 

@@ -45,7 +45,7 @@ module kdc_lane_collect
   logic [63:0]           gather_mask [CONTEXTS];
 
   // ---------------------------------------------------------------------------
-  // Output queue, two entries, head drives the port
+  // Output register
   // ---------------------------------------------------------------------------
 
   typedef struct packed {
@@ -57,41 +57,20 @@ module kdc_lane_collect
   } hit_t;
 
   hit_t       head;
-  hit_t       tail;
-  logic       tail_valid;
   logic       queue_full;
   logic       queue_write;
   hit_t       queue_entry;
-  logic       queue_pop;
 
-  assign queue_full = hit_valid && tail_valid;
-  assign queue_pop  = hit_valid && hit_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hit_valid  <= 1'b0;
-      tail_valid <= 1'b0;
-    end else begin
-      if (queue_pop) begin
-        hit_valid  <= tail_valid || queue_write;
-        tail_valid <= 1'b0;
-      end else if (queue_write) begin
-        hit_valid  <= 1'b1;
-        tail_valid <= hit_valid;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_pop && tail_valid) begin
-      head <= tail;
-    end else if (queue_write && (!hit_valid || queue_pop)) begin
-      head <= queue_entry;
-    end
-    if (queue_write && hit_valid && !queue_pop) begin
-      tail <= queue_entry;
-    end
-  end
+  kdc_lane_queue #(.WIDTH($bits(hit_t)), .ENTRIES(1)) u_hit_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .write      (queue_write),
+    .write_data (queue_entry),
+    .full       (queue_full),
+    .valid      (hit_valid),
+    .ready      (hit_ready),
+    .data       (head)
+  );
 
   assign hit_word      = head.word;
   assign hit_mask      = head.mask;

@@ -11,10 +11,10 @@ module kdc_lane_config
   input  logic [3:0]               depth,
   input  logic [SIZE_BITS-1:0]     num_points,
   output logic                     ready,
+  output logic                     running,
   output logic                     changed,
   output logic [RADIUS_BITS-1:0]   radius_held,
   output logic [3:0]               depth_held,
-  output logic [2*RADIUS_BITS-1:0] radius_square,
   output logic [63:0]              leaf_sizes
 );
 
@@ -23,14 +23,12 @@ module kdc_lane_config
   // Leaf k starts at floor(k * N / 2^D), so one running sum of N gives every size.
 
   logic [SIZE_BITS-1:0]   points_held;
-  logic                   running;
   logic [4:0]             leaf;
   logic [12:0]            start;
   logic [12:0]            next_start;
   logic [2:0]             start_rank;
   logic [2:0]             next_rank;
   logic [2:0]             size;
-  logic [2*RADIUS_BITS-1:0] square_term;
 
   assign changed = (radius != radius_held) || (depth != depth_held) || (num_points != points_held);
 
@@ -39,11 +37,6 @@ module kdc_lane_config
   assign start_rank = 3'(start >> depth_held);
   assign next_rank  = 3'(next_start >> depth_held);
   assign size       = next_rank - start_rank;
-
-  // shift-and-add square
-  assign square_term = (leaf < 5'(RADIUS_BITS)) && radius_held[leaf[3:0]]
-                     ? (2*RADIUS_BITS)'(radius_held) << leaf
-                     : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,14 +60,6 @@ module kdc_lane_config
       start       <= next_start;
       running     <= leaf != 5'd31;
       ready       <= leaf == 5'd31;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || changed) begin
-      radius_square <= '0;
-    end else if (running) begin
-      radius_square <= radius_square + square_term;
     end
   end
 

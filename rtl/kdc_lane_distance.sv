@@ -15,9 +15,9 @@ module kdc_lane_distance
   input  logic [SLOT_BITS-1:0]                  in_slot,
   input  logic [3*COORD_BITS-1:0]               in_point,
   input  logic                                  in_last,
-  input  logic [CONTEXTS-1:0][3*COORD_BITS-1:0] query_point,
+  input  logic [3*COORD_BITS-1:0]               in_query,
   input  logic [RADIUS_BITS-1:0]                radius,
-  input  logic [2*RADIUS_BITS-1:0]              radius_square,
+  input  logic                                  load_radius,
 
   // result
   output logic                                  out_valid,
@@ -35,7 +35,6 @@ module kdc_lane_distance
   // Stage 1: differences, magnitudes and the per-axis box test
   // ---------------------------------------------------------------------------
 
-  logic [3*COORD_BITS-1:0]   query;
   logic signed [17:0]        forward [3];
   logic signed [17:0]        backward [3];
   logic signed [17:0]        lower [3];
@@ -43,18 +42,16 @@ module kdc_lane_distance
   logic [2:0]                near;
   logic [MAGNITUDE_BITS-1:0] magnitude [3];
 
-  assign query = query_point[in_context];
-
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       forward[axis]   = 18'(signed'(in_point[COORD_BITS*axis +: COORD_BITS]))
-                      - 18'(signed'(query[COORD_BITS*axis +: COORD_BITS]));
-      backward[axis]  = 18'(signed'(query[COORD_BITS*axis +: COORD_BITS]))
+                      - 18'(signed'(in_query[COORD_BITS*axis +: COORD_BITS]));
+      backward[axis]  = 18'(signed'(in_query[COORD_BITS*axis +: COORD_BITS]))
                       - 18'(signed'(in_point[COORD_BITS*axis +: COORD_BITS]));
       lower[axis]     = 18'(signed'(in_point[COORD_BITS*axis +: COORD_BITS]))
-                      - 18'(signed'(query[COORD_BITS*axis +: COORD_BITS]))
+                      - 18'(signed'(in_query[COORD_BITS*axis +: COORD_BITS]))
                       + 18'(radius);
-      upper[axis]     = 18'(signed'(query[COORD_BITS*axis +: COORD_BITS]))
+      upper[axis]     = 18'(signed'(in_query[COORD_BITS*axis +: COORD_BITS]))
                       - 18'(signed'(in_point[COORD_BITS*axis +: COORD_BITS]))
                       + 18'(radius);
       near[axis]      = !lower[axis][17] && !upper[axis][17];
@@ -74,12 +71,19 @@ module kdc_lane_distance
   // Stage 2: squares
   // ---------------------------------------------------------------------------
 
-  logic                   second_valid;
-  logic [1:0]             second_context;
-  logic [SLOT_BITS-1:0]   second_slot;
-  logic                   second_last;
-  logic                   second_near;
-  logic [SQUARE_BITS-1:0] second_square [3];
+  logic                      second_valid;
+  logic [1:0]                second_context;
+  logic [SLOT_BITS-1:0]      second_slot;
+  logic                      second_last;
+  logic                      second_near;
+  logic [SQUARE_BITS-1:0]    second_square [3];
+  logic [MAGNITUDE_BITS-1:0] square_operand [3];
+  logic [SQUARE_BITS-1:0]    radius_square;
+
+  // While the lane takes new settings no test runs, and the x squarer makes r^2.
+  assign square_operand[0] = load_radius ? radius : first_magnitude[0];
+  assign square_operand[1] = first_magnitude[1];
+  assign square_operand[2] = first_magnitude[2];
 
   // ---------------------------------------------------------------------------
   // Stage 3: sum of squares against r^2 in carry-save form
@@ -115,6 +119,12 @@ module kdc_lane_distance
   assign margin_carry    = {margin_majority[MARGIN_BITS-2:0], 1'b1};
   assign margin          = margin_sum + margin_carry + MARGIN_BITS'(1);
 
+  always_ff @(posedge clk) begin
+    if (load_radius) begin
+      radius_square <= second_square[0];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Pipeline registers
   // ---------------------------------------------------------------------------
@@ -147,7 +157,7 @@ module kdc_lane_distance
       out_hit        <= second_near && !margin[MARGIN_BITS-1];
       for (int axis = 0; axis < 3; axis++) begin
         first_magnitude[axis] <= magnitude[axis];
-        second_square[axis]   <= first_magnitude[axis] * first_magnitude[axis];
+        second_square[axis]   <= square_operand[axis] * square_operand[axis];
       end
     end
   end

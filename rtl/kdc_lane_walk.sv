@@ -101,6 +101,9 @@ module kdc_lane_walk
   logic [1:0]            leaf_request [CONTEXTS];
   logic [1:0]            leaf_response [CONTEXTS];
   logic [COORD_BITS-1:0] split_copy [1:31];
+  logic                  copy_held;
+  logic [4:0]            copy_held_index;
+  logic [COORD_BITS-1:0] copy_held_split;
 
   logic [CONTEXTS-1:0]   idle;
   logic [CONTEXTS-1:0]   step_request;
@@ -158,7 +161,7 @@ module kdc_lane_walk
     end
   end
 
-  assign issue_ready = config_ready && (idle != '0);
+  assign issue_ready = config_ready && !copy_held && (idle != '0);
   assign issue_take  = issue_valid && issue_ready;
 
   assign root.kind  = depth == 4'd0 ? KIND_LEAF : KIND_LOCAL;
@@ -171,9 +174,21 @@ module kdc_lane_walk
   // Level copy
   // ---------------------------------------------------------------------------
 
+  // The broadcast reaches every lane, so it is registered here before the
+  // decode that fans out to the table.
   always_ff @(posedge clk) begin
-    if (copy_valid && copy_index != 5'd0) begin
-      split_copy[copy_index] <= copy_split;
+    if (rst) begin
+      copy_held <= 1'b0;
+    end else begin
+      copy_held <= copy_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_held_index <= copy_index;
+    copy_held_split <= copy_split;
+    if (copy_held && copy_held_index != 5'd0) begin
+      split_copy[copy_held_index] <= copy_held_split;
     end
   end
 
@@ -284,15 +299,19 @@ module kdc_lane_walk
   // Node requests: a split result goes straight out, others queue by context
   // ---------------------------------------------------------------------------
 
-  logic       node_free;
+  logic       node_full;
   logic       exec_node_request;
   logic       queue_node_request;
   logic       node_any;
   logic [1:0] node_grant;
+  logic       node_write;
+  logic [NODE_BITS+1:0] node_entry;
 
-  assign node_free          = !node_req_valid || node_req_ready;
-  assign exec_node_request  = exec_valid && exec_kind == KIND_REMOTE && node_free;
-  assign queue_node_request = node_free && !exec_node_request && node_any;
+  assign exec_node_request  = exec_valid && exec_kind == KIND_REMOTE && !node_full;
+  assign queue_node_request = !node_full && !exec_node_request && node_any;
+  assign node_write         = exec_node_request || queue_node_request;
+  assign node_entry         = exec_node_request ? {next_node.heap[NODE_BITS-1:0], exec_context}
+                            :                     {current[node_grant].heap[NODE_BITS-1:0], node_grant};
 
   kdc_lane_arbiter #(.WIDTH(CONTEXTS)) u_node_arbiter (
     .clk     (clk),
@@ -303,38 +322,28 @@ module kdc_lane_walk
     .grant   (node_grant)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      node_req_valid <= 1'b0;
-    end else if (exec_node_request || queue_node_request) begin
-      node_req_valid <= 1'b1;
-    end else if (node_req_ready) begin
-      node_req_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (exec_node_request) begin
-      node_req_index <= next_node.heap[NODE_BITS-1:0];
-      node_req_tag   <= exec_context;
-    end else if (queue_node_request) begin
-      node_req_index <= current[node_grant].heap[NODE_BITS-1:0];
-      node_req_tag   <= node_grant;
-    end
-  end
+  kdc_lane_queue #(.WIDTH(NODE_BITS + 2)) u_node_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .write      (node_write),
+    .write_data (node_entry),
+    .full       (node_full),
+    .valid      (node_req_valid),
+    .ready      (node_req_ready),
+    .data       ({node_req_index, node_req_tag})
+  );
 
   // ---------------------------------------------------------------------------
   // Point requests: one word a cycle while the buffer has room
   // ---------------------------------------------------------------------------
 
-  logic       point_free;
+  logic       point_full;
   logic       point_issue;
   logic       point_any;
   logic [1:0] point_grant;
   logic       point_half;
 
-  assign point_free  = !point_req_valid || point_req_ready;
-  assign point_issue = point_free && buffer_credit && point_any;
+  assign point_issue = !point_full && buffer_credit && point_any;
   assign point_half  = !leaf_request[point_grant][0];
 
   kdc_lane_arbiter #(.WIDTH(CONTEXTS)) u_point_arbiter (
@@ -346,22 +355,16 @@ module kdc_lane_walk
     .grant   (point_grant)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      point_req_valid <= 1'b0;
-    end else if (point_issue) begin
-      point_req_valid <= 1'b1;
-    end else if (point_req_ready) begin
-      point_req_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (point_issue) begin
-      point_req_word <= {leaf_index[point_grant], point_half};
-      point_req_tag  <= {point_grant, point_half};
-    end
-  end
+  kdc_lane_queue #(.WIDTH(WORD_BITS + 3)) u_point_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .write      (point_issue),
+    .write_data ({leaf_index[point_grant], point_half, point_grant, point_half}),
+    .full       (point_full),
+    .valid      (point_req_valid),
+    .ready      (point_req_ready),
+    .data       ({point_req_word, point_req_tag})
+  );
 
   assign word_request = point_issue;
   assign word_context = point_grant;

@@ -40,6 +40,7 @@ MODEL
 files=(
   "$root/rtl/kdc_pkg.sv"
   "$root/rtl/kdc_lane_arbiter.sv"
+  "$root/rtl/kdc_lane_queue.sv"
   "$root/rtl/kdc_lane_config.sv"
   "$root/rtl/kdc_lane_walk.sv"
   "$root/rtl/kdc_lane_buffer.sv"
@@ -67,6 +68,8 @@ case $simulator in
     ;;
 esac
 
-tail -n 1 "$work/run.log" | grep -q '^BENCH PASS' || exit 1
-grep -q -E 'BENCH FAIL|%Error|Assertion failed|ERROR' "$work/run.log" && exit 1
+grep -E '^BENCH' "$work/run.log" | tail -n 1 | grep -q '^BENCH PASS' || exit 1
+if grep -q -E 'BENCH FAIL|%Error|Assertion failed|ERROR' "$work/run.log"; then
+  exit 1
+fi
 exit 0
