@@ -33,6 +33,7 @@ DEFAULTS = {
     "fetch_latency":    4,     # query point fetch, grant to issue
     "done_latency":     2,     # completion detection
     "seed_latency":     3,     # seed search, plus one per full bitmap word skipped
+    "open_clusters":    1,
     "lookahead":        1,
     "lookahead_max":    16,    # contexts on look-ahead at once
     "table_entries":    4,
@@ -118,7 +119,7 @@ def query_programs(tree, radius):
 
 class Context:
     __slots__ = ("lane", "busy", "lookahead", "slot", "steps", "pc", "ready", "node_bank", "leaf",
-                 "leaf_words", "words_out", "done_at", "last_test", "issued")
+                 "leaf_words", "words_out", "done_at", "last_test", "issued", "cluster")
 
     def __init__(self, lane):
         self.lane = lane
@@ -135,6 +136,7 @@ class Expander:
         self.lanes = params["lanes"]
         self.contexts = [[Context(lane) for _ in range(params["contexts"])] for lane in range(self.lanes)]
         self.stats = collections.Counter()
+        self.output = []
 
     def run(self, limit=2000000):
         params = self.params
@@ -160,7 +162,6 @@ class Expander:
         fetch_inflight = collections.deque()
         issue_queue = collections.deque()
         reserved = 0
-        normal_active = 0
         lookahead_active = 0
         table = {}
         lookahead_pending = set()
@@ -173,12 +174,27 @@ class Expander:
         labels_out = 0
         label_total = self.tree.count
 
-        cluster_open = False
-        cluster_members = None
-        done_at = None
+        # open clusters: union-find over cluster numbers, work counted per root
+        parent = {}
+        work = {}
+        members = {}
+        owner = [-1] * model.SLOTS
+        open_roots = set()
+        closing = []
+
+        def find(cluster):
+            while parent[cluster] != cluster:
+                parent[cluster] = parent[parent[cluster]]
+                cluster = parent[cluster]
+            return cluster
+
+        def add_work(cluster, amount):
+            work[find(cluster)] += amount
+
         search_at = params["seed_latency"]
         seed_ptr = 0
         seeds_left = True
+        next_cluster = 0
         cycle = 0
 
         def free_contexts():
@@ -194,19 +210,33 @@ class Expander:
                     seeds_left = False
                 else:
                     seed = seed_ptr
+                    cluster = next_cluster
+                    next_cluster += 1
+                    parent[cluster] = cluster
+                    members[cluster] = []
+                    work[cluster] = 0
+                    open_roots.add(cluster)
                     stats["clusters"] += 1
                     for slot in [slot for slot in table if slot <= seed]:
                         entry = table.pop(slot)
                         if slot == seed and not entry[1]:
                             stats["seed_from_table"] += 1
                             for word, mask in entry[0]:
-                                dispatcher_ops.append(("table", word, mask, seed))
+                                dispatcher_ops.append(("table", word, mask, seed, cluster))
+                                work[cluster] += 1
                             break
                     else:
-                        dispatcher_ops.append(("seed", seed >> 6, 1 << (seed & 63), seed))
+                        dispatcher_ops.append(("seed", seed >> 6, 1 << (seed & 63), seed, cluster))
+                        work[cluster] += 1
+                    # the seed is claimed at once so that the next search passes it
+                    visited[seed] = True
+                    owner[seed] = cluster
+                    members[cluster].append(seed)
+                    if seed in table:
+                        del table[seed]
                     lookahead_ptr = max(lookahead_ptr, seed + 1)
-                    cluster_open = True
-                    cluster_members = []
+                    if len(open_roots) < params["open_clusters"]:
+                        search_at = cycle + params["seed_latency"]
 
             # walkers
             for lane in range(lanes):
@@ -289,8 +319,8 @@ class Expander:
                     context.leaf[3] -= 1
                     context.leaf[4] = max(context.leaf[4], cycle + params["point_latency"])
                 elif requester == lanes:
-                    slot, lookahead = fetch_queue.popleft()
-                    fetch_inflight.append((cycle + params["fetch_latency"], slot, lookahead))
+                    slot, lookahead, cluster = fetch_queue.popleft()
+                    fetch_inflight.append((cycle + params["fetch_latency"], slot, lookahead, cluster))
                     stats["fetch_reads"] += 1
                 else:
                     label_fetch.popleft()
@@ -315,7 +345,9 @@ class Expander:
                             word = leaf[0] >> 4
                             for hit_word, mask in context.words_out:
                                 if hit_word == word:
-                                    lane_out[lane].append((cycle + params["test_latency"], hit_word, mask, context))
+                                    lane_out[lane].append((cycle + params["test_latency"], hit_word, mask,
+                                                           context.cluster))
+                                    add_work(context.cluster, 1)
                         if context.pc == len(context.steps):
                             context.done_at = cycle + params["test_latency"]
                     break
@@ -331,7 +363,7 @@ class Expander:
                             lookahead_pending.discard(context.slot)
                             words = context.words_out
                             if len(words) == 1 and words[0][1] == 1 << (context.slot & 63):
-                                dispatcher_ops.append(("isolate", words[0][0], words[0][1], context.slot))
+                                dispatcher_ops.append(("isolate", words[0][0], words[0][1], context.slot, None))
                             elif not visited[context.slot] and len(table) < params["table_entries"]:
                                 table[context.slot] = (words[:params["table_words"]], len(words) > params["table_words"])
                                 stats["table_entries"] += 1
@@ -340,7 +372,7 @@ class Expander:
                             else:
                                 stats["lookahead_dropped"] += 1
                         else:
-                            normal_active -= 1
+                            add_work(context.cluster, -1)
                             stats["query_cycles"] += cycle - context.issued
 
             # visited test-and-set, one per cycle
@@ -351,16 +383,17 @@ class Expander:
                 for offset in range(lanes):
                     lane = (visit_rr + offset) % lanes
                     if lane_out[lane] and lane_out[lane][0][0] <= cycle:
-                        _, word, mask, _ = lane_out[lane].popleft()
-                        operation = ("push", word, mask, None)
+                        _, word, mask, cluster = lane_out[lane].popleft()
+                        operation = ("push", word, mask, None, cluster)
                         visit_rr = (lane + 1) % lanes
                         break
             if operation is not None:
-                kind, word, mask, slot = operation
+                kind, word, mask, slot, cluster = operation
                 stats["visited_ops"] += 1
                 base = word << 6
                 pushed = []
                 bits = mask
+                root = find(cluster) if cluster is not None else None
                 while bits:
                     low = bits & -bits
                     position = base + low.bit_length() - 1
@@ -370,26 +403,36 @@ class Expander:
                         pushed.append(position)
                         if position in table:
                             del table[position]
+                    elif root is not None and owner[position] >= 0:
+                        other = find(owner[position])
+                        if other != root and other in open_roots:
+                            # clusters that touch are merged
+                            stats["merges"] += 1
+                            parent[other] = root
+                            work[root] += work.pop(other)
+                            members[root].extend(members.pop(other))
+                            open_roots.discard(other)
                 if kind == "isolate":
                     if pushed:
                         stats["isolated_by_lookahead"] += 1
                         label_queue.append((cycle + params["visit_latency"], pushed))
-                elif kind == "table":
-                    if slot in pushed:
-                        pushed.remove(slot)
-                        cluster_members.append(slot)
-                    cluster_members.extend(pushed)
-                    pushed_pending.append((cycle + params["visit_latency"], pushed))
                 else:
-                    cluster_members.extend(pushed)
-                    pushed_pending.append((cycle + params["visit_latency"], pushed))
+                    if kind in ("seed", "table") and slot in pushed:
+                        pushed.remove(slot)
+                    if kind == "seed":
+                        pushed.insert(0, slot)
+                    for position in pushed:
+                        owner[position] = root
+                    members[root].extend(position for position in pushed if position != slot)
+                    work[root] += len(pushed) - 1
+                    pushed_pending.append((cycle + params["visit_latency"], pushed, root))
 
             # frontier writes
             budget = params["push_rate"]
             while budget and pushed_pending and pushed_pending[0][0] <= cycle:
-                _, slots = pushed_pending[0]
+                _, slots, cluster = pushed_pending[0]
                 while budget and slots:
-                    frontier.append((cycle + params["frontier_latency"], slots.pop(0)))
+                    frontier.append((cycle + params["frontier_latency"], slots.pop(0), cluster))
                     budget -= 1
                 if not slots:
                     pushed_pending.popleft()
@@ -397,10 +440,9 @@ class Expander:
             # dispatcher: pop, look-ahead, issue
             free = free_contexts()
             if frontier and frontier[0][0] <= cycle and free - reserved > 0:
-                _, slot = frontier.popleft()
-                fetch_queue.append((slot, False))
+                _, slot, cluster = frontier.popleft()
+                fetch_queue.append((slot, False, cluster))
                 reserved += 1
-                normal_active += 1
                 stats["queries"] += 1
             elif (params["lookahead"] and not frontier and not pushed_pending and free - reserved > 0
                   and lookahead_active < params["lookahead_max"] and lookahead_ptr < model.SLOTS
@@ -412,16 +454,16 @@ class Expander:
                     slot = lookahead_ptr
                     lookahead_ptr += 1
                     lookahead_pending.add(slot)
-                    fetch_queue.append((slot, True))
+                    fetch_queue.append((slot, True, None))
                     reserved += 1
                     lookahead_active += 1
                     stats["lookahead_queries"] += 1
 
             if fetch_inflight and fetch_inflight[0][0] <= cycle:
-                _, slot, lookahead = fetch_inflight.popleft()
-                issue_queue.append((slot, lookahead))
+                _, slot, lookahead, cluster = fetch_inflight.popleft()
+                issue_queue.append((slot, lookahead, cluster))
             if issue_queue:
-                slot, lookahead = issue_queue[0]
+                slot, lookahead, cluster = issue_queue[0]
                 best = None
                 for lane in range(lanes):
                     idle = [context for context in self.contexts[lane] if not context.busy]
@@ -434,6 +476,7 @@ class Expander:
                     steps, words = programs[slot]
                     context.busy = True
                     context.lookahead = lookahead
+                    context.cluster = cluster
                     context.slot = slot
                     context.steps = steps
                     context.pc = 0
@@ -446,27 +489,24 @@ class Expander:
                     context.issued = cycle
 
             # cluster completion
-            if cluster_open and done_at is None:
-                quiet = (normal_active == 0 and not dispatcher_ops and not pushed_pending and not frontier
-                         and not any(lane_out[lane] for lane in range(lanes)))
-                if quiet:
-                    done_at = cycle + params["done_latency"]
-            if done_at is not None and cycle >= done_at:
-                done_at = None
-                cluster_open = False
-                label_queue.append((cycle, cluster_members))
-                cluster_members = None
-                skipped = 0
-                probe = seed_ptr
-                while probe < model.SLOTS and visited[probe]:
-                    probe += 1
-                skipped = (probe >> 6) - (seed_ptr >> 6)
-                search_at = cycle + params["seed_latency"] + skipped
+            for root in list(open_roots):
+                if work[root] == 0:
+                    open_roots.discard(root)
+                    closing.append((cycle + params["done_latency"], root))
+            while closing and closing[0][0] <= cycle:
+                _, root = closing.pop(0)
+                label_queue.append((cycle, members.pop(root)))
+                if search_at is None and seeds_left:
+                    probe = seed_ptr
+                    while probe < model.SLOTS and visited[probe]:
+                        probe += 1
+                    search_at = cycle + params["seed_latency"] + (probe >> 6) - (seed_ptr >> 6)
 
             # label unit
             if label_current is None and label_queue and label_queue[0][0] <= cycle:
-                _, members = label_queue.popleft()
-                label_current = list(members)
+                _, cluster_slots = label_queue.popleft()
+                label_current = list(cluster_slots)
+                self.output.append(sorted(cluster_slots))
             if label_current and len(label_fetch) + len(label_data) < params["label_outstanding"]:
                 label_fetch.append(label_current.pop(0))
             if label_data and label_data[0] <= cycle:
@@ -478,8 +518,6 @@ class Expander:
             cycle += 1
             if labels_out == label_total:
                 break
-            if (not seeds_left and not cluster_open and done_at is None and labels_out == label_total):
-                break
 
         stats["cycles"] = cycle
         return cycle
@@ -490,16 +528,18 @@ class Expander:
 # ------------------------------------------------------------------------------
 
 def breadth_levels(tree, programs):
-    """Breadth-first levels summed over the clusters of a sector."""
+    """Breadth-first levels of clusters of two or more points: summed, and the deepest."""
     visited = [point < 0 for point in tree.slot_point]
     levels = 0
+    deepest = 0
     for seed in range(model.SLOTS):
         if visited[seed]:
             continue
         visited[seed] = True
         layer = [seed]
+        depth = 0
         while layer:
-            levels += 1
+            depth += 1
             following = []
             for slot in layer:
                 for word, mask in programs[slot][1]:
@@ -508,7 +548,10 @@ def breadth_levels(tree, programs):
                             visited[(word << 6) + bit] = True
                             following.append((word << 6) + bit)
             layer = following
-    return levels
+        if depth > 1:
+            levels += depth
+            deepest = max(deepest, depth)
+    return levels, deepest
 
 
 def expand_sector(points, radius, params):
@@ -516,9 +559,11 @@ def expand_sector(points, radius, params):
     expander = Expander(tree, radius, params)
     cycles = expander.run()
     assert expander.stats["cycles"] < 2000000, "expander did not finish"
+    reference = sorted(sorted(members) for members in model.cluster_tree(tree, radius))
+    assert sorted(expander.output) == reference, "cycle model clusters differ from the reference model"
     stats = expander.stats
     stats["points"] = tree.count
-    stats["levels"] = breadth_levels(tree, expander.programs)
+    stats["levels"], stats["deepest"] = breadth_levels(tree, expander.programs)
     return cycles, stats
 
 
@@ -568,6 +613,7 @@ def describe(name, cases, params):
         "clusters": total["clusters"] / sectors,
         "bank_use": total["bank_busy"] / (params["banks"] * sum(expansions)),
         "levels": total["levels"] / sectors,
+        "deepest": total["deepest"] / sectors,
         "query_latency": total["query_cycles"] / queries,
         "stats": total,
     }
@@ -625,20 +671,30 @@ def write_record(path, rows, sizes, variants, params, command):
                  f"({workload['sector_cycles']:.0f} cycles).")
     lines.append("")
     lines.append("Expansion with one open cluster is bound by latency, not by the banks. Each breadth-first level")
-    lines.append("of a cluster waits for the queries of the level before it, so a sector needs at least its summed")
-    lines.append("levels times the query latency. The table below gives both for each sector.")
+    lines.append("of a cluster waits for the queries of the level before it, so the time grows with the summed")
+    lines.append("levels of all clusters of two or more points, and even unlimited open clusters wait for the")
+    lines.append("deepest cluster's levels. The table below gives the levels and the mean latency of a normal")
+    lines.append("query, issue to retirement. Their product exceeds the expansion time, because the first queries")
+    lines.append("of a level start before the last of the level before it end, but it has the same order.")
     lines.append("")
-    lines.extend(rst_table(("Sector", "breadth levels", "query latency", "levels x latency", "expansion"),
-                           [(row["name"], f"{row['levels']:.0f}", f"{row['query_latency']:.0f}",
-                             f"{row['levels'] * row['query_latency']:.0f}", f"{row['expansion_cycles']:.0f}")
+    lines.extend(rst_table(("Sector", "summed levels", "deepest cluster", "query latency", "summed x latency",
+                            "expansion"),
+                           [(row["name"], f"{row['levels']:.0f}", f"{row['deepest']:.0f}",
+                             f"{row['query_latency']:.0f}", f"{row['levels'] * row['query_latency']:.0f}",
+                             f"{row['expansion_cycles']:.0f}")
                             for row in rows]))
     lines.append("")
     if variants:
         lines.append("The workload was also run with single parameters changed, as listed below.")
         lines.append("")
-        lines.extend(rst_table(("Change", "sector_cycles", "query latency"),
-                               [(change, f"{row['sector_cycles']:.0f}", f"{row['query_latency']:.0f}")
+        lines.extend(rst_table(("Change", "sector_cycles", "expansion", "query latency", "bank use"),
+                               [(change, f"{row['sector_cycles']:.0f}", f"{row['expansion_cycles']:.0f}",
+                                 f"{row['query_latency']:.0f}", f"{100 * row['bank_use']:.0f}%")
                                 for change, row in variants]))
+        lines.append("")
+        lines.append("Open clusters above one are modelled with an owner per slot and a merge, free of cost, when a")
+        lines.append("query of one open cluster hits a point that another has claimed. A new seed is searched")
+        lines.append("whenever fewer than that many clusters are open.")
         lines.append("")
     lines.append("2. Word reads per test")
     lines.append("----------------------")
@@ -716,7 +772,8 @@ def main():
         print(f"FIGURE word_reads_per_test_{count} {value:.3f}")
         print(f"FIGURE build_cycles_{count} {build}")
     variants = []
-    for change in ("lookahead=0", "node_cycles=3", "local_cycles=2"):
+    for change in ("lookahead=0", "node_cycles=3", "local_cycles=2", "open_clusters=2", "open_clusters=4",
+                   "open_clusters=8", "open_clusters=16", "open_clusters=32"):
         name, value = change.split("=")
         varied = dict(params)
         varied[name] = int(value)
