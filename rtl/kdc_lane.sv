@@ -95,6 +95,7 @@ module kdc_lane
   logic [CONTEXTS-1:0]                   query_lookahead;
   logic [CONTEXTS-1:0]                   walk_done;
   logic [CONTEXTS-1:0]                   active;
+  logic                                  copy_pending;
   logic                                  flush_valid;
   logic [1:0]                            flush_context;
   logic                                  stack_ce;
@@ -141,6 +142,7 @@ module kdc_lane
     .query_lookahead (query_lookahead),
     .walk_done       (walk_done),
     .active          (active),
+    .copy_pending    (copy_pending),
     .flush_valid     (flush_valid),
     .flush_context   (flush_context),
     .stack_ce        (stack_ce),
@@ -246,7 +248,8 @@ module kdc_lane
   );
 
   // Settings that differ from the lane's copy open the clock at once, so the
-  // leaf size table and r^2 are rebuilt before the next issue.
-  assign busy = (active != '0) || hit_valid || !config_ready || config_changed;
+  // leaf size table and r^2 are rebuilt before the next issue. The last copied
+  // split is written one cycle after its broadcast.
+  assign busy = (active != '0) || hit_valid || copy_pending || !config_ready || config_changed;
 
 endmodule

@@ -30,16 +30,18 @@ module kdc_lane_buffer
 
   // Every word in flight holds an entry from its request on, so a returning
   // word always finds room and the response port needs no ready.
-  localparam int DEPTH = 4;
+  localparam int DEPTH         = 6;
+  localparam int POINTER_BITS  = $clog2(DEPTH);
+  localparam int COUNT_BITS    = $clog2(DEPTH + 1);
 
   logic [6*COORD_BITS-1:0] entry_point [DEPTH];
   logic [1:0]              entry_context [DEPTH];
   logic [WORD_BITS-1:0]    entry_word [DEPTH];
   logic [1:0]              entry_slots [DEPTH];
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
-  logic [2:0]              count;
-  logic [2:0]              reserved;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   reserved;
   logic                    part;
 
   // ---------------------------------------------------------------------------
@@ -79,9 +81,9 @@ module kdc_lane_buffer
   assign head_slots = entry_slots[read_pointer];
   assign second     = part || head_slots == 2'b10;
   assign last       = part || head_slots != 2'b11;
-  assign take       = !hold && count != 3'd0;
+  assign take       = !hold && count != '0;
   assign pop        = take && last;
-  assign credit     = reserved < 3'(DEPTH);
+  assign credit     = reserved < COUNT_BITS'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,18 +95,18 @@ module kdc_lane_buffer
       test_valid    <= 1'b0;
     end else begin
       if (point_rsp_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      count    <= count + 3'(point_rsp_valid) - 3'(pop);
-      reserved <= reserved + 3'(word_request) - 3'(pop);
+      count    <= count + COUNT_BITS'(point_rsp_valid) - COUNT_BITS'(pop);
+      reserved <= reserved + COUNT_BITS'(word_request) - COUNT_BITS'(pop);
       if (take) begin
         part <= !last;
       end
       if (!hold) begin
-        test_valid <= count != 3'd0;
+        test_valid <= count != '0;
       end
     end
   end
@@ -125,7 +127,7 @@ module kdc_lane_buffer
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (rst)
-    point_rsp_valid |-> count < 3'(DEPTH));
+    point_rsp_valid |-> count < COUNT_BITS'(DEPTH));
 
   assert property (@(posedge clk) disable iff (rst)
     word_request |-> credit);

@@ -54,6 +54,7 @@ module kdc_lane_walk
   output logic [CONTEXTS-1:0]                   query_lookahead,
   output logic [CONTEXTS-1:0]                   walk_done,
   output logic [CONTEXTS-1:0]                   active,
+  output logic                                  copy_pending,
   input  logic                                  flush_valid,
   input  logic [1:0]                            flush_context,
 
@@ -161,7 +162,8 @@ module kdc_lane_walk
     end
   end
 
-  assign issue_ready = config_ready && !copy_held && (idle != '0);
+  assign issue_ready  = config_ready && !copy_held && (idle != '0);
+  assign copy_pending = copy_held;
   assign issue_take  = issue_valid && issue_ready;
 
   assign root.kind  = depth == 4'd0 ? KIND_LEAF : KIND_LOCAL;

@@ -50,9 +50,29 @@ module lane_tb;
   logic                    hit_lookahead;
   logic [SLOT_BITS-1:0]    hit_slot;
   logic                    busy;
+  int                      gated_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!gate_open) begin
+      gated_cycles <= gated_cycles + 1;
+    end
+  end
+
+  // The lane runs behind a clock gate that opens on busy, an issue, the copy
+  // broadcast or reset, as in the expander.
+  logic gate_open;
+  logic lane_clk;
+
+  always_latch begin
+    if (!clk) begin
+      gate_open = rst || busy || issue_valid || copy_valid;
+    end
+  end
+
+  assign lane_clk = clk && gate_open;
 
   kdc_lane dut (
-    .clk             (clk),
+    .clk             (lane_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .radius          (radius),
@@ -246,6 +266,8 @@ module lane_tb;
   // ---------------------------------------------------------------------------
 
   int          cycle;
+  int          latency_low;
+  int          latency_high;
   int          node_ready_percent;
   int          point_ready_percent;
   int          hit_ready_percent;
@@ -350,7 +372,7 @@ module lane_tb;
         node_busy[node_req_tag]    = 1'b1;
         node_index[node_req_tag]   = int'(node_req_index);
         node_accept[node_req_tag]  = cycle;
-        node_latency[node_req_tag] = pick(memory_state, 3, 8);
+        node_latency[node_req_tag] = pick(memory_state, latency_low, latency_high);
         node_due[node_req_tag]     = cycle + node_latency[node_req_tag];
       end
       if (point_req_valid && point_req_ready) begin
@@ -364,7 +386,7 @@ module lane_tb;
         tests = tests + int'(slot_valid[2 * point_req_word]) + int'(slot_valid[2 * point_req_word + 1]);
         point_busy[point_req_tag] = 1'b1;
         point_word[point_req_tag] = int'(point_req_word);
-        point_due[point_req_tag]  = cycle + pick(memory_state, 3, 8);
+        point_due[point_req_tag]  = cycle + pick(memory_state, latency_low, latency_high);
       end
 
       // one node response a cycle, any due tag
@@ -607,6 +629,12 @@ module lane_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("latency_low=%d", latency_low)) begin
+      latency_low = 3;
+    end
+    if (!$value$plusargs("latency_high=%d", latency_high)) begin
+      latency_high = 8;
+    end
     scene_state         = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     memory_state        = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     cycle               = 0;
@@ -661,6 +689,8 @@ module lane_tb;
     run_sector("d5-mid", 100, 350, 200, 100, 0);
 
     // node reads below level 5
+    make_points(200, 300, 5, -4000, 4000);
+    run_sector("sparse", 200, 300, 40, 100, 99);
     make_points(129, 400, 5, -5000, 5000);
     run_sector("d6", 129, 400, 200, 100, 0);
     node_ready_percent  = 70;
@@ -687,7 +717,7 @@ module lane_tb;
     $display("node reads %0d, point reads %0d, tests %0d, hit words %0d", node_reads, point_reads, tests, words_seen);
     $display("node visit below level 5: %0d of %0d chained visits within 5 cycles, fastest %0d",
              five_cycle_visits, chained_visits, fastest_visit);
-    $display("all four contexts busy in %0d cycles", full_cycles);
+    $display("all four contexts busy in %0d cycles, lane clock off in %0d cycles", full_cycles, gated_cycles);
     if (full_cycles == 0) begin
       fail("the four contexts were never busy together");
     end
