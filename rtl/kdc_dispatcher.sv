@@ -832,26 +832,11 @@ module kdc_dispatcher #(
         entry_state[e] <= ENTRY_FREE;
     end else begin
       for (int e = 0; e < LOOKAHEADS; e++) begin
-        if (select_scan && entry_allocate == ENTRY_BITS'(e)) begin
-          entry_state[e]      <= ENTRY_ISSUED;
-          entry_slot[e]       <= scan_candidate;
-          entry_count[e]      <= 3'd0;
-          entry_incomplete[e] <= 1'b0;
-        end
+        if (select_scan && entry_allocate == ENTRY_BITS'(e))
+          entry_state[e] <= ENTRY_ISSUED;
 
-        if (decode_store && decode_entry == ENTRY_BITS'(e)) begin
-          if (!decode_isolated) begin
-            if (entry_count[e] == 3'd4) begin
-              entry_incomplete[e] <= 1'b1;
-            end else begin
-              entry_word[e][entry_count[e][1:0]] <= decode_word;
-              entry_mask[e][entry_count[e][1:0]] <= decode_mask;
-              entry_count[e]                     <= entry_count[e] + 3'd1;
-            end
-          end
-          if (decode_last)
-            entry_state[e] <= decode_isolated ? ENTRY_FREE : ENTRY_CHECK;
-        end
+        if (decode_store && decode_last && decode_entry == ENTRY_BITS'(e))
+          entry_state[e] <= decode_isolated ? ENTRY_FREE : ENTRY_CHECK;
 
         if (check_return && check_entry == ENTRY_BITS'(e) && entry_state[e] == ENTRY_CHECK
             && entry_slot[e] == {res_word, result_bit})
@@ -863,6 +848,26 @@ module kdc_dispatcher #(
         // a slot pushed by the open cluster makes its look-ahead result stale
         if (push_valid && entry_slot[e] == push_slot)
           entry_state[e] <= ENTRY_FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LOOKAHEADS; e++) begin
+      if (select_scan && entry_allocate == ENTRY_BITS'(e)) begin
+        entry_slot[e]       <= scan_candidate;
+        entry_count[e]      <= 3'd0;
+        entry_incomplete[e] <= 1'b0;
+      end
+
+      if (decode_store && !decode_isolated && decode_entry == ENTRY_BITS'(e)) begin
+        if (entry_count[e] == 3'd4) begin
+          entry_incomplete[e] <= 1'b1;
+        end else begin
+          entry_word[e][entry_count[e][1:0]] <= decode_word;
+          entry_mask[e][entry_count[e][1:0]] <= decode_mask;
+          entry_count[e]                     <= entry_count[e] + 3'd1;
+        end
       end
     end
   end

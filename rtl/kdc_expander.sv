@@ -84,6 +84,24 @@ module kdc_expander #(
     end
   end
 
+  // Lanes run on their own clock through the level copy and two cycles past
+  // it, so that a lane may register the broadcast before it reports busy.
+  logic       copy_phase;
+  logic [1:0] copy_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_phase <= 1'b0;
+      copy_tail  <= 2'd0;
+    end else begin
+      copy_tail <= {copy_tail[0], copy_done};
+      if (accept_start)
+        copy_phase <= 1'b1;
+      else if (copy_tail[1])
+        copy_phase <= 1'b0;
+    end
+  end
+
   assign expand_done = !active;
   assign busy        = active || clear_busy;
 
@@ -130,7 +148,7 @@ module kdc_expander #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     kdc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (lane_busy[l] || issue_valid[l] || copy_valid || rst),
+      .enable    (lane_busy[l] || issue_valid[l] || copy_phase || rst),
       .scan_en   (scan_en),
       .gated_clk (lane_clk[l])
     );

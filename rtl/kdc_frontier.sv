@@ -181,6 +181,14 @@ module kdc_frontier (
 
   assign log_req_ready  = !log_wait && !log_rsp_pending;
 
+  logic read_load_pop;
+  logic read_load_log;
+  logic log_from_tail;
+
+  assign read_load_pop = (!read_valid || read_issue) && pop_needs_read;
+  assign read_load_log = (!read_valid || read_issue) && log_needs_read && !read_load_pop;
+  assign log_from_tail = {1'b0, log_req_word} == tail[11:3];
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
       read_valid      <= 1'b0;
@@ -194,44 +202,59 @@ module kdc_frontier (
       read_return   <= read_issue;
       log_rsp_valid <= 1'b0;
 
-      if (read_issue)
+      if (read_load_pop || read_load_log)
+        read_valid <= 1'b1;
+      else if (read_issue)
         read_valid <= 1'b0;
 
-      if ((!read_valid || read_issue) && pop_needs_read) begin
-        read_valid    <= 1'b1;
-        read_address  <= head[10:3];
-        read_for_log  <= 1'b0;
+      if (read_load_pop)
         pop_read_wait <= 1'b1;
-      end else if ((!read_valid || read_issue) && log_needs_read) begin
-        read_valid      <= 1'b1;
-        read_address    <= log_word;
-        read_for_log    <= 1'b1;
+
+      if (read_load_log) begin
         log_wait        <= 1'b0;
         log_rsp_pending <= 1'b1;
       end
 
       if (log_req_valid && log_req_ready) begin
-        if ({1'b0, log_req_word} == tail[11:3]) begin
+        if (log_from_tail)
           log_rsp_valid <= 1'b1;
-          log_rsp_data  <= tail_word;
-        end else begin
+        else
           log_wait <= 1'b1;
-          log_word <= log_req_word;
-        end
       end
 
       if (read_return && read_return_log) begin
         log_rsp_valid   <= 1'b1;
-        log_rsp_data    <= sram_rdata;
         log_rsp_pending <= 1'b0;
       end
 
       if (read_return && !read_return_log) begin
         pop_word_valid <= 1'b1;
-        pop_word       <= read_return_address;
-        pop_word_data  <= sram_rdata;
         pop_read_wait  <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load_pop) begin
+      read_address <= head[10:3];
+      read_for_log <= 1'b0;
+    end else if (read_load_log) begin
+      read_address <= log_word;
+      read_for_log <= 1'b1;
+    end
+
+    if (log_req_valid && log_req_ready) begin
+      log_word <= log_req_word;
+      if (log_from_tail)
+        log_rsp_data <= tail_word;
+    end
+
+    if (read_return && read_return_log)
+      log_rsp_data <= sram_rdata;
+
+    if (read_return && !read_return_log) begin
+      pop_word      <= read_return_address;
+      pop_word_data <= sram_rdata;
     end
   end
 

@@ -35,7 +35,7 @@ sources=(
     tests/unit/expander/tb_expander.sv
 )
 
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_FLAGS:-} \
     --top-module tb_expander -Mdir "$work" -o tb_expander "${sources[@]}" > "$work/build.log" 2>&1 \
     || { tail -40 "$work/build.log"; exit 1; }
 

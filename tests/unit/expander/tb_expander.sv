@@ -4,9 +4,11 @@
 
 `timescale 1ns/1ps
 
-module tb_expander;
+module tb_expander #(
+  parameter int LANES      = 8,
+  parameter int LOOKAHEADS = 8
+);
 
-  localparam int LANES      = 8;
   localparam int SLOTS      = 2048;
   localparam int MAX_CASES  = 64;
   localparam int WATCHDOG   = 400000;
@@ -46,7 +48,7 @@ module tb_expander;
   logic                 expand_done;
   logic                 busy;
 
-  kdc_expander #(.LANES(LANES)) dut (
+  kdc_expander #(.LANES(LANES), .LOOKAHEADS(LOOKAHEADS)) dut (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (1'b0),
@@ -532,6 +534,12 @@ module tb_expander;
   int stat_frontier_waiting;
   int stat_issues;
   int stat_bank_busy;
+  int issue_time [SLOTS];
+  longint stat_latency;
+  int stat_latency_count;
+  int push_time [SLOTS];
+  longint stat_push_to_issue;
+  int stat_push_count;
   int lookahead_issued;
   int isolated_events;
   logic        last_op_valid;
@@ -580,6 +588,19 @@ module tb_expander;
       stat_issues <= stat_issues + (|(dut.issue_valid & dut.issue_ready));
       stat_bank_busy <= stat_bank_busy + $countones(dut.point_bank_ce);
     end
+    if (|(dut.issue_valid & dut.issue_ready) && !dut.issue_lookahead)
+      issue_time[dut.issue_slot] <= cycle;
+    if (dut.u_dispatcher.decode_valid && dut.u_dispatcher.decode_move && dut.u_dispatcher.decode_last
+        && !dut.u_dispatcher.decode_lookahead) begin
+      stat_latency <= stat_latency + (cycle - issue_time[dut.u_dispatcher.decode_slot]);
+      stat_latency_count <= stat_latency_count + 1;
+    end
+    if (dut.u_frontier.push_stage && !dut.u_frontier.push_skip)
+      push_time[dut.u_frontier.push_stage_slot] <= cycle;
+    if (|(dut.issue_valid & dut.issue_ready) && !dut.issue_lookahead && dut.issue_slot != dut.u_dispatcher.seed_slot) begin
+      stat_push_to_issue <= stat_push_to_issue + (cycle - push_time[dut.issue_slot]);
+      stat_push_count <= stat_push_count + 1;
+    end
     if (dut.u_dispatcher.select_scan)
       lookahead_issued <= lookahead_issued + 1;
     if (dut.u_dispatcher.isolate_go)
@@ -623,6 +644,10 @@ module tb_expander;
     stat_frontier_waiting <= 0;
     stat_issues <= 0;
     stat_bank_busy <= 0;
+    stat_latency <= 0;
+    stat_latency_count <= 0;
+    stat_push_to_issue <= 0;
+    stat_push_count <= 0;
     lookahead_issued <= 0;
     isolated_events  <= 0;
 
@@ -671,6 +696,9 @@ module tb_expander;
     if (stats)
       $display("  cycles %0d lanes full %0d queue empty %0d queue blocked %0d pop valid %0d frontier waiting %0d issues %0d bank reads %0d",
                stat_cycles, stat_lanes_full, stat_queue_empty, stat_queue_blocked, stat_pop_valid, stat_frontier_waiting, stat_issues, stat_bank_busy);
+    if (stats)
+      $display("  normal queries %0d mean latency issue to last word %0d, push to issue %0d",
+               stat_latency_count, stat_latency / (stat_latency_count + 1), stat_push_to_issue / (stat_push_count + 1));
     if (cases[number].name == "workload_0")
       $display("FIGURE expander_cycles %0d", label_cycles);
     errors += case_errors;
