@@ -13,30 +13,6 @@ seed=${2:-1}
 work=$root/build/lane
 mkdir -p "$work"
 
-# Behavioural stack memory with the wrapper's ports: read data the cycle
-# after the access, held until the next one.
-cat > "$work/kdc_sram_stack.sv" <<'MODEL'
-module kdc_sram_stack (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        ce,
-  input  logic        we,
-  input  logic [5:0]  addr,
-  input  logic [27:0] wdata,
-  output logic [27:0] rdata
-);
-  logic [27:0] memory [64];
-  always_ff @(posedge clk) begin
-    if (ce && we) begin
-      memory[addr] <= wdata;
-    end
-    if (ce && !we) begin
-      rdata <= memory[addr];
-    end
-  end
-endmodule
-MODEL
-
 files=(
   "$root/rtl/kdc_pkg.sv"
   "$root/rtl/kdc_lane_arbiter.sv"
@@ -47,7 +23,10 @@ files=(
   "$root/rtl/kdc_lane_distance.sv"
   "$root/rtl/kdc_lane_collect.sv"
   "$root/rtl/kdc_lane.sv"
-  "$work/kdc_sram_stack.sv"
+  "$root/rtl/kdc_sram_stack.sv"
+  "$root/rtl/kdc_clock_gate.sv"
+  "$root/tb/macros/fakeram7_64x28.sv"
+  "$root/tb/macros/ICGx1_ASAP7_75t_R.sv"
   "$root/tests/unit/lane/lane_tb.sv"
 )
 
