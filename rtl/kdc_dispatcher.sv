@@ -4,7 +4,8 @@
 
 module kdc_dispatcher #(
   parameter int LANES      = 8,
-  parameter int LOOKAHEADS = 8
+  parameter int LOOKAHEADS = 8,
+  parameter int STORED     = 4
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -39,13 +40,13 @@ module kdc_dispatcher #(
   output logic [4:0]              op_word,
   output logic [63:0]             op_mask,
   output logic                    op_write,
-  output logic [11:0]             op_tag,
+  output logic [12:0]             op_tag,
   input  logic                    res_valid,
   output logic                    res_ready,
   input  logic [4:0]              res_word,
   input  logic [63:0]             res_bits,
   input  logic                    res_full,
-  input  logic [11:0]             res_tag,
+  input  logic [12:0]             res_tag,
   input  logic                    visited_idle,
 
   output logic                    mask_valid,
@@ -72,9 +73,10 @@ module kdc_dispatcher #(
 );
 
   localparam int ENTRY_BITS  = (LOOKAHEADS > 1) ? $clog2(LOOKAHEADS) : 1;
+  localparam int STORED_BITS = (STORED > 1) ? $clog2(STORED) : 1;
   localparam int ISSUE_DEPTH = 4;
 
-  // operation tag {kind, aux, bit}
+  // operation tag {kind, entry or probe owner, bit}
   localparam logic [1:0] KIND_PUSH    = 2'd0;
   localparam logic [1:0] KIND_PROBE   = 2'd1;
   localparam logic [1:0] KIND_ISOLATE = 2'd2;
@@ -109,8 +111,9 @@ module kdc_dispatcher #(
   logic [10:0] entry_slot       [LOOKAHEADS];
   logic [2:0]  entry_count      [LOOKAHEADS];
   logic        entry_incomplete [LOOKAHEADS];
-  logic [4:0]  entry_word       [LOOKAHEADS][4];
-  logic [63:0] entry_mask       [LOOKAHEADS][4];
+  logic        entry_pushed     [LOOKAHEADS];
+  logic [4:0]  entry_word       [LOOKAHEADS][STORED];
+  logic [63:0] entry_mask       [LOOKAHEADS][STORED];
 
   logic [LOOKAHEADS-1:0] entry_free;
   logic                  entry_free_any;
@@ -246,7 +249,7 @@ module kdc_dispatcher #(
   logic [4:0]            decode_op_word;
   logic [63:0]           decode_op_mask;
   logic                  decode_op_write;
-  logic [11:0]           decode_op_tag;
+  logic [12:0]           decode_op_tag;
   logic                  decode_op_go;
 
   always_comb begin
@@ -268,18 +271,18 @@ module kdc_dispatcher #(
     decode_op_word  = decode_word;
     decode_op_mask  = decode_mask;
     decode_op_write = 1'b1;
-    decode_op_tag   = {KIND_PUSH, 4'd0, 6'd0};
+    decode_op_tag   = {KIND_PUSH, 5'd0, 6'd0};
     if (decode_valid && !decode_lookahead) begin
       decode_op_want = 1'b1;
     end else if (decode_valid && decode_hit && decode_last) begin
       decode_op_want = 1'b1;
       if (decode_isolated) begin
-        decode_op_tag = {KIND_ISOLATE, 4'd0, decode_slot[5:0]};
+        decode_op_tag = {KIND_ISOLATE, 5'd0, decode_slot[5:0]};
       end else begin
         decode_op_word  = decode_slot[10:6];
         decode_op_mask  = 64'd1 << decode_slot[5:0];
         decode_op_write = 1'b0;
-        decode_op_tag   = {KIND_CHECK, 4'(decode_entry), decode_slot[5:0]};
+        decode_op_tag   = {KIND_CHECK, 5'(decode_entry), decode_slot[5:0]};
       end
     end
   end
@@ -292,7 +295,7 @@ module kdc_dispatcher #(
   logic [4:0]  command_word;
   logic [63:0] command_mask;
   logic        command_write;
-  logic [11:0] command_tag;
+  logic [12:0] command_tag;
   logic        command_go;
   logic        command_free;
 
@@ -324,9 +327,9 @@ module kdc_dispatcher #(
   logic [ENTRY_BITS-1:0] check_entry;
   logic [5:0]  result_bit;
 
-  assign result_kind  = res_tag[11:10];
+  assign result_kind  = res_tag[12:11];
   assign result_bit   = res_tag[5:0];
-  assign check_entry  = ENTRY_BITS'(res_tag[9:6]);
+  assign check_entry  = ENTRY_BITS'(res_tag[10:6]);
   assign result_any   = res_bits != 64'd0;
   assign isolate_want = res_valid && result_kind == KIND_ISOLATE && result_any;
   assign mask_valid   = res_valid && result_kind == KIND_PUSH && result_any;
@@ -406,6 +409,7 @@ module kdc_dispatcher #(
 
   logic        select_seed;
   logic        select_pop;
+  logic        select_reuse;
   logic        select_scan;
   logic        scan_allowed;
 
@@ -421,9 +425,9 @@ module kdc_dispatcher #(
   assign fetch_req_word  = fetch_slot[10:1];
 
   assign select_seed = fetch_load_ok && state == SEED_QUERY;
-  assign select_pop  = fetch_load_ok && !select_seed && pop_valid;
+  assign select_pop  = fetch_load_ok && !select_seed && pop_valid && !pop_reusable;
   assign select_scan = fetch_load_ok && !select_seed && !pop_valid && scan_allowed;
-  assign pop_ready   = select_pop;
+  assign pop_ready   = select_pop || select_reuse;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -506,6 +510,59 @@ module kdc_dispatcher #(
   end
 
   // ---------------------------------------------------------------------------
+  // Reuse of finished look-ahead results at pop
+  // ---------------------------------------------------------------------------
+
+  // A popped slot whose look-ahead query finished with all its hit words
+  // stored replays those words instead of querying again.
+  logic [LOOKAHEADS-1:0] pop_match;
+  logic                  pop_match_any;
+  logic [ENTRY_BITS-1:0] pop_entry;
+  logic                  pop_reusable;
+  logic                  pop_drop;
+  logic                  reuse_busy;
+  logic [ENTRY_BITS-1:0] reuse_entry;
+  logic [STORED_BITS-1:0] reuse_index;
+  logic                  reuse_load;
+  logic                  reuse_done;
+
+  always_comb begin
+    for (int e = 0; e < LOOKAHEADS; e++)
+      pop_match[e] = entry_state[e] != ENTRY_FREE && entry_slot[e] == pop_slot;
+  end
+
+  kdc_first_set #(.WIDTH(LOOKAHEADS)) u_pop_entry (
+    .bits  (pop_match),
+    .any   (pop_match_any),
+    .index (pop_entry)
+  );
+
+  assign pop_reusable = pop_match_any && entry_state[pop_entry] == ENTRY_VALID && !entry_incomplete[pop_entry];
+  assign select_reuse = pop_valid && pop_reusable && !reuse_busy;
+  assign pop_drop     = select_pop && pop_match_any;
+  assign reuse_done   = reuse_load && 3'(reuse_index) + 3'd1 == entry_count[reuse_entry];
+
+  always_ff @(posedge clk) begin
+    if (rst || go) begin
+      reuse_busy <= 1'b0;
+    end else begin
+      if (select_reuse)
+        reuse_busy <= 1'b1;
+      else if (reuse_done)
+        reuse_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_reuse) begin
+      reuse_entry <= pop_entry;
+      reuse_index <= '0;
+    end else if (reuse_load) begin
+      reuse_index <= reuse_index + STORED_BITS'(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Outstanding work
   // ---------------------------------------------------------------------------
 
@@ -513,19 +570,22 @@ module kdc_dispatcher #(
   // resolved, and one per further hit word or replayed word in flight.
   logic [11:0] outstanding;
   logic        replay_load;
-  logic [1:0]  outstanding_up;
+  logic [2:0]  outstanding_up;
   logic        normal_word_go;
   logic [1:0]  outstanding_down;
+  logic        outstanding_release;
 
   assign normal_word_go   = decode_op_go && !decode_lookahead && !decode_last;
-  assign outstanding_up   = 2'(select_seed || select_pop) + 2'(replay_load) + 2'(normal_word_go);
-  assign outstanding_down = 2'(result_resolve) + 2'(mask_done);
+  assign outstanding_up      = 3'(select_seed || select_pop || select_reuse) + 3'(replay_load || reuse_load)
+                             + 3'(normal_word_go);
+  assign outstanding_down    = 2'(result_resolve) + 2'(mask_done);
+  assign outstanding_release = reuse_done;
 
   always_ff @(posedge clk) begin
     if (rst || go)
       outstanding <= 12'd0;
     else
-      outstanding <= outstanding + 12'(outstanding_up) - 12'(outstanding_down);
+      outstanding <= outstanding + 12'(outstanding_up) - 12'(outstanding_down) - 12'(outstanding_release);
   end
 
   // ---------------------------------------------------------------------------
@@ -651,7 +711,7 @@ module kdc_dispatcher #(
   logic [ENTRY_BITS-1:0] seed_entry;
   logic [1:0]            seed_entry_state;
   logic [ENTRY_BITS-1:0] replay_entry;
-  logic [1:0]            replay_index;
+  logic [STORED_BITS-1:0] replay_index;
   logic                  seed_free;
   logic                  seed_probe_go;
 
@@ -677,7 +737,8 @@ module kdc_dispatcher #(
   assign seed_entry_state = entry_state[seed_entry];
   assign seed_probe_go    = state == SEED_SEARCH && search_any && command_free;
   assign replay_load      = state == SEED_REPLAY && command_free;
-  assign scan_probe_go    = scan_probe_want && command_free && !seed_probe_go && !replay_load;
+  assign reuse_load       = reuse_busy && command_free && !seed_probe_go && !replay_load;
+  assign scan_probe_go    = scan_probe_want && command_free && !seed_probe_go && !replay_load && !reuse_load;
 
   always_comb begin
     seed_free = 1'b0;
@@ -774,9 +835,9 @@ module kdc_dispatcher #(
     if (state == SEED_LOOKUP) begin
       cluster_start <= frontier_tail;
       replay_entry  <= seed_entry;
-      replay_index  <= 2'd0;
+      replay_index  <= '0;
     end else if (replay_load) begin
-      replay_index <= replay_index + 2'd1;
+      replay_index <= replay_index + STORED_BITS'(1);
     end
   end
 
@@ -790,7 +851,7 @@ module kdc_dispatcher #(
     if (rst) begin
       command_valid <= 1'b0;
     end else begin
-      if (seed_probe_go || replay_load || scan_probe_go)
+      if (seed_probe_go || replay_load || reuse_load || scan_probe_go)
         command_valid <= 1'b1;
       else if (command_go)
         command_valid <= 1'b0;
@@ -802,17 +863,22 @@ module kdc_dispatcher #(
       command_word  <= search_word;
       command_mask  <= 64'd0;
       command_write <= 1'b0;
-      command_tag   <= {KIND_PROBE, 4'd0, 6'd0};
+      command_tag   <= {KIND_PROBE, 5'd0, 6'd0};
     end else if (replay_load) begin
       command_word  <= entry_word[replay_entry][replay_index];
       command_mask  <= entry_mask[replay_entry][replay_index];
       command_write <= 1'b1;
-      command_tag   <= {KIND_PUSH, 4'd0, 6'd0};
+      command_tag   <= {KIND_PUSH, 5'd0, 6'd0};
+    end else if (reuse_load) begin
+      command_word  <= entry_word[reuse_entry][reuse_index];
+      command_mask  <= entry_mask[reuse_entry][reuse_index];
+      command_write <= 1'b1;
+      command_tag   <= {KIND_PUSH, 5'd0, 6'd0};
     end else if (scan_probe_go) begin
       command_word  <= scan_pointer[10:6];
       command_mask  <= 64'd0;
       command_write <= 1'b0;
-      command_tag   <= {KIND_PROBE, 4'd1, 6'd0};
+      command_tag   <= {KIND_PROBE, 5'd1, 6'd0};
     end
   end
 
@@ -828,25 +894,35 @@ module kdc_dispatcher #(
 
   always_ff @(posedge clk) begin
     if (rst || go) begin
-      for (int e = 0; e < LOOKAHEADS; e++)
-        entry_state[e] <= ENTRY_FREE;
+      for (int e = 0; e < LOOKAHEADS; e++) begin
+        entry_state[e]  <= ENTRY_FREE;
+        entry_pushed[e] <= 1'b0;
+      end
     end else begin
       for (int e = 0; e < LOOKAHEADS; e++) begin
-        if (select_scan && entry_allocate == ENTRY_BITS'(e))
-          entry_state[e] <= ENTRY_ISSUED;
+        if (select_scan && entry_allocate == ENTRY_BITS'(e)) begin
+          entry_state[e]  <= ENTRY_ISSUED;
+          entry_pushed[e] <= 1'b0;
+        end
+
+        // a slot taken into the open cluster keeps its look-ahead result for its pop
+        if (push_valid && entry_state[e] != ENTRY_FREE && entry_slot[e] == push_slot)
+          entry_pushed[e] <= 1'b1;
 
         if (decode_store && decode_last && decode_entry == ENTRY_BITS'(e))
           entry_state[e] <= decode_isolated ? ENTRY_FREE : ENTRY_CHECK;
 
         if (check_return && check_entry == ENTRY_BITS'(e) && entry_state[e] == ENTRY_CHECK
             && entry_slot[e] == {res_word, result_bit})
-          entry_state[e] <= res_bits[result_bit] ? ENTRY_FREE : ENTRY_VALID;
+          entry_state[e] <= (res_bits[result_bit] && !entry_pushed[e]) ? ENTRY_FREE : ENTRY_VALID;
 
         if ((seed_free && seed_entry == ENTRY_BITS'(e)) || (replay_done && replay_entry == ENTRY_BITS'(e)))
           entry_state[e] <= ENTRY_FREE;
 
-        // a slot pushed by the open cluster makes its look-ahead result stale
-        if (push_valid && entry_slot[e] == push_slot)
+        if ((pop_drop && pop_entry == ENTRY_BITS'(e)) || (reuse_done && reuse_entry == ENTRY_BITS'(e)))
+          entry_state[e] <= ENTRY_FREE;
+
+        if (state == SEED_CLOSE && entry_pushed[e])
           entry_state[e] <= ENTRY_FREE;
       end
     end
@@ -861,11 +937,11 @@ module kdc_dispatcher #(
       end
 
       if (decode_store && !decode_isolated && decode_entry == ENTRY_BITS'(e)) begin
-        if (entry_count[e] == 3'd4) begin
+        if (entry_count[e] == 3'(STORED)) begin
           entry_incomplete[e] <= 1'b1;
         end else begin
-          entry_word[e][entry_count[e][1:0]] <= decode_word;
-          entry_mask[e][entry_count[e][1:0]] <= decode_mask;
+          entry_word[e][STORED_BITS'(entry_count[e])] <= decode_word;
+          entry_mask[e][STORED_BITS'(entry_count[e])] <= decode_mask;
           entry_count[e]                     <= entry_count[e] + 3'd1;
         end
       end

@@ -4,7 +4,8 @@
 
 module kdc_expander #(
   parameter int LANES      = 8,
-  parameter int LOOKAHEADS = 8
+  parameter int LOOKAHEADS = 8,
+  parameter int STORED     = 4
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -265,13 +266,13 @@ module kdc_expander #(
   logic [4:0]  op_word;
   logic [63:0] op_mask;
   logic        op_write;
-  logic [11:0] op_tag;
+  logic [12:0] op_tag;
   logic        res_valid;
   logic        res_ready;
   logic [4:0]  res_word;
   logic [63:0] res_bits;
   logic        res_full;
-  logic [11:0] res_tag;
+  logic [12:0] res_tag;
   logic        visited_idle;
 
   logic        mask_valid;
@@ -304,7 +305,8 @@ module kdc_expander #(
 
   kdc_dispatcher #(
     .LANES      (LANES),
-    .LOOKAHEADS (LOOKAHEADS)
+    .LOOKAHEADS (LOOKAHEADS),
+    .STORED     (STORED)
   ) u_dispatcher (
     .clk             (clk),
     .rst             (rst),
@@ -364,7 +366,7 @@ module kdc_expander #(
     .event_slot      (event_slot)
   );
 
-  kdc_visited #(.TAG_BITS(12)) u_visited (
+  kdc_visited #(.TAG_BITS(13)) u_visited (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),

@@ -6,7 +6,8 @@
 
 module tb_expander #(
   parameter int LANES      = 8,
-  parameter int LOOKAHEADS = 8
+  parameter int LOOKAHEADS = 8,
+  parameter int STORED     = 4
 );
 
   localparam int SLOTS      = 2048;
@@ -48,7 +49,7 @@ module tb_expander #(
   logic                 expand_done;
   logic                 busy;
 
-  kdc_expander #(.LANES(LANES), .LOOKAHEADS(LOOKAHEADS)) dut (
+  kdc_expander #(.LANES(LANES), .LOOKAHEADS(LOOKAHEADS), .STORED(STORED)) dut (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (1'b0),
