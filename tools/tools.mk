@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# tools.mk  commands of the synthesis, layout and check tools
+# -----------------------------------------------------------------------------
+
+SYNTHESIS   ?= gatesyn
+LAYOUT      ?= laypnr
+SIMULATOR   ?= poppy
+EQUIVALENCE ?= eqcheck
+THREADS     ?= 8
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# $(1): set-up file, $(2): output folder
+define run_synthesis
+	mkdir -p $(2)
+	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(TOP) $(RTL_FILES) > $(2)/log.txt 2>&1 \
+	  || { tail -20 $(2)/log.txt; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# $(1): stage script, $(2): stage folder
+define run_layout
+	mkdir -p $(2)
+	FLOW_BUILD=$(BUILD) $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2)/log.txt 2>&1 \
+	  || { tail -20 $(2)/log.txt; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below.
+# $(1): set-up file, $(2): synthesis folder, $(3): equivalence folder
+define run_equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	cp -r $(2)/kdc.v $(2)/stages $(3)/in/
+	libraries=$$(sed -n 's/^set \(slow\|macro\)_libs *{\(.*\)}/\2/p' $(1) | tr '\n' ' '); \
+	$(SYNTHESIS) ref --top $(TOP) -G LANES=8 $$(printf -- '--lib %s ' $$libraries) -o $(3)/in/ref.v $(RTL_FILES) \
+	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }; \
+	quoted=$$(printf "'%s', " $$libraries | sed 's/, $$//'); \
+	sed "s|@LIBRARIES@|$$quoted|" tools/eqcheck.yaml > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+endef
