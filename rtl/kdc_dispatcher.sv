@@ -410,6 +410,10 @@ module kdc_dispatcher #(
   logic        select_seed;
   logic        select_pop;
   logic        select_reuse;
+  logic        pop_reusable;
+  logic        popped_valid;
+  logic [10:0] popped_slot;
+  logic        pop_accept;
   logic        select_scan;
   logic        scan_allowed;
 
@@ -425,9 +429,29 @@ module kdc_dispatcher #(
   assign fetch_req_word  = fetch_slot[10:1];
 
   assign select_seed = fetch_load_ok && state == SEED_QUERY;
-  assign select_pop  = fetch_load_ok && !select_seed && pop_valid && !pop_reusable;
-  assign select_scan = fetch_load_ok && !select_seed && !pop_valid && scan_allowed;
-  assign pop_ready   = select_pop || select_reuse;
+  assign select_pop  = fetch_load_ok && !select_seed && popped_valid && !pop_reusable;
+  assign select_scan = fetch_load_ok && !select_seed && !popped_valid && !pop_valid && scan_allowed;
+
+  // Popped slots wait one cycle in a register, where they are looked up among
+  // the look-ahead entries; the lookup stays off the frontier's handshake.
+  assign pop_ready  = !popped_valid || select_pop || select_reuse;
+  assign pop_accept = pop_valid && pop_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || go) begin
+      popped_valid <= 1'b0;
+    end else begin
+      if (pop_accept)
+        popped_valid <= 1'b1;
+      else if (select_pop || select_reuse)
+        popped_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_accept)
+      popped_slot <= pop_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -447,7 +471,7 @@ module kdc_dispatcher #(
       fetch_slot      <= seed_slot;
       fetch_lookahead <= 1'b0;
     end else if (select_pop) begin
-      fetch_slot      <= pop_slot;
+      fetch_slot      <= popped_slot;
       fetch_lookahead <= 1'b0;
     end else if (select_scan) begin
       fetch_slot      <= scan_candidate;
@@ -518,7 +542,6 @@ module kdc_dispatcher #(
   logic [LOOKAHEADS-1:0] pop_match;
   logic                  pop_match_any;
   logic [ENTRY_BITS-1:0] pop_entry;
-  logic                  pop_reusable;
   logic                  pop_drop;
   logic                  reuse_busy;
   logic [ENTRY_BITS-1:0] reuse_entry;
@@ -528,7 +551,7 @@ module kdc_dispatcher #(
 
   always_comb begin
     for (int e = 0; e < LOOKAHEADS; e++)
-      pop_match[e] = entry_state[e] != ENTRY_FREE && entry_slot[e] == pop_slot;
+      pop_match[e] = entry_state[e] != ENTRY_FREE && entry_slot[e] == popped_slot;
   end
 
   kdc_first_set #(.WIDTH(LOOKAHEADS)) u_pop_entry (
@@ -538,7 +561,7 @@ module kdc_dispatcher #(
   );
 
   assign pop_reusable = pop_match_any && entry_state[pop_entry] == ENTRY_VALID && !entry_incomplete[pop_entry];
-  assign select_reuse = pop_valid && pop_reusable && !reuse_busy;
+  assign select_reuse = popped_valid && pop_reusable && !reuse_busy;
   assign pop_drop     = select_pop && pop_match_any;
   assign reuse_done   = reuse_load && 3'(reuse_index) + 3'd1 == entry_count[reuse_entry];
 
@@ -576,8 +599,7 @@ module kdc_dispatcher #(
   logic        outstanding_release;
 
   assign normal_word_go   = decode_op_go && !decode_lookahead && !decode_last;
-  assign outstanding_up      = 3'(select_seed || select_pop || select_reuse) + 3'(replay_load || reuse_load)
-                             + 3'(normal_word_go);
+  assign outstanding_up      = 3'(select_seed) + 3'(pop_accept) + 3'(replay_load || reuse_load) + 3'(normal_word_go);
   assign outstanding_down    = 2'(result_resolve) + 2'(mask_done);
   assign outstanding_release = reuse_done;
 

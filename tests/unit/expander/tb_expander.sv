@@ -535,6 +535,9 @@ module tb_expander #(
   int stat_frontier_waiting;
   int stat_issues;
   int stat_bank_busy;
+  int stat_reuse;
+  int stat_drop_issued;
+  int stat_drop_other;
   int issue_time [SLOTS];
   longint stat_latency;
   int stat_latency_count;
@@ -602,6 +605,12 @@ module tb_expander #(
       stat_push_to_issue <= stat_push_to_issue + (cycle - push_time[dut.issue_slot]);
       stat_push_count <= stat_push_count + 1;
     end
+    if (dut.u_dispatcher.select_reuse)
+      stat_reuse <= stat_reuse + 1;
+    if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] == 1)
+      stat_drop_issued <= stat_drop_issued + 1;
+    if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] != 1)
+      stat_drop_other <= stat_drop_other + 1;
     if (dut.u_dispatcher.select_scan)
       lookahead_issued <= lookahead_issued + 1;
     if (dut.u_dispatcher.isolate_go)
@@ -645,6 +654,9 @@ module tb_expander #(
     stat_frontier_waiting <= 0;
     stat_issues <= 0;
     stat_bank_busy <= 0;
+    stat_reuse <= 0;
+    stat_drop_issued <= 0;
+    stat_drop_other <= 0;
     stat_latency <= 0;
     stat_latency_count <= 0;
     stat_push_to_issue <= 0;
@@ -698,8 +710,9 @@ module tb_expander #(
       $display("  cycles %0d lanes full %0d queue empty %0d queue blocked %0d pop valid %0d frontier waiting %0d issues %0d bank reads %0d",
                stat_cycles, stat_lanes_full, stat_queue_empty, stat_queue_blocked, stat_pop_valid, stat_frontier_waiting, stat_issues, stat_bank_busy);
     if (stats)
-      $display("  normal queries %0d mean latency issue to last word %0d, push to issue %0d",
-               stat_latency_count, stat_latency / (stat_latency_count + 1), stat_push_to_issue / (stat_push_count + 1));
+      $display("  normal queries %0d mean latency issue to last word %0d, push to issue %0d, reused %0d, dropped in flight %0d, dropped other %0d",
+               stat_latency_count, stat_latency / (stat_latency_count + 1), stat_push_to_issue / (stat_push_count + 1),
+               stat_reuse, stat_drop_issued, stat_drop_other);
     if (cases[number].name == "workload_0")
       $display("FIGURE expander_cycles %0d", label_cycles);
     errors += case_errors;
