@@ -536,6 +536,10 @@ module tb_expander #(
   int stat_issues;
   int stat_bank_busy;
   int stat_reuse;
+  int same_cycle_hits;
+  int incomplete_entries;
+  int seed_replays;
+  int seed_discards;
   int stat_drop_issued;
   int stat_drop_other;
   int issue_time [SLOTS];
@@ -607,6 +611,22 @@ module tb_expander #(
     end
     if (dut.u_dispatcher.select_reuse)
       stat_reuse <= stat_reuse + 1;
+    for (int a = 0; a < LANES; a++)
+      for (int b = a + 1; b < LANES; b++)
+        if (dut.hit_valid[a] && dut.hit_valid[b] && !dut.hit_lookahead[a] && !dut.hit_lookahead[b]
+            && dut.hit_word[a] == dut.hit_word[b] && (dut.hit_mask[a] & dut.hit_mask[b]) != 0)
+          same_cycle_hits <= same_cycle_hits + 1;
+    if (dut.u_dispatcher.decode_store && !dut.u_dispatcher.decode_isolated
+        && dut.u_dispatcher.entry_count[dut.u_dispatcher.decode_entry] == 3'(STORED)
+        && !dut.u_dispatcher.entry_incomplete[dut.u_dispatcher.decode_entry])
+      incomplete_entries <= incomplete_entries + 1;
+    if (dut.u_dispatcher.state == 4'd3 && dut.u_dispatcher.seed_match_any
+        && dut.u_dispatcher.seed_entry_state == 2'd3) begin
+      if (dut.u_dispatcher.entry_incomplete[dut.u_dispatcher.seed_entry])
+        seed_discards <= seed_discards + 1;
+      else
+        seed_replays <= seed_replays + 1;
+    end
     if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] == 1)
       stat_drop_issued <= stat_drop_issued + 1;
     if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] != 1)
@@ -655,6 +675,10 @@ module tb_expander #(
     stat_issues <= 0;
     stat_bank_busy <= 0;
     stat_reuse <= 0;
+    same_cycle_hits <= 0;
+    incomplete_entries <= 0;
+    seed_replays <= 0;
+    seed_discards <= 0;
     stat_drop_issued <= 0;
     stat_drop_other <= 0;
     stat_latency <= 0;
@@ -713,6 +737,9 @@ module tb_expander #(
       $display("  normal queries %0d mean latency issue to last word %0d, push to issue %0d, reused %0d, dropped in flight %0d, dropped other %0d",
                stat_latency_count, stat_latency / (stat_latency_count + 1), stat_push_to_issue / (stat_push_count + 1),
                stat_reuse, stat_drop_issued, stat_drop_other);
+    if (stats)
+      $display("  overlapping hit words offered in one cycle %0d, look-ahead entries over %0d words %0d, seeds from stored words %0d, stored words discarded at a seed %0d",
+               same_cycle_hits, STORED, incomplete_entries, seed_replays, seed_discards);
     if (cases[number].name == "workload_0")
       $display("FIGURE expander_cycles %0d", label_cycles);
     errors += case_errors;
