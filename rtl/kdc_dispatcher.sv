@@ -432,8 +432,8 @@ module kdc_dispatcher #(
   assign select_pop  = fetch_load_ok && !select_seed && popped_valid && !pop_reusable;
   assign select_scan = fetch_load_ok && !select_seed && !popped_valid && !pop_valid && scan_allowed;
 
-  // Popped slots wait one cycle in a register, where they are looked up among
-  // the look-ahead entries; the lookup stays off the frontier's handshake.
+  // Popped slots wait one cycle in a register and are looked up among the
+  // look-ahead entries there, which keeps the lookup off the frontier's ready.
   assign pop_ready  = !popped_valid || select_pop || select_reuse;
   assign pop_accept = pop_valid && pop_ready;
 

@@ -76,8 +76,8 @@ module kdc_frontier (
   // Push stage
   // ---------------------------------------------------------------------------
 
-  // A slot equal to the open seed is logged but never popped: the seed's own
-  // query is issued by the dispatcher, not from the queue.
+  // A slot equal to the open seed is logged but never popped, because the
+  // dispatcher issues the seed's own query itself.
   logic        push_skip;
   logic        push_last;
   logic        push_stage;
