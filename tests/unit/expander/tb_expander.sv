@@ -20,6 +20,10 @@ module tb_expander #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  int   cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
   always #0.5 clk = ~clk;
 
@@ -579,72 +583,94 @@ module tb_expander #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dut.u_visited.s0_valid && last_op_valid && dut.u_visited.s0_write
-        && last_op_word == dut.u_visited.s0_word && (last_op_mask & dut.u_visited.s0_mask) != 0)
-      same_word_pairs <= same_word_pairs + 1;
-    last_op_valid <= dut.u_visited.s0_valid && dut.u_visited.s0_write;
-    last_op_word  <= dut.u_visited.s0_word;
-    last_op_mask  <= dut.u_visited.s0_mask;
-    if (!dut.expand_done) begin
-      stat_cycles <= stat_cycles + 1;
-      stat_lanes_full <= stat_lanes_full + (dut.issue_ready == 0);
-      stat_queue_empty <= stat_queue_empty + (dut.u_dispatcher.queue_head == dut.u_dispatcher.queue_fill);
-      stat_queue_blocked <= stat_queue_blocked + (dut.issue_valid != 0 && (dut.issue_valid & dut.issue_ready) == 0);
-      stat_pop_valid <= stat_pop_valid + dut.pop_valid;
-      stat_frontier_waiting <= stat_frontier_waiting + (!dut.pop_valid && dut.u_frontier.head != dut.u_frontier.tail);
-      stat_issues <= stat_issues + (|(dut.issue_valid & dut.issue_ready));
-      stat_bank_busy <= stat_bank_busy + $countones(dut.point_bank_ce);
+  bit statistics_clear = 1'b0;
+
+  always @(posedge clk) begin
+    if (statistics_clear) begin
+      stat_cycles <= 0;
+      stat_lanes_full <= 0;
+      stat_queue_empty <= 0;
+      stat_queue_blocked <= 0;
+      stat_pop_valid <= 0;
+      stat_frontier_waiting <= 0;
+      stat_issues <= 0;
+      stat_bank_busy <= 0;
+      stat_reuse <= 0;
+      same_cycle_hits <= 0;
+      incomplete_entries <= 0;
+      seed_replays <= 0;
+      seed_discards <= 0;
+      same_word_pairs <= 0;
+      lookahead_issued <= 0;
+      isolated_events <= 0;
+      stat_latency <= 0;
+      stat_latency_count <= 0;
+      stat_push_to_issue <= 0;
+      stat_push_count <= 0;
+      stat_drop_issued <= 0;
+      stat_drop_other <= 0;
+    end else begin
+      if (dut.u_visited.s0_valid && last_op_valid && dut.u_visited.s0_write
+          && last_op_word == dut.u_visited.s0_word && (last_op_mask & dut.u_visited.s0_mask) != 0)
+        same_word_pairs <= same_word_pairs + 1;
+      last_op_valid <= dut.u_visited.s0_valid && dut.u_visited.s0_write;
+      last_op_word  <= dut.u_visited.s0_word;
+      last_op_mask  <= dut.u_visited.s0_mask;
+      if (!dut.expand_done) begin
+        stat_cycles <= stat_cycles + 1;
+        stat_lanes_full <= stat_lanes_full + (dut.issue_ready == 0);
+        stat_queue_empty <= stat_queue_empty + (dut.u_dispatcher.queue_head == dut.u_dispatcher.queue_fill);
+        stat_queue_blocked <= stat_queue_blocked + (dut.issue_valid != 0 && (dut.issue_valid & dut.issue_ready) == 0);
+        stat_pop_valid <= stat_pop_valid + dut.pop_valid;
+        stat_frontier_waiting <= stat_frontier_waiting + (!dut.pop_valid && dut.u_frontier.head != dut.u_frontier.tail);
+        stat_issues <= stat_issues + (|(dut.issue_valid & dut.issue_ready));
+        stat_bank_busy <= stat_bank_busy + $countones(dut.point_bank_ce);
+      end
+      if (|(dut.issue_valid & dut.issue_ready) && !dut.issue_lookahead)
+        issue_time[dut.issue_slot] <= cycle;
+      if (dut.u_dispatcher.decode_valid && dut.u_dispatcher.decode_move && dut.u_dispatcher.decode_last
+          && !dut.u_dispatcher.decode_lookahead) begin
+        stat_latency <= stat_latency + (cycle - issue_time[dut.u_dispatcher.decode_slot]);
+        stat_latency_count <= stat_latency_count + 1;
+      end
+      if (dut.u_frontier.push_stage && !dut.u_frontier.push_skip)
+        push_time[dut.u_frontier.push_stage_slot] <= cycle;
+      if (|(dut.issue_valid & dut.issue_ready) && !dut.issue_lookahead && dut.issue_slot != dut.u_dispatcher.seed_slot) begin
+        stat_push_to_issue <= stat_push_to_issue + (cycle - push_time[dut.issue_slot]);
+        stat_push_count <= stat_push_count + 1;
+      end
+      if (dut.u_dispatcher.select_reuse)
+        stat_reuse <= stat_reuse + 1;
+      for (int a = 0; a < LANES; a++)
+        for (int b = a + 1; b < LANES; b++)
+          if (dut.hit_valid[a] && dut.hit_valid[b] && !dut.hit_lookahead[a] && !dut.hit_lookahead[b]
+              && dut.hit_word[a] == dut.hit_word[b] && (dut.hit_mask[a] & dut.hit_mask[b]) != 0)
+            same_cycle_hits <= same_cycle_hits + 1;
+      if (dut.u_dispatcher.decode_store && !dut.u_dispatcher.decode_isolated
+          && dut.u_dispatcher.entry_count[dut.u_dispatcher.decode_entry] == 3'(STORED)
+          && !dut.u_dispatcher.entry_incomplete[dut.u_dispatcher.decode_entry])
+        incomplete_entries <= incomplete_entries + 1;
+      if (dut.u_dispatcher.state == 4'd3 && dut.u_dispatcher.seed_match_any
+          && dut.u_dispatcher.seed_entry_state == 2'd3) begin
+        if (dut.u_dispatcher.entry_incomplete[dut.u_dispatcher.seed_entry])
+          seed_discards <= seed_discards + 1;
+        else
+          seed_replays <= seed_replays + 1;
+      end
+      if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] == 1)
+        stat_drop_issued <= stat_drop_issued + 1;
+      if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] != 1)
+        stat_drop_other <= stat_drop_other + 1;
+      if (dut.u_dispatcher.select_scan)
+        lookahead_issued <= lookahead_issued + 1;
+      if (dut.u_dispatcher.isolate_go)
+        isolated_events <= isolated_events + 1;
     end
-    if (|(dut.issue_valid & dut.issue_ready) && !dut.issue_lookahead)
-      issue_time[dut.issue_slot] <= cycle;
-    if (dut.u_dispatcher.decode_valid && dut.u_dispatcher.decode_move && dut.u_dispatcher.decode_last
-        && !dut.u_dispatcher.decode_lookahead) begin
-      stat_latency <= stat_latency + (cycle - issue_time[dut.u_dispatcher.decode_slot]);
-      stat_latency_count <= stat_latency_count + 1;
-    end
-    if (dut.u_frontier.push_stage && !dut.u_frontier.push_skip)
-      push_time[dut.u_frontier.push_stage_slot] <= cycle;
-    if (|(dut.issue_valid & dut.issue_ready) && !dut.issue_lookahead && dut.issue_slot != dut.u_dispatcher.seed_slot) begin
-      stat_push_to_issue <= stat_push_to_issue + (cycle - push_time[dut.issue_slot]);
-      stat_push_count <= stat_push_count + 1;
-    end
-    if (dut.u_dispatcher.select_reuse)
-      stat_reuse <= stat_reuse + 1;
-    for (int a = 0; a < LANES; a++)
-      for (int b = a + 1; b < LANES; b++)
-        if (dut.hit_valid[a] && dut.hit_valid[b] && !dut.hit_lookahead[a] && !dut.hit_lookahead[b]
-            && dut.hit_word[a] == dut.hit_word[b] && (dut.hit_mask[a] & dut.hit_mask[b]) != 0)
-          same_cycle_hits <= same_cycle_hits + 1;
-    if (dut.u_dispatcher.decode_store && !dut.u_dispatcher.decode_isolated
-        && dut.u_dispatcher.entry_count[dut.u_dispatcher.decode_entry] == 3'(STORED)
-        && !dut.u_dispatcher.entry_incomplete[dut.u_dispatcher.decode_entry])
-      incomplete_entries <= incomplete_entries + 1;
-    if (dut.u_dispatcher.state == 4'd3 && dut.u_dispatcher.seed_match_any
-        && dut.u_dispatcher.seed_entry_state == 2'd3) begin
-      if (dut.u_dispatcher.entry_incomplete[dut.u_dispatcher.seed_entry])
-        seed_discards <= seed_discards + 1;
-      else
-        seed_replays <= seed_replays + 1;
-    end
-    if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] == 1)
-      stat_drop_issued <= stat_drop_issued + 1;
-    if (dut.u_dispatcher.pop_drop && dut.u_dispatcher.entry_state[dut.u_dispatcher.pop_entry] != 1)
-      stat_drop_other <= stat_drop_other + 1;
-    if (dut.u_dispatcher.select_scan)
-      lookahead_issued <= lookahead_issued + 1;
-    if (dut.u_dispatcher.isolate_go)
-      isolated_events <= isolated_events + 1;
   end
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
-
-  int cycle = 0;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
 
   task automatic run_case(int number, int set, int next_count);
     int started;
@@ -665,28 +691,9 @@ module tb_expander #(
     @(posedge clk);
     start <= 1'b0;
     started = cycle;
-    same_word_pairs  <= 0;
-    stat_cycles <= 0;
-    stat_lanes_full <= 0;
-    stat_queue_empty <= 0;
-    stat_queue_blocked <= 0;
-    stat_pop_valid <= 0;
-    stat_frontier_waiting <= 0;
-    stat_issues <= 0;
-    stat_bank_busy <= 0;
-    stat_reuse <= 0;
-    same_cycle_hits <= 0;
-    incomplete_entries <= 0;
-    seed_replays <= 0;
-    seed_discards <= 0;
-    stat_drop_issued <= 0;
-    stat_drop_other <= 0;
-    stat_latency <= 0;
-    stat_latency_count <= 0;
-    stat_push_to_issue <= 0;
-    stat_push_count <= 0;
-    lookahead_issued <= 0;
-    isolated_events  <= 0;
+    statistics_clear <= 1'b1;
+    @(posedge clk);
+    statistics_clear <= 1'b0;
 
     // clear the other half for the next sector while this one expands
     if (next_count > 0) begin
