@@ -1,0 +1,1706 @@
+// -----------------------------------------------------------------------------
+// kdc_tb.sv  self-checking testbench of the kd-tree clusterer
+// -----------------------------------------------------------------------------
+
+module kdc_tb;
+
+  import kdc_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------------------
+  // Timing of the bench
+  // ---------------------------------------------------------------------------
+
+  localparam int     CFG_PERIOD_PS    = 4000;
+  localparam int     CLK_CAPTURE_PS   = 40;
+  localparam int     CLK_DRIVE_PS     = 120;
+  localparam int     CLK_GUARD_PS     = 40;
+  localparam int     CFG_CAPTURE_PS   = 200;
+  localparam int     CFG_DRIVE_PS     = 600;
+  localparam int     CFG_GUARD_PS     = 200;
+  localparam int     ACCESS_LIMIT     = 64;
+  localparam int     STATUS_SLACK     = 4;
+  localparam int     ERROR_LIMIT      = 25;
+  localparam int     READY_LIMIT      = 20000;
+  localparam int     SCAN_CHAINS      = 8;
+  localparam int     IDENTIFIER       = 32'h4B44_4301;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic                   clk;
+  logic                   rst_n;
+  logic                   cfg_clk;
+  logic                   cfg_rst_n;
+  logic                   pt_valid;
+  logic                   pt_ready;
+  logic                   pt_last;
+  logic [63:0]            pt_data;
+  logic                   lbl_valid;
+  logic                   lbl_ready;
+  logic                   lbl_last;
+  logic [31:0]            lbl_data;
+  logic                   cfg_req;
+  logic                   cfg_write;
+  logic                   cfg_ack;
+  logic [3:0]             cfg_addr;
+  logic [31:0]            cfg_wdata;
+  logic [31:0]            cfg_rdata;
+  logic                   test_mode;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  kdc dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .pt_valid  (pt_valid),
+    .pt_ready  (pt_ready),
+    .pt_last   (pt_last),
+    .pt_data   (pt_data),
+    .lbl_valid (lbl_valid),
+    .lbl_ready (lbl_ready),
+    .lbl_last  (lbl_last),
+    .lbl_data  (lbl_data),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_ack   (cfg_ack),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_rdata (cfg_rdata),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  string        test_name;
+  int           seed;
+  int           clk_period_ps;
+  int           clk_high_ps;
+  int           cfg_phase_ps;
+  bit           clocks_set;
+  kdc_tb_random random;
+  kdc_tb_random noise;
+  int           errors;
+  bit           finished;
+  longint       cycle;
+  longint       cycle_limit;
+  longint       watchdog_cycles;
+  longint       progress_cycle;
+  longint       cfg_cycle;
+  bit           reset_applied;
+  int           serial;
+  bit           debug;
+
+  event         clk_sample;
+  event         cfg_sample;
+
+  function automatic real ps(int value);
+    return real'(value) / 1000.0;
+  endfunction
+
+  function automatic string now();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR %s test=%s cycle %0d: %s", now(), test_name, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %s test=%s cycle %0d: %s", now(), test_name, cycle, message);
+  endfunction
+
+  task automatic stop(string reason);
+    if (!finished) begin
+      finished = 1;
+      if (reason != "")
+        error(reason);
+      $display("SUMMARY test=%s seed=%0d errors=%0d cycles=%0d time=%s", test_name, seed, errors,
+               cycle, now());
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin : core_clock
+    clk = 0;
+    wait (clocks_set);
+    forever begin
+      clk = 1;
+      #(ps(clk_high_ps));
+      clk = 0;
+      #(ps(clk_period_ps - clk_high_ps - CLK_GUARD_PS));
+      -> clk_sample;
+      #(ps(CLK_GUARD_PS));
+    end
+  end
+
+  initial begin : register_clock
+    cfg_clk = 0;
+    wait (clocks_set);
+    #(ps(cfg_phase_ps));
+    forever begin
+      cfg_clk = 1;
+      #(ps(CFG_PERIOD_PS / 2));
+      cfg_clk = 0;
+      #(ps(CFG_PERIOD_PS / 2 - CFG_GUARD_PS));
+      -> cfg_sample;
+      #(ps(CFG_GUARD_PS));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Point source and label sink state
+  // ---------------------------------------------------------------------------
+
+  kdc_tb_sector send_queue [$];
+  kdc_tb_sector sending;
+  int           send_position;
+  bit           point_offered;
+  int           point_gap;
+  int           gap_percent;
+  int           gap_longest;
+
+  kdc_tb_check  label_queue [$];
+  kdc_tb_check  filling;
+
+  int           ready_percent;
+  int           ready_burst;
+  int           ready_hold;
+  bit           ready_forced_low;
+
+  bit           captured;
+  logic         captured_pt_ready;
+  logic         captured_lbl_valid;
+  logic         captured_lbl_last;
+  logic [31:0]  captured_lbl_data;
+  bit           core_reset_since_capture;
+  bit           label_held;
+  logic [31:0]  held_data;
+  logic         held_last;
+
+  // status as the bench sees it, since the last rst_n
+  int           sectors_done;
+  longint       last_cycles  [$];
+  int           cluster_history [$];
+  longint       overflow_cycle;
+  bit           last_point_since_reset;
+  bit           label_since_reset;
+  int           core_resets;
+  int           core_releases;
+  realtime      core_reset_time;
+  bit           core_ready_seen;
+  int           sectors_completed;
+  int           points_accepted;
+  int           labels_taken;
+
+  // ---------------------------------------------------------------------------
+  // Register access state
+  // ---------------------------------------------------------------------------
+
+  class kdc_tb_access;
+    bit          write;
+    int          address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          hold;
+    bit          done;
+    bit          dropped;
+    bit          check;
+    int          cycles;
+    longint      start_cycle;
+    int          resets_at_start;
+    int          releases_at_start;
+    bit          in_reset_at_start;
+    bit          ready_at_start;
+    int          sectors_low;
+    bit          overflow_before;
+    bit          built_before;
+
+    function new(bit write, int address, logic [31:0] wdata, bit hold);
+      this.write   = write;
+      this.address = address;
+      this.wdata   = wdata;
+      this.hold    = hold;
+      rdata        = '0;
+      done         = 0;
+      dropped      = 0;
+      check        = 1;
+      cycles       = 0;
+    endfunction
+  endclass
+
+  kdc_tb_access access_queue [$];
+  kdc_tb_access active;
+  int           radius_register;
+  int           min_register;
+  int           config_writes;
+  bit           config_settled;
+  int           register_resets;
+  bit           cfg_captured;
+  logic         captured_ack;
+  logic [31:0]  captured_rdata;
+  bit           register_reset_since_capture;
+  int           accesses_done;
+  int           back_to_back;
+  bit           acknowledged;
+  bit           traffic_on;
+
+  // ---------------------------------------------------------------------------
+  // Core side: sample before each edge, drive after it
+  // ---------------------------------------------------------------------------
+
+  function automatic string sector_text(kdc_tb_check check);
+    return $sformatf("sector %0d (%s, %0d points, r %0d, min %0d)", check.sector.serial,
+                     check.sector.name, check.sector.count, check.sector.radius,
+                     check.sector.min_size);
+  endfunction
+
+  function automatic void accept_point();
+    if (send_position == 0) begin
+      if (sending.adopt) begin
+        sending.radius   = radius_register;
+        sending.min_size = min_register;
+        sending.reference();
+        sending.adopt    = 0;
+      end
+      else if (sending.radius != radius_register || sending.min_size != min_register)
+        error($sformatf("bench: sector %0d starts with r %0d min %0d in the registers", sending.serial,
+                        radius_register, min_register));
+      if (label_queue.size() >= 2)
+        error($sformatf("first point of sector %0d accepted while %s and %s still hold labels",
+                        sending.serial, sector_text(label_queue[0]), sector_text(label_queue[1])));
+      if (debug)
+        note($sformatf("first point of sector %0d accepted", sending.serial));
+      filling             = new(sending);
+      filling.first_cycle = cycle;
+      label_queue.push_back(filling);
+    end
+    if (send_position == SLOTS && overflow_cycle < 0)
+      overflow_cycle = cycle;
+    filling.accepted++;
+    points_accepted++;
+    progress_cycle = cycle;
+    send_position++;
+    point_offered = 0;
+    if (gap_percent > 0 && noise.chance(gap_percent))
+      point_gap = noise.between(1, gap_longest);
+    if (send_position == sending.count) begin
+      if (debug)
+        note($sformatf("pt_last of sector %0d accepted", sending.serial));
+      filling.input_done       = 1;
+      filling.last_point_cycle = cycle;
+      last_point_since_reset   = 1;
+      filling                  = null;
+      sending                  = null;
+    end
+  endfunction
+
+  function automatic void take_label();
+    kdc_tb_check check;
+    string       problem;
+    labels_taken++;
+    progress_cycle = cycle;
+    if (label_queue.size() == 0) begin
+      error($sformatf("label %08h (last %0b) with no sector waiting for labels", lbl_data, lbl_last));
+      return;
+    end
+    check = label_queue[0];
+    if (!check.input_done)
+      error($sformatf("label %08h of %s before its pt_last was accepted", lbl_data, sector_text(check)));
+    problem = check.label(lbl_data, lbl_last);
+    if (problem != "")
+      error($sformatf("%s label %0d: %s", sector_text(check), check.labels, problem));
+    label_since_reset = 1;
+    if (lbl_last || check.labels == check.expected) begin
+      if (lbl_last) begin
+        problem = check.close();
+        if (problem != "")
+          error($sformatf("%s: %s", sector_text(check), problem));
+        sectors_done++;
+        last_cycles.push_back(cycle);
+        cluster_history.push_back(check.largest_id());
+      end
+      sectors_completed++;
+      void'(label_queue.pop_front());
+    end
+  endfunction
+
+  function automatic void sample_core();
+    if (reset_applied) begin
+      if ($isunknown({pt_ready, lbl_valid, lbl_last}))
+        error($sformatf("unknown value on pt_ready %b, lbl_valid %b or lbl_last %b", pt_ready,
+                        lbl_valid, lbl_last));
+      if (lbl_valid === 1'b1 && $isunknown(lbl_data))
+        error($sformatf("unknown bits in lbl_data %h while lbl_valid is high", lbl_data));
+    end
+    if (!reset_applied)
+      return;
+    if (!rst_n) begin
+      if (pt_ready !== 1'b0 || lbl_valid !== 1'b0)
+        error($sformatf("pt_ready %b or lbl_valid %b high at an edge with rst_n low", pt_ready,
+                        lbl_valid));
+      else if (lbl_last !== 1'b0 && !core_reset_since_capture)
+        error($sformatf("lbl_last %b after a clk edge with rst_n low", lbl_last));
+      label_held = 0;
+      captured   = 0;
+      return;
+    end
+
+    // outputs move only at clock edges
+    if (captured && !core_reset_since_capture) begin
+      if (pt_ready !== captured_pt_ready || lbl_valid !== captured_lbl_valid)
+        error($sformatf("pt_ready %b->%b or lbl_valid %b->%b changed between clk edges",
+                        captured_pt_ready, pt_ready, captured_lbl_valid, lbl_valid));
+      else if (lbl_valid && (lbl_data !== captured_lbl_data || lbl_last !== captured_lbl_last))
+        error("lbl_data or lbl_last changed between clk edges");
+    end
+
+    // label held under back-pressure
+    if (label_held && !core_reset_since_capture) begin
+      if (lbl_valid !== 1'b1)
+        error($sformatf("lbl_valid fell without a transfer (label %08h held)", held_data));
+      else if (lbl_data !== held_data || lbl_last !== held_last)
+        error($sformatf("label %08h last %0b changed to %08h last %0b while lbl_ready was low",
+                        held_data, held_last, lbl_data, lbl_last));
+    end
+    label_held = lbl_valid && !lbl_ready;
+    held_data  = lbl_data;
+    held_last  = lbl_last;
+
+    // transfers
+    if (pt_ready)
+      core_ready_seen = 1;
+    if (pt_valid && pt_ready)
+      if (sending != null)
+        accept_point();
+    if (lbl_valid && lbl_ready !== 1'b1 && label_queue.size() > 0) begin
+      kdc_tb_check head;
+      head = label_queue[0];
+      if (!head.input_done)
+        error($sformatf("label offered for %s before its pt_last was accepted", sector_text(head)));
+    end
+    if (lbl_valid && lbl_ready)
+      take_label();
+  endfunction
+
+  function automatic bit sector_may_start(kdc_tb_sector sector);
+    if (!config_settled || config_writes != 0)
+      return 0;
+    if (sector.adopt)
+      return 1;
+    return sector.radius == radius_register && sector.min_size == min_register;
+  endfunction
+
+  task automatic drive_core();
+    // label sink
+    if (ready_forced_low)
+      lbl_ready = 0;
+    else if (ready_hold > 0) begin
+      ready_hold--;
+    end
+    else if (ready_burst > 0 && noise.chance(4)) begin
+      lbl_ready  = !lbl_ready;
+      ready_hold = noise.between(1, ready_burst);
+    end
+    else
+      lbl_ready = noise.below(100) < ready_percent;
+
+    // point source
+    if (sending == null) begin
+      if (send_queue.size() > 0 && point_gap == 0) begin
+        kdc_tb_sector next;
+        next = send_queue[0];
+        if (sector_may_start(next)) begin
+          sending       = next;
+          send_position = 0;
+          point_offered = 0;
+          void'(send_queue.pop_front());
+        end
+        else if (config_settled && config_writes == 0)
+          stop($sformatf("bench: sector %0d queued for r %0d min %0d, registers hold r %0d min %0d",
+                         next.serial, next.radius, next.min_size, radius_register, min_register));
+      end
+    end
+    if (!point_offered) begin
+      bit offer;
+      offer = 0;
+      if (sending != null)
+        offer = point_gap == 0;
+      if (offer) begin
+        pt_valid      = 1;
+        pt_data       = sending.points[send_position];
+        pt_last       = send_position == sending.count - 1;
+        point_offered = 1;
+      end
+      else begin
+        if (point_gap > 0)
+          point_gap--;
+        pt_valid = 0;
+        pt_data  = noise.next();
+        pt_last  = noise.chance(50);
+      end
+    end
+  endtask
+
+  function automatic void capture_core();
+    captured                 = rst_n;
+    captured_pt_ready        = pt_ready;
+    captured_lbl_valid       = lbl_valid;
+    captured_lbl_last        = lbl_last;
+    captured_lbl_data        = lbl_data;
+    core_reset_since_capture = 0;
+  endfunction
+
+  function automatic bit busy();
+    if (sending != null)
+      return 1;
+    if (active != null)
+      return 1;
+    return send_queue.size() > 0 || label_queue.size() > 0 || access_queue.size() > 0;
+  endfunction
+
+  initial begin : core_side
+    wait (clocks_set);
+    forever begin
+      @(clk_sample);
+      sample_core();
+      if (busy() && cycle - progress_cycle > watchdog_cycles)
+        stop($sformatf("watchdog: no transfer for %0d cycles (%0d sectors queued, %0d holding labels)",
+                       watchdog_cycles, send_queue.size() + (sending != null), label_queue.size()));
+      if (cycle > cycle_limit)
+        stop($sformatf("run longer than %0d cycles", cycle_limit));
+      if (errors >= ERROR_LIMIT)
+        stop("too many errors");
+      @(posedge clk);
+      cycle++;
+      #(ps(CLK_CAPTURE_PS));
+      capture_core();
+      #(ps(CLK_DRIVE_PS - CLK_CAPTURE_PS));
+      drive_core();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register side: sample before each edge, drive after it
+  // ---------------------------------------------------------------------------
+
+  function automatic void start_access(kdc_tb_access access);
+    longint settled;
+    active                   = access;
+    access.cycles            = 0;
+    access.start_cycle       = cycle;
+    access.resets_at_start   = core_resets;
+    access.releases_at_start = core_releases;
+    access.in_reset_at_start = !rst_n && $realtime - core_reset_time >= ps(4 * CFG_PERIOD_PS);
+    access.ready_at_start    = rst_n && core_ready_seen;
+    settled                  = cycle - STATUS_SLACK;
+    access.sectors_low       = 0;
+    foreach (last_cycles[number])
+      if (last_cycles[number] <= settled)
+        access.sectors_low++;
+    access.overflow_before   = overflow_cycle >= 0 && overflow_cycle <= settled;
+    access.built_before      = label_since_reset;
+    cfg_req                  = 1;
+    cfg_write                = access.write;
+    cfg_addr                 = 4'(access.address);
+    cfg_wdata                = access.wdata;
+  endfunction
+
+  function automatic string expect_text(kdc_tb_access access, string expected);
+    return $sformatf("read of register %0h returned %08h, expected %s", access.address, access.rdata,
+                     expected);
+  endfunction
+
+  function automatic void check_read(kdc_tb_access access);
+    bit          in_reset;
+    bit          running;
+    logic [31:0] value;
+    value    = access.rdata;
+    in_reset = access.in_reset_at_start && core_resets == access.resets_at_start
+               && core_releases == access.releases_at_start;
+    running  = access.ready_at_start && core_resets == access.resets_at_start;
+    case (access.address)
+      0: if (value !== 32'(radius_register))
+           error(expect_text(access, $sformatf("RADIUS %0d", radius_register)));
+      1: if (value !== 32'(min_register))
+           error(expect_text(access, $sformatf("MIN_SIZE %0d", min_register)));
+      2: begin
+        if (in_reset) begin
+          if (value !== 32'h1)
+            error(expect_text(access, "1 (core in reset)"));
+        end
+        else if (running) begin
+          if (value[31:2] !== '0 || value[0] !== 1'b0)
+            error(expect_text(access, "core running"));
+          else if (access.overflow_before && value[1] !== 1'b1)
+            error(expect_text(access, "overflow set"));
+          else if (overflow_cycle < 0 && value[1] !== 1'b0)
+            error(expect_text(access, "overflow clear"));
+        end
+        else if (value[31:2] !== '0)
+          error(expect_text(access, "bits 31:2 zero"));
+      end
+      3: begin
+        if (in_reset) begin
+          if (value !== 0)
+            error(expect_text(access, "0 (core in reset)"));
+        end
+        else if (running && (value < access.sectors_low || value > sectors_done))
+          error(expect_text(access, $sformatf("SECTORS from %0d to %0d", access.sectors_low,
+                                              sectors_done)));
+      end
+      4: begin
+        if (in_reset) begin
+          if (value !== 0)
+            error(expect_text(access, "0 (core in reset)"));
+        end
+        else if (running) begin
+          bit found;
+          found = 0;
+          for (int count = access.sectors_low; count <= sectors_done; count++)
+            if (count == 0 ? value == 0 : value == 32'(cluster_history[count - 1]))
+              found = 1;
+          if (!found)
+            error(expect_text(access, $sformatf("CLUSTERS of the last sector, %0d",
+                                                sectors_done == 0 ? 0 : cluster_history[$])));
+        end
+      end
+      5: begin
+        if (in_reset) begin
+          if (value !== 0)
+            error(expect_text(access, "0 (core in reset)"));
+        end
+        else if (value[31:16] !== '0)
+          error(expect_text(access, "BUILD within 16 bits"));
+        else if (running && !last_point_since_reset && value !== 0)
+          error(expect_text(access, "0 (no build since rst_n)"));
+        else if (running && access.built_before && value == 0)
+          error(expect_text(access, "a nonzero build time"));
+      end
+      6: if (value !== IDENTIFIER)
+           error(expect_text(access, $sformatf("ID %08h", IDENTIFIER)));
+      default:
+        if (value !== 0)
+          error(expect_text(access, "0 (unused address)"));
+    endcase
+  endfunction
+
+  function automatic void complete_access(kdc_tb_access access);
+    access.rdata   = cfg_rdata;
+    access.done    = 1;
+    accesses_done++;
+    progress_cycle = cycle;
+    config_settled = 1;
+    if (access.write) begin
+      if (access.address == 0)
+        radius_register = int'(access.wdata[11:0]);
+      if (access.address == 1)
+        min_register = int'(access.wdata[11:0]);
+      if (access.address <= 1)
+        config_writes--;
+    end
+    else begin
+      if ($isunknown(cfg_rdata))
+        error($sformatf("unknown bits in cfg_rdata %h with cfg_ack high", cfg_rdata));
+      if (access.check)
+        check_read(access);
+    end
+  endfunction
+
+  function automatic void sample_register();
+    acknowledged = 0;
+    if (reset_applied && $isunknown(cfg_ack))
+      error("unknown value on cfg_ack");
+    if (!reset_applied)
+      return;
+    if (!cfg_rst_n) begin
+      if (cfg_ack !== 1'b0)
+        error("cfg_ack high at a cfg_clk edge with cfg_rst_n low");
+      cfg_captured = 0;
+      return;
+    end
+    if (cfg_captured && !register_reset_since_capture) begin
+      if (cfg_ack !== captured_ack)
+        error("cfg_ack changed between cfg_clk edges");
+      else if (cfg_ack) begin
+        if (active != null)
+          if (!active.write && cfg_rdata !== captured_rdata)
+            error("cfg_rdata changed between cfg_clk edges with cfg_ack high");
+      end
+    end
+    if (active == null) begin
+      if (cfg_ack)
+        error("cfg_ack high with no access in progress");
+    end
+    else if (!cfg_req) begin
+      if (cfg_ack)
+        error("cfg_ack high with cfg_req low");
+    end
+    else begin
+      active.cycles++;
+      if (cfg_ack) begin
+        if (active.cycles == 1)
+          error($sformatf("cfg_ack in the first cycle of an access to register %0h", active.address));
+        complete_access(active);
+        active       = null;
+        acknowledged = 1;
+      end
+      else if (active.cycles == ACCESS_LIMIT + 1)
+        error($sformatf("no cfg_ack within %0d cfg_clk cycles for a %s of register %0h", ACCESS_LIMIT,
+                        active.write ? "write" : "read", active.address));
+    end
+  endfunction
+
+  function automatic void capture_register();
+    cfg_captured                 = cfg_rst_n;
+    captured_ack                 = cfg_ack;
+    captured_rdata               = cfg_rdata;
+    register_reset_since_capture = 0;
+  endfunction
+
+  function automatic void drive_register();
+    if (active == null) begin
+      if (access_queue.size() > 0 && cfg_rst_n) begin
+        if (acknowledged)
+          back_to_back++;
+        start_access(access_queue.pop_front());
+      end
+    end
+    if (active == null) begin
+      cfg_req   = 0;
+      cfg_write = noise.chance(50);
+      cfg_addr  = 4'(noise.below(16));
+      cfg_wdata = 32'(noise.next());
+    end
+  endfunction
+
+  initial begin : register_side
+    wait (clocks_set);
+    forever begin
+      @(cfg_sample);
+      sample_register();
+      @(posedge cfg_clk);
+      cfg_cycle++;
+      #(ps(CFG_CAPTURE_PS));
+      capture_register();
+      #(ps(CFG_DRIVE_PS - CFG_CAPTURE_PS));
+      drive_register();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register accesses for the tests
+  // ---------------------------------------------------------------------------
+
+  function automatic kdc_tb_access post(bit write, int address, logic [31:0] wdata, bit hold = 0);
+    kdc_tb_access access;
+    access = new(write, address, wdata, hold);
+    if (write && address <= 1)
+      config_writes++;
+    access_queue.push_back(access);
+    return access;
+  endfunction
+
+  function automatic kdc_tb_access unposted(bit write, int address, logic [31:0] wdata);
+    kdc_tb_access access;
+    access = new(write, address, wdata, 0);
+    return access;
+  endfunction
+
+  task automatic finish_access(kdc_tb_access access);
+    while (!access.done && !finished)
+      @(posedge cfg_clk);
+  endtask
+
+  task automatic write_register(int address, logic [31:0] value);
+    kdc_tb_access access;
+    access = post(1, address, value);
+    finish_access(access);
+  endtask
+
+  task automatic read_register(int address, output logic [31:0] value);
+    kdc_tb_access access;
+    access = post(0, address, 0);
+    finish_access(access);
+    value = access.rdata;
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      error($sformatf("%s: register %0h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sector sequencing for the tests
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  function automatic bit all_started();
+    if (send_queue.size() != 0)
+      return 0;
+    if (sending == null)
+      return 1;
+    return send_position > 0;
+  endfunction
+
+  task automatic configure(int radius, int min_size);
+    if (radius == radius_register && min_size == min_register)
+      return;
+    while (!all_started() && !finished)
+      @(posedge clk);
+    if (radius != radius_register)
+      write_register(0, 32'(radius));
+    if (min_size != min_register)
+      write_register(1, 32'(min_size));
+  endtask
+
+  task automatic send(kdc_tb_sector sector);
+    serial++;
+    sector.serial = serial;
+    configure(sector.radius, sector.min_size);
+    send_queue.push_back(sector);
+  endtask
+
+  task automatic wait_idle();
+    while (!finished) begin
+      if (sending == null)
+        if (send_queue.size() == 0 && label_queue.size() == 0)
+          break;
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_started(kdc_tb_sector sector, int points);
+    while (!finished) begin
+      if (sending == sector) begin
+        if (send_position >= points)
+          break;
+      end
+      else if (!send_queue_holds(sector))
+        break;
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit send_queue_holds(kdc_tb_sector sector);
+    foreach (send_queue[number])
+      if (send_queue[number] == sector)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic kdc_tb_check check_of(kdc_tb_sector sector);
+    foreach (label_queue[number])
+      if (label_queue[number].sector == sector)
+        return label_queue[number];
+    return null;
+  endfunction
+
+  task automatic wait_labels(kdc_tb_sector sector, int labels);
+    kdc_tb_check check;
+    while (!finished) begin
+      check = check_of(sector);
+      if (check != null)
+        if (check.labels >= labels)
+          break;
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic kdc_tb_sector copy(kdc_tb_sector sector, string name);
+    kdc_tb_sector twin;
+    twin          = new(name, sector.count, sector.radius, sector.min_size);
+    twin.points   = sector.points;
+    twin.group    = sector.group;
+    twin.clusters = sector.clusters;
+    return twin;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sectors from tests/cases
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] case_words [0:8191];
+
+  function automatic kdc_tb_sector load_case(string name);
+    kdc_tb_sector sector;
+    kdc_tb_sector reference;
+    logic [63:0]  header;
+    int           count;
+    foreach (case_words[line])
+      case_words[line] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, case_words);
+    header = case_words[0];
+    count  = int'(header[63:48]);
+    if (count == 0 || 1 + 2 * count > 8192) begin
+      error($sformatf("case %s is missing or unreadable", name));
+      return null;
+    end
+    sector          = new(name, count, int'(header[47:32]), int'(header[31:16]));
+    sector.clusters = int'(header[15:0]);
+    for (int position = 0; position < count; position++) begin
+      logic [63:0] expected;
+      sector.points[position] = case_words[1 + position];
+      expected                = case_words[1 + count + position];
+      if (expected[15:0] !== sector.points[position][63:48])
+        error($sformatf("case %s: line of point %0d names index %04h, the point has %04h", name,
+                        position, expected[15:0], sector.points[position][63:48]));
+      if (expected[31:16] == 16'hFFFF)
+        sector.group[position] = DROPPED;
+      else
+        sector.group[position] = int'(expected[31:16]);
+    end
+
+    // the model's expectation against the bench's reference
+    reference = copy(sector, name);
+    reference.reference();
+    if (reference.clusters != sector.clusters)
+      error($sformatf("case %s expects %0d accepted clusters, the bench reference finds %0d", name,
+                      sector.clusters, reference.clusters));
+    foreach (sector.group[position])
+      if (sector.group[position] != reference.group[position]) begin
+        error($sformatf("case %s: point %0d has group %0d, the bench reference %0d", name, position,
+                        sector.group[position], reference.group[position]));
+        break;
+      end
+    return sector;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Assert rst_n between two clk edges. With `keep` the source goes on
+  // offering its current point, so that the tail of the interrupted sector
+  // becomes a new sector after the reset.
+  task automatic core_reset_assert(bit keep);
+    @(posedge clk);
+    #(ps(clk_period_ps * 45 / 100));
+    rst_n = 0;
+    core_reset_applied(keep);
+    #(ps(1));
+    if (pt_ready !== 1'b0 || lbl_valid !== 1'b0)
+      error($sformatf("pt_ready %b, lbl_valid %b 1 ps after rst_n fell, both must fall at once",
+                      pt_ready, lbl_valid));
+  endtask
+
+  function automatic void core_reset_applied(bit keep);
+    core_resets++;
+    core_reset_time          = $realtime;
+    core_reset_since_capture = 1;
+    core_ready_seen          = 0;
+    label_held               = 0;
+    if (label_queue.size() > 0)
+      note($sformatf("rst_n drops %0d sectors holding labels", label_queue.size()));
+    label_queue.delete();
+    filling                  = null;
+    sectors_done             = 0;
+    last_cycles.delete();
+    cluster_history.delete();
+    overflow_cycle           = -1;
+    last_point_since_reset   = 0;
+    label_since_reset        = 0;
+    if (sending != null) begin
+      if (keep && send_position > 0) begin
+        kdc_tb_sector tail;
+        tail = new({sending.name, " tail"}, sending.count - send_position, sending.radius,
+                   sending.min_size);
+        for (int position = 0; position < tail.count; position++)
+          tail.points[position] = sending.points[send_position + position];
+        serial++;
+        tail.serial = serial;
+        tail.adopt    = 1;
+        sending       = tail;
+        send_position = 0;
+      end
+      else if (keep)
+        sending.adopt = 1;
+      else begin
+        sending       = null;
+        point_offered = 0;
+        pt_valid      = 0;
+      end
+    end
+  endfunction
+
+  task automatic core_reset_release(kdc_tb_access access = null);
+    @(posedge clk);
+    #(ps(clk_period_ps * 60 / 100));
+    rst_n = 1;
+    core_releases++;
+    if (access != null)
+      register_access_now(access);
+  endtask
+
+  task automatic core_reset(int cycles, bit keep);
+    core_reset_assert(keep);
+    wait_cycles(cycles);
+    core_reset_release();
+  endtask
+
+  // Starts an access at once, between two cfg_clk edges, so that cfg_req is
+  // high in the first cycle after a reset ends.
+  function automatic void register_access_now(kdc_tb_access access);
+    if (active != null)
+      error("bench: register port busy at a reset edge");
+    else if (access_queue.size() > 0)
+      error("bench: register port busy at a reset edge");
+    else begin
+      if (access.write && access.address <= 1)
+        config_writes++;
+      start_access(access);
+    end
+  endfunction
+
+  task automatic register_reset_assert();
+    @(posedge cfg_clk);
+    #(ps(1300));
+    cfg_rst_n = 0;
+    register_resets++;
+    register_reset_since_capture = 1;
+    radius_register              = RADIUS_RESET;
+    min_register                 = MIN_RESET;
+    config_settled               = 0;
+    if (active != null) begin
+      if (active.hold)
+        active.cycles = 0;
+      else begin
+        active.dropped = 1;
+        active.done    = 1;
+        if (active.write && active.address <= 1)
+          config_writes--;
+        active  = null;
+        cfg_req = 0;
+      end
+    end
+    #(ps(1));
+    if (cfg_ack !== 1'b0)
+      error("cfg_ack still high 1 ps after cfg_rst_n fell");
+  endtask
+
+  task automatic register_reset_release(kdc_tb_access access = null);
+    @(posedge cfg_clk);
+    #(ps(1700));
+    cfg_rst_n = 1;
+    if (access != null)
+      register_access_now(access);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start and end of a run
+  // ---------------------------------------------------------------------------
+
+  task automatic power_on();
+    rst_n     = 1;
+    cfg_rst_n = 1;
+    #(ps(300));
+    rst_n     = 0;
+    cfg_rst_n = 0;
+    core_resets++;
+    core_reset_time = $realtime;
+
+    // outputs are judged from the first edge of each clock in reset
+    @(posedge clk);
+    @(posedge cfg_clk);
+    #(ps(CFG_CAPTURE_PS));
+    reset_applied = 1;
+    repeat (6)
+      @(posedge cfg_clk);
+    #(ps(1700));
+    cfg_rst_n = 1;
+    core_reset_release();
+    wait_ready();
+    note("core ready after power-on reset");
+  endtask
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (!core_ready_seen && !finished) begin
+      if (cycle - start > READY_LIMIT)
+        stop($sformatf("pt_ready not high within %0d cycles after rst_n", READY_LIMIT));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] value;
+    wait_idle();
+    wait_cycles(20);
+    read_register(3, value);
+    read_register(4, value);
+    read_register(2, value);
+    read_register(6, value);
+    note($sformatf("%0d sectors, %0d points and %0d labels transferred, %0d register accesses",
+                   sectors_completed, points_accepted, labels_taken, accesses_done));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  function automatic kdc_tb_sector random_sector(string name);
+    int count;
+    int radius;
+    int min_size;
+    int pick;
+
+    // size
+    pick = random.below(100);
+    if (pick < 30)
+      count = random.between(1, 12);
+    else if (pick < 60)
+      count = random.between(13, 200);
+    else if (pick < 85)
+      count = random.between(201, 1200);
+    else if (pick < 97)
+      count = random.between(1201, 2048);
+    else
+      count = random.between(2049, 2056);
+
+    // radius
+    pick = random.below(100);
+    if (pick < 8)
+      radius = 0;
+    else if (pick < 20)
+      radius = random.between(1, 10);
+    else if (pick < 75)
+      radius = random.between(11, 120);
+    else if (pick < 95)
+      radius = random.between(121, 600);
+    else
+      radius = random.between(601, 4095);
+    if (radius > 600 && count > 300)
+      count = random.between(1, 300);
+
+    // minimum size
+    pick = random.below(100);
+    if (pick < 15)
+      min_size = random.below(2);
+    else if (pick < 65)
+      min_size = random.between(2, 5);
+    else if (pick < 85)
+      min_size = random.between(6, 30);
+    else if (pick < 95)
+      min_size = random.between(31, 200);
+    else
+      min_size = count + random.below(4000);
+    if (min_size > 4095)
+      min_size = 4095;
+
+    return make_scene(random, name, count, radius, min_size, random.between(3, 24),
+                      random.below(40));
+  endfunction
+
+  task automatic wait_active(kdc_tb_access access);
+    while (active != access && !access.done && !finished)
+      @(posedge cfg_clk);
+  endtask
+
+  function automatic int mean_interval(int first, int last);
+    longint span;
+    span = last_cycles[last] - last_cycles[first];
+    return int'((2 * span + (last - first)) / (2 * (last - first)));
+  endfunction
+
+  // Background register traffic: reads of every address, writes to read-only
+  // and unused ones, sometimes two accesses back to back.
+
+  task automatic register_traffic(int longest_gap);
+    while (traffic_on && !finished) begin
+      int address;
+      wait_cycles(random.between(1, longest_gap));
+      if (active != null)
+        continue;
+      if (!traffic_on || access_queue.size() > 0 || !cfg_rst_n)
+        continue;
+      address = random.below(16);
+      if (random.chance(20))
+        void'(post(1, random.between(2, 15), 32'(random.next())));
+      else
+        void'(post(0, address, 0));
+      if (random.chance(30))
+        void'(post(0, random.below(16), 0));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    kdc_tb_sector sectors [$];
+    logic [31:0]  build;
+    watchdog_cycles = 40000;
+    cycle_limit     = 120000;
+    for (int number = 0; number < 4; number++)
+      sectors.push_back(load_case($sformatf("workload_%0d", number)));
+    foreach (sectors[number])
+      if (sectors[number] == null)
+        stop("workload cases missing");
+    sectors.push_back(copy(sectors[0], "workload_0 again"));
+    foreach (sectors[number])
+      send(sectors[number]);
+
+    // BUILD after the first label of the last sector, which no sector follows
+    wait_labels(sectors[$], 1);
+    read_register(5, build);
+    wait_idle();
+
+    if (last_cycles.size() != sectors.size())
+      error($sformatf("%0d lbl_last transfers for %0d workload sectors", last_cycles.size(),
+                      sectors.size()));
+    else begin
+      $display("FIGURE sector_cycles %0d", mean_interval(0, sectors.size() - 1));
+      $display("FIGURE build_cycles %0d", build[15:0]);
+    end
+    expect_register(3, sectors.size(), "SECTORS after the workload");
+    expect_register(4, sectors[$].clusters, "CLUSTERS after the workload");
+    expect_register(2, 0, "STATUS after the workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=random
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random();
+    string        cases [$];
+    kdc_tb_sector sector;
+    int           points;
+    int           sectors;
+    watchdog_cycles = 60000;
+    cycle_limit     = 250000;
+    if (seed % 2 == 0) begin
+      cases         = '{"random_1", "random_3", "random_5", "radius_zero_equal"};
+      ready_percent = 85;
+      gap_percent   = 5;
+      gap_longest   = 3;
+    end
+    else
+      cases = '{"random_0", "random_2", "random_4", "lookahead_five_words"};
+    traffic_on = 1;
+    fork
+      register_traffic(400);
+    join_none
+
+    points  = 0;
+    sectors = 0;
+    while (points < 9000 || cases.size() > 0) begin
+      if (cases.size() > 0 && random.chance(30)) begin
+        sector = load_case(cases.pop_front());
+        if (sector == null)
+          continue;
+      end
+      else
+        sector = random_sector($sformatf("random %0d", sectors));
+
+      // configuration change during the previous sector's clustering
+      if (sectors % 5 == 4 && (sector.radius != radius_register || sector.min_size != min_register)
+          && label_queue.size() > 0)
+        wait_labels(label_queue[$].sector, 1);
+      send(sector);
+      points += sector.count;
+      sectors++;
+    end
+    wait_idle();
+    traffic_on = 0;
+    if (back_to_back == 0)
+      error("no back-to-back register access happened");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=stalls
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stalls();
+    kdc_tb_sector wide;
+    kdc_tb_sector narrow;
+    kdc_tb_sector held [$];
+    watchdog_cycles = 60000;
+    cycle_limit     = 300000;
+    ready_percent   = 60;
+    ready_burst     = 40;
+    gap_percent     = 25;
+    gap_longest     = 6;
+    traffic_on      = 1;
+    fork
+      register_traffic(150);
+    join_none
+
+    // radius written in the middle of a sector's input
+    wide   = make_ladder(random, "ladder at r 50", 900, 40, 50, 2);
+    narrow = make_ladder(random, "ladder at r 30", 900, 40, 30, 2);
+    send(wide);
+    wait_started(wide, 450);
+    send(narrow);
+    for (int number = 0; number < 6; number++)
+      send(random_sector($sformatf("stalled %0d", number)));
+    wait_idle();
+
+    // lbl_ready held low: at most two sectors enter
+    ready_forced_low = 1;
+    for (int number = 0; number < 4; number++) begin
+      held.push_back(make_scene(random, $sformatf("held %0d", number), 300, 50, 3, 10, 10));
+      send(held[$]);
+    end
+    wait_cycles(15000);
+    if (check_of(held[2]) != null)
+      error("a third sector entered while lbl_ready was held low");
+    if (check_of(held[3]) != null)
+      error("a fourth sector entered while lbl_ready was held low");
+    if (check_of(held[1]) == null)
+      error("the second sector did not enter while lbl_ready was held low");
+    else if (!check_of(held[1]).input_done)
+      error("the second sector did not enter while lbl_ready was held low");
+    ready_forced_low = 0;
+    wait_idle();
+
+    // point gaps only, then labels refused in long bursts
+    ready_percent = 100;
+    ready_burst   = 0;
+    send(random_sector("gaps only"));
+    wait_idle();
+    ready_percent = 30;
+    gap_percent   = 0;
+    send(make_scene(random, "slow sink", 700, 60, 2, 12, 5));
+    send(make_scene(random, "slow sink", 400, 60, 2, 12, 5));
+    wait_idle();
+    traffic_on = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=resets
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets();
+    kdc_tb_sector first;
+    kdc_tb_sector cut;
+    kdc_tb_sector sector;
+    kdc_tb_access access;
+    logic [31:0]  value;
+    watchdog_cycles = 60000;
+    cycle_limit     = 250000;
+
+    // rst_n in mid-traffic, point offered at the edge, a write in flight
+    first = make_scene(random, "before rst_n", 500, 50, 3, 12, 10);
+    cut   = make_scene(random, "cut by rst_n", 900, 50, 3, 12, 10);
+    send(first);
+    send(cut);
+    wait_started(cut, 400);
+    access = post(1, 0, 75);
+    wait_active(access);
+    core_reset_assert(1);
+    finish_access(access);
+
+    // accesses while the core is held in reset
+    wait_cycles(40);
+    read_register(2, value);
+    read_register(3, value);
+    read_register(4, value);
+    read_register(5, value);
+    write_register(1, 2);
+    read_register(0, value);
+    read_register(2, value);
+
+    // access and point in the first cycle after the release
+    core_reset_release(unposted(0, 2, 0));
+    wait_idle();
+    expect_register(3, 1, "SECTORS after the tail of the cut sector");
+
+    // cfg_rst_n alone with a write pending, a sector in flight
+    sector = make_ladder(random, "through cfg_rst_n", 1500, 60, 75, 2);
+    send(sector);
+    wait_started(sector, 700);
+    access = post(1, 0, 33);
+    wait_active(access);
+    register_reset_assert();
+    if (!access.dropped)
+      error("bench: pending write not dropped at cfg_rst_n");
+    repeat (5)
+      @(posedge cfg_clk);
+    register_reset_release(unposted(0, 0, 0));
+    while (!finished) begin
+      if (active == null)
+        break;
+      @(posedge cfg_clk);
+    end
+    send(make_ladder(random, "after cfg_rst_n", 600, 45, RADIUS_RESET, MIN_RESET));
+    wait_idle();
+
+    // cfg_rst_n with the request held through it
+    access = post(1, 0, 44, 1);
+    wait_active(access);
+    register_reset_assert();
+    repeat (3)
+      @(posedge cfg_clk);
+    register_reset_release();
+    finish_access(access);
+    expect_register(0, 44, "RADIUS written across cfg_rst_n");
+    send(make_ladder(random, "write held across cfg_rst_n", 500, 44, 44, MIN_RESET));
+    wait_idle();
+
+    // back-to-back writes and reads
+    back_to_back = 0;
+    void'(post(1, 0, 61));
+    void'(post(1, 1, 4));
+    void'(post(0, 0, 0));
+    access = post(0, 1, 0);
+    finish_access(access);
+    if (back_to_back < 3)
+      error($sformatf("only %0d of 3 accesses followed their predecessor back to back", back_to_back));
+    send(make_ladder(random, "after back-to-back writes", 700, 61, 61, 4));
+    wait_idle();
+
+    // rst_n with a label held back, next sector offered through the reset
+    sector = make_scene(random, "labels held at rst_n", 800, 61, 4, 12, 10);
+    send(sector);
+    wait_labels(sector, 3);
+    ready_forced_low = 1;
+    wait_cycles(30);
+    core_reset_assert(0);
+    send(make_scene(random, "offered through rst_n", 700, 61, 4, 12, 10));
+    wait_cycles(4);
+    core_reset_release();
+    ready_forced_low = 0;
+    wait_idle();
+
+    // both resets together, shortest pulse
+    sector = make_scene(random, "under both resets", 1200, 61, 4, 12, 10);
+    send(sector);
+    wait_started(sector, 300);
+    fork
+      core_reset_assert(0);
+      register_reset_assert();
+    join
+    wait_cycles(10);
+    fork
+      core_reset_release();
+      register_reset_release(unposted(0, 2, 0));
+    join
+    while (!finished) begin
+      if (active == null)
+        break;
+      @(posedge cfg_clk);
+    end
+    send(make_scene(random, "after both resets", 900, RADIUS_RESET, MIN_RESET, 12, 10));
+    wait_idle();
+    expect_register(3, 1, "SECTORS after both resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=chain
+  // ---------------------------------------------------------------------------
+
+  task automatic test_chain();
+    string        cases [$];
+    kdc_tb_sector sector;
+    watchdog_cycles = 60000;
+    cycle_limit     = 200000;
+    cases = '{"r2_chain", "r13_sizes", "r3_hot_slot", "radius_zero_equal", "lookahead_five_words"};
+    foreach (cases[number]) begin
+      sector = load_case(cases[number]);
+      if (sector != null)
+        send(sector);
+    end
+
+    // chains exactly at the radius and one unit beyond
+    send(make_ladder(random, "chains at r", 600, 80, 80, 3));
+    send(make_ladder(random, "chains at r + 1", 600, 81, 80, 3));
+    send(make_ladder(random, "chains at r, all accepted", 400, 25, 25, 0));
+
+    // dense knots: lanes meet on one bitmap word
+    sector = make_scene(random, "dense knots", 1000, 40, 2, 40, 5);
+    send(sector);
+
+    // radius written while the previous sector is clustered
+    sector = make_ladder(random, "ladder r 50", 900, 40, 50, 3);
+    send(sector);
+    wait_labels(sector, 1);
+    send(make_ladder(random, "ladder r 30", 900, 40, 30, 3));
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=limits
+  // ---------------------------------------------------------------------------
+
+  task automatic test_limits();
+    kdc_tb_sector sector;
+    logic [31:0]  value;
+    watchdog_cycles = 60000;
+    cycle_limit     = 200000;
+    sector = load_case("r14_limits");
+    if (sector != null)
+      send(sector);
+    send(make_extremes(random, "range limits", 96));
+    wait_idle();
+    expect_register(2, 0, "STATUS before any overflow");
+
+    // 2,050 points with the last two dropped
+    sector = load_case("r13_overflow");
+    if (sector != null)
+      send(sector);
+    wait_idle();
+    expect_register(2, 2, "STATUS after 2,050 points");
+
+    // overflow stays until rst_n
+    send(make_scene(random, "after the overflow", 300, 50, 3, 10, 10));
+    wait_idle();
+    expect_register(2, 2, "STATUS one sector after the overflow");
+    core_reset(8, 0);
+    wait_ready();
+    expect_register(2, 0, "STATUS after rst_n");
+
+    // minimum sizes 0 and 4,095, radius 4,095 on a large spread
+    send(make_scene(random, "minimum 4095", 200, 60, 4095, 10, 10));
+    send(make_scene(random, "minimum 0", 200, 60, 0, 10, 10));
+    send(make_scene(random, "radius 4095", 150, 4095, 2, 4, 50));
+    send(make_scene(random, "2,049 points", 2049, 30, 3, 6, 60));
+    wait_idle();
+    expect_register(2, 2, "STATUS after 2,049 points");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=sizes
+  // ---------------------------------------------------------------------------
+
+  task automatic test_sizes();
+    int counts [$];
+    watchdog_cycles = 60000;
+    cycle_limit     = 200000;
+    counts = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 63, 64, 65};
+    foreach (counts[number])
+      send(make_scene(random, $sformatf("%0d points", counts[number]), counts[number],
+                      random.between(20, 300), random.between(0, 4), random.between(2, 12), 30));
+    foreach (counts[number])
+      send(make_scene(random, $sformatf("%0d points, tight", counts[number]), counts[number], 400, 2,
+                      40, 0));
+    send_case("r7_size_2047");
+    send_case("r7_size_2000");
+    send_case("r7_size_1800");
+    send(make_scene(random, "2,048 points", 2048, 50, 3, 12, 20));
+    wait_idle();
+  endtask
+
+  task automatic send_case(string name);
+    kdc_tb_sector sector;
+    sector = load_case(name);
+    if (sector != null)
+      send(sector);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=stress
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stress();
+    kdc_tb_sector isolated;
+    kdc_tb_sector fence;
+    watchdog_cycles = 100000;
+    cycle_limit     = 400000;
+    isolated = load_case("stress_isolated");
+    fence    = load_case("stress_fence");
+    if (isolated == null)
+      stop("stress case missing");
+    if (fence == null)
+      stop("stress case missing");
+    send(isolated);
+    send(copy(isolated, "stress_isolated again"));
+    wait_idle();
+    $display("FIGURE isolated_sector_cycles %0d", mean_interval(0, 1));
+    send(fence);
+    send(copy(fence, "stress_fence again"));
+    wait_idle();
+    $display("FIGURE fence_sector_cycles %0d", mean_interval(2, 3));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=registers
+  // ---------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    cycle_limit     = 100000;
+
+    // reset values and unused addresses
+    for (int address = 0; address < 16; address++)
+      read_register(address, value);
+    expect_register(0, RADIUS_RESET, "RADIUS after reset");
+    expect_register(1, MIN_RESET, "MIN_SIZE after reset");
+    expect_register(6, IDENTIFIER, "ID");
+
+    // writes to read-only and unused addresses
+    for (int address = 2; address < 16; address++)
+      write_register(address, 32'hFFFF_FFFF);
+    for (int address = 0; address < 16; address++)
+      read_register(address, value);
+
+    // fields above bit 11 are dropped, the core gets the masked value
+    write_register(0, 32'hFFFF_F07B);
+    write_register(1, 32'hABCD_E005);
+    expect_register(0, 32'h07B, "RADIUS written with upper bits set");
+    expect_register(1, 32'h005, "MIN_SIZE written with upper bits set");
+    send(make_ladder(random, "masked radius 123", 400, 123, 123, 5));
+    send(make_ladder(random, "masked radius 123, spacing 124", 400, 124, 123, 5));
+    wait_idle();
+
+    // write then read of one register back to back
+    void'(post(1, 0, 99));
+    void'(post(0, 0, 0));
+    void'(post(1, 1, 7));
+    finish_access(post(0, 1, 0));
+
+    // cfg_rst_n keeps the core's counters, rst_n keeps the configuration
+    read_register(3, value);
+    register_reset_assert();
+    repeat (3)
+      @(posedge cfg_clk);
+    register_reset_release();
+    expect_register(3, 2, "SECTORS across cfg_rst_n");
+    expect_register(0, RADIUS_RESET, "RADIUS after cfg_rst_n");
+    write_register(0, 90);
+    core_reset(6, 0);
+    expect_register(0, 90, "RADIUS across rst_n");
+    send(make_ladder(random, "radius 90 after rst_n", 300, 85, 90, MIN_RESET));
+    wait_idle();
+    expect_register(4, cluster_history.size() > 0 ? cluster_history[$] : 0, "CLUSTERS");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":  test_workload();
+      "random":    test_random();
+      "stalls":    test_stalls();
+      "resets":    test_resets();
+      "chain":     test_chain();
+      "limits":    test_limits();
+      "sizes":     test_sizes();
+      "stress":    test_stress();
+      "registers": test_registers();
+      default:     stop($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin : main
+    real period_ns;
+    errors           = 0;
+    finished         = 0;
+    cycle            = 0;
+    cfg_cycle        = 0;
+    progress_cycle   = 0;
+    serial           = 0;
+    reset_applied    = 0;
+    clocks_set       = 0;
+    sending          = null;
+    filling          = null;
+    active           = null;
+    send_position    = 0;
+    point_offered    = 0;
+    point_gap        = 0;
+    gap_percent      = 0;
+    gap_longest      = 1;
+    ready_percent    = 100;
+    ready_burst      = 0;
+    ready_hold       = 0;
+    ready_forced_low = 0;
+    captured         = 0;
+    cfg_captured     = 0;
+    label_held       = 0;
+    held_data        = '0;
+    held_last        = 0;
+    sectors_done     = 0;
+    overflow_cycle   = -1;
+    core_resets      = 0;
+    core_releases    = 0;
+    core_reset_time  = 0;
+    core_ready_seen  = 0;
+    last_point_since_reset = 0;
+    label_since_reset      = 0;
+    sectors_completed      = 0;
+    points_accepted        = 0;
+    labels_taken           = 0;
+    radius_register  = RADIUS_RESET;
+    min_register     = MIN_RESET;
+    config_writes    = 0;
+    config_settled   = 1;
+    register_resets  = 0;
+    accesses_done    = 0;
+    back_to_back     = 0;
+    acknowledged     = 0;
+    traffic_on       = 0;
+    core_reset_since_capture     = 0;
+    register_reset_since_capture = 0;
+    watchdog_cycles  = 60000;
+    cycle_limit      = 400000;
+
+    // inputs at rest
+    pt_valid  = 0;
+    pt_last   = 0;
+    pt_data   = '0;
+    lbl_ready = 1;
+    cfg_req   = 0;
+    cfg_write = 0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+    test_mode = 0;
+    scan_en   = 0;
+    scan_in   = '0;
+    rst_n     = 1;
+    cfg_rst_n = 1;
+
+    // run options
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.937;
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ps   = clk_period_ps / 2;
+    cfg_phase_ps  = 1733 + 389 * (seed % 7);
+    random        = new(64'(seed));
+    noise         = new(64'(seed) + 64'd7777);
+    $display("START test=%s seed=%0d clk %0d ps cfg_clk %0d ps phase %0d ps", test_name, seed,
+             clk_period_ps, CFG_PERIOD_PS, cfg_phase_ps);
+    clocks_set = 1;
+
+    power_on();
+    run_test();
+    final_checks();
+    stop("");
+  end
+
+endmodule
