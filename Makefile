@@ -71,7 +71,7 @@ equiv: $(NETLIST)
 	$(call run_equivalence,$(SETUP),$(BUILD)/synth,$(BUILD)/equiv)
 
 check_floorplan: $(PLACED)
-	python3 flow/check_floorplan.py --def $(PLACED:.odb=.def) --setup $(SETUP)
+	python3 flow/check_floorplan.py --def $(PLACED:.odb=.def) --setup $(SETUP) --zones $(BUILD)/floorplan/zones.txt
 
 clean:
 	rm -rf $(BUILD)

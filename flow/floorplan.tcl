@@ -81,6 +81,13 @@ set zone_x(centre_east) [expr {$zone_x(centre) + $zone_width(centre)}]
 set zone_x(east_flank)  [expr {$zone_x(centre_east) + $zone_width(lanes)}]
 set zone_x(east_end)    [expr {$zone_x(east_flank) + $zone_width(east_flank)}]
 
+set zone_file [open $build_dir/floorplan/zones.txt w]
+foreach {zone next} {west_end west_flank west_flank centre_west centre_west centre centre centre_east
+                     centre_east east_flank east_flank east_end} {
+  puts $zone_file [format "%-12s %8.3f %8.3f" $zone $zone_x($zone) $zone_x($next)]
+}
+close $zone_file
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
