@@ -4,10 +4,10 @@
 
 module kdc_tb;
 
-  import kdc_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import kdc_tb_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Timing of the bench
@@ -88,17 +88,17 @@ module kdc_tb;
   int           clk_period_ps;
   int           clk_high_ps;
   int           cfg_phase_ps;
-  bit           clocks_set;
+  bit           clocks_set    = 0;
   kdc_tb_random random;
   kdc_tb_random noise;
   int           errors;
-  bit           finished;
+  bit           finished      = 0;
   longint       cycle;
   longint       cycle_limit;
   longint       watchdog_cycles;
   longint       progress_cycle;
   longint       cfg_cycle;
-  bit           reset_applied;
+  bit           reset_applied = 0;
   int           serial;
   bit           debug;
 
