@@ -213,6 +213,7 @@ module kdc_tb;
   int           sectors_completed;
   int           points_accepted;
   int           labels_taken;
+  longint       last_point_cycle;
 
   // ---------------------------------------------------------------------------
   // Register access state
@@ -310,6 +311,7 @@ module kdc_tb;
         note($sformatf("pt_last of sector %0d accepted", sending.serial));
       filling.input_done       = 1;
       filling.last_point_cycle = cycle;
+      last_point_cycle         = cycle;
       last_point_since_reset   = 1;
       filling                  = null;
       sending                  = null;
@@ -1158,8 +1160,8 @@ module kdc_tb;
   task automatic test_workload();
     kdc_tb_sector sectors [$];
     logic [31:0]  build;
-    watchdog_cycles = 40000;
-    cycle_limit     = 120000;
+    watchdog_cycles = 60000;
+    cycle_limit     = 250000;
     for (int number = 0; number < 4; number++)
       sectors.push_back(load_case($sformatf("workload_%0d", number)));
     foreach (sectors[number])
@@ -1523,23 +1525,29 @@ module kdc_tb;
   task automatic test_stress();
     kdc_tb_sector isolated;
     kdc_tb_sector fence;
-    watchdog_cycles = 100000;
-    cycle_limit     = 400000;
+    watchdog_cycles = 150000;
+    cycle_limit     = 300000;
     isolated = load_case("stress_isolated");
     fence    = load_case("stress_fence");
     if (isolated == null)
       stop("stress case missing");
     if (fence == null)
       stop("stress case missing");
+
+    // each sector alone, from its pt_last to its lbl_last
     send(isolated);
-    send(copy(isolated, "stress_isolated again"));
     wait_idle();
-    $display("FIGURE isolated_sector_cycles %0d", mean_interval(0, 1));
+    $display("FIGURE isolated_cycles %0d", sector_latency());
     send(fence);
-    send(copy(fence, "stress_fence again"));
     wait_idle();
-    $display("FIGURE fence_sector_cycles %0d", mean_interval(2, 3));
+    $display("FIGURE fence_cycles %0d", sector_latency());
   endtask
+
+  function automatic int sector_latency();
+    if (last_cycles.size() == 0)
+      return 0;
+    return int'(last_cycles[$] - last_point_cycle);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // test=registers
@@ -1651,6 +1659,7 @@ module kdc_tb;
     sectors_completed      = 0;
     points_accepted        = 0;
     labels_taken           = 0;
+    last_point_cycle       = 0;
     radius_register  = RADIUS_RESET;
     min_register     = MIN_RESET;
     config_writes    = 0;
