@@ -1,0 +1,388 @@
+// -----------------------------------------------------------------------------
+// tb_builder.sv  unit bench of the input writer and builder
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_builder;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.5 clk = ~clk;
+
+  // dut ports
+  logic               pt_valid;
+  logic               pt_ready;
+  logic               pt_last;
+  logic [63:0]        pt_data;
+  logic               fill_enable;
+  logic               in_ready;
+  logic               first_point;
+  logic               sector_end;
+  logic [11:0]        sector_points;
+  logic [3:0]         sector_depth;
+  logic               overflow;
+  logic [3:0]         bank_ce;
+  logic [3:0]         bank_we;
+  logic [3:0][7:0]    bank_addr;
+  logic [3:0][127:0]  bank_wdata;
+  logic [3:0][127:0]  bank_rdata;
+  logic               node_valid;
+  logic               node_ready;
+  logic [8:0]         node_index;
+  logic [31:0]        node_data;
+  logic               build_busy;
+  logic               build_done;
+  logic [15:0]        build_cycles;
+
+  assign pt_ready = in_ready & ~rst;
+
+  kdc_builder dut (
+    .clk              (clk),
+    .rst              (rst),
+    .pt_valid         (pt_valid),
+    .pt_ready         (pt_ready),
+    .pt_last          (pt_last),
+    .pt_data          (pt_data),
+    .fill_enable      (fill_enable),
+    .in_ready         (in_ready),
+    .first_point      (first_point),
+    .sector_end       (sector_end),
+    .sector_points    (sector_points),
+    .sector_depth     (sector_depth),
+    .overflow         (overflow),
+    .build_bank_ce    (bank_ce),
+    .build_bank_we    (bank_we),
+    .build_bank_addr  (bank_addr),
+    .build_bank_wdata (bank_wdata),
+    .build_bank_rdata (bank_rdata),
+    .node_wr_valid    (node_valid),
+    .node_wr_ready    (node_ready),
+    .node_wr_index    (node_index),
+    .node_wr_data     (node_data),
+    .build_busy       (build_busy),
+    .build_done       (build_done),
+    .build_cycles     (build_cycles)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Behavioural banks, read data the cycle after the access
+  // ---------------------------------------------------------------------------
+  logic [127:0] bank_mem [4][256];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_ce[bank]) begin
+        if (bank_we[bank]) begin
+          bank_mem[bank][bank_addr[bank]] <= bank_wdata[bank];
+        end else begin
+          bank_rdata[bank] <= bank_mem[bank][bank_addr[bank]];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Node store with a stalling port
+  // ---------------------------------------------------------------------------
+  logic [31:0] node_mem    [512];
+  int          node_writes [512];
+  int          stall_mode;
+
+  always_ff @(posedge clk) begin
+    if (node_valid && node_ready) begin
+      node_mem[node_index]    <= node_data;
+      node_writes[node_index] <= node_writes[node_index] + 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (stall_mode)
+      0:       node_ready <= 1'b1;
+      1:       node_ready <= ($urandom_range(0, 3) != 0);
+      default: node_ready <= ($urandom_range(0, 63) < 4);
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sector events
+  // ---------------------------------------------------------------------------
+  int first_pulses;
+  int overflow_pulses;
+  int end_pulses;
+  int end_points;
+  int end_depth;
+
+  always_ff @(posedge clk) begin
+    if (first_point) first_pulses <= first_pulses + 1;
+    if (overflow)    overflow_pulses <= overflow_pulses + 1;
+    if (sector_end) begin
+      end_pulses <= end_pulses + 1;
+      end_points <= sector_points;
+      end_depth  <= sector_depth;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus and checks
+  // ---------------------------------------------------------------------------
+  logic [63:0] sent [2100];
+  logic        taken;
+
+  // the bench drives on falling edges and reads what the rising edge took
+  always_ff @(posedge clk) taken <= pt_valid & pt_ready;
+  int          errors;
+  int          sectors;
+  int          cycles_2048;
+  int          cycles_1800;
+  int          worst_cycles;
+
+  function automatic logic [15:0] coordinate(input int mode);
+    case (mode)
+      0: return 16'($urandom);
+      1: return 16'($urandom_range(0, 3));
+      2: return $urandom_range(0, 1) ? 16'h8000 : 16'h7FFF;
+      3: return 16'($signed($urandom_range(0, 6)) - 3);
+      default: begin
+        int pick;
+        pick = $urandom_range(0, 3);
+        return (pick == 0) ? 16'h8000 : (pick == 1) ? 16'h7FFF : 16'($urandom);
+      end
+    endcase
+  endfunction
+
+  function automatic int leaf_size(int leaf, int points, int depth);
+    return (((leaf + 1) * points) >> depth) - ((leaf * points) >> depth);
+  endfunction
+
+  task automatic send_sector(input int total, input int mode);
+    for (int position = 0; position < total; position++) begin
+      sent[position] = {16'(position), coordinate(mode), coordinate(mode), coordinate(mode)};
+    end
+    fill_enable = 1'b1;
+    for (int position = 0; position < total; position++) begin
+      while ($urandom_range(0, 7) == 0) begin
+        pt_valid = 1'b0;
+        @(negedge clk);
+      end
+      pt_valid = 1'b1;
+      pt_last  = (position == total - 1);
+      pt_data  = sent[position];
+      @(negedge clk);
+      while (!taken) @(negedge clk);
+    end
+    pt_valid = 1'b0;
+    pt_last  = 1'b0;
+  endtask
+
+  task automatic check_sector(input int total, input int mode, input string name);
+    int points;
+    int depth;
+    int leaves;
+    int seen [2048];
+    logic signed [15:0] left_max [512];
+    logic               left_any [512];
+    int local_errors;
+
+    points = (total > 2048) ? 2048 : total;
+    depth  = 0;
+    while (points > (4 << depth)) depth++;
+    leaves = 1 << depth;
+    local_errors = 0;
+
+    if (end_points != points) begin
+      $display("ERROR %s: sector_points %0d, expected %0d", name, end_points, points);
+      local_errors++;
+    end
+    if (end_depth != depth) begin
+      $display("ERROR %s: sector_depth %0d, expected %0d", name, end_depth, depth);
+      local_errors++;
+    end
+    if (first_pulses != 1 || end_pulses != 1 || overflow_pulses != total - points) begin
+      $display("ERROR %s: pulses first %0d end %0d overflow %0d", name, first_pulses, end_pulses, overflow_pulses);
+      local_errors++;
+    end
+
+    // every point once, in its leaf
+    for (int index = 0; index < points; index++) seen[index] = 0;
+    for (int node = 0; node < 512; node++) begin
+      left_any[node] = 1'b0;
+      left_max[node] = '0;
+    end
+    for (int leaf = 0; leaf < leaves; leaf++) begin
+      int size;
+      size = leaf_size(leaf, points, depth);
+      if (size < 1 || size > 4) begin
+        $display("ERROR %s: leaf %0d size %0d", name, leaf, size);
+        local_errors++;
+      end
+      for (int member = 0; member < size; member++) begin
+        int slot;
+        logic [63:0] point;
+        int index;
+        slot  = 4 * leaf + member;
+        point = bank_mem[(slot >> 1) & 3][slot >> 3][64*(slot & 1) +: 64];
+        index = point[63:48];
+        if (index >= points || point !== sent[index]) begin
+          $display("ERROR %s: slot %0d holds %h", name, slot, point);
+          local_errors++;
+          continue;
+        end
+        seen[index]++;
+
+        // every ancestor split
+        for (int child = leaves + leaf; child > 1; child = child / 2) begin
+          int parent;
+          int level;
+          logic signed [15:0] value;
+          logic signed [15:0] split;
+          parent = child / 2;
+          level  = $clog2(parent + 1) - 1;
+          value  = point[16*(level % 3) +: 16];
+          split  = node_mem[parent][15:0];
+          if (child % 2 == 0) begin
+            if (value > split) begin
+              $display("ERROR %s: slot %0d above split of node %0d (%0d > %0d)", name, slot, parent, value, split);
+              local_errors++;
+            end
+            if (!left_any[parent] || value > left_max[parent]) begin
+              left_any[parent] = 1'b1;
+              left_max[parent] = value;
+            end
+          end else if (value < split) begin
+            $display("ERROR %s: slot %0d below split of node %0d (%0d < %0d)", name, slot, parent, value, split);
+            local_errors++;
+          end
+        end
+      end
+    end
+    for (int index = 0; index < points; index++) begin
+      if (seen[index] != 1) begin
+        $display("ERROR %s: point %0d seen %0d times", name, index, seen[index]);
+        local_errors++;
+      end
+    end
+
+    // node words
+    for (int node = 0; node < 512; node++) begin
+      int expected;
+      expected = (node >= 1 && node < leaves) ? 1 : 0;
+      if (node_writes[node] != expected) begin
+        $display("ERROR %s: node %0d written %0d times", name, node, node_writes[node]);
+        local_errors++;
+      end else if (expected == 1) begin
+        int level;
+        logic [3:0] sizes;
+        level = $clog2(node + 1) - 1;
+        sizes = '0;
+        if (level == depth - 1) begin
+          sizes[1:0] = 2'(leaf_size(2 * node - leaves, points, depth) - 1);
+          sizes[3:2] = 2'(leaf_size(2 * node + 1 - leaves, points, depth) - 1);
+        end
+        if (node_mem[node][31:16] != {12'd0, sizes}) begin
+          $display("ERROR %s: node %0d upper bits %h, expected %h", name, node, node_mem[node][31:16], sizes);
+          local_errors++;
+        end
+        if ($signed(node_mem[node][15:0]) != left_max[node]) begin
+          $display("ERROR %s: node %0d split %0d, left maximum %0d", name, node, $signed(node_mem[node][15:0]), left_max[node]);
+          local_errors++;
+        end
+      end
+    end
+
+    $display("sector %-24s N %4d D %0d build_cycles %5d  %s", name, points, depth, build_cycles,
+             (local_errors == 0) ? "ok" : "FAILED");
+    errors += local_errors;
+  endtask
+
+  task automatic run_sector(input int total, input int mode, input int stall, input string name);
+    int start_time;
+    for (int node = 0; node < 512; node++) begin
+      node_writes[node] = 0;
+      node_mem[node]    = 'x;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int address = 0; address < 256; address++) begin
+        bank_mem[bank][address] = {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+    first_pulses    = 0;
+    overflow_pulses = 0;
+    end_pulses      = 0;
+    stall_mode      = stall;
+
+    send_sector(total, mode);
+    @(negedge clk);
+    fill_enable = 1'b0;
+    start_time = 0;
+    while (!build_done) begin
+      @(negedge clk);
+      start_time++;
+      if (start_time > 200000) begin
+        $display("ERROR %s: build did not finish", name);
+        errors++;
+        return;
+      end
+    end
+    repeat (2) @(negedge clk);
+    check_sector(total, mode, name);
+    if (total == 2048 && mode == 0 && build_cycles > worst_cycles) worst_cycles = build_cycles;
+    if (total == 2048 && mode == 0) cycles_2048 = build_cycles;
+    if (total == 1800 && mode == 0) cycles_1800 = build_cycles;
+    sectors++;
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    errors       = 0;
+    sectors      = 0;
+    worst_cycles = 0;
+    pt_valid     = 1'b0;
+    pt_last      = 1'b0;
+    pt_data      = '0;
+    fill_enable  = 1'b0;
+    stall_mode   = 0;
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+    repeat (3) @(negedge clk);
+
+    run_sector(1,    0, 0, "n1");
+    run_sector(2,    0, 1, "n2");
+    run_sector(3,    0, 0, "n3");
+    run_sector(4,    0, 0, "n4");
+    run_sector(5,    0, 1, "n5");
+    run_sector(8,    0, 0, "n8");
+    run_sector(63,   0, 0, "n63");
+    run_sector(64,   0, 2, "n64");
+    run_sector(65,   0, 0, "n65");
+    run_sector(64,   1, 0, "n64_equal");
+    run_sector(65,   3, 1, "n65_equal");
+    run_sector(300,  1, 0, "n300_equal");
+    run_sector(129,  0, 0, "n129");
+    run_sector(1800, 0, 0, "n1800");
+    run_sector(2000, 0, 1, "n2000");
+    run_sector(2047, 0, 0, "n2047");
+    run_sector(2048, 0, 0, "n2048");
+    run_sector(2048, 1, 0, "n2048_equal");
+    run_sector(2048, 3, 2, "n2048_narrow");
+    run_sector(2048, 2, 0, "n2048_extremes");
+    run_sector(700,  4, 0, "n700_extremes");
+    run_sector(2050, 0, 0, "n2050_overflow");
+    for (int trial = 0; trial < 6; trial++) begin
+      run_sector($urandom_range(1, 2048), $urandom_range(0, 4), $urandom_range(0, 1), "random");
+    end
+
+    $display("FIGURE build_cycles_2048 %0d", cycles_2048);
+    $display("FIGURE build_cycles_1800 %0d", cycles_1800);
+    if (errors == 0) begin
+      $display("BENCH PASS %0d sectors", sectors);
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
