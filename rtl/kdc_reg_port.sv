@@ -219,6 +219,8 @@ module kdc_reg_port
   access_state_t access_state;
   logic          access_alone;
   logic          access_start;
+  logic          local_answer;
+  logic          core_answer;
 
   // in reset the register side answers alone, otherwise after any resend
   assign access_alone   = (access_state == ACCESS_IDLE) && cfg_req && core_in_reset;
@@ -256,9 +258,6 @@ module kdc_reg_port
 
   // Read data from the core is taken only when its link has completed, which
   // is when the snapshot is known to be held.
-  logic local_answer;
-  logic core_answer;
-
   assign local_answer = access_alone || access_start || (access_state == ACCESS_WAIT && core_in_reset);
   assign core_answer  = (access_state == ACCESS_WAIT) && !core_in_reset && link_complete;
 
