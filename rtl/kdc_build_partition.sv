@@ -26,8 +26,9 @@ module kdc_build_partition (
 
   // Stream A walks the groups of the left range upwards, stream B the groups
   // of the right range downwards, and the group holding slot mid comes last.
-  // A-holes are left slots holding right points, B-holes the reverse; the
-  // n-th A-hole and the n-th B-hole swap their points.
+  // A-holes are left slots holding right points, B-holes the reverse. Any
+  // A-hole may swap its point with any B-hole, so each side keeps two group
+  // registers and the exchange takes whichever of them still has holes.
 
   logic        running;
   logic [7:0]  next_a;
@@ -42,38 +43,87 @@ module kdc_build_partition (
   assign exhausted_b = (next_b == center);
 
   // ---------------------------------------------------------------------------
-  // Holding registers
+  // Group registers, side 0 is stream A and side 1 is stream B
   // ---------------------------------------------------------------------------
-  logic        busy_a,   busy_b;
-  logic        wait_a,   wait_b;
-  logic        center_a, center_b;
-  logic [7:0]  group_a,  group_b;
-  logic [7:0]  holes_a,  holes_b;
-  logic [7:0]  other_a,  other_b;
-  logic [63:0] data_a [8];
-  logic [63:0] data_b [8];
+  logic        busy     [2][2];
+  logic        waiting  [2][2];
+  logic        is_center[2][2];
+  logic [7:0]  group    [2][2];
+  logic [7:0]  holes    [2][2];
+  logic [7:0]  other    [2][2];
+  logic [63:0] data     [2][2][8];
 
-  logic ready_a, ready_b;
-  logic active_a, active_b;
+  logic        ready    [2][2];
+  logic        active   [2][2];
+  logic        holding  [2][2];
+  logic        finished [2][2];
+  logic        free_any [2];
+  logic        free_pick[2];
+  logic        act_any  [2];
+  logic        act_pick [2];
+  logic        center_on[2];
+  logic        center_at[2];
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      center_on[side] = 1'b0;
+      center_at[side] = 1'b0;
+      for (int entry = 0; entry < 2; entry++) begin
+        ready[side][entry]  = busy[side][entry] & ~waiting[side][entry];
+        active[side][entry] = ready[side][entry] & (holes[side][entry] != 8'd0);
+        if (ready[side][entry] && is_center[side][entry]) begin
+          center_on[side] = 1'b1;
+          center_at[side] = entry[0];
+        end
+      end
+      free_any[side]  = ~busy[side][0] | ~busy[side][1];
+      free_pick[side] = busy[side][0];
+      act_any[side]   = active[side][0] | active[side][1];
+      act_pick[side]  = ~active[side][0];
+    end
+  end
+
+  // center held on both sides
   logic aliased;
   logic alias_done;
-  logic done_a, done_b;
-  logic copy_to_a, copy_to_b;
 
-  assign ready_a    = busy_a & ~wait_a;
-  assign ready_b    = busy_b & ~wait_b;
-  assign active_a   = ready_a & (holes_a != 8'd0);
-  assign active_b   = ready_b & (holes_b != 8'd0);
-  assign aliased    = ready_a & ready_b & center_a & center_b;
-  assign alias_done = aliased & (holes_a == 8'd0) & (holes_b == 8'd0);
-  assign done_a     = ready_a & ~aliased & (holes_a == 8'd0) & ~(center_a & (other_a != 8'd0));
-  assign done_b     = ready_b & ~aliased & (holes_b == 8'd0) & ~(center_b & (other_b != 8'd0));
-  assign copy_to_b  = ready_a & center_a & (other_a != 8'd0) & ~busy_b & exhausted_b;
-  assign copy_to_a  = ready_b & center_b & (other_b != 8'd0) & ~busy_a & exhausted_a;
+  assign aliased    = center_on[0] & center_on[1];
+  assign alias_done = aliased & (holes[0][center_at[0]] == 8'd0) & (holes[1][center_at[1]] == 8'd0);
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        holding[side][entry]  = is_center[side][entry] & (other[side][entry] != 8'd0);
+        finished[side][entry] = ready[side][entry] & (holes[side][entry] == 8'd0) & ~holding[side][entry]
+                              & ~(aliased & is_center[side][entry]);
+      end
+    end
+  end
+
+  // copy of the center group to the other side
+  logic copy_valid;
+  logic copy_from;
+
+  always_comb begin
+    copy_valid = 1'b0;
+    copy_from  = 1'b0;
+    if (center_on[0] && holding[0][center_at[0]] && free_any[1] && exhausted_b) begin
+      copy_valid = 1'b1;
+      copy_from  = 1'b0;
+    end else if (center_on[1] && holding[1][center_at[1]] && free_any[0] && exhausted_a) begin
+      copy_valid = 1'b1;
+      copy_from  = 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Exchange network
   // ---------------------------------------------------------------------------
+  logic        step;
+  logic [7:0]  holes_a;
+  logic [7:0]  holes_b;
+  logic [63:0] data_a [8];
+  logic [63:0] data_b [8];
   logic [2:0]  rank_a [8];
   logic [2:0]  rank_b [8];
   logic [7:0]  match  [8];
@@ -81,11 +131,16 @@ module kdc_build_partition (
   logic [7:0]  fill_b;
   logic [63:0] swapped_a [8];
   logic [63:0] swapped_b [8];
-  logic        step;
 
-  assign step = active_a & active_b;
+  assign step    = act_any[0] & act_any[1];
+  assign holes_a = holes[0][act_pick[0]];
+  assign holes_b = holes[1][act_pick[1]];
 
   always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      data_a[slot] = data[0][act_pick[0]][slot];
+      data_b[slot] = data[1][act_pick[1]][slot];
+    end
     for (int slot = 0; slot < 8; slot++) begin
       rank_a[slot] = '0;
       rank_b[slot] = '0;
@@ -109,9 +164,9 @@ module kdc_build_partition (
     for (int slot = 0; slot < 8; slot++) begin
       swapped_a[slot] = '0;
       swapped_b[slot] = '0;
-      for (int other = 0; other < 8; other++) begin
-        swapped_a[slot] = swapped_a[slot] | ({64{match[slot][other]}} & data_b[other]);
-        swapped_b[slot] = swapped_b[slot] | ({64{match[other][slot]}} & data_a[other]);
+      for (int partner = 0; partner < 8; partner++) begin
+        swapped_a[slot] = swapped_a[slot] | ({64{match[slot][partner]}} & data_b[partner]);
+        swapped_b[slot] = swapped_b[slot] | ({64{match[partner][slot]}} & data_a[partner]);
       end
     end
   end
@@ -119,33 +174,70 @@ module kdc_build_partition (
   // ---------------------------------------------------------------------------
   // Group operation choice
   // ---------------------------------------------------------------------------
-  logic need_a, need_b, need_center;
-  logic read_a, read_b, read_center;
-  logic write_a, write_b, write_alias;
-  logic center_to_a, center_to_b;
+  logic       write_alias;
+  logic       write_one;
+  logic       write_side;
+  logic       write_entry;
+  logic       read_a;
+  logic       read_b;
+  logic       read_center;
+  logic       center_to_a;
+  logic       center_to_b;
+  logic [1:0] load_a;
+  logic [1:0] load_b;
 
-  assign need_a      = running & ~busy_a & ~exhausted_a;
-  assign need_b      = running & ~busy_b & ~exhausted_b;
-  assign center_to_a = ~busy_a & exhausted_a;
-  assign center_to_b = ~busy_b & exhausted_b;
-  assign need_center = running & ~center_issued & (center_to_a | center_to_b);
+  always_comb begin
+    write_one   = 1'b0;
+    write_side  = 1'b0;
+    write_entry = 1'b0;
+    for (int side = 1; side >= 0; side--) begin
+      for (int entry = 1; entry >= 0; entry--) begin
+        if (finished[side][entry]) begin
+          write_one   = 1'b1;
+          write_side  = side[0];
+          write_entry = entry[0];
+        end
+      end
+    end
+  end
 
   assign write_alias = alias_done;
-  assign write_a     = ~write_alias & done_a;
-  assign write_b     = ~write_alias & ~write_a & done_b;
-  assign read_a      = ~write_alias & ~write_a & ~write_b & need_a;
-  assign read_b      = ~write_alias & ~write_a & ~write_b & ~read_a & need_b;
-  assign read_center = ~write_alias & ~write_a & ~write_b & ~read_a & ~read_b & need_center;
+  assign center_to_a = free_any[0] & exhausted_a;
+  assign center_to_b = free_any[1] & exhausted_b;
 
-  assign op_valid = write_alias | write_a | write_b | read_a | read_b | read_center;
-  assign op_write = write_alias | write_a | write_b;
+  always_comb begin
+    logic want_a;
+    logic want_b;
+    logic want_center;
+    want_a      = running & free_any[0] & ~exhausted_a;
+    want_b      = running & free_any[1] & ~exhausted_b;
+    want_center = running & ~center_issued & (center_to_a | center_to_b);
+    read_a      = 1'b0;
+    read_b      = 1'b0;
+    read_center = 1'b0;
+    if (!write_alias && !write_one && !copy_valid) begin
+      if (want_a && want_b) begin
+        read_b = busy[0][0] | busy[0][1];
+        read_a = ~read_b;
+      end else if (want_a) begin
+        read_a = 1'b1;
+      end else if (want_b) begin
+        read_b = 1'b1;
+      end else if (want_center) begin
+        read_center = 1'b1;
+      end
+    end
+  end
+
+  assign op_valid = write_alias | write_one | read_a | read_b | read_center;
+  assign op_write = write_alias | write_one;
 
   always_comb begin
     op_group = center;
-    if (write_a || write_alias) begin
-      op_group = group_a;
-    end else if (write_b) begin
-      op_group = group_b;
+    if (write_alias) begin
+      op_group = center;
+    end else if (write_one) begin
+      op_group = group[write_side][write_entry];
     end else if (read_a) begin
       op_group = next_a;
     end else if (read_b) begin
@@ -156,14 +248,15 @@ module kdc_build_partition (
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       if (write_alias) begin
-        op_wdata[64*slot +: 64] = (slot < mid[2:0]) ? data_a[slot] : data_b[slot];
-      end else if (write_b) begin
-        op_wdata[64*slot +: 64] = data_b[slot];
+        op_wdata[64*slot +: 64] = (slot < mid[2:0]) ? data[0][center_at[0]][slot] : data[1][center_at[1]][slot];
       end else begin
-        op_wdata[64*slot +: 64] = data_a[slot];
+        op_wdata[64*slot +: 64] = data[write_side][write_entry][slot];
       end
     end
   end
+
+  assign load_a = {read_a | (read_center & center_to_a), free_pick[0]};
+  assign load_b = {read_b | (read_center & center_to_b), free_pick[1]};
 
   // ---------------------------------------------------------------------------
   // Read tags, three cycles to the read data register
@@ -171,6 +264,8 @@ module kdc_build_partition (
   logic [2:0] tag_valid;
   logic [2:0] tag_to_a;
   logic [2:0] tag_to_b;
+  logic [2:0] tag_entry_a;
+  logic [2:0] tag_entry_b;
   logic [2:0] tag_center;
   logic [7:0] tag_group [3];
 
@@ -183,9 +278,11 @@ module kdc_build_partition (
   end
 
   always_ff @(posedge clk) begin
-    tag_to_a     <= {tag_to_a[1:0],   read_a | (read_center & center_to_a)};
-    tag_to_b     <= {tag_to_b[1:0],   read_b | (read_center & center_to_b)};
-    tag_center   <= {tag_center[1:0], read_center};
+    tag_to_a     <= {tag_to_a[1:0],    load_a[1]};
+    tag_to_b     <= {tag_to_b[1:0],    load_b[1]};
+    tag_entry_a  <= {tag_entry_a[1:0], load_a[0]};
+    tag_entry_b  <= {tag_entry_b[1:0], load_b[0]};
+    tag_center   <= {tag_center[1:0],  read_center};
     tag_group[0] <= op_group;
     tag_group[1] <= tag_group[0];
     tag_group[2] <= tag_group[1];
@@ -197,6 +294,8 @@ module kdc_build_partition (
   logic       class_valid;
   logic       class_to_a;
   logic       class_to_b;
+  logic       class_entry_a;
+  logic       class_entry_b;
   logic       class_center;
   logic [7:0] class_less;
   logic [7:0] class_equal;
@@ -212,14 +311,16 @@ module kdc_build_partition (
   end
 
   always_ff @(posedge clk) begin
-    class_to_a   <= tag_to_a[2];
-    class_to_b   <= tag_to_b[2];
-    class_center <= tag_center[2];
+    class_to_a    <= tag_to_a[2];
+    class_to_b    <= tag_to_b[2];
+    class_entry_a <= tag_entry_a[2];
+    class_entry_b <= tag_entry_b[2];
+    class_center  <= tag_center[2];
     for (int slot = 0; slot < 8; slot++) begin
       logic [15:0] key;
       logic [11:0] position;
       key      = rd_data[64*slot + 16*axis +: 16] ^ 16'h8000;
-      position = {tag_group[2], slot[2:0]};
+      position = {1'b0, tag_group[2], slot[2:0]};
       class_less[slot]   <= key < split_key;
       class_equal[slot]  <= (key == split_key) & (position >= lo) & (position < hi);
       class_inside[slot] <= (position >= lo) & (position < hi);
@@ -230,10 +331,10 @@ module kdc_build_partition (
   // ---------------------------------------------------------------------------
   // Arrival, tie resolution and hole masks
   // ---------------------------------------------------------------------------
-  logic [7:0]  goes_left;
-  logic [7:0]  arrival_a;
-  logic [7:0]  arrival_b;
-  logic [3:0]  equal_total;
+  logic [7:0] goes_left;
+  logic [7:0] arrival_a;
+  logic [7:0] arrival_b;
+  logic [3:0] equal_total;
 
   always_comb begin
     logic [3:0] seen;
@@ -243,8 +344,8 @@ module kdc_build_partition (
       seen = seen + {3'd0, class_equal[slot]};
     end
     equal_total = seen;
-    arrival_a = class_inside & class_left & ~goes_left;
-    arrival_b = class_inside & ~class_left & goes_left;
+    arrival_a   = class_inside & class_left & ~goes_left;
+    arrival_b   = class_inside & ~class_left & goes_left;
   end
 
   // ---------------------------------------------------------------------------
@@ -255,12 +356,13 @@ module kdc_build_partition (
       running       <= 1'b0;
       done          <= 1'b0;
       center_issued <= 1'b0;
-      busy_a        <= 1'b0;
-      busy_b        <= 1'b0;
-      wait_a        <= 1'b0;
-      wait_b        <= 1'b0;
-      center_a      <= 1'b0;
-      center_b      <= 1'b0;
+      for (int side = 0; side < 2; side++) begin
+        for (int entry = 0; entry < 2; entry++) begin
+          busy[side][entry]      <= 1'b0;
+          waiting[side][entry]   <= 1'b0;
+          is_center[side][entry] <= 1'b0;
+        end
+      end
     end else begin
       done <= 1'b0;
 
@@ -268,111 +370,89 @@ module kdc_build_partition (
       if (start) begin
         running       <= 1'b1;
         next_a        <= lo[10:3];
-        next_b        <= hi_last(hi);
+        next_b        <= last_of(hi);
         center        <= mid[10:3];
         center_issued <= 1'b0;
         ties_left     <= tie_count;
       end
 
-      // read issue
+      // read issue reserves a register
       if (read_a) begin
-        next_a   <= next_a + 8'd1;
-        busy_a   <= 1'b1;
-        wait_a   <= 1'b1;
-        center_a <= 1'b0;
-        group_a  <= next_a;
+        next_a <= next_a + 8'd1;
       end
       if (read_b) begin
-        next_b   <= next_b - 8'd1;
-        busy_b   <= 1'b1;
-        wait_b   <= 1'b1;
-        center_b <= 1'b0;
-        group_b  <= next_b;
+        next_b <= next_b - 8'd1;
       end
       if (read_center) begin
         center_issued <= 1'b1;
-        if (center_to_a) begin
-          busy_a   <= 1'b1;
-          wait_a   <= 1'b1;
-          center_a <= 1'b1;
-          group_a  <= center;
-        end
-        if (center_to_b) begin
-          busy_b   <= 1'b1;
-          wait_b   <= 1'b1;
-          center_b <= 1'b1;
-          group_b  <= center;
-        end
+      end
+      if (load_a[1]) begin
+        busy[0][load_a[0]]      <= 1'b1;
+        waiting[0][load_a[0]]   <= 1'b1;
+        is_center[0][load_a[0]] <= read_center;
+        group[0][load_a[0]]     <= op_group;
+      end
+      if (load_b[1]) begin
+        busy[1][load_b[0]]      <= 1'b1;
+        waiting[1][load_b[0]]   <= 1'b1;
+        is_center[1][load_b[0]] <= read_center;
+        group[1][load_b[0]]     <= op_group;
       end
 
       // writes free their register
-      if (write_alias || write_a) begin
-        busy_a <= 1'b0;
-      end
-      if (write_alias || write_b) begin
-        busy_b <= 1'b0;
+      if (write_alias) begin
+        busy[0][center_at[0]]      <= 1'b0;
+        busy[1][center_at[1]]      <= 1'b0;
+        is_center[0][center_at[0]] <= 1'b0;
+        is_center[1][center_at[1]] <= 1'b0;
+      end else if (write_one) begin
+        busy[write_side][write_entry]      <= 1'b0;
+        is_center[write_side][write_entry] <= 1'b0;
       end
 
       // exchange step
       if (step) begin
-        holes_a <= holes_a & ~fill_a;
-        holes_b <= holes_b & ~fill_b;
+        holes[0][act_pick[0]] <= holes_a & ~fill_a;
+        holes[1][act_pick[1]] <= holes_b & ~fill_b;
       end
 
-      // alias of the center group
-      if (copy_to_b) begin
-        busy_b   <= 1'b1;
-        wait_b   <= 1'b0;
-        center_b <= 1'b1;
-        group_b  <= group_a;
-        holes_b  <= other_a;
-        other_b  <= '0;
-        other_a  <= '0;
-      end
-      if (copy_to_a) begin
-        busy_a   <= 1'b1;
-        wait_a   <= 1'b0;
-        center_a <= 1'b1;
-        group_a  <= group_b;
-        holes_a  <= other_b;
-        other_a  <= '0;
-        other_b  <= '0;
+      // center copy to the other side
+      if (copy_valid) begin
+        busy[!copy_from][free_pick[!copy_from]]      <= 1'b1;
+        waiting[!copy_from][free_pick[!copy_from]]   <= 1'b0;
+        is_center[!copy_from][free_pick[!copy_from]] <= 1'b1;
+        group[!copy_from][free_pick[!copy_from]]     <= center;
+        holes[!copy_from][free_pick[!copy_from]]     <= other[copy_from][center_at[copy_from]];
+        other[!copy_from][free_pick[!copy_from]]     <= '0;
+        other[copy_from][center_at[copy_from]]       <= '0;
       end
 
       // hole masks of an arrival
       if (class_valid) begin
         ties_left <= ties_left - ((ties_left < {8'd0, equal_total}) ? ties_left : {8'd0, equal_total});
-        if (class_to_a && class_to_b) begin
-          wait_a  <= 1'b0;
-          wait_b  <= 1'b0;
-          holes_a <= arrival_a;
-          holes_b <= arrival_b;
-          other_a <= '0;
-          other_b <= '0;
-          if (arrival_a == 8'd0 && arrival_b == 8'd0) begin
-            busy_a <= 1'b0;
-            busy_b <= 1'b0;
+        if (class_to_a) begin
+          waiting[0][class_entry_a] <= 1'b0;
+          holes[0][class_entry_a]   <= arrival_a;
+          other[0][class_entry_a]   <= (class_center && !class_to_b) ? arrival_b : 8'd0;
+          if (arrival_a == 8'd0 && (!class_center || class_to_b || arrival_b == 8'd0)) begin
+            busy[0][class_entry_a]      <= class_center & class_to_b & (arrival_b != 8'd0);
+            is_center[0][class_entry_a] <= class_center & class_to_b & (arrival_b != 8'd0);
           end
-        end else if (class_to_a) begin
-          wait_a  <= 1'b0;
-          holes_a <= arrival_a;
-          other_a <= class_center ? arrival_b : 8'd0;
-          if (arrival_a == 8'd0 && (!class_center || arrival_b == 8'd0)) begin
-            busy_a <= 1'b0;
-          end
-        end else begin
-          wait_b  <= 1'b0;
-          holes_b <= arrival_b;
-          other_b <= class_center ? arrival_a : 8'd0;
-          if (arrival_b == 8'd0 && (!class_center || arrival_a == 8'd0)) begin
-            busy_b <= 1'b0;
+        end
+        if (class_to_b) begin
+          waiting[1][class_entry_b] <= 1'b0;
+          holes[1][class_entry_b]   <= arrival_b;
+          other[1][class_entry_b]   <= (class_center && !class_to_a) ? arrival_a : 8'd0;
+          if (arrival_b == 8'd0 && (!class_center || class_to_a || arrival_a == 8'd0)) begin
+            busy[1][class_entry_b]      <= class_center & class_to_a & (arrival_a != 8'd0);
+            is_center[1][class_entry_b] <= class_center & class_to_a & (arrival_a != 8'd0);
           end
         end
       end
 
       // node end
-      if (running && exhausted_a && exhausted_b && center_issued && !busy_a && !busy_b
-          && tag_valid == 3'd0 && !class_valid) begin
+      if (running && exhausted_a && exhausted_b && center_issued && tag_valid == 3'd0 && !class_valid
+          && !busy[0][0] && !busy[0][1] && !busy[1][0] && !busy[1][1]) begin
         running <= 1'b0;
         done    <= 1'b1;
       end
@@ -383,25 +463,28 @@ module kdc_build_partition (
   // Data registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      if (tag_valid[2] && tag_to_a[2]) begin
-        data_a[slot] <= rd_data[64*slot +: 64];
-      end else if (copy_to_a) begin
-        data_a[slot] <= data_b[slot];
-      end else if (step && fill_a[slot]) begin
-        data_a[slot] <= swapped_a[slot];
-      end
-      if (tag_valid[2] && tag_to_b[2]) begin
-        data_b[slot] <= rd_data[64*slot +: 64];
-      end else if (copy_to_b) begin
-        data_b[slot] <= data_a[slot];
-      end else if (step && fill_b[slot]) begin
-        data_b[slot] <= swapped_b[slot];
+    for (int side = 0; side < 2; side++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          if (tag_valid[2] && ((side == 0) ? (tag_to_a[2] && tag_entry_a[2] == entry[0])
+                                           : (tag_to_b[2] && tag_entry_b[2] == entry[0]))) begin
+            data[side][entry][slot] <= rd_data[64*slot +: 64];
+          end else if (copy_valid && side != copy_from && free_pick[side] == entry[0]) begin
+            data[side][entry][slot] <= data[copy_from][center_at[copy_from]][slot];
+          end else if (step && act_pick[side] == entry[0]) begin
+            if (side == 0 && fill_a[slot]) begin
+              data[side][entry][slot] <= swapped_a[slot];
+            end
+            if (side == 1 && fill_b[slot]) begin
+              data[side][entry][slot] <= swapped_b[slot];
+            end
+          end
+        end
       end
     end
   end
 
-  function automatic logic [7:0] hi_last(input logic [11:0] bound);
+  function automatic logic [7:0] last_of(input logic [11:0] bound);
     logic [11:0] last;
     last = bound - 12'd1;
     return last[10:3];
