@@ -219,7 +219,7 @@ module regport_tb;
   endtask
 
   // waits for the acknowledge; leaves the requester in the cycle after it
-  task automatic finish(output logic [31:0] data, input int limit = 200);
+  task automatic finish(output logic [31:0] data, input int limit = 64);
     int waited;
     waited = 0;
     while (!cfg_ack) begin
