@@ -27,8 +27,10 @@ module kdc_build_partition (
   // Stream A walks the groups of the left range upwards, stream B the groups
   // of the right range downwards, and the group holding slot mid comes last.
   // A-holes are left slots holding right points, B-holes the reverse. Any
-  // A-hole may swap its point with any B-hole, so each side keeps two group
+  // A-hole may swap its point with any B-hole, so each side keeps three group
   // registers and the exchange takes whichever of them still has holes.
+
+  localparam int ENTRIES = 3;
 
   logic        running;
   logic [7:0]  next_a;
@@ -45,41 +47,52 @@ module kdc_build_partition (
   // ---------------------------------------------------------------------------
   // Group registers, side 0 is stream A and side 1 is stream B
   // ---------------------------------------------------------------------------
-  logic        busy     [2][2];
-  logic        waiting  [2][2];
-  logic        is_center[2][2];
-  logic [7:0]  group    [2][2];
-  logic [7:0]  holes    [2][2];
-  logic [7:0]  other    [2][2];
-  logic [63:0] data     [2][2][8];
+  logic        busy     [2][ENTRIES];
+  logic        waiting  [2][ENTRIES];
+  logic        is_center[2][ENTRIES];
+  logic [7:0]  group    [2][ENTRIES];
+  logic [7:0]  holes    [2][ENTRIES];
+  logic [7:0]  other    [2][ENTRIES];
+  logic [63:0] data     [2][ENTRIES][8];
 
-  logic        ready    [2][2];
-  logic        active   [2][2];
-  logic        holding  [2][2];
-  logic        finished [2][2];
+  logic        ready    [2][ENTRIES];
+  logic        active   [2][ENTRIES];
+  logic        holding  [2][ENTRIES];
+  logic        finished [2][ENTRIES];
   logic        free_any [2];
-  logic        free_pick[2];
+  logic [1:0]  free_pick[2];
   logic        act_any  [2];
-  logic        act_pick [2];
+  logic [1:0]  act_pick [2];
+  logic [1:0]  busy_count[2];
   logic        center_on[2];
-  logic        center_at[2];
+  logic [1:0]  center_at[2];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       center_on[side] = 1'b0;
-      center_at[side] = 1'b0;
-      for (int entry = 0; entry < 2; entry++) begin
+      center_at[side]  = 2'd0;
+      free_any[side]   = 1'b0;
+      free_pick[side]  = 2'd0;
+      act_any[side]    = 1'b0;
+      act_pick[side]   = 2'd0;
+      busy_count[side] = 2'd0;
+      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
         ready[side][entry]  = busy[side][entry] & ~waiting[side][entry];
         active[side][entry] = ready[side][entry] & (holes[side][entry] != 8'd0);
         if (ready[side][entry] && is_center[side][entry]) begin
           center_on[side] = 1'b1;
-          center_at[side] = entry[0];
+          center_at[side] = entry[1:0];
         end
+        if (!busy[side][entry]) begin
+          free_any[side]  = 1'b1;
+          free_pick[side] = entry[1:0];
+        end
+        if (active[side][entry]) begin
+          act_any[side]  = 1'b1;
+          act_pick[side] = entry[1:0];
+        end
+        busy_count[side] = busy_count[side] + {1'b0, busy[side][entry]};
       end
-      free_any[side]  = ~busy[side][0] | ~busy[side][1];
-      free_pick[side] = busy[side][0];
-      act_any[side]   = active[side][0] | active[side][1];
-      act_pick[side]  = ~active[side][0];
     end
   end
 
@@ -92,7 +105,7 @@ module kdc_build_partition (
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      for (int entry = 0; entry < 2; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         holding[side][entry]  = is_center[side][entry] & (other[side][entry] != 8'd0);
         finished[side][entry] = ready[side][entry] & (holes[side][entry] == 8'd0) & ~holding[side][entry]
                               & ~(aliased & is_center[side][entry]);
@@ -177,25 +190,25 @@ module kdc_build_partition (
   logic       write_alias;
   logic       write_one;
   logic       write_side;
-  logic       write_entry;
+  logic [1:0] write_entry;
   logic       read_a;
   logic       read_b;
   logic       read_center;
   logic       center_to_a;
   logic       center_to_b;
-  logic [1:0] load_a;
-  logic [1:0] load_b;
+  logic [2:0] load_a;
+  logic [2:0] load_b;
 
   always_comb begin
     write_one   = 1'b0;
     write_side  = 1'b0;
-    write_entry = 1'b0;
+    write_entry = 2'd0;
     for (int side = 1; side >= 0; side--) begin
-      for (int entry = 1; entry >= 0; entry--) begin
+      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
         if (finished[side][entry]) begin
           write_one   = 1'b1;
           write_side  = side[0];
-          write_entry = entry[0];
+          write_entry = entry[1:0];
         end
       end
     end
@@ -217,7 +230,7 @@ module kdc_build_partition (
     read_center = 1'b0;
     if (!write_alias && !write_one && !copy_valid) begin
       if (want_a && want_b) begin
-        read_b = busy[0][0] | busy[0][1];
+        read_b = busy_count[0] > busy_count[1];
         read_a = ~read_b;
       end else if (want_a) begin
         read_a = 1'b1;
@@ -264,8 +277,8 @@ module kdc_build_partition (
   logic [2:0] tag_valid;
   logic [2:0] tag_to_a;
   logic [2:0] tag_to_b;
-  logic [2:0] tag_entry_a;
-  logic [2:0] tag_entry_b;
+  logic [1:0] tag_entry_a [3];
+  logic [1:0] tag_entry_b [3];
   logic [2:0] tag_center;
   logic [7:0] tag_group [3];
 
@@ -278,10 +291,14 @@ module kdc_build_partition (
   end
 
   always_ff @(posedge clk) begin
-    tag_to_a     <= {tag_to_a[1:0],    load_a[1]};
-    tag_to_b     <= {tag_to_b[1:0],    load_b[1]};
-    tag_entry_a  <= {tag_entry_a[1:0], load_a[0]};
-    tag_entry_b  <= {tag_entry_b[1:0], load_b[0]};
+    tag_to_a     <= {tag_to_a[1:0],    load_a[2]};
+    tag_to_b     <= {tag_to_b[1:0],    load_b[2]};
+    tag_entry_a[0] <= load_a[1:0];
+    tag_entry_a[1] <= tag_entry_a[0];
+    tag_entry_a[2] <= tag_entry_a[1];
+    tag_entry_b[0] <= load_b[1:0];
+    tag_entry_b[1] <= tag_entry_b[0];
+    tag_entry_b[2] <= tag_entry_b[1];
     tag_center   <= {tag_center[1:0],  read_center};
     tag_group[0] <= op_group;
     tag_group[1] <= tag_group[0];
@@ -294,8 +311,8 @@ module kdc_build_partition (
   logic       class_valid;
   logic       class_to_a;
   logic       class_to_b;
-  logic       class_entry_a;
-  logic       class_entry_b;
+  logic [1:0] class_entry_a;
+  logic [1:0] class_entry_b;
   logic       class_center;
   logic [7:0] class_less;
   logic [7:0] class_equal;
@@ -357,7 +374,7 @@ module kdc_build_partition (
       done          <= 1'b0;
       center_issued <= 1'b0;
       for (int side = 0; side < 2; side++) begin
-        for (int entry = 0; entry < 2; entry++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
           busy[side][entry]      <= 1'b0;
           waiting[side][entry]   <= 1'b0;
           is_center[side][entry] <= 1'b0;
@@ -386,17 +403,17 @@ module kdc_build_partition (
       if (read_center) begin
         center_issued <= 1'b1;
       end
-      if (load_a[1]) begin
-        busy[0][load_a[0]]      <= 1'b1;
-        waiting[0][load_a[0]]   <= 1'b1;
-        is_center[0][load_a[0]] <= read_center;
-        group[0][load_a[0]]     <= op_group;
+      if (load_a[2]) begin
+        busy[0][load_a[1:0]]      <= 1'b1;
+        waiting[0][load_a[1:0]]   <= 1'b1;
+        is_center[0][load_a[1:0]] <= read_center;
+        group[0][load_a[1:0]]     <= op_group;
       end
-      if (load_b[1]) begin
-        busy[1][load_b[0]]      <= 1'b1;
-        waiting[1][load_b[0]]   <= 1'b1;
-        is_center[1][load_b[0]] <= read_center;
-        group[1][load_b[0]]     <= op_group;
+      if (load_b[2]) begin
+        busy[1][load_b[1:0]]      <= 1'b1;
+        waiting[1][load_b[1:0]]   <= 1'b1;
+        is_center[1][load_b[1:0]] <= read_center;
+        group[1][load_b[1:0]]     <= op_group;
       end
 
       // writes free their register
@@ -452,7 +469,7 @@ module kdc_build_partition (
 
       // node end
       if (running && exhausted_a && exhausted_b && center_issued && tag_valid == 3'd0 && !class_valid
-          && !busy[0][0] && !busy[0][1] && !busy[1][0] && !busy[1][1]) begin
+          && busy_count[0] == 2'd0 && busy_count[1] == 2'd0) begin
         running <= 1'b0;
         done    <= 1'b1;
       end
@@ -464,14 +481,14 @@ module kdc_build_partition (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
-      for (int entry = 0; entry < 2; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         for (int slot = 0; slot < 8; slot++) begin
-          if (tag_valid[2] && ((side == 0) ? (tag_to_a[2] && tag_entry_a[2] == entry[0])
-                                           : (tag_to_b[2] && tag_entry_b[2] == entry[0]))) begin
+          if (tag_valid[2] && ((side == 0) ? (tag_to_a[2] && tag_entry_a[2] == entry[1:0])
+                                           : (tag_to_b[2] && tag_entry_b[2] == entry[1:0]))) begin
             data[side][entry][slot] <= rd_data[64*slot +: 64];
-          end else if (copy_valid && side != copy_from && free_pick[side] == entry[0]) begin
+          end else if (copy_valid && side != copy_from && free_pick[side] == entry[1:0]) begin
             data[side][entry][slot] <= data[copy_from][center_at[copy_from]][slot];
-          end else if (step && act_pick[side] == entry[0]) begin
+          end else if (step && act_pick[side] == entry[1:0]) begin
             if (side == 0 && fill_a[slot]) begin
               data[side][entry][slot] <= swapped_a[slot];
             end

@@ -40,11 +40,8 @@ module kdc_build_regs (
   typedef enum logic [3:0] {
     IDLE,
     TRANSFER,
-    PARAMS,
     RETAG,
     SORT,
-    CAPTURE,
-    NEXT,
     FINISH
   } state_t;
 
@@ -80,6 +77,10 @@ module kdc_build_regs (
   logic [5:0]  round;
   logic        swapped_last;
   logic        compacting;
+  logic        capture_pending;
+  logic        retag_go;
+  logic        capture_fire;
+  logic [3:0]  capture_level;
 
   always_comb begin
     logic [11:0] last;
@@ -261,11 +262,11 @@ module kdc_build_regs (
           entry_data[index]  <= rd_data[64*index +: 64];
           entry_class[index] <= MID;
         end
-      end else if (state == RETAG && compacting) begin
+      end else if (retag_go && compacting) begin
         if (entry_class[index] != MID) begin
           entry_class[index] <= HIGH;
         end
-      end else if (state == RETAG) begin
+      end else if (retag_go) begin
         if (entry_class[index] != MID) begin
           logic [5:0] offset;
           offset = index[5:0] - next_pad_start[index / 8];
@@ -295,7 +296,10 @@ module kdc_build_regs (
   logic        capture_last;
   logic        draining;
 
-  assign draining   = capture_sent != capture_count;
+  assign draining      = capture_sent != capture_count;
+  assign retag_go      = (state == RETAG) & (compacting | (~param_busy & ~bound_valid)) & ~(capture_pending & draining);
+  assign capture_fire  = retag_go & capture_pending;
+  assign capture_level = compacting ? level : level - 4'd1;
   assign node_valid = draining;
   assign node_index = capture_base + {5'd0, capture_sent};
   assign node_data  = capture_last ? {capture_right[capture_sent[2:0]][1:0], capture_left[capture_sent[2:0]][1:0], capture_split[capture_sent[2:0]]}
@@ -306,8 +310,8 @@ module kdc_build_regs (
       capture_count <= '0;
       capture_sent  <= '0;
     end else begin
-      if (state == CAPTURE && !draining && levels != 4'd0) begin
-        capture_count <= 4'd1 << level;
+      if (capture_fire) begin
+        capture_count <= 4'd1 << capture_level;
         capture_sent  <= '0;
       end else if (draining && node_ready) begin
         capture_sent <= capture_sent + 4'd1;
@@ -316,9 +320,9 @@ module kdc_build_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (state == CAPTURE && !draining && levels != 4'd0) begin
-      capture_base <= (9'd1 << (entry_depth + level)) + (subtree << level);
-      capture_last <= (level == levels - 4'd1);
+    if (capture_fire) begin
+      capture_base <= (9'd1 << (entry_depth + capture_level)) + (subtree << capture_level);
+      capture_last <= (capture_level == levels - 4'd1);
       for (int segment = 0; segment < 8; segment++) begin
         logic [6:0] position;
         position = seg_width * segment[6:0] + (seg_width >> 1) - 7'd1;
@@ -336,14 +340,15 @@ module kdc_build_regs (
 
   assign any_swap    = |pair_swap;
   assign param_start = (state == TRANSFER && xfer_step == 5'd0 && has_cur && levels != 4'd0)
-                     | (state == RETAG && level + 4'd1 < levels);
+                     | (retag_go && !compacting && level + 4'd1 < levels);
   assign param_level = (state == RETAG) ? level + 4'd1 : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state      <= IDLE;
-      done       <= 1'b0;
-      compacting <= 1'b0;
+      state           <= IDLE;
+      done            <= 1'b0;
+      compacting      <= 1'b0;
+      capture_pending <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -360,73 +365,63 @@ module kdc_build_regs (
 
         TRANSFER: begin
           xfer_step <= xfer_step + 5'd1;
-          if (xfer_step == 5'd19) begin
-            level <= '0;
+          if (xfer_step == 5'd19 || (xfer_step == 5'd17 && !(has_cur && group_count == 4'd9))) begin
+            level           <= '0;
+            compacting      <= 1'b0;
+            capture_pending <= 1'b0;
             if (!has_cur) begin
               state <= FINISH;
             end else if (levels == 4'd0) begin
-              state <= CAPTURE;
+              has_prev  <= 1'b1;
+              has_cur   <= 1'b0;
+              prev_base <= '0;
+              xfer_step <= '0;
             end else begin
-              state <= PARAMS;
+              state <= RETAG;
             end
           end
         end
 
-        PARAMS: begin
-          if (!param_busy && !bound_valid) begin
-            state <= RETAG;
-          end
-        end
-
         RETAG: begin
-          for (int segment = 0; segment < 8; segment++) begin
-            cur_left[segment]  <= next_left[segment];
-            cur_right[segment] <= next_right[segment];
+          if (retag_go) begin
+            for (int segment = 0; segment < 8; segment++) begin
+              cur_left[segment]  <= next_left[segment];
+              cur_right[segment] <= next_right[segment];
+            end
+            capture_pending <= 1'b0;
+            axis            <= axis_of(entry_depth + level);
+            seg_width       <= compacting ? 7'd4 : width >> level;
+            round           <= '0;
+            swapped_last    <= 1'b1;
+            state           <= SORT;
           end
-          axis         <= axis_of(entry_depth + level);
-          seg_width    <= compacting ? 7'd4 : width >> level;
-          round        <= '0;
-          swapped_last <= 1'b1;
-          state        <= SORT;
         end
 
         SORT: begin
           round        <= round + 6'd1;
           swapped_last <= any_swap;
           if ({1'b0, round} == seg_width - 7'd1 || (!any_swap && !swapped_last)) begin
-            compacting <= 1'b0;
-            state      <= compacting ? NEXT : CAPTURE;
-          end
-        end
-
-        CAPTURE: begin
-          if (levels == 4'd0) begin
-            state     <= TRANSFER;
-            xfer_step <= '0;
-            has_prev  <= 1'b1;
-            has_cur   <= 1'b0;
-            prev_base <= '0;
-          end else if (!draining) begin
-            if (level + 4'd1 < levels) begin
-              level <= level + 4'd1;
-              state <= PARAMS;
+            if (compacting) begin
+              compacting <= 1'b0;
+              has_prev   <= 1'b1;
+              prev_base  <= subtree[4:0] << (width_log - 4'd3);
+              xfer_step  <= '0;
+              state      <= TRANSFER;
+              if (subtree == 9'd0) begin
+                has_cur <= 1'b0;
+              end else begin
+                subtree <= subtree - 9'd1;
+                product <= product - {12'd0, count};
+              end
             end else begin
-              compacting <= 1'b1;
-              state      <= RETAG;
+              capture_pending <= 1'b1;
+              state           <= RETAG;
+              if (level + 4'd1 < levels) begin
+                level <= level + 4'd1;
+              end else begin
+                compacting <= 1'b1;
+              end
             end
-          end
-        end
-
-        NEXT: begin
-          has_prev  <= 1'b1;
-          prev_base <= subtree[4:0] << (width_log - 4'd3);
-          xfer_step <= '0;
-          state     <= TRANSFER;
-          if (subtree == 9'd0) begin
-            has_cur <= 1'b0;
-          end else begin
-            subtree <= subtree - 9'd1;
-            product <= product - {12'd0, count};
           end
         end
 

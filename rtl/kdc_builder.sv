@@ -186,7 +186,7 @@ module kdc_builder (
   logic [7:0]  search_bin;
   logic [11:0] search_below;
 
-  assign count_clear  = (state == COUNT_INIT);
+  assign count_clear  = (state == COUNT_INIT) | ((state == SEARCH) & search_done & ~pass_low);
   assign search_start = (state == COUNT_WAIT) && (wait_count == 3'd0);
 
   kdc_build_count u_count (
@@ -323,14 +323,16 @@ module kdc_builder (
   logic        queue_full;
   logic        queue_empty;
   logic        queue_push;
+  logic        node_push;
   logic [28:0] queue_in;
 
   assign queue_full      = (queue_tail - queue_head) == 4'd8;
   assign queue_empty     = queue_tail == queue_head;
   assign regs_node_ready = ~queue_full & (state == REGISTERS);
-  assign queue_push      = (state == NODE_WORD && !queue_full) | (regs_node_valid & regs_node_ready);
-  assign queue_in        = (state == NODE_WORD) ? {(9'd1 << level) + {4'd0, node}, 4'd0, split_key ^ 16'h8000}
-                                                : {regs_node_index, regs_node_data};
+  assign node_push       = ((state == NODE_WORD) | ((state == PARTITION) & part_done)) & ~queue_full;
+  assign queue_push      = node_push | (regs_node_valid & regs_node_ready);
+  assign queue_in        = (state == REGISTERS) ? {regs_node_index, regs_node_data}
+                                                : {(9'd1 << level) + {4'd0, node}, 4'd0, split_key ^ 16'h8000};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -427,10 +429,11 @@ module kdc_builder (
         SEARCH: begin
           if (search_done) begin
             if (!pass_low) begin
-              high_byte <= search_bin;
-              rank      <= rank - search_below;
-              pass_low  <= 1'b1;
-              state     <= COUNT_INIT;
+              high_byte  <= search_bin;
+              rank       <= rank - search_below;
+              pass_low   <= 1'b1;
+              read_group <= node_lo[10:3];
+              state      <= COUNT_READ;
             end else begin
               split_key <= {high_byte, search_bin};
               tie_count <= rank - search_below + 12'd1;
@@ -442,20 +445,6 @@ module kdc_builder (
         PARTITION: begin
           if (part_done) begin
             state <= NODE_WORD;
-          end
-        end
-
-        NODE_WORD: begin
-          if (!queue_full) begin
-            state <= NODE_SETUP;
-            if ({1'b0, node} + 6'd1 == (6'd1 << level)) begin
-              level     <= level + 4'd1;
-              node      <= '0;
-              numerator <= '0;
-            end else begin
-              node      <= node + 5'd1;
-              numerator <= numerator + {7'd0, points, 1'b0};
-            end
           end
         end
 
@@ -474,9 +463,21 @@ module kdc_builder (
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
+
+      // next node once its word is queued
+      if (node_push) begin
+        state <= NODE_SETUP;
+        if ({1'b0, node} + 6'd1 == (6'd1 << level)) begin
+          level     <= level + 4'd1;
+          node      <= '0;
+          numerator <= '0;
+        end else begin
+          node      <= node + 5'd1;
+          numerator <= numerator + {7'd0, points, 1'b0};
+        end
+      end
     end
   end
 
