@@ -1,0 +1,147 @@
+# -----------------------------------------------------------------------------
+# route.tcl  global route with repair, then detailed route
+# -----------------------------------------------------------------------------
+
+# ROUTE_STEP global reads the clock tree stage and writes groute/, detailed
+# reads groute/ and writes route/.
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/clock_report.tcl
+source flow/stage_report.tcl
+
+set step $::env(ROUTE_STEP)
+if {$step eq "global"} {
+  read_db $build_dir/cts/kdc.odb
+  set stage_dir $build_dir/groute
+} else {
+  read_db $build_dir/groute/kdc.odb
+  set stage_dir $build_dir/route
+}
+set ::clock_tree_built 1
+read_sdc constraints/kdc_func.sdc
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+# Signals route on M2 to M7 (M1 holds the cell pins, M8 and M9 the supply),
+# clock trunks on M4 and up.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set hold_margin 15
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+
+# The router's report lists each gcell edge over its derated capacity. Edges
+# are summed in bins of ten microns, and the fullest bins named.
+proc congestion_summary {report_file summary_file} {
+  set total 0
+  set edges 0
+  set bins  {}
+  if {[file exists $report_file]} {
+    set handle [open $report_file]
+    set text [read $handle]
+    close $handle
+    foreach {-> excess x0 y0 x1 y1} [regexp -all -inline \
+        {congestion:(\d+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      incr total $excess
+      incr edges
+      set key [list [expr {int(($x0 + $x1) / 20)}] [expr {int(($y0 + $y1) / 20)}]]
+      dict incr bins $key $excess
+    }
+  }
+  set lines [list "derated overflow: $total tracks on $edges gcell edges"]
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $bins]
+  foreach {key excess} [lrange $ranked 0 15] {
+    lassign $key bin_x bin_y
+    lappend lines [format "  %4d tracks in x %5.0f to %5.0f um, y %5.0f to %5.0f um" $excess \
+      [expr {$bin_x * 10}] [expr {$bin_x * 10 + 10}] [expr {$bin_y * 10}] [expr {$bin_y * 10 + 10}]]
+  }
+  set handle [open $summary_file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+  return $total
+}
+
+# A route that leaves an edge short of real tracks stops here, with its
+# report and summary written.
+proc route_globally {stage_dir name args} {
+  set report_file $stage_dir/${name}_congestion.rpt
+  file delete $report_file
+  set failed [catch {global_route -congestion_report_file $report_file {*}$args} message]
+  congestion_summary $report_file $stage_dir/${name}_congestion.txt
+  if {$failed} {
+    error "route: global route leaves overflow: $message"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Global route and repair
+# -----------------------------------------------------------------------------
+
+if {$step eq "global"} {
+  route_globally $stage_dir first -verbose
+  estimate_parasitics -global_routing
+  stage_report $stage_dir first $corners
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin(groute)
+  repair_timing -hold  -hold_margin  $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/groute_congestion.rpt
+  congestion_summary $stage_dir/groute_congestion.rpt $stage_dir/groute_congestion.txt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  stage_report $stage_dir groute $corners
+  clock_report::run $stage_dir/clock.txt $corners
+
+  write_db  $stage_dir/kdc.odb
+  write_def $stage_dir/kdc.def
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+# ASAP7 has no antenna rules, so the check below finds nothing there; it
+# stands for a kit that has them.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+detailed_route \
+  -output_drc           $stage_dir/drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -verbose              1
+
+set handle [open $stage_dir/drc.rpt]
+set drc_count [regexp -all {violation type:} [read $handle]]
+close $handle
+puts "route: $drc_count router violations"
+set antenna_count [check_antennas]
+
+write_db  $stage_dir/kdc.odb
+write_def $stage_dir/kdc.def
+
+# -----------------------------------------------------------------------------
+# Reports on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/kdc.spef
+read_spef  $stage_dir/kdc.spef
+
+set figures [stage_report $stage_dir route $corners]
+clock_report::run $stage_dir/clock.txt $corners
+set handle [open $stage_dir/route_figures.txt a]
+puts $handle "router_violations $drc_count"
+puts $handle "antenna_violations $antenna_count"
+close $handle
