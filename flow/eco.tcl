@@ -1,0 +1,187 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  incremental timing repair of the routed database
+# -----------------------------------------------------------------------------
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/clock_report.tcl
+source flow/stage_report.tcl
+
+read_db $build_dir/route/kdc.odb
+set ::clock_tree_built 1
+read_sdc constraints/kdc_func.sdc
+
+set stage_dir $build_dir/eco
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+# Slack to reach at the slow corner for setup and at both corners for hold,
+# in ps. The environment can raise them for a trial round.
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set setup_target [setting ECO_SETUP_MARGIN $setup_margin(route)]
+set hold_target  [setting ECO_HOLD_MARGIN 5]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Sign-off's own extraction, one file a corner, where given; else the
+# router's extraction of this database.
+if {[setting ECO_SPEF_SLOW ""] ne ""} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $stage_dir/route.spef
+  read_spef  $stage_dir/route.spef
+}
+
+set before [stage_report $stage_dir before $corners]
+set setup_worst [dict get $before setup_wns_slow]
+set hold_worst  [expr {min([dict get $before hold_wns_slow], [dict get $before hold_wns_fast])}]
+set repair_setup [expr {$setup_worst < $setup_target}]
+set repair_hold  [expr {$hold_worst < $hold_target}]
+
+if {!$repair_setup && !$repair_hold} {
+  puts "eco: setup $setup_worst ps and hold $hold_worst ps meet their targets; nothing to repair"
+  write_db  $stage_dir/kdc.odb
+  write_def $stage_dir/kdc.def
+  file copy -force $stage_dir/before_figures.txt $stage_dir/eco_figures.txt
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Snapshot
+# -----------------------------------------------------------------------------
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+  }
+  return $pins
+}
+
+set states_before [cell_states $block]
+set pins_before   [net_pins $block]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Cells stay where they stand; new and resized ones are legalized around
+# them.
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $setup_target -skip_cell_moves
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_target -skip_cell_moves
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $states_before $name] && [dict get $states_before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Wires of the changed nets
+# -----------------------------------------------------------------------------
+
+# A net is changed when its pins differ or one of its cells was resized or
+# moved; its wire goes, and the router draws it anew.
+set states_after [cell_states $block]
+set changed_cells {}
+dict for {name state} $states_after {
+  if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+    dict set changed_cells $name 1
+  }
+}
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    incr changed_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: [dict size $changed_cells] cells and $changed_nets nets changed"
+
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+detailed_route \
+  -output_drc           $stage_dir/drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -verbose              1
+
+set handle [open $stage_dir/drc.rpt]
+set drc_count [regexp -all {violation type:} [read $handle]]
+close $handle
+puts "eco: $drc_count router violations"
+
+write_db  $stage_dir/kdc.odb
+write_def $stage_dir/kdc.def
+
+# -----------------------------------------------------------------------------
+# Reports on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/kdc.spef
+read_spef  $stage_dir/kdc.spef
+
+stage_report $stage_dir eco $corners
+clock_report::run $stage_dir/clock.txt $corners
+set handle [open $stage_dir/eco_figures.txt a]
+puts $handle "router_violations $drc_count"
+puts $handle "changed_cells [dict size $changed_cells]"
+puts $handle "changed_nets $changed_nets"
+close $handle
