@@ -96,19 +96,36 @@ module kdc_build_partition (
     end
   end
 
+  // exchange data phase, one cycle after its hole masks
+  logic        pending;
+  logic [1:0]  pending_a;
+  logic [1:0]  pending_b;
+  logic [7:0]  pending_match [8];
+  logic [7:0]  pending_fill_a;
+  logic [7:0]  pending_fill_b;
+  logic        settling [2][ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      settling[0][entry] = pending & (pending_a == entry[1:0]);
+      settling[1][entry] = pending & (pending_b == entry[1:0]);
+    end
+  end
+
   // center held on both sides
   logic aliased;
   logic alias_done;
 
   assign aliased    = center_on[0] & center_on[1];
-  assign alias_done = aliased & (holes[0][center_at[0]] == 8'd0) & (holes[1][center_at[1]] == 8'd0);
+  assign alias_done = aliased & (holes[0][center_at[0]] == 8'd0) & (holes[1][center_at[1]] == 8'd0)
+                    & ~settling[0][center_at[0]] & ~settling[1][center_at[1]];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         holding[side][entry]  = is_center[side][entry] & (other[side][entry] != 8'd0);
         finished[side][entry] = ready[side][entry] & (holes[side][entry] == 8'd0) & ~holding[side][entry]
-                              & ~(aliased & is_center[side][entry]);
+                              & ~(aliased & is_center[side][entry]) & ~settling[side][entry];
       end
     end
   end
@@ -120,10 +137,10 @@ module kdc_build_partition (
   always_comb begin
     copy_valid = 1'b0;
     copy_from  = 1'b0;
-    if (center_on[0] && holding[0][center_at[0]] && free_any[1] && exhausted_b) begin
+    if (center_on[0] && holding[0][center_at[0]] && !settling[0][center_at[0]] && free_any[1] && exhausted_b) begin
       copy_valid = 1'b1;
       copy_from  = 1'b0;
-    end else if (center_on[1] && holding[1][center_at[1]] && free_any[0] && exhausted_a) begin
+    end else if (center_on[1] && holding[1][center_at[1]] && !settling[1][center_at[1]] && free_any[0] && exhausted_a) begin
       copy_valid = 1'b1;
       copy_from  = 1'b1;
     end
@@ -151,8 +168,8 @@ module kdc_build_partition (
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      data_a[slot] = data[0][act_pick[0]][slot];
-      data_b[slot] = data[1][act_pick[1]][slot];
+      data_a[slot] = data[0][pending_a][slot];
+      data_b[slot] = data[1][pending_b][slot];
     end
     for (int slot = 0; slot < 8; slot++) begin
       rank_a[slot] = '0;
@@ -178,9 +195,27 @@ module kdc_build_partition (
       swapped_a[slot] = '0;
       swapped_b[slot] = '0;
       for (int partner = 0; partner < 8; partner++) begin
-        swapped_a[slot] = swapped_a[slot] | ({64{match[slot][partner]}} & data_b[partner]);
-        swapped_b[slot] = swapped_b[slot] | ({64{match[partner][slot]}} & data_a[partner]);
+        swapped_a[slot] = swapped_a[slot] | ({64{pending_match[slot][partner]}} & data_b[partner]);
+        swapped_b[slot] = swapped_b[slot] | ({64{pending_match[partner][slot]}} & data_a[partner]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      pending_a      <= act_pick[0];
+      pending_b      <= act_pick[1];
+      pending_match  <= match;
+      pending_fill_a <= fill_a;
+      pending_fill_b <= fill_b;
     end
   end
 
@@ -468,7 +503,7 @@ module kdc_build_partition (
       end
 
       // node end
-      if (running && exhausted_a && exhausted_b && center_issued && tag_valid == 3'd0 && !class_valid
+      if (running && exhausted_a && exhausted_b && center_issued && tag_valid == 3'd0 && !class_valid && !pending
           && busy_count[0] == 2'd0 && busy_count[1] == 2'd0) begin
         running <= 1'b0;
         done    <= 1'b1;
@@ -488,11 +523,11 @@ module kdc_build_partition (
             data[side][entry][slot] <= rd_data[64*slot +: 64];
           end else if (copy_valid && side != copy_from && free_pick[side] == entry[1:0]) begin
             data[side][entry][slot] <= data[copy_from][center_at[copy_from]][slot];
-          end else if (step && act_pick[side] == entry[1:0]) begin
-            if (side == 0 && fill_a[slot]) begin
+          end else if (settling[side][entry]) begin
+            if (side == 0 && pending_fill_a[slot]) begin
               data[side][entry][slot] <= swapped_a[slot];
             end
-            if (side == 1 && fill_b[slot]) begin
+            if (side == 1 && pending_fill_b[slot]) begin
               data[side][entry][slot] <= swapped_b[slot];
             end
           end

@@ -287,7 +287,8 @@ module kdc_build_regs (
   // ---------------------------------------------------------------------------
   // Split capture and node words
   // ---------------------------------------------------------------------------
-  logic [15:0] capture_split [8];
+  logic [47:0] capture_point [8];
+  logic [1:0]  capture_axis;
   logic [2:0]  capture_left  [8];
   logic [2:0]  capture_right [8];
   logic [3:0]  capture_count;
@@ -302,8 +303,11 @@ module kdc_build_regs (
   assign capture_level = compacting ? level : level - 4'd1;
   assign node_valid = draining;
   assign node_index = capture_base + {5'd0, capture_sent};
-  assign node_data  = capture_last ? {capture_right[capture_sent[2:0]][1:0], capture_left[capture_sent[2:0]][1:0], capture_split[capture_sent[2:0]]}
-                                   : {4'd0, capture_split[capture_sent[2:0]]};
+  logic [15:0] capture_split;
+
+  assign capture_split = capture_point[capture_sent[2:0]][16*capture_axis +: 16];
+  assign node_data     = capture_last ? {capture_right[capture_sent[2:0]][1:0], capture_left[capture_sent[2:0]][1:0], capture_split}
+                                      : {4'd0, capture_split};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -323,10 +327,11 @@ module kdc_build_regs (
     if (capture_fire) begin
       capture_base <= (9'd1 << (entry_depth + capture_level)) + (subtree << capture_level);
       capture_last <= (capture_level == levels - 4'd1);
+      capture_axis <= axis;
       for (int segment = 0; segment < 8; segment++) begin
         logic [6:0] position;
         position = seg_width * segment[6:0] + (seg_width >> 1) - 7'd1;
-        capture_split[segment] <= entry_data[position[5:0]][16*axis +: 16];
+        capture_point[segment] <= entry_data[position[5:0]][47:0];
         capture_left[segment]  <= cur_left[segment];
         capture_right[segment] <= cur_right[segment];
       end

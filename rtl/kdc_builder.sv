@@ -136,6 +136,8 @@ module kdc_builder (
   logic [3:0]  level;
   logic [4:0]  node;
   logic [19:0] numerator;
+  logic [19:0] numerator_mid;
+  logic [19:0] numerator_hi;
   logic [11:0] node_lo;
   logic [11:0] node_mid;
   logic [11:0] node_hi;
@@ -384,15 +386,17 @@ module kdc_builder (
             build_busy <= 1'b1;
             level      <= '0;
             node       <= '0;
-            numerator  <= '0;
+            numerator     <= '0;
+            numerator_mid <= {8'd0, sector_points};
+            numerator_hi  <= {7'd0, sector_points, 1'b0};
             state      <= NODE_SETUP;
           end
         end
 
         NODE_SETUP: begin
           node_lo  <= 12'(numerator >> (level + 4'd1));
-          node_mid <= 12'((numerator + {8'd0, points}) >> (level + 4'd1));
-          node_hi  <= 12'((numerator + {7'd0, points, 1'b0}) >> (level + 4'd1));
+          node_mid <= 12'(numerator_mid >> (level + 4'd1));
+          node_hi  <= 12'(numerator_hi >> (level + 4'd1));
           axis     <= (level == 4'd1 || level == 4'd4) ? 2'd1 : (level == 4'd2) ? 2'd2 : 2'd0;
           pass_low <= 1'b0;
           if (level == entry_depth) begin
@@ -472,10 +476,14 @@ module kdc_builder (
         if ({1'b0, node} + 6'd1 == (6'd1 << level)) begin
           level     <= level + 4'd1;
           node      <= '0;
-          numerator <= '0;
+          numerator     <= '0;
+          numerator_mid <= {8'd0, points};
+          numerator_hi  <= {7'd0, points, 1'b0};
         end else begin
-          node      <= node + 5'd1;
-          numerator <= numerator + {7'd0, points, 1'b0};
+          node          <= node + 5'd1;
+          numerator     <= numerator_hi;
+          numerator_mid <= numerator_mid + {7'd0, points, 1'b0};
+          numerator_hi  <= numerator_hi + {7'd0, points, 1'b0};
         end
       end
     end
