@@ -150,6 +150,8 @@ module kdc_builder (
   logic [15:0] split_key;
   logic [11:0] tie_count;
   logic [2:0]  wait_count;
+  logic        second_clear;
+  logic        search_low;
 
   // count pass reads
   logic       count_read;
@@ -188,7 +190,7 @@ module kdc_builder (
   logic [7:0]  search_bin;
   logic [11:0] search_below;
 
-  assign count_clear  = (state == COUNT_INIT) | ((state == SEARCH) & search_done & ~pass_low);
+  assign count_clear  = (state == COUNT_INIT) | second_clear;
   assign search_start = (state == COUNT_WAIT) && (wait_count == 3'd0);
 
   kdc_build_count u_count (
@@ -376,8 +378,9 @@ module kdc_builder (
   always_ff @(posedge clk) begin
     if (rst) begin
       state      <= IDLE;
-      build_done <= 1'b0;
-      build_busy <= 1'b0;
+      build_done   <= 1'b0;
+      build_busy   <= 1'b0;
+      second_clear <= 1'b0;
     end else begin
       build_done <= 1'b0;
       case (state)
@@ -431,18 +434,14 @@ module kdc_builder (
         end
 
         SEARCH: begin
-          if (search_done) begin
-            if (!pass_low) begin
-              high_byte  <= search_bin;
-              rank       <= rank - search_below;
-              pass_low   <= 1'b1;
-              read_group <= node_lo[10:3];
-              state      <= COUNT_READ;
-            end else begin
-              split_key <= {high_byte, search_bin};
-              tie_count <= rank - search_below + 12'd1;
-              state     <= PARTITION;
-            end
+          if (!pass_low) begin
+            pass_low   <= 1'b1;
+            read_group <= node_lo[10:3];
+            state      <= COUNT_READ;
+          end else if (search_done) begin
+            split_key <= {high_byte, search_bin};
+            tie_count <= rank - search_below + 12'd1;
+            state     <= PARTITION;
           end
         end
 
@@ -469,6 +468,18 @@ module kdc_builder (
         default: begin
         end
       endcase
+
+      // The second pass reads while the first search ends: its keys meet the
+      // high byte three cycles after each read, and the first search has read
+      // the counters before they are cleared.
+      second_clear <= (state == SEARCH) & ~pass_low;
+      if (search_start) begin
+        search_low <= pass_low;
+      end
+      if (search_done && !search_low) begin
+        high_byte <= search_bin;
+        rank      <= rank - search_below;
+      end
 
       // next node once its word is queued
       if (node_push) begin
