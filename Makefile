@@ -77,3 +77,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/backend.mk

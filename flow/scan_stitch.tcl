@@ -56,8 +56,8 @@ foreach inst [$block getInsts] {
 # Chain order
 # -----------------------------------------------------------------------------
 
-proc loop_order {members} {
-  set by_y [lsort -integer -index 2 $members]
+proc loop_order {flops} {
+  set by_y [lsort -integer -index 2 $flops]
   set half [expr {[llength $by_y] / 2}]
   set east [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
   set west [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
@@ -96,13 +96,13 @@ proc port_net {block name} {
 
 set freed {}
 for {set index 0} {$index <= $core_chains} {incr index} {
-  set members $chain($index)
-  if {[synchronizer_stage [lindex $members end]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  set chain_flops $chain($index)
+  if {[synchronizer_stage [lindex $chain_flops end]]} {
+    set chain_flops [lreplace $chain_flops end-1 end [lindex $chain_flops end] [lindex $chain_flops end-1]]
   }
 
   set previous [port_net $block "scan_in\[$index\]"]
-  foreach inst $members {
+  foreach inst $chain_flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
@@ -114,7 +114,7 @@ for {set index 0} {$index <= $core_chains} {incr index} {
   if {$tied ne "NULL"} {
     lappend freed $tied
   }
-  puts "scan_stitch: chain $index of [llength $members] flops"
+  puts "scan_stitch: chain $index of [llength $chain_flops] flops"
 }
 
 # The ties that held the scan outputs low lose their loads.
