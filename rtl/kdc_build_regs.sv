@@ -73,6 +73,7 @@ module kdc_build_regs (
   logic [7:0]  prev_base;
   logic [3:0]  level;
   logic [1:0]  axis;
+  logic [2:0]  axis_hot;
   logic [6:0]  seg_width;
   logic [5:0]  round;
   logic        swapped_last;
@@ -231,7 +232,9 @@ module kdc_build_regs (
   always_comb begin
     for (int index = 0; index < 64; index++) begin
       logic [15:0] coordinate;
-      coordinate = entry_data[index][16*axis +: 16] ^ 16'h8000;
+      coordinate = ((entry_data[index][15:0]  & {16{axis_hot[0]}})
+                 | (entry_data[index][31:16] & {16{axis_hot[1]}})
+                 | (entry_data[index][47:32] & {16{axis_hot[2]}})) ^ 16'h8000;
       sort_key[index] = {entry_class[index], (entry_class[index] == MID) ? coordinate : 16'd0};
     end
     for (int index = 0; index < 64; index++) begin
@@ -395,6 +398,7 @@ module kdc_build_regs (
             end
             capture_pending <= 1'b0;
             axis            <= axis_of(entry_depth + level);
+            axis_hot        <= 3'd1 << axis_of(entry_depth + level);
             seg_width       <= compacting ? 7'd4 : width >> level;
             round           <= '0;
             swapped_last    <= 1'b1;
