@@ -47,6 +47,24 @@ module kdc_cfg_core
 
   assign capture = request_seen && !link_ack;
 
+  // A link whose request was already high when this side left reset may have
+  // started before a write that the register side answered alone during the
+  // reset. Its data is taken but made valid only by a link whose request has
+  // been seen low here, once the synchronizer has flushed its reset value.
+  logic [1:0] settle;
+  logic       fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 2'b00;
+      fresh  <= 1'b0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] && !request_seen)
+        fresh <= 1'b1;
+    end
+  end
+
   // handshake levels
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,7 +72,7 @@ module kdc_cfg_core
       config_valid <= 1'b0;
     end else if (capture) begin
       link_ack     <= 1'b1;
-      config_valid <= 1'b1;
+      config_valid <= fresh;
     end else if (!request_seen) begin
       link_ack     <= 1'b0;
     end

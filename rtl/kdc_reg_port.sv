@@ -156,7 +156,10 @@ module kdc_reg_port
   logic        config_updated;
   logic        link_wanted;
 
-  assign link_start    = (link_state == LINK_IDLE) && !ack_seen && (send_pending || core_needs_config);
+  // No link starts while the core is in reset, so that a write answered alone
+  // then is never overtaken by a link that left before it.
+  assign link_start    = (link_state == LINK_IDLE) && !ack_seen && core_running &&
+                         (send_pending || core_needs_config);
   assign link_complete = (link_state == LINK_RELEASE) && !ack_seen;
   assign link_free     = (link_state == LINK_IDLE) && !send_pending && !core_needs_config;
 

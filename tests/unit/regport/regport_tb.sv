@@ -196,6 +196,22 @@ module regport_tb;
     end
   end
 
+  // After a core reset the configuration must be complete when the core first
+  // takes it as valid: writes acknowledged during the reset included.
+  bit          check_on_valid;
+  logic [11:0] valid_radius;
+  logic [11:0] valid_min_size;
+  logic        previous_valid;
+
+  always @(posedge clk) begin
+    previous_valid <= config_valid;
+    if (check_on_valid && config_valid && !previous_valid) begin
+      check_true("configuration incomplete when it becomes valid after rst_n",
+                 core_radius == valid_radius && core_min_size == valid_min_size);
+      check_on_valid = 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Requester
   // ---------------------------------------------------------------------------
@@ -413,8 +429,12 @@ module regport_tb;
     check("RADIUS written in reset", data, 32'h666);
     check_true("core stays without configuration in reset", !config_valid);
 
+    check_on_valid = 1'b1;
+    valid_radius   = 12'h666;
+    valid_min_size = 12'h011;
     rst_n = 1'b1;
     check_core_copy("writes made in reset reach the core", 12'h666, 12'h011);
+    check_true("configuration became valid after rst_n", !check_on_valid);
     read_register(4'h2, data);
     check("STATUS after reset", data, 32'h0);
   endtask
@@ -471,6 +491,7 @@ module regport_tb;
     checks       = 0;
     acks         = 0;
     set_overflow = 1'b0;
+    check_on_valid = 1'b0;
     cfg_req      = 1'b0;
     cfg_write    = 1'b0;
     cfg_addr     = 4'h0;
