@@ -177,11 +177,13 @@ module top_smoke_tb;
 
   // Inputs change 100 ps after a clk edge and are sampled by the device at the
   // next one.
+  bit abort_send;
+
   task automatic send_sector(sector_t sector);
     int position;
     position = 0;
     sectors_sent.push_back(sector);
-    while (position < sector.count) begin
+    while (position < sector.count && !abort_send) begin
       pt_valid = 1'b1;
       pt_data  = sector.points[position];
       pt_last  = (position == sector.count - 1);
@@ -322,6 +324,7 @@ module top_smoke_tb;
     checks          = 0;
     labels_taken    = 0;
     sectors_checked = 0;
+    abort_send      = 1'b0;
     rst_n           = 1'b0;
     cfg_rst_n       = 1'b0;
     pt_valid        = 1'b0;
@@ -356,13 +359,14 @@ module top_smoke_tb;
       begin
         repeat (40) @(posedge clk);
         #300;
-        rst_n = 1'b0;
+        rst_n      = 1'b0;
+        abort_send = 1'b1;
         repeat (3) @(posedge clk);
         #300;
         rst_n = 1'b1;
       end
-    join_any
-    wait fork;
+    join
+    abort_send = 1'b0;
     void'(sectors_sent.pop_back());
     label_id.delete();
     id_order.delete();
