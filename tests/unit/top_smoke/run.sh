@@ -1,6 +1,6 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run.sh  whole-block smoke test
+# run.sh  whole-block smoke test in both simulators
 # -----------------------------------------------------------------------------
 set -euo pipefail
 
@@ -21,3 +21,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module to
 "$work/verilator/top_smoke_tb" +verilator+seed+1 > "$work/verilator_run.log" 2>&1 \
   || { tail -30 "$work/verilator_run.log"; exit 1; }
 grep "passed" "$work/verilator_run.log"
+
+cd "$work"
+poppy sim -f "$work/files.f" --top top_smoke_tb --seed 1 > "$work/poppy_run.log" 2>&1 \
+  || { tail -30 "$work/poppy_run.log"; exit 1; }
+grep "passed" "$work/poppy_run.log"
