@@ -145,4 +145,12 @@ module kdc_sector_ctrl
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // the expander takes the start at once, before the fill values can change
+  assert property (@(posedge clk) disable iff (rst)
+    expand_start |-> expand_done);
+
 endmodule

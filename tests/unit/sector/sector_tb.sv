@@ -334,8 +334,8 @@ module sector_tb;
     check_true("swap once everything is done", expand_start && fill_set == 1'b1 && expand_set == 1'b0);
     check_true("expand gets N and D", expand_num_points == 12'd40 && expand_depth == 4'd4);
     check_true("expand gets the snapshot at the first point", expand_radius == 12'd77 && expand_min_size == 12'd5);
-    expand_done = 1'b0;
     cycle();
+    expand_done = 1'b0;
     check_true("start is a pulse", !expand_start);
     check_true("fill open on the other set", fill_enable);
 
@@ -366,8 +366,8 @@ module sector_tb;
     check_true("expand gets sector 2", expand_num_points == 12'd2048 && expand_depth == 4'd9
                && expand_radius == 12'd33 && expand_min_size == 12'd2);
     check_true("one sector done", sectors == 32'd1);
-    expand_done = 1'b0;
     cycle();
+    expand_done = 1'b0;
     check_expand_points(1, 20);
     check_build_points(0, 16);
     check_nodes(1, 40);
