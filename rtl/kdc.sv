@@ -5,7 +5,7 @@
 module kdc
   import kdc_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
