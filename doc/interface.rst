@@ -266,9 +266,9 @@ Event                          ``clk`` side (points, labels, core)              
                                without waiting for an edge. Every sector held     register side alone (section 4). STATUS bit 0
                                is lost, with its remaining labels.                reads 1, counts read 0.
 ``rst_n`` low                  no transfer on either stream, status cleared       as above, RADIUS and MIN_SIZE keep their values
-After ``rst_n`` ends           ``pt_ready`` stays low until the bitmap half is    the register side sends the configuration to the
-                               cleared and the configuration has arrived. The     core before it acknowledges a new access that
-                               first point accepted then starts a sector.         needs the core.
+After ``rst_n`` ends           ``pt_ready`` stays low until the configuration     the register side sends the configuration to the
+                               has arrived. The first point accepted then         core before it acknowledges a new access that
+                               starts a sector.                                   needs the core.
 ``cfg_rst_n`` falls            no effect. Sectors keep their snapshots, and the   ``cfg_ack`` falls at once. RADIUS and MIN_SIZE
                                core keeps its copy of the configuration.          return to 50 and 3. An access in progress is
                                                                                   dropped without ``cfg_ack``.
