@@ -38,6 +38,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules are optimised across their borders and flattened, but every cell
+# keeps the path of its module in its name, so that the floorplan can find
+# the cells of a unit.
+set_keep_hierarchy -all -across
+
 # -----------------------------------------------------------------------------
 # Design and constraints
 # -----------------------------------------------------------------------------
@@ -60,4 +65,4 @@ report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20  > $out_dir/paths.txt
 report_cell_usage             > $out_dir/cells.txt
 
-write_netlist $out_dir/kdc.v
+write_netlist -flat -paths $out_dir/kdc.v
