@@ -68,7 +68,7 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%
 # The two centre lane zones share what the fixed zones leave.
 set zone_width(west_end)   25.0
 set zone_width(west_flank) 100.0
-set zone_width(centre)     64.0
+set zone_width(centre)     80.0
 set zone_width(east_flank) 100.0
 set zone_width(lanes) [expr {($core_width - $zone_width(west_end) - $zone_width(west_flank) \
                               - $zone_width(centre) - $zone_width(east_flank)) / 2}]
