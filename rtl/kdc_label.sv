@@ -262,7 +262,7 @@ module kdc_label (
 
   assign lbl_valid = output_used != 4'd0;
   assign lbl_data  = output_data[output_head];
-  assign lbl_last  = output_last[output_head];
+  assign lbl_last  = output_last[output_head] && lbl_valid;
 
   // ---------------------------------------------------------------------------
   // Sector status
