@@ -65,8 +65,9 @@ top-level testbench reports the same unknown value in a four-state run of
 A copy of ``kdc_label.sv`` in which ``lbl_last`` is also gated by the label
 unit's ``lbl_valid`` passes the whole check, as the lines below show. The same
 copy passes ``+test=registers`` and ``+test=limits`` of the top-level
-testbench in four states. The RTL is left as it is, and the check stays a miss
-until the label unit is changed.
+testbench in four states. The label unit was changed in the same way at
+commit "Hold lbl_last low while no label is offered", and the check on that
+RTL passed with the lines below.
 
 ::
 
