@@ -47,7 +47,7 @@ set_keep_hierarchy -all -across
 # Design and constraints
 # -----------------------------------------------------------------------------
 
-read_rtl -top $top_module -parameter LANES=8 {*}$rtl_files
+read_rtl -top $top_module {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/kdc_func.sdc
 
 # Clock gates whose enable is tied on must stay as instantiated.

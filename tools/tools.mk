@@ -41,7 +41,7 @@ define run_equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
 	cp -r $(2)/kdc.v $(2)/stages $(3)/in/
 	libraries=$$(sed -n 's/^set \(slow\|macro\)_libs *{\(.*\)}/\2/p' $(1) | tr '\n' ' '); \
-	$(SYNTHESIS) ref --top $(TOP) -G LANES=8 $$(printf -- '--lib %s ' $$libraries) -o $(3)/in/ref.v $(RTL_FILES) \
+	$(SYNTHESIS) ref --top $(TOP) $$(printf -- '--lib %s ' $$libraries) -o $(3)/in/ref.v $(RTL_FILES) \
 	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }; \
 	quoted=$$(printf "'%s', " $$libraries | sed 's/, $$//'); \
 	sed "s|@LIBRARIES@|$$quoted|" tools/eqcheck.yaml > $(3)/job.yaml
