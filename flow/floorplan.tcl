@@ -162,17 +162,19 @@ place_at $node_bank(3) $x_east $node_y_south MY
 place_at $frontier [expr {$x_west + 8.36 + $halo}] $tall_y MY
 place_at $visited  [expr {$x_east - $halo - 8.36}] [expr {$tall_y + 84.0 - 28.0}] R0
 
-# Lane stacks: two at each side of a lane zone, facing in, under the north
-# strip of the input writer and builder.
-set stack_y(0) [expr {$core_margin + 0.45 * $core_height}]
-set stack_y(1) [expr {$core_margin + 0.15 * $core_height}]
-foreach {zone first} {centre_west 0 centre_east 4} {
-  set x_west [expr {$zone_x($zone) + $halo}]
-  set x_east [expr {$zone_x($zone) + $zone_width(lanes) - $halo - 14.63}]
-  place_at $stack([expr {$first + 0}]) $x_west $stack_y(0) MY
-  place_at $stack([expr {$first + 1}]) $x_east $stack_y(0) R0
-  place_at $stack([expr {$first + 2}]) $x_west $stack_y(1) MY
-  place_at $stack([expr {$first + 3}]) $x_east $stack_y(1) R0
+# Lane stacks: the first half of the lanes in the west lane zone, the rest in
+# the east one, at both sides of their zone facing in, under the north strip
+# of the input writer and builder.
+set lanes [array size stack]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set zone  [expr {$lane < $lanes / 2 ? "centre_west" : "centre_east"}]
+  set index [expr {$lane % ($lanes / 2)}]
+  set y     [expr {$core_margin + (0.45 - 0.30 * ($index / 2)) * $core_height}]
+  if {$index % 2 == 0} {
+    place_at $stack($lane) [expr {$zone_x($zone) + $halo}] $y MY
+  } else {
+    place_at $stack($lane) [expr {$zone_x($zone) + $zone_width(lanes) - $halo - 14.63}] $y R0
+  }
 }
 
 # -----------------------------------------------------------------------------
