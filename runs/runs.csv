@@ -1,0 +1,11 @@
+run,date,stage,rtl,cells,registers,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+synth_1,2026-12-21,synthesis,6a7c2f5 and working tree,201130,40956,40369,,-69 (estimate),,,,,place_1.rst
+place_1,2026-12-21,placement,6a7c2f5 and working tree,225274,40956,46127,65.4,+58.6,0,,0.099 density,,place_1.rst
+groute_1,2026-12-21,global route trial,6a7c2f5 and working tree,225274,40956,46127,65.4,,,,25% of die over capacity (peak 147%),,place_1.rst
+synth_2,2026-12-21,synthesis,working tree,217459,43130,42110,,-111 (estimate),,,,,place_2.rst
+place_2,2026-12-21,placement with unit fences,working tree,,43130,49459,67.2,-707.2,-65929,,0.098 density,,place_2.rst
+synth_3,2026-12-21,synthesis,df25c4f,210600,43522,41679,,-69 (estimate),,,,,place_3.rst
+place_3a,2026-12-21,placement (centre 64 um),df25c4f,,43522,47681,65.1,+56.8,0,,0.099 density,,place_3.rst
+place_3,2026-12-21,placement (centre 80 um),7f72cfe,239682,43522,47662,65.1,+63.9,0,,0.099 density,,place_3.rst
+synth_4,2026-12-21,synthesis (4 lanes),01751d9,166505,32506,35440,,-75 (estimate),,,,,place_4.rst
+place_4,2026-12-21,placement (4 lanes),01751d9,188701,32506,40141,65.0,+55.0,0,,0.099 density,,place_4.rst
