@@ -6,7 +6,9 @@ The plan of resia-kdc was reviewed before design work, from the requirements
 and the plan alone. Concrete cases were worked through it step by step and
 its budgets were recomputed, and only faults that a failing case shows were
 kept. The plan was fixed for every finding. A second reading of the fixed
-plan found four more cases (S1 to S4), which were fixed the same way.
+plan found four more cases (S1 to S4), which were fixed the same way. The
+throughput model, once held to the RTL, showed one more (R15), which this
+design does not fix.
 
 The findings are listed below. The last column names the bench run, model run
 or flow check that covers each one.
@@ -121,6 +123,23 @@ or flow check that covers each one.
      - minor
      - Split and distance arithmetic in 18 bits, signed.
      - ``test=limits``
+   * - R15 Expansion is bound by query latency
+     - The cycle model, written before the RTL and then held to it within
+       1%, gives 64,781 cycles per workload sector at four lanes and 64,322
+       at eight. Each breadth-first level of the one open cluster waits for
+       the queries of the level before it, and a query takes about 155
+       cycles, so the banks are used about a quarter of the time. Look-ahead
+       with replay of stored results at a pop, and a 32-entry table, reach
+       49,464. A second open cluster gives 35,137, and more than eight stop
+       helping at about 21,400.
+     - serious
+     - Not fixed in this design. The model reaches 12,494 cycles only when
+       every unreached point is seeded at once, clusters merge as their
+       queries touch, eight lanes run and the build stays within 10,900
+       cycles, which together need about twice the planned cell count. The
+       goal stays open with its figure, and four lanes are used because
+       they give the same sector time as eight.
+     - ``model throughput``, ``test=workload``
    * - S1 Look-ahead with more than four hit words
      - A look-ahead query hits five words and keeps four. When its point
        becomes the seed, the neighbours in the fifth word are never pushed
