@@ -23,8 +23,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set max_skew      25
 set max_sink_slew 70
 set hold_margin   15
-set macro_lead    0
+
+# Clock gate of each SRAM, and its distance from the SRAM's edge in um
 set macro_clock_gate ICGx4_ASAP7_75t_L
+set macro_gate_gap   1.5
 
 # The platform's clock wire estimate is nearly three times M5's resistance,
 # where the trunks run.
@@ -34,13 +36,28 @@ set_wire_rc -clock -layer M5
 # Trees
 # -----------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers. Their clock pins leave the net for the build and
-# return to their gate after it, so that they hang on the register tree. A
-# clock gate of the smallest size takes 190 ps to drive an SRAM's clock pin
-# at the slow corner, so these gates are sized up first.
+# Each SRAM has a clock gate of its own. The smallest gate took 190 ps to
+# drive an SRAM's clock pin at the slow corner, and one placed by the logic
+# drove a long wire to the pin, so each is sized up and stands beside its
+# pin. The SRAMs stay on their gates through the build: the tree builder
+# balances each gated branch against the registers. Taken off for the build
+# and hung on their gates after it, the point banks, whose gates hang on a
+# set gate of their own, got no tree and were clocked 700 ps late.
+proc place_beside_pin {gate iterm gap} {
+  set pin_box   [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set master    [$gate getMaster]
+  set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+}
+
 set macro_gate_master [[ord::get_db] findMaster $macro_clock_gate]
-set macro_clock_pins {}
+set gap [expr {round($macro_gate_gap * [$block getDefUnits])}]
 set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -55,109 +72,47 @@ foreach inst [$block getInsts] {
       set gate [$driver getInst]
       if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
         $gate swapMaster $macro_gate_master
+        place_beside_pin $gate $iterm $gap
         lappend macro_gates $gate
       }
     }
-    lappend macro_clock_pins [list $iterm $net]
-    $iterm disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off [llength $macro_gates] gates"
+
+# Every other clock gate stands at the median of its loads, so that its tree
+# starts among its registers; that took 14 ps off the latency.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] > 1} {
+    $inst setLocation [median $xs] [median $ys]
+    incr centred
+  }
+}
+detailed_placement
+puts "cts: [llength $macro_gates] SRAM clock gates placed beside their SRAMs, $centred gates centred"
 
 clock_tree_synthesis \
   -buf_list      $clock_buffers \
   -root_buf      $clock_root_buffer \
   -max_skew      $max_skew \
   -max_sink_slew $max_sink_slew
-
-foreach pair $macro_clock_pins {
-  lassign $pair iterm net
-  $iterm connect $net
-}
-
-# -----------------------------------------------------------------------------
-# Macro clock gates up the tree
-# -----------------------------------------------------------------------------
-
-# Behind its gate an SRAM is clocked one gate delay after the registers of the
-# leaf that feeds the gate. A gate moves up to the leaf buffer's input where
-# that brings its SRAM nearer to the registers' mean latency at the slow
-# corner. Moving further up loaded the upper nets and doubled the registers'
-# skew.
-proc midpoint_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return ""
-  }
-  expr {($early + $late) / 2.0}
-}
-
-proc signal_pin {inst direction} {
-  foreach iterm [$inst getITerms] {
-    if {($direction eq "output" && [$iterm isOutputSignal]) || ($direction eq "input" && [$iterm isInputSignal])} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc sta_pin {iterm} {
-  get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc raise_macro_gates {gates clock_name corner lead levels} {
-  set figures [clock_report::run /dev/null [list $corner]]
-  set mean [dict get $figures [list $corner $clock_name mean]]
-  set moved 0
-  foreach gate $gates {
-    set macro_pin ""
-    foreach iterm [[[signal_pin $gate output] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro_pin [sta_pin $iterm]
-      }
-    }
-    set clock_pin [$gate findITerm CLK]
-    set net       [$clock_pin getNet]
-    set driver    [net_driver $net]
-    set excess    [expr {[midpoint_arrival $macro_pin $corner] - $mean - $lead}]
-    set base      [midpoint_arrival [sta_pin $driver] $corner]
-    set best_net  $net
-    set best      [expr {abs($excess)}]
-    for {set level 0} {$level < $levels} {incr level} {
-      set parent [[signal_pin [$driver getInst] input] getNet]
-      if {$parent eq "NULL"} {
-        break
-      }
-      set driver [net_driver $parent]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set gain [expr {$base - [midpoint_arrival [sta_pin $driver] $corner]}]
-      if {abs($excess - $gain) < $best} {
-        set best     [expr {abs($excess - $gain)}]
-        set best_net $parent
-      }
-    }
-    if {$best_net ne $net} {
-      $clock_pin disconnect
-      $clock_pin connect $best_net
-      incr moved
-    }
-  }
-  puts "cts: $moved of [llength $gates] macro clock gates moved up the tree"
-}
-
-estimate_parasitics -placement
-raise_macro_gates $macro_gates clk slow $macro_lead 1
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree

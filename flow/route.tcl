@@ -31,6 +31,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set hold_margin 15
 
+# A trial on a crowded layout may cut the rounds spent on overflow, to see
+# its congestion sooner.
+set congestion_rounds {}
+if {[info exists ::env(ROUTE_ROUNDS)] && $::env(ROUTE_ROUNDS) ne ""} {
+  set congestion_rounds [list -congestion_iterations $::env(ROUTE_ROUNDS)]
+}
+
 # -----------------------------------------------------------------------------
 # Congestion
 # -----------------------------------------------------------------------------
@@ -84,7 +91,7 @@ proc route_globally {stage_dir name args} {
 # -----------------------------------------------------------------------------
 
 if {$step eq "global"} {
-  route_globally $stage_dir first -verbose
+  route_globally $stage_dir first -verbose {*}$congestion_rounds
   estimate_parasitics -global_routing
   stage_report $stage_dir first $corners
 
