@@ -23,7 +23,6 @@ proc snap {value grid} {
 # become its scan twin. Die and core keep four to one, long side east-west.
 set utilization 0.62
 set row_height  0.270
-set site_width  0.054
 set core_margin 1.080
 
 set cell_area  0.0
@@ -42,6 +41,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# The die height h solves (4h - 2m)(h - 2m) = core area, m being the margin.
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set die_height  [expr {(10 * $core_margin + sqrt(36 * $core_margin * $core_margin + 16 * $core_target)) / 8}]
 set core_rows   [expr {int(ceil(($die_height - 2 * $core_margin) / $row_height))}]
@@ -105,9 +105,6 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-set point_banks {}
-set node_banks  {}
-set stacks      {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name   [$inst getName]
