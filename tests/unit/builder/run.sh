@@ -1,19 +1,27 @@
-#!/bin/sh
+#!/bin/bash
 # -----------------------------------------------------------------------------
 # run.sh  build and run the builder unit bench
 # -----------------------------------------------------------------------------
-set -e
+set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/builder/unit"
+work=${UNIT_WORK:-$root/build/unit/builder}
+top=tb_builder
 seed=${1:-1}
-mkdir -p "$out"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_builder -Mdir "$out/obj" \
-  "$root/rtl/kdc_input_writer.sv" \
-  "$root/rtl/kdc_build_count.sv" \
-  "$root/rtl/kdc_build_partition.sv" \
-  "$root/rtl/kdc_build_regs.sv" \
-  "$root/rtl/kdc_builder.sv" \
-  "$root/tests/unit/builder/tb_builder.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
-"$out/obj/Vtb_builder" +seed=$seed | tee "$out/run.log"
-grep -q "^BENCH PASS" "$out/run.log"
+
+files=(
+  "$root/rtl/kdc_input_writer.sv"
+  "$root/rtl/kdc_build_count.sv"
+  "$root/rtl/kdc_build_partition.sv"
+  "$root/rtl/kdc_build_regs.sv"
+  "$root/rtl/kdc_builder.sv"
+  "$root/tests/unit/builder/tb_builder.sv"
+)
+
+source "$root/tests/unit/bench.sh"
+verilator_flags=(-Wno-lint -Wno-style)
+bench_build
+
+# The bench's pass line decides, not the exit status.
+bench_run "$work/run.log" "" +seed="$seed" || true
+cat "$work/run.log"
+grep -q "^BENCH PASS" "$work/run.log"

@@ -8,10 +8,10 @@ cd "$root"
 
 # A lane model other than rtl/kdc_lane.sv may be given in LANE_FILES.
 lane_files="${LANE_FILES:-$(ls rtl/kdc_lane*.sv)}"
-work="${BUILD_DIR:-$root/build/expander/bench}"
-mkdir -p "$work"
+work="${UNIT_WORK:-${BUILD_DIR:-$root/build/unit/expander}}"
+top=tb_expander
 
-sources=(
+files=(
     rtl/kdc_pkg.sv
     $lane_files
     rtl/kdc_expander.sv
@@ -34,10 +34,13 @@ sources=(
     tb/macros/ICGx1_ASAP7_75t_R.sv
     tests/unit/expander/tb_expander.sv
 )
+files=("${files[@]/#/$root/}")
 
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_FLAGS:-} \
-    --top-module tb_expander -Mdir "$work" -o tb_expander "${sources[@]}" > "$work/build.log" 2>&1 \
-    || { tail -40 "$work/build.log"; exit 1; }
+# VERILATOR_FLAGS adds build options, such as a lane count (-GLANES=8).
+source "$root/tests/unit/bench.sh"
+verilator_flags=(-Wno-lint -Wno-style ${VERILATOR_FLAGS:-})
+bench_build
 
-"$work/tb_expander" "$@" | tee "$work/run.log"
+bench_run "$work/run.log" "" "$@" || { cat "$work/run.log"; exit 1; }
+cat "$work/run.log"
 grep -q "^BENCH PASS" "$work/run.log"

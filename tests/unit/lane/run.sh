@@ -3,15 +3,14 @@
 # run.sh  build and run the query lane unit testbench
 # -----------------------------------------------------------------------------
 
-# usage: tests/unit/lane/run.sh [verilator|poppy] [seed]
+# usage: tests/unit/lane/run.sh [seed]
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-simulator=${1:-verilator}
-seed=${2:-1}
-work=$root/build/lane
-mkdir -p "$work"
+seed=${1:-1}
+work=${UNIT_WORK:-$root/build/unit/lane}
+top=lane_tb
 
 files=(
   "$root/rtl/kdc_pkg.sv"
@@ -30,22 +29,13 @@ files=(
   "$root/tests/unit/lane/lane_tb.sv"
 )
 
-case $simulator in
-  verilator)
-    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 8 --unroll-count 4 \
-      --top-module lane_tb -Mdir "$work/obj" -o lane_tb "${files[@]}" > "$work/build.log" 2>&1 \
-      || { cat "$work/build.log"; exit 1; }
-    "$work/obj/lane_tb" +seed="$seed" +verilator+error+limit+20 | tee "$work/run.log"
-    ;;
-  poppy)
-    printf '%s\n' "${files[@]}" > "$work/files.f"
-    poppy sim -f "$work/files.f" --top lane_tb --seed "$seed" +seed="$seed" | tee "$work/run.log"
-    ;;
-  *)
-    echo "unknown simulator $simulator"
-    exit 2
-    ;;
-esac
+source "$root/tests/unit/bench.sh"
+verilator_flags=(--assert -Wno-lint -Wno-style --unroll-count 4)
+verilator_plusargs=(+verilator+error+limit+20)
+bench_build
+
+bench_run "$work/run.log" "$seed" +seed="$seed" || { cat "$work/run.log"; exit 1; }
+cat "$work/run.log"
 
 grep -E '^BENCH' "$work/run.log" | tail -n 1 | grep -q '^BENCH PASS' || exit 1
 if grep -q -E 'BENCH FAIL|%Error|Assertion failed|ERROR' "$work/run.log"; then

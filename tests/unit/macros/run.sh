@@ -1,13 +1,13 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run.sh  macro model tests in both simulators
+# run.sh  macro model tests
 # -----------------------------------------------------------------------------
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/infra/macros
-mkdir -p "$work"
+work=${UNIT_WORK:-$root/build/unit/macros}
+top=macros_tb
 
 files=(
   "$root/tb/macros/ICGx1_ASAP7_75t_R.sv"
@@ -22,14 +22,9 @@ files=(
   "$root/rtl/kdc_sram_visited.sv"
   "$here/macros_tb.sv"
 )
-printf '%s\n' "${files[@]}" > "$work/files.f"
 
-# Verilator
-verilator --binary --timing -Wno-fatal --top-module macros_tb \
-  --Mdir "$work/verilator" -o macros_tb "${files[@]}" > "$work/verilator_build.log" 2>&1 \
-  || { cat "$work/verilator_build.log"; exit 1; }
-"$work/verilator/macros_tb" | tee "$work/verilator_run.log"
+source "$root/tests/unit/bench.sh"
+bench_build
 
-# four-state simulator
-cd "$work"
-poppy sim -f "$work/files.f" --top macros_tb --seed 1 | tee "$work/poppy_run.log"
+bench_run "$work/run.log" "" || { cat "$work/run.log"; exit 1; }
+cat "$work/run.log"

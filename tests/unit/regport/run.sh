@@ -6,8 +6,11 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/infra/regport
-mkdir -p "$work"
+work=${UNIT_WORK:-$root/build/unit/regport}
+top=regport_tb
+
+# Each seed draws other clock phases and access times.
+seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 
 files=(
   "$root/rtl/kdc_pkg.sv"
@@ -17,23 +20,13 @@ files=(
   "$root/rtl/kdc_cfg_core.sv"
   "$here/regport_tb.sv"
 )
-printf '%s\n' "${files[@]}" > "$work/files.f"
 
-verilator --binary --timing -Wno-fatal --top-module regport_tb \
-  --Mdir "$work/verilator" -o regport_tb "${files[@]}" > "$work/verilator_build.log" 2>&1 \
-  || { cat "$work/verilator_build.log"; exit 1; }
+source "$root/tests/unit/bench.sh"
+verilator_plusargs=(+verilator+error+limit+100)
+bench_build
 
-for seed in 1 2 3 4 5 6 7 8; do
+for seed in $seeds; do
   echo "seed $seed"
-  "$work/verilator/regport_tb" +verilator+seed+$seed +verilator+error+limit+100 \
-    > "$work/verilator_$seed.log" 2>&1 || { tail -30 "$work/verilator_$seed.log"; exit 1; }
-  grep "passed" "$work/verilator_$seed.log"
-done
-
-cd "$work"
-for seed in 1 2; do
-  echo "four-state seed $seed"
-  poppy sim -f "$work/files.f" --top regport_tb --seed $seed > "$work/poppy_$seed.log" 2>&1 \
-    || { tail -30 "$work/poppy_$seed.log"; exit 1; }
-  grep "passed" "$work/poppy_$seed.log"
+  bench_run "$work/seed_$seed.log" "$seed" || { tail -n 30 "$work/seed_$seed.log"; exit 1; }
+  grep "passed" "$work/seed_$seed.log"
 done

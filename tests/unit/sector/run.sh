@@ -1,13 +1,13 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run.sh  sector control and bank tests in both simulators
+# run.sh  sector control and bank tests
 # -----------------------------------------------------------------------------
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/infra/sector
-mkdir -p "$work"
+work=${UNIT_WORK:-$root/build/unit/sector}
+top=sector_tb
 
 files=(
   "$root/tb/macros/ICGx1_ASAP7_75t_R.sv"
@@ -22,15 +22,10 @@ files=(
   "$root/rtl/kdc_node_banks.sv"
   "$here/sector_tb.sv"
 )
-printf '%s\n' "${files[@]}" > "$work/files.f"
 
-verilator --binary --timing --assert -Wno-fatal --top-module sector_tb \
-  --Mdir "$work/verilator" -o sector_tb "${files[@]}" > "$work/verilator_build.log" 2>&1 \
-  || { cat "$work/verilator_build.log"; exit 1; }
-"$work/verilator/sector_tb" > "$work/verilator_run.log" 2>&1 || { tail -30 "$work/verilator_run.log"; exit 1; }
-grep "passed" "$work/verilator_run.log"
+source "$root/tests/unit/bench.sh"
+verilator_flags=(--assert)
+bench_build
 
-cd "$work"
-poppy sim -f "$work/files.f" --top sector_tb --seed 1 > "$work/poppy_run.log" 2>&1 \
-  || { tail -30 "$work/poppy_run.log"; exit 1; }
-grep "passed" "$work/poppy_run.log"
+bench_run "$work/run.log" "" || { tail -n 30 "$work/run.log"; exit 1; }
+grep "passed" "$work/run.log"
