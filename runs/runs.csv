@@ -9,3 +9,4 @@ place_3a,2026-12-21,placement (centre 64 um),df25c4f,,43522,47681,65.1,+56.8,0,,
 place_3,2026-12-21,placement (centre 80 um),7f72cfe,239682,43522,47662,65.1,+63.9,0,,0.099 density,,place_3.rst
 synth_4,2026-12-21,synthesis (4 lanes),01751d9,166505,32506,35440,,-75 (estimate),,,,,place_4.rst
 place_4,2026-12-21,placement (4 lanes),01751d9,188701,32506,40141,65.0,+55.0,0,,0.099 density,,place_4.rst
+groute_4,2026-12-21,global route trial (4 lanes),01751d9,188701,32506,40141,65.0,-602.9,-168248,,29% of die over capacity (peak 263%),,place_4.rst
