@@ -53,7 +53,7 @@ The cell count is still 4% over the locked 160,000. The builder alone holds
 A trial global route of this placement, before any clock tree, left 29% of
 the die over its routing capacity, with a peak of 263% near (300, 22) um at
 the south of the centre column. Timed on the global routes, the worst slack
-fell to -602.9 ps (TNS -168 ns), almost all of it in the builder's
+fell to -602.9 ps (TNS -168 ns), and its fifteen worst ends lie in the builder's
 ``u_regs`` (``entry_data``, ``capture_point``), whose wires detour around
 the crowded gcells. The placement estimate of +55 ps therefore does not hold
 once wires are routed, and congestion, mostly the builder's, is the first
