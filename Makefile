@@ -79,3 +79,6 @@ clean:
 FORCE:
 
 include flow/backend.mk
+include tools/checks.mk
+include tests/unit/unit.mk
+include tools/unit.mk
