@@ -82,3 +82,4 @@ include flow/backend.mk
 include tools/checks.mk
 include tests/unit/unit.mk
 include tools/unit.mk
+include ci.mk

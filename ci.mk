@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# ci.mk  continuous integration steps
+# -----------------------------------------------------------------------------
+
+CI_DIR          = build/ci
+SIGNOFF_CONFIG  = signoff/kdc.toml
+FUNCTION_CHECKS = lock,design,bench,mutants
+PLACED_DEF      = $(PLACED:.odb=.def)
+
+# Each step runs on, so that one failure does not hide the others. A step
+# passes only on exit status 0, and the summary line counts the steps.
+CI_STEPS = model cases unit xcheck function place early equiv floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	    tail -n 30 $(CI_DIR)/$$step.log | sed "s/^/$$step: /"; \
+	  fi; \
+	  printf '%-10s %-5s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) $(CI_DIR)/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Model and generated cases
+# -----------------------------------------------------------------------------
+
+ci-model:
+	python3 model/kdc_model.py selftest
+	python3 model/kdc_model.py check tests/cases/*.hex
+
+# The committed cases must be what the generator writes.
+ci-cases:
+	rm -rf $(CI_DIR)/cases
+	python3 model/gen_cases.py --out $(CI_DIR)/cases
+	diff -r -x index.txt tests/cases $(CI_DIR)/cases
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+ci-unit: unit
+
+ci-xcheck: xcheck
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function -j 8
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+ci-place: place
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early -j 8
+
+ci-equiv: equiv
+
+ci-floorplan: check_floorplan
