@@ -117,5 +117,7 @@ pin ``pt_data[0]`` moved to the west edge failed, with exit code 1:
 No clock tree was built and nothing was routed, so hold, the FF corner, the
 shift mode and extracted timing were not measured. The slack above rests on
 the placement estimate, whose agreement with extraction is not yet known.
-The early sign-off check was run on the synthesized netlist, not on this
-placement.
+The early sign-off check (lock, taps, constraints, exceptions) passed on
+this placement's DEF, once the four port entries of the shift mode and of
+the scan ports, which the sign-off configuration still lacks, were added to
+a copy of it.
