@@ -11,6 +11,7 @@ PLACED     ?= $(BUILD)/place/kdc.odb
 KIT_DIR    ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
+THREADS    ?= 8
 
 CTS_DB     = $(BUILD)/cts/kdc.odb
 GROUTE_DB  = $(BUILD)/groute/kdc.odb
@@ -56,7 +57,7 @@ inputs_eco      = $(ROUTE_DB:.odb=.def) flow/eco.tcl $(layout_scripts) $(ECO_SPE
 inputs_final    = $(ECO_DB:.odb=.def) flow/final.tcl $(layout_scripts)
 inputs_gds      = $(FINAL_DB:.odb=.def) flow/gds.py $(SETUP) $(CELL_GDS) $(MACRO_GDS)
 inputs_layout_png = $(FINAL_DB:.odb=.def) flow/picture.tcl $(SETUP)
-inputs_groute_png = $(GROUTE_DB:.odb=.def) $(BUILD)/groute/groute_congestion.rpt flow/picture.tcl $(SETUP)
+inputs_groute_png = $(CTS_DB:.odb=.def) $(BUILD)/groute/first_congestion.rpt flow/picture.tcl $(SETUP)
 
 $(STAMPS)/cts.sha:        $(PLACED) $(SETUP)
 $(STAMPS)/groute.sha:     $(CTS_DB)
@@ -64,7 +65,7 @@ $(STAMPS)/route.sha:      $(GROUTE_DB)
 $(STAMPS)/final.sha:      $(ECO_DB)
 $(STAMPS)/gds.sha:        $(FINAL_DB)
 $(STAMPS)/layout_png.sha: $(FINAL_DB)
-$(STAMPS)/groute_png.sha: $(GROUTE_DB)
+$(STAMPS)/groute_png.sha: $(CTS_DB)
 
 # The ECO round also reruns when its settings change.
 $(STAMPS)/eco.sha: $(ROUTE_DB) FORCE
@@ -111,7 +112,7 @@ $(GDS): $(STAMPS)/gds.sha
 # $(1): DEF, $(2): congestion report or nothing, $(3): log
 define draw_pictures
 	mkdir -p $(BUILD)/pictures
-	FLOW_BUILD=$(BUILD) PICTURE_DEF=$(1) PICTURE_DIR=$(BUILD)/pictures PICTURE_CONGESTION=$(2) \
+	FLOW_BUILD=$(BUILD) THREADS=$(THREADS) PICTURE_DEF=$(1) PICTURE_DIR=$(BUILD)/pictures PICTURE_CONGESTION=$(2) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(3) 2>&1 \
 	  || { tail -20 $(3); exit 1; }
 endef
@@ -119,5 +120,8 @@ endef
 $(LAYOUT_PNG): $(STAMPS)/layout_png.sha
 	$(call draw_pictures,$(FINAL_DB:.odb=.def),,$(BUILD)/pictures/layout_log.txt)
 
+# The congestion map needs only the first global route's report, which a
+# route that stops on overflow writes too: after a failed 'make groute',
+# 'make congestion' draws where it failed.
 $(GROUTE_PNG): $(STAMPS)/groute_png.sha
-	$(call draw_pictures,$(GROUTE_DB:.odb=.def),$(BUILD)/groute/groute_congestion.rpt,$(BUILD)/pictures/congestion_log.txt)
+	$(call draw_pictures,$(CTS_DB:.odb=.def),$(BUILD)/groute/first_congestion.rpt,$(BUILD)/pictures/congestion_log.txt)

@@ -26,7 +26,7 @@ proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 set setup_target [setting ECO_SETUP_MARGIN $setup_margin(route)]
-set hold_target  [setting ECO_HOLD_MARGIN 5]
+set hold_target  [setting ECO_HOLD_MARGIN 10]
 
 # -----------------------------------------------------------------------------
 # Parasitics

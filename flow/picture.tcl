@@ -4,9 +4,8 @@
 
 # Runs in openroad with QT_QPA_PLATFORM=offscreen. PICTURE_DEF names the
 # layout and PICTURE_DIR the folder for the PNG files. With
-# PICTURE_CONGESTION, the router's congestion report, the layout is routed
-# globally here once more for the heat map, and the report's edges are drawn
-# over it as markers.
+# PICTURE_CONGESTION, the router's congestion report, its crowded gcell edges
+# are drawn as markers over the estimated routing demand of the placement.
 
 set build_dir $::env(FLOW_BUILD)
 source $build_dir/setup_generated.tcl
@@ -35,9 +34,9 @@ proc show_only {patterns} {
 proc draw_congestion {out_dir width category} {
   gui::fit
   gui::select_marker_category $category
-  show_only {"Instances/*" "Misc/Scale bar" "Heat Maps/Routing Congestion"}
+  show_only {"Instances/*" "Misc/Scale bar" "Heat Maps/Estimated Congestion (RUDY)"}
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_heatmap Routing ShowLegend 1
+  gui::set_heatmap RUDY ShowLegend 1
   save_image -width $width $out_dir/congestion.png
 }
 
@@ -66,9 +65,6 @@ proc draw_layout {out_dir width} {
 # The pictures are drawn by a window opened from this session: one started
 # with -gui wrote no file here (GUI-0078).
 if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION) ne ""} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -allow_congestion
   set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Congestion" $::env(PICTURE_CONGESTION)]
   puts "picture: [$category getMarkerCount] congested edges from the router's report"
   gui::show [list draw_congestion $out_dir $width $category] false

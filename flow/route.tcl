@@ -62,7 +62,7 @@ proc congestion_summary {report_file summary_file} {
   }
   set lines [list "derated overflow: $total tracks on $edges gcell edges"]
   set ranked [lsort -integer -decreasing -stride 2 -index 1 $bins]
-  foreach {key excess} [lrange $ranked 0 15] {
+  foreach {key excess} [lrange $ranked 0 23] {
     lassign $key bin_x bin_y
     lappend lines [format "  %4d tracks in x %5.0f to %5.0f um, y %5.0f to %5.0f um" $excess \
       [expr {$bin_x * 10}] [expr {$bin_x * 10 + 10}] [expr {$bin_y * 10}] [expr {$bin_y * 10 + 10}]]
@@ -75,13 +75,16 @@ proc congestion_summary {report_file summary_file} {
 }
 
 # A route that leaves an edge short of real tracks stops here, with its
-# report and summary written.
-proc route_globally {stage_dir name args} {
+# report, summary and timing on the crowded routes written.
+proc route_globally {stage_dir name corners args} {
   set report_file $stage_dir/${name}_congestion.rpt
   file delete $report_file
   set failed [catch {global_route -congestion_report_file $report_file {*}$args} message]
   congestion_summary $report_file $stage_dir/${name}_congestion.txt
   if {$failed} {
+    if {![catch {estimate_parasitics -global_routing}]} {
+      stage_report $stage_dir $name $corners
+    }
     error "route: global route leaves overflow: $message"
   }
 }
@@ -91,7 +94,7 @@ proc route_globally {stage_dir name args} {
 # -----------------------------------------------------------------------------
 
 if {$step eq "global"} {
-  route_globally $stage_dir first -verbose {*}$congestion_rounds
+  route_globally $stage_dir first $corners -verbose {*}$congestion_rounds
   estimate_parasitics -global_routing
   stage_report $stage_dir first $corners
 
