@@ -10,3 +10,5 @@ place_3,2026-12-21,placement (centre 80 um),7f72cfe,239682,43522,47662,65.1,+63.
 synth_4,2026-12-21,synthesis (4 lanes),01751d9,166505,32506,35440,,-75 (estimate),,,,,place_4.rst
 place_4,2026-12-21,placement (4 lanes),01751d9,188701,32506,40141,65.0,+55.0,0,,0.099 density,,place_4.rst
 groute_4,2026-12-21,global route trial (4 lanes),01751d9,188701,32506,40141,65.0,-602.9,-168248,,29% of die over capacity (peak 263%),,place_4.rst
+cts_4,2026-12-21,clock tree (4 lanes),01751d9,202683,32506,40783,66.0,+22.3,0,+15.0 (FF),,,cts_4.rst
+route_4,2026-12-21,global route after the tree (4 lanes),01751d9,202683,32506,40783,66.0,-363.6,-68858,-27.9 (SS),110586 tracks; 24.6% of die over capacity (peak 391%),,route_4.rst
