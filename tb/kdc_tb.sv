@@ -330,6 +330,7 @@ module kdc_tb;
     check = label_queue[0];
     if (!check.input_done)
       error($sformatf("label %08h of %s before its pt_last was accepted", lbl_data, sector_text(check)));
+    check.sector.labels_out++;
     problem = check.label(lbl_data, lbl_last);
     if (problem != "")
       error($sformatf("%s label %0d: %s", sector_text(check), check.labels, problem));
@@ -480,20 +481,12 @@ module kdc_tb;
     return send_queue.size() + 1;
   endfunction
 
-  function automatic bit busy();
-    if (sending != null)
-      return 1;
-    if (active != null)
-      return 1;
-    return send_queue.size() > 0 || label_queue.size() > 0 || access_queue.size() > 0;
-  endfunction
-
   initial begin : core_side
     wait (clocks_set);
     forever begin
       @(clk_sample);
       sample_core();
-      if (busy() && cycle - progress_cycle > watchdog_cycles)
+      if (cycle - progress_cycle > watchdog_cycles)
         stop($sformatf("watchdog: no transfer for %0d cycles (%0d sectors to send, %0d holding labels)",
                        watchdog_cycles, sectors_to_send(), label_queue.size()));
       if (cycle > cycle_limit)
@@ -618,7 +611,6 @@ module kdc_tb;
     access.rdata   = cfg_rdata;
     access.done    = 1;
     accesses_done++;
-    progress_cycle = cycle;
     config_settled = 1;
     if (access.write) begin
       if (access.address == 0)
@@ -737,8 +729,14 @@ module kdc_tb;
   endfunction
 
   task automatic finish_access(kdc_tb_access access);
-    while (!access.done && !finished)
+    int waited;
+    waited = 0;
+    while (!access.done && !finished) begin
+      waited++;
+      if (waited > 8 * ACCESS_LIMIT)
+        stop($sformatf("register %0h: no cfg_ack after %0d cfg_clk cycles", access.address, waited));
       @(posedge cfg_clk);
+    end
   endtask
 
   task automatic write_register(int address, logic [31:0] value);
@@ -832,14 +830,8 @@ module kdc_tb;
   endfunction
 
   task automatic wait_labels(kdc_tb_sector sector, int labels);
-    kdc_tb_check check;
-    while (!finished) begin
-      check = check_of(sector);
-      if (check != null)
-        if (check.labels >= labels)
-          break;
+    while (!finished && sector.labels_out < labels && !sector.lost)
       @(posedge clk);
-    end
   endtask
 
   function automatic kdc_tb_sector copy(kdc_tb_sector sector, string name);
@@ -927,6 +919,8 @@ module kdc_tb;
     label_held               = 0;
     if (label_queue.size() > 0)
       note($sformatf("rst_n drops %0d sectors holding labels", label_queue.size()));
+    foreach (label_queue[number])
+      label_queue[number].sector.lost = 1;
     label_queue.delete();
     filling                  = null;
     sectors_done             = 0;

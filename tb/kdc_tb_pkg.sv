@@ -81,6 +81,8 @@ package kdc_tb_pkg;
     int          clusters;
     int          serial;
     bit          adopt;
+    int          labels_out;
+    bit          lost;
 
     function new(string name, int count, int radius, int min_size);
       this.name     = name;
@@ -92,6 +94,8 @@ package kdc_tb_pkg;
       clusters      = 0;
       serial        = 0;
       adopt         = 0;
+      labels_out    = 0;
+      lost          = 0;
       foreach (points[position]) begin
         points[position] = '0;
         group[position]  = 0;
