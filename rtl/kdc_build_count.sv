@@ -1,82 +1,127 @@
 // -----------------------------------------------------------------------------
-// kdc_build_count.sv  256-bin radix histogram and median bin search
+// kdc_build_count.sv  16-bin radix select of a node's median key
 // -----------------------------------------------------------------------------
 
 module kdc_build_count (
-  input  logic         clk,
-  input  logic         rst,
+  input  logic              clk,
+  input  logic              rst,
 
-  // counting
-  input  logic         clear,
-  input  logic         pass_low,
-  input  logic [1:0]   axis,
-  input  logic [7:0]   high_byte,
-  input  logic         in_valid,
-  input  logic [7:0]   in_mask,
-  input  logic [511:0] in_data,
+  // node
+  input  logic              start,
+  input  logic [7:0]        first_group,
+  input  logic [8:0]        group_count,
+  input  logic [11:0]       rank,
+  input  logic [1:0]        axis,
+  output logic              done,
+  output logic [15:0]       median,
+  output logic [11:0]       ties,
 
-  // bin search
-  input  logic         search_start,
-  input  logic [11:0]  search_rank,
-  output logic         search_done,
-  output logic [7:0]   search_bin,
-  output logic [11:0]  search_below
+  // group reads, data in rd_data two cycles after the grant
+  output logic              read_valid,
+  input  logic              read_grant,
+  output logic [7:0]        read_group,
+  input  logic [3:0][127:0] rd_data,
+  input  logic [7:0]        slot_valid
 );
 
-  // Counters are cumulative: bin b holds the number of keys <= b, so the
-  // search compares against the counters directly and needs no adder tree.
-  logic [11:0] tally [256];
+  // Keys are the coordinates with the sign bit inverted, so that unsigned
+  // order is signed order. Four passes of four bits each find the key of the
+  // given rank. Counter b starts a pass at -(rank + 1) and adds the keys whose
+  // digit is b or less, so its sign bit tells whether the rank lies at or
+  // below bin b, and its complement is the rank left inside the next bin.
 
   // ---------------------------------------------------------------------------
-  // Key extraction
+  // Read issue
   // ---------------------------------------------------------------------------
-  logic [7:0] key_byte  [8];
-  logic [7:0] key_valid;
+  logic       running;
+  logic       reading;
+  logic [8:0] read_index;
+  logic [1:0] pass;
+  logic [1:0] gap;
+  logic [1:0] node_axis;
+  logic [7:0] node_first;
+  logic [8:0] node_groups;
+  logic       issue;
+  logic       issue_first;
+  logic       issue_last;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [15:0] key;
-      key = in_data[64*slot + 16*axis +: 16] ^ 16'h8000;
-      key_byte[slot] <= pass_low ? key[7:0] : key[15:8];
-    end
-  end
+  assign read_valid  = reading && gap == 2'd0;
+  assign read_group  = node_first + read_index[7:0];
+  assign issue       = read_valid && read_grant;
+  assign issue_first = read_index == 9'd0;
+  assign issue_last  = read_index == node_groups - 9'd1;
+
+  // ---------------------------------------------------------------------------
+  // Pipeline flags: read, data, digits, increments, counters
+  // ---------------------------------------------------------------------------
+  logic [4:0] stage_valid;
+  logic [4:0] stage_first;
+  logic [4:0] stage_last;
+  logic       search;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      key_valid <= '0;
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_last  <= '0;
+      search      <= 1'b0;
     end else begin
+      stage_valid <= {stage_valid[3:0], issue};
+      stage_first <= {stage_first[3:0], issue & issue_first};
+      stage_last  <= {stage_last[3:0],  issue & issue_last};
+      search      <= stage_last[4];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Keys, registered from the banks
+  // ---------------------------------------------------------------------------
+  logic [15:0] key [8];
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
       for (int slot = 0; slot < 8; slot++) begin
-        logic [15:0] key;
-        key = in_data[64*slot + 16*axis +: 16] ^ 16'h8000;
-        key_valid[slot] <= in_valid & in_mask[slot] & (~pass_low | (key[15:8] == high_byte));
+        key[slot] <= rd_data[slot / 2][64*(slot % 2) + 16*node_axis +: 16] ^ 16'h8000;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Thermometer decode and per-bin increment
+  // Digits and prefix match
   // ---------------------------------------------------------------------------
-  logic [15:0] high_less  [8];
-  logic [15:0] high_equal [8];
-  logic [15:0] low_atmost [8];
-  logic [3:0]  increment  [256];
+  logic [1:0]  position;
+  logic [15:0] prefix;
+  logic [15:0] prefix_mask;
+  logic [3:0]  digit [8];
+  logic [7:0]  counted;
 
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      for (int value = 0; value < 16; value++) begin
-        high_less[slot][value]  = key_valid[slot] & (key_byte[slot][7:4] < value);
-        high_equal[slot][value] = key_valid[slot] & (key_byte[slot][7:4] == value);
-        low_atmost[slot][value] = key_byte[slot][3:0] <= value;
-      end
-    end
+    case (position)
+      2'd3:    prefix_mask = 16'h0000;
+      2'd2:    prefix_mask = 16'hF000;
+      2'd1:    prefix_mask = 16'hFF00;
+      default: prefix_mask = 16'hFFF0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    for (int bin = 0; bin < 256; bin++) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      digit[slot]   <= key[slot][4*position +: 4];
+      counted[slot] <= stage_valid[2] & slot_valid[slot] & (((key[slot] ^ prefix) & prefix_mask) == 16'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Increments: keys at or below each bin
+  // ---------------------------------------------------------------------------
+  logic [3:0] increment [16];
+
+  always_ff @(posedge clk) begin
+    for (int bin = 0; bin < 16; bin++) begin
       logic [3:0] sum;
       sum = '0;
       for (int slot = 0; slot < 8; slot++) begin
-        sum = sum + {3'd0, high_less[slot][bin/16] | (high_equal[slot][bin/16] & low_atmost[slot][bin%16])};
+        sum = sum + {3'd0, counted[slot] & (digit[slot] <= bin[3:0])};
       end
       increment[bin] <= sum;
     end
@@ -85,84 +130,93 @@ module kdc_build_count (
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
+  logic [11:0] remaining;
+  logic [12:0] counter [16];
+  logic [12:0] counter_start;
+
+  assign counter_start = ~{1'b0, remaining};
+
   always_ff @(posedge clk) begin
-    for (int bin = 0; bin < 256; bin++) begin
-      if (clear) begin
-        tally[bin] <= '0;
-      end else begin
-        tally[bin] <= tally[bin] + {8'd0, increment[bin]};
+    if (stage_valid[4]) begin
+      for (int bin = 0; bin < 16; bin++) begin
+        counter[bin] <= (stage_first[4] ? counter_start : counter[bin]) + {9'd0, increment[bin]};
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Search, group level
+  // Bin search
   // ---------------------------------------------------------------------------
-  logic [3:0]  search_stage;
-  logic [3:0]  group_found;
-  logic [15:0] group_above;
-  logic [11:0] row        [16];
-  logic [11:0] row_before;
-  logic [15:0] bin_above;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      search_stage <= '0;
-    end else begin
-      search_stage <= {search_stage[2:0], search_start};
-    end
-  end
+  logic [3:0]  found_bin;
+  logic [11:0] found_rank;
 
   always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_above[group] = tally[16*group + 15] > search_rank;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (search_start) begin
-      group_found <= 4'd15;
-      for (int group = 15; group >= 0; group--) begin
-        if (group_above[group]) begin
-          group_found <= group[3:0];
-        end
+    found_bin  = 4'd15;
+    found_rank = ~counter[14][11:0];
+    for (int bin = 15; bin >= 0; bin--) begin
+      if (!counter[bin][12]) begin
+        found_bin  = bin[3:0];
+        found_rank = (bin == 0) ? remaining : ~counter[(bin + 15) % 16][11:0];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Search, bin level
+  // Control
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (search_stage[0]) begin
-      for (int index = 0; index < 16; index++) begin
-        row[index] <= tally[{group_found, index[3:0]}];
-      end
-      row_before <= (group_found == 4'd0) ? 12'd0 : tally[{group_found, 4'd0} - 8'd1];
-    end
-  end
+    if (rst) begin
+      running <= 1'b0;
+      reading <= 1'b0;
+      done    <= 1'b0;
+      gap     <= '0;
+    end else begin
+      done <= 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (search_stage[1]) begin
-      for (int index = 0; index < 16; index++) begin
-        bin_above[index] <= row[index] > search_rank;
+      if (start) begin
+        running     <= 1'b1;
+        reading     <= 1'b1;
+        read_index  <= '0;
+        pass        <= '0;
+        gap         <= '0;
+        position    <= 2'd3;
+        prefix      <= '0;
+        remaining   <= rank;
+        node_axis   <= axis;
+        node_first  <= first_group;
+        node_groups <= group_count;
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (search_stage[2]) begin
-      search_bin   <= {group_found, 4'd15};
-      search_below <= row[14];
-      for (int index = 15; index >= 0; index--) begin
-        if (bin_above[index]) begin
-          search_bin   <= {group_found, index[3:0]};
-          search_below <= (index == 0) ? row_before : row[(index + 15) % 16];
+      if (gap != 2'd0) begin
+        gap <= gap - 2'd1;
+      end
+
+      // The next pass may read three cycles after the last read of this
+      // one, because its digits meet the new prefix only after the search.
+      if (issue) begin
+        read_index <= read_index + 9'd1;
+        if (issue_last) begin
+          read_index <= '0;
+          pass       <= pass + 2'd1;
+          gap        <= 2'd3;
+          if (pass == 2'd3) begin
+            reading <= 1'b0;
+          end
+        end
+      end
+
+      if (search) begin
+        prefix[4*position +: 4] <= found_bin;
+        remaining               <= found_rank;
+        position                <= position - 2'd1;
+        if (position == 2'd0) begin
+          running <= 1'b0;
+          done    <= 1'b1;
+          median  <= {prefix[15:4], found_bin};
+          ties    <= found_rank + 12'd1;
         end
       end
     end
   end
-
-  assign search_done = search_stage[3];
 
 endmodule

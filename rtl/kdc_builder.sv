@@ -40,16 +40,20 @@ module kdc_builder (
   output logic [15:0]        build_cycles
 );
 
+  // The points are spread to the leaf layout before the first level, so
+  // that every node above the leaf pairs covers whole groups of eight slots,
+  // one word in each bank, and no group is shared by two nodes.
+
   typedef enum logic [3:0] {
     IDLE,
-    NODE_SETUP,
-    COUNT_INIT,
-    COUNT_READ,
-    COUNT_WAIT,
-    SEARCH,
-    PARTITION,
-    NODE_WORD,
-    REGISTERS,
+    SPREAD,
+    LEVEL_START,
+    SETUP,
+    SELECT,
+    HANDOFF,
+    PART_WAIT,
+    LEAF_WAIT,
+    LEAVES,
     DRAIN
   } state_t;
 
@@ -58,10 +62,11 @@ module kdc_builder (
   // ---------------------------------------------------------------------------
   // Input writer
   // ---------------------------------------------------------------------------
-  logic         wr_valid;
-  logic [1:0]   wr_bank;
-  logic [7:0]   wr_addr;
-  logic [127:0] wr_data;
+  logic        point_write;
+  logic [2:0]  point_slot;
+  logic [63:0] point_data;
+  logic       group_write;
+  logic [7:0] group_index;
 
   kdc_input_writer u_writer (
     .clk           (clk),
@@ -72,10 +77,11 @@ module kdc_builder (
     .pt_data       (pt_data),
     .fill_enable   (fill_enable),
     .in_ready      (in_ready),
-    .wr_valid      (wr_valid),
-    .wr_bank       (wr_bank),
-    .wr_addr       (wr_addr),
-    .wr_data       (wr_data),
+    .point_write   (point_write),
+    .point_slot    (point_slot),
+    .point_data    (point_data),
+    .group_write   (group_write),
+    .group_index   (group_index),
     .first_point   (first_point),
     .sector_end    (sector_end),
     .sector_points (sector_points),
@@ -87,7 +93,9 @@ module kdc_builder (
   // ---------------------------------------------------------------------------
   logic [11:0] points;
   logic [3:0]  depth;
-  logic [3:0]  entry_depth;
+  logic [2:0]  leaf_base_size;
+  logic [8:0]  leaf_extra;
+  logic [9:0]  depth_mask;
 
   always_comb begin
     sector_depth = '0;
@@ -98,245 +106,386 @@ module kdc_builder (
     end
   end
 
+  // Leaf k holds leaf_base_size points, one more when the fraction
+  // k * leaf_extra / 2^D carries.
   always_ff @(posedge clk) begin
     if (sector_end && state == IDLE) begin
-      points      <= sector_points;
-      depth       <= sector_depth;
-      entry_depth <= (sector_depth > 4'd4) ? sector_depth - 4'd4 : 4'd0;
+      points         <= sector_points;
+      depth          <= sector_depth;
+      leaf_base_size <= 3'(sector_points >> sector_depth);
+      leaf_extra     <= 9'(sector_points & ((12'd1 << sector_depth) - 12'd1));
+      depth_mask     <= 10'((12'd1 << sector_depth) - 12'd1);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Read data register
+  // Group port
   // ---------------------------------------------------------------------------
-  logic [1:0]   read_issued;
-  logic [511:0] read_data;
-  logic         op_valid;
-  logic         op_write;
-  logic [7:0]   op_group;
-  logic [511:0] op_wdata;
+  localparam logic [1:0] TAG_NONE  = 2'd0;
+  localparam logic [1:0] TAG_COUNT = 2'd1;
+  localparam logic [1:0] TAG_A     = 2'd2;
+  localparam logic [1:0] TAG_B     = 2'd3;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_issued <= '0;
-    end else begin
-      read_issued <= {read_issued[0], op_valid & ~op_write};
-    end
-  end
+  logic       op_valid;
+  logic       op_write;
+  logic       op_from_b;
+  logic [7:0] op_group;
+  logic [1:0] op_tag;
+  logic       write_from_b;
+  logic [1:0] tag_sent;
+  logic [1:0] tag_back;
+  logic       land_a;
+  logic       land_b;
 
-  always_ff @(posedge clk) begin
-    if (read_issued[1]) begin
-      read_data <= build_bank_rdata;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Node under construction (large levels)
-  // ---------------------------------------------------------------------------
-  logic [3:0]  level;
-  logic [4:0]  node;
-  logic [19:0] numerator;
-  logic [19:0] numerator_mid;
-  logic [19:0] numerator_hi;
-  logic [11:0] node_lo;
-  logic [11:0] node_mid;
-  logic [11:0] node_hi;
-  logic [11:0] rank;
-  logic [1:0]  axis;
-  logic [7:0]  read_group;
-  logic [7:0]  last_group;
-  logic        pass_low;
-  logic [7:0]  high_byte;
-  logic [15:0] split_key;
-  logic [11:0] tie_count;
-  logic [2:0]  wait_count;
-  logic        second_clear;
-  logic        search_low;
-
-  // count pass reads
-  logic       count_read;
-  logic [7:0] count_mask;
-  logic [2:0] count_valid_pipe;
-  logic [7:0] count_mask_pipe [3];
-
-  assign count_read = (state == COUNT_READ);
-
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [11:0] position;
-      position         = {1'b0, read_group, slot[2:0]};
-      count_mask[slot] = (position >= node_lo) & (position < node_hi);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_valid_pipe <= '0;
-    end else begin
-      count_valid_pipe <= {count_valid_pipe[1:0], count_read};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    count_mask_pipe[0] <= count_mask;
-    count_mask_pipe[1] <= count_mask_pipe[0];
-    count_mask_pipe[2] <= count_mask_pipe[1];
-  end
-
-  // histogram
-  logic        count_clear;
-  logic        search_start;
-  logic        search_done;
-  logic [7:0]  search_bin;
-  logic [11:0] search_below;
-
-  assign count_clear  = (state == COUNT_INIT) | second_clear;
-  assign search_start = (state == COUNT_WAIT) && (wait_count == 3'd0);
-
-  kdc_build_count u_count (
-    .clk          (clk),
-    .rst          (rst),
-    .clear        (count_clear),
-    .pass_low     (pass_low),
-    .axis         (axis),
-    .high_byte    (high_byte),
-    .in_valid     (count_valid_pipe[2]),
-    .in_mask      (count_mask_pipe[2]),
-    .in_data      (read_data),
-    .search_start (search_start),
-    .search_rank  (rank),
-    .search_done  (search_done),
-    .search_bin   (search_bin),
-    .search_below (search_below)
-  );
-
-  // partition
-  logic         part_start;
-  logic         part_done;
-  logic         part_op_valid;
-  logic         part_op_write;
-  logic [7:0]   part_op_group;
-  logic [511:0] part_op_wdata;
-
-  kdc_build_partition u_partition (
-    .clk       (clk),
-    .rst       (rst),
-    .start     (part_start),
-    .lo        (node_lo),
-    .mid       (node_mid),
-    .hi        (node_hi),
-    .axis      (axis),
-    .split_key (split_key),
-    .tie_count (tie_count),
-    .done      (part_done),
-    .op_valid  (part_op_valid),
-    .op_write  (part_op_write),
-    .op_group  (part_op_group),
-    .op_wdata  (part_op_wdata),
-    .rd_data   (read_data)
-  );
-
-  // register engine
-  logic         regs_start;
-  logic         regs_done;
-  logic         regs_op_valid;
-  logic         regs_op_write;
-  logic [7:0]   regs_op_group;
-  logic [511:0] regs_op_wdata;
-  logic         regs_node_valid;
-  logic         regs_node_ready;
-  logic [8:0]   regs_node_index;
-  logic [19:0]  regs_node_data;
-
-  kdc_build_regs u_regs (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (regs_start),
-    .count       (points),
-    .depth       (depth),
-    .entry_depth (entry_depth),
-    .done        (regs_done),
-    .op_valid    (regs_op_valid),
-    .op_write    (regs_op_write),
-    .op_group    (regs_op_group),
-    .op_wdata    (regs_op_wdata),
-    .rd_data     (read_data),
-    .node_valid  (regs_node_valid),
-    .node_ready  (regs_node_ready),
-    .node_index  (regs_node_index),
-    .node_data   (regs_node_data)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Group operation select
-  // ---------------------------------------------------------------------------
-  always_comb begin
-    op_valid = 1'b0;
-    op_write = 1'b0;
-    op_group = read_group;
-    op_wdata = part_op_wdata;
-    if (state == COUNT_READ) begin
-      op_valid = 1'b1;
-    end else if (state == PARTITION) begin
-      op_valid = part_op_valid;
-      op_write = part_op_write;
-      op_group = part_op_group;
-    end else if (state == REGISTERS) begin
-      op_valid = regs_op_valid;
-      op_write = regs_op_write;
-      op_group = regs_op_group;
-      op_wdata = regs_op_wdata;
-    end
-  end
+  logic [3:0][127:0] group_a;
+  logic [3:0][127:0] group_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       build_bank_ce <= '0;
       build_bank_we <= '0;
+      tag_sent      <= TAG_NONE;
+      tag_back      <= TAG_NONE;
     end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (state == IDLE) begin
-          build_bank_ce[bank] <= wr_valid & (wr_bank == bank[1:0]);
-          build_bank_we[bank] <= wr_valid & (wr_bank == bank[1:0]);
-        end else begin
-          build_bank_ce[bank] <= op_valid;
-          build_bank_we[bank] <= op_valid & op_write;
-        end
-      end
+      build_bank_ce <= {4{op_valid}};
+      build_bank_we <= {4{op_valid & op_write}};
+      tag_sent      <= (op_valid && !op_write) ? op_tag : TAG_NONE;
+      tag_back      <= tag_sent;
     end
   end
 
   always_ff @(posedge clk) begin
+    build_bank_addr <= {4{op_group}};
+    write_from_b    <= op_from_b;
+  end
+
+  // Write data comes straight from the group register named by the write,
+  // which holds still until the bank has taken it.
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (state == IDLE) begin
-        build_bank_addr[bank]  <= wr_addr;
-        build_bank_wdata[bank] <= wr_data;
-      end else begin
-        build_bank_addr[bank]  <= op_group;
-        build_bank_wdata[bank] <= op_wdata[128*bank +: 128];
+      build_bank_wdata[bank] = write_from_b ? group_b[bank] : group_a[bank];
+    end
+  end
+
+  assign land_a = tag_back == TAG_A;
+  assign land_b = tag_back == TAG_B;
+
+  // ---------------------------------------------------------------------------
+  // Valid slots of each read group, in step with its data plus one cycle
+  // ---------------------------------------------------------------------------
+  logic [8:0] fraction;
+  logic [7:0] slot_valid;
+  logic [1:0] left_size;
+  logic [1:0] right_size;
+
+  always_ff @(posedge clk) begin
+    fraction <= 9'(build_bank_addr[0] * leaf_extra);
+  end
+
+  always_ff @(posedge clk) begin
+    logic [9:0] first_leaf;
+    logic [9:0] sum_left;
+    logic [9:0] sum_right;
+    logic       carry_left;
+    logic       carry_right;
+    logic [2:0] size_left;
+    logic [2:0] size_right;
+    first_leaf  = {fraction, 1'b0} & depth_mask;
+    sum_left    = first_leaf + {1'b0, leaf_extra};
+    carry_left  = (sum_left & ~depth_mask) != 10'd0;
+    sum_right   = (sum_left & depth_mask) + {1'b0, leaf_extra};
+    carry_right = (sum_right & ~depth_mask) != 10'd0;
+    size_left   = leaf_base_size + {2'd0, carry_left};
+    size_right  = leaf_base_size + {2'd0, carry_right};
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_valid[slot]     <= slot < size_left;
+      slot_valid[slot + 4] <= slot < size_right;
+    end
+    left_size  <= 2'(size_left - 3'd1);
+    right_size <= 2'(size_right - 3'd1);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Group registers
+  // ---------------------------------------------------------------------------
+  logic       swap;
+  logic       swap_inner;
+  logic [7:0] swap_x;
+  logic [7:0] swap_y;
+
+  kdc_build_regs u_regs (
+    .clk         (clk),
+    .load_a      (land_a),
+    .load_b      (land_b),
+    .rd_data     (build_bank_rdata),
+    .point_write (point_write),
+    .point_slot  (point_slot),
+    .point_data  (point_data),
+    .swap        (swap),
+    .swap_inner  (swap_inner),
+    .swap_x      (swap_x),
+    .swap_y      (swap_y),
+    .group_a     (group_a),
+    .group_b     (group_b)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Node cursor: level, node and the numerators of its bounds
+  // ---------------------------------------------------------------------------
+  logic [3:0]  level;
+  logic [7:0]  node;
+  logic [1:0]  axis;
+  logic [20:0] low_sum;
+  logic [20:0] mid_sum;
+  logic [11:0] node_low;
+  logic [11:0] node_mid;
+  logic [11:0] node_high;
+
+  assign node_low  = 12'(low_sum >> level);
+  assign node_mid  = 12'(mid_sum >> (level + 4'd1));
+  assign node_high = 12'((low_sum + {9'd0, points}) >> level);
+
+  // ---------------------------------------------------------------------------
+  // Spread from input order to the leaf layout
+  // ---------------------------------------------------------------------------
+  // Points move one a cycle from the last down, source group in A and
+  // destination group in B. A destination never lies below its source, so
+  // each destination group is written over sources already taken. The next
+  // source group is read when at most three moves from A remain, so that it
+  // arrives just after the last of them.
+  logic [11:0] spread_position;
+  logic [7:0]  spread_group;
+  logic [2:0]  spread_slot;
+  logic [2:0]  spread_left;
+  logic        spread_primed;
+  logic        spread_move;
+  logic        spread_write;
+  logic        spread_read;
+  logic        source_valid;
+  logic [7:0]  source_group;
+  logic [7:0]  fetch_group;
+  logic        fetch_more;
+  logic        fetch_busy;
+
+  assign spread_move  = state == SPREAD && spread_primed && source_valid && source_group == spread_position[10:3];
+  assign spread_write = spread_move && spread_slot == 3'd0;
+  assign spread_read  = state == SPREAD && fetch_more && !fetch_busy && !spread_write
+                      && (!source_valid || source_group != spread_position[10:3] || spread_position[2:0] <= 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_busy <= 1'b0;
+    end else begin
+      if (spread_read) begin
+        fetch_busy <= 1'b1;
+      end else if (land_a) begin
+        fetch_busy <= 1'b0;
       end
+    end
+  end
+
+  // The cursor runs one destination group ahead, so that the sizes of the
+  // next group are ready when the current one is written.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      source_valid  <= 1'b0;
+      spread_primed <= 1'b0;
+    end else if (land_a) begin
+      source_valid <= 1'b1;
+      source_group <= fetch_group + 8'd1;
+    end
+    if (spread_read) begin
+      fetch_group <= fetch_group - 8'd1;
+      fetch_more  <= fetch_group != 8'd0;
+    end
+    if (state == SPREAD && !spread_primed) begin
+      spread_primed <= 1'b1;
+      spread_slot   <= 3'd3 + 3'(node_high - node_mid);
+      spread_left   <= 3'(node_mid - node_low) - 3'd1;
+    end
+    if (spread_move) begin
+      spread_position <= spread_position - 12'd1;
+      if (spread_slot == 3'd4) begin
+        spread_slot <= spread_left;
+      end else if (spread_slot == 3'd0) begin
+        spread_slot  <= 3'd3 + 3'(node_high - node_mid);
+        spread_left  <= 3'(node_mid - node_low) - 3'd1;
+        spread_group <= spread_group - 8'd1;
+      end else begin
+        spread_slot <= spread_slot - 3'd1;
+      end
+    end
+    if (state == IDLE && sector_end) begin
+      spread_position <= sector_points - 12'd1;
+      spread_group    <= 8'((12'd1 << (sector_depth - 4'd1)) - 12'd1);
+      fetch_group     <= 8'((sector_points - 12'd1) >> 3);
+      fetch_more      <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Radix select
+  // ---------------------------------------------------------------------------
+  logic        count_start;
+  logic        count_done;
+  logic [15:0] median;
+  logic [11:0] ties;
+  logic        count_read;
+  logic        count_grant;
+  logic [7:0]  count_group;
+  logic [7:0]  select_first;
+  logic [8:0]  select_groups;
+  logic [11:0] select_rank;
+  logic [8:0]  select_index;
+  logic [1:0]  select_axis;
+
+  kdc_build_count u_count (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (count_start),
+    .first_group (select_first),
+    .group_count (select_groups),
+    .rank        (select_rank),
+    .axis        (select_axis),
+    .done        (count_done),
+    .median      (median),
+    .ties        (ties),
+    .read_valid  (count_read),
+    .read_grant  (count_grant),
+    .read_group  (count_group),
+    .rd_data     (build_bank_rdata),
+    .slot_valid  (slot_valid)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Partition and leaf pairs
+  // ---------------------------------------------------------------------------
+  logic        part_start;
+  logic        part_leaf;
+  logic        part_busy;
+  logic        part_done;
+  logic        part_op_valid;
+  logic        part_op_write;
+  logic        part_op_side;
+  logic [7:0]  part_op_group;
+  logic        part_swap;
+  logic        part_swap_inner;
+  logic [7:0]  part_swap_x;
+  logic [7:0]  part_swap_y;
+  logic        node_room;
+  logic        leaf_valid;
+  logic [8:0]  leaf_index;
+  logic [19:0] leaf_data;
+  logic [8:0]  half_groups;
+
+  assign half_groups = {1'b0, select_groups[8:1]};
+
+  kdc_build_partition u_partition (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (part_start),
+    .leaf_mode    (part_leaf),
+    .left_first   (part_leaf ? 8'd0 : select_first),
+    .left_groups  (part_leaf ? 9'(9'd1 << (depth - 4'd1)) : half_groups),
+    .right_first  (select_first + half_groups[7:0]),
+    .right_groups (part_leaf ? 9'd0 : half_groups),
+    .median       (median),
+    .ties         (ties),
+    .axis         (part_leaf ? axis : select_axis),
+    .leaf_base    (9'(9'd1 << (depth - 4'd1))),
+    .done         (part_done),
+    .op_valid     (part_op_valid),
+    .op_write     (part_op_write),
+    .op_side      (part_op_side),
+    .op_group     (part_op_group),
+    .op_grant     (1'b1),
+    .land_a       (land_a),
+    .land_b       (land_b),
+    .rd_data      (build_bank_rdata),
+    .slot_valid   (slot_valid),
+    .left_size    (left_size),
+    .right_size   (right_size),
+    .swap         (part_swap),
+    .swap_inner   (part_swap_inner),
+    .swap_x       (part_swap_x),
+    .swap_y       (part_swap_y),
+    .node_room    (node_room),
+    .node_valid   (leaf_valid),
+    .node_index   (leaf_index),
+    .node_data    (leaf_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Exchange and group operation select
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    if (state == SPREAD) begin
+      swap       = spread_move;
+      swap_inner = 1'b0;
+      swap_x     = 8'd1 << spread_position[2:0];
+      swap_y     = 8'd1 << spread_slot;
+    end else begin
+      swap       = part_swap;
+      swap_inner = part_swap_inner;
+      swap_x     = part_swap_x;
+      swap_y     = part_swap_y;
+    end
+  end
+
+  // The partition goes first: its writes must follow their reads at once.
+  always_comb begin
+    op_valid    = 1'b0;
+    op_write    = 1'b0;
+    op_from_b   = 1'b0;
+    op_group    = count_group;
+    op_tag      = TAG_NONE;
+    count_grant = 1'b0;
+    if (state == IDLE) begin
+      op_valid  = group_write;
+      op_write  = 1'b1;
+      op_from_b = 1'b1;
+      op_group  = group_index;
+    end else if (state == SPREAD) begin
+      if (spread_write) begin
+        op_valid  = 1'b1;
+        op_write  = 1'b1;
+        op_from_b = 1'b1;
+        op_group  = spread_group;
+      end else if (spread_read) begin
+        op_valid = 1'b1;
+        op_group = fetch_group;
+        op_tag   = TAG_A;
+      end
+    end else if (part_op_valid) begin
+      op_valid  = 1'b1;
+      op_write  = part_op_write;
+      op_from_b = part_op_side;
+      op_group  = part_op_group;
+      op_tag    = part_op_side ? TAG_B : TAG_A;
+    end else if (count_read) begin
+      op_valid    = 1'b1;
+      op_tag      = TAG_COUNT;
+      count_grant = 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Node word queue
   // ---------------------------------------------------------------------------
-  logic [28:0] queue [8];
-  logic [3:0]  queue_head;
-  logic [3:0]  queue_tail;
+  logic [28:0] queue [4];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
   logic        queue_full;
   logic        queue_empty;
   logic        queue_push;
-  logic        node_push;
   logic [28:0] queue_in;
+  logic        select_push;
 
-  assign queue_full      = (queue_tail - queue_head) == 4'd8;
-  assign queue_empty     = queue_tail == queue_head;
-  assign regs_node_ready = ~queue_full & (state == REGISTERS);
-  assign node_push       = ((state == NODE_WORD) | ((state == PARTITION) & part_done)) & ~queue_full;
-  assign queue_push      = node_push | (regs_node_valid & regs_node_ready);
-  assign queue_in        = (state == REGISTERS) ? {regs_node_index, regs_node_data}
-                                                : {(9'd1 << level) + {4'd0, node}, 4'd0, split_key ^ 16'h8000};
+  assign queue_full    = (queue_tail - queue_head) == 3'd4;
+  assign queue_empty   = queue_tail == queue_head;
+  assign node_room     = !queue_full;
+  assign queue_push    = select_push | leaf_valid;
+  assign queue_in      = leaf_valid ? {leaf_index, leaf_data} : {select_index, 4'd0, median ^ 16'h8000};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -344,121 +493,153 @@ module kdc_builder (
       queue_tail <= '0;
     end else begin
       if (queue_push) begin
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
       if (node_wr_valid && node_wr_ready) begin
-        queue_head <= queue_head + 4'd1;
+        queue_head <= queue_head + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_tail[2:0]] <= queue_in;
+      queue[queue_tail[1:0]] <= queue_in;
     end
   end
 
-  assign node_wr_valid = ~queue_empty;
-  assign node_wr_index = queue[queue_head[2:0]][28:20];
-  assign node_wr_data  = {12'd0, queue[queue_head[2:0]][19:0]};
+  assign node_wr_valid = !queue_empty;
+  assign node_wr_index = queue[queue_head[1:0]][28:20];
+  assign node_wr_data  = {12'd0, queue[queue_head[1:0]][19:0]};
 
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
+  logic [3:0] next_level;
+  logic [7:0] next_node;
+  logic       level_end;
+
+  assign level_end   = {1'b0, node} + 9'd1 == (9'd1 << level);
+  assign select_push = state == HANDOFF && !part_busy && !queue_full;
+  assign part_start  = select_push || (state == LEAF_WAIT && !part_busy);
+  assign part_leaf   = state == LEAF_WAIT;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      part_start <= 1'b0;
+      state       <= IDLE;
+      build_done  <= 1'b0;
+      build_busy  <= 1'b0;
+      part_busy   <= 1'b0;
+      count_start <= 1'b0;
     end else begin
-      part_start <= (state == SEARCH) && search_done && pass_low;
-    end
-  end
+      build_done  <= 1'b0;
+      count_start <= 1'b0;
 
-  assign regs_start = (state == NODE_SETUP) && (level == entry_depth);
+      if (part_start) begin
+        part_busy <= 1'b1;
+      end else if (part_done) begin
+        part_busy <= 1'b0;
+      end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state      <= IDLE;
-      build_done   <= 1'b0;
-      build_busy   <= 1'b0;
-      second_clear <= 1'b0;
-    end else begin
-      build_done <= 1'b0;
       case (state)
         IDLE: begin
           if (sector_end) begin
             build_busy <= 1'b1;
-            level      <= '0;
-            node       <= '0;
-            numerator     <= '0;
-            numerator_mid <= {8'd0, sector_points};
-            numerator_hi  <= {7'd0, sector_points, 1'b0};
-            state      <= NODE_SETUP;
+            if (sector_depth == 4'd0) begin
+              state <= DRAIN;
+            end else if (sector_points == (12'd4 << sector_depth)) begin
+              state <= LEVEL_START;
+            end else begin
+              // cursor on the last node of depth D-1, one per group
+              state           <= SPREAD;
+              level           <= sector_depth - 4'd1;
+              node            <= 8'((12'd1 << (sector_depth - 4'd1)) - 12'd1);
+              low_sum         <= 21'(({9'd0, sector_points} << (sector_depth - 4'd1)) - {9'd0, sector_points});
+              mid_sum         <= 21'(({9'd0, sector_points} << sector_depth) - {9'd0, sector_points});
+            end
           end
         end
 
-        NODE_SETUP: begin
-          node_lo  <= 12'(numerator >> (level + 4'd1));
-          node_mid <= 12'(numerator_mid >> (level + 4'd1));
-          node_hi  <= 12'(numerator_hi >> (level + 4'd1));
-          axis     <= (level == 4'd1 || level == 4'd4) ? 2'd1 : (level == 4'd2) ? 2'd2 : 2'd0;
-          pass_low <= 1'b0;
-          if (level == entry_depth) begin
-            state <= REGISTERS;
-          end else begin
-            state <= COUNT_INIT;
+        SPREAD: begin
+          if (!spread_primed || spread_write) begin
+            node    <= node - 8'd1;
+            low_sum <= low_sum - {9'd0, points};
+            mid_sum <= mid_sum - {8'd0, points, 1'b0};
+          end
+          if (spread_write && spread_group == 8'd0) begin
+            state <= LEVEL_START;
           end
         end
 
-        COUNT_INIT: begin
-          read_group <= node_lo[10:3];
-          last_group <= last_of(node_hi);
-          if (!pass_low) begin
-            rank <= node_mid - node_lo - 12'd1;
-          end
-          state <= COUNT_READ;
+        LEVEL_START: begin
+          level   <= '0;
+          node    <= '0;
+          axis    <= '0;
+          low_sum <= '0;
+          mid_sum <= {9'd0, points};
+          state   <= (depth == 4'd1) ? LEAF_WAIT : SETUP;
         end
 
-        COUNT_READ: begin
-          read_group <= read_group + 8'd1;
-          if (read_group == last_group) begin
-            wait_count <= 3'd5;
-            state      <= COUNT_WAIT;
-          end
+        SETUP: begin
+          select_first  <= 8'(node << (depth - level - 4'd1));
+          select_groups <= 9'(9'd1 << (depth - level - 4'd1));
+          select_rank   <= node_mid - node_low - 12'd1;
+          select_index  <= 9'(9'd1 << level) + {1'b0, node};
+          select_axis   <= axis;
+          count_start   <= 1'b1;
+          state         <= SELECT;
         end
 
-        COUNT_WAIT: begin
-          wait_count <= wait_count - 3'd1;
-          if (wait_count == 3'd0) begin
-            state <= SEARCH;
-          end
-        end
-
-        SEARCH: begin
-          if (!pass_low) begin
-            pass_low   <= 1'b1;
-            read_group <= node_lo[10:3];
-            state      <= COUNT_READ;
-          end else if (search_done) begin
-            split_key <= {high_byte, search_bin};
-            tie_count <= rank - search_below + 12'd1;
-            state     <= PARTITION;
+        SELECT: begin
+          if (count_done) begin
+            state <= HANDOFF;
           end
         end
 
-        PARTITION: begin
+        // The next select starts while this node is partitioned, except for
+        // the first node of depth 1, which lies inside the root.
+        HANDOFF: begin
+          if (select_push) begin
+            if (level_end) begin
+              level   <= level + 4'd1;
+              node    <= '0;
+              axis    <= (axis == 2'd2) ? 2'd0 : axis + 2'd1;
+              low_sum <= '0;
+              mid_sum <= {9'd0, points};
+            end else begin
+              node    <= node + 8'd1;
+              low_sum <= low_sum + {9'd0, points};
+              mid_sum <= mid_sum + {8'd0, points, 1'b0};
+            end
+            if (level_end && level + 4'd2 == depth) begin
+              state <= LEAF_WAIT;
+            end else if (level == 4'd0) begin
+              state <= PART_WAIT;
+            end else begin
+              state <= SETUP;
+            end
+          end
+        end
+
+        PART_WAIT: begin
+          if (!part_busy) begin
+            state <= SETUP;
+          end
+        end
+
+        LEAF_WAIT: begin
+          if (!part_busy) begin
+            state <= LEAVES;
+          end
+        end
+
+        LEAVES: begin
           if (part_done) begin
-            state <= NODE_WORD;
-          end
-        end
-
-        REGISTERS: begin
-          if (regs_done) begin
             state <= DRAIN;
           end
         end
 
         DRAIN: begin
-          if (queue_empty) begin
+          if (queue_empty && !build_bank_ce[0]) begin
             build_done <= 1'b1;
             build_busy <= 1'b0;
             state      <= IDLE;
@@ -466,37 +647,9 @@ module kdc_builder (
         end
 
         default: begin
+          state <= IDLE;
         end
       endcase
-
-      // The second pass reads while the first search ends: its keys meet the
-      // high byte three cycles after each read, and the first search has read
-      // the counters before they are cleared.
-      second_clear <= (state == SEARCH) & ~pass_low;
-      if (search_start) begin
-        search_low <= pass_low;
-      end
-      if (search_done && !search_low) begin
-        high_byte <= search_bin;
-        rank      <= rank - search_below;
-      end
-
-      // next node once its word is queued
-      if (node_push) begin
-        state <= NODE_SETUP;
-        if ({1'b0, node} + 6'd1 == (6'd1 << level)) begin
-          level     <= level + 4'd1;
-          node      <= '0;
-          numerator     <= '0;
-          numerator_mid <= {8'd0, points};
-          numerator_hi  <= {7'd0, points, 1'b0};
-        end else begin
-          node          <= node + 5'd1;
-          numerator     <= numerator_hi;
-          numerator_mid <= numerator_mid + {7'd0, points, 1'b0};
-          numerator_hi  <= numerator_hi + {7'd0, points, 1'b0};
-        end
-      end
     end
   end
 
@@ -510,11 +663,5 @@ module kdc_builder (
       build_cycles <= build_cycles + 16'd1;
     end
   end
-
-  function automatic logic [7:0] last_of(input logic [11:0] bound);
-    logic [11:0] last;
-    last = bound - 12'd1;
-    return last[10:3];
-  endfunction
 
 endmodule

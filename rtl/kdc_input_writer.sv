@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// kdc_input_writer.sv  point stream into the fill set
+// kdc_input_writer.sv  point stream slots and group writes
 // -----------------------------------------------------------------------------
 
 module kdc_input_writer (
@@ -14,11 +14,12 @@ module kdc_input_writer (
   input  logic         fill_enable,
   output logic         in_ready,
 
-  // word writes
-  output logic         wr_valid,
-  output logic [1:0]   wr_bank,
-  output logic [7:0]   wr_addr,
-  output logic [127:0] wr_data,
+  // accepted point a cycle later, and the group write it completes
+  output logic         point_write,
+  output logic [2:0]   point_slot,
+  output logic [63:0]  point_data,
+  output logic         group_write,
+  output logic [7:0]   group_index,
 
   // sector events
   output logic         first_point,
@@ -30,12 +31,32 @@ module kdc_input_writer (
   logic        accept;
   logic        sealed;
   logic [11:0] count;
-  logic [63:0] even_point;
   logic        room;
 
   assign in_ready = fill_enable & ~sealed;
   assign accept   = pt_valid & pt_ready;
   assign room     = ~count[11];
+
+  // The group register takes the point one cycle after it is accepted,
+  // and its group write is issued in that cycle, so the bank takes the group
+  // at the edge where the following point may enter it.
+  always_ff @(posedge clk) begin
+    point_data <= pt_data;
+    if (accept) begin
+      point_slot  <= count[2:0];
+      group_index <= count[10:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      point_write <= 1'b0;
+      group_write <= 1'b0;
+    end else begin
+      point_write <= accept & room;
+      group_write <= accept & room & ((count[2:0] == 3'd7) | pt_last);
+    end
+  end
 
   // slot counter and sealing
   always_ff @(posedge clk) begin
@@ -51,33 +72,6 @@ module kdc_input_writer (
       end
       if (!fill_enable) begin
         sealed <= 1'b0;
-      end
-    end
-  end
-
-  // pairing of even and odd slots
-  always_ff @(posedge clk) begin
-    if (accept && room && !count[0]) begin
-      even_point <= pt_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_valid <= 1'b0;
-    end else begin
-      wr_valid <= accept & room & (count[0] | pt_last);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept && room) begin
-      wr_bank <= count[2:1];
-      wr_addr <= count[10:3];
-      if (count[0]) begin
-        wr_data <= {pt_data, even_point};
-      end else begin
-        wr_data <= {64'd0, pt_data};
       end
     end
   end

@@ -67,19 +67,30 @@ module tb_builder;
   );
 
   // ---------------------------------------------------------------------------
-  // Behavioural banks, read data the cycle after the access
+  // Behavioural banks as the macro model: every access, write included,
+  // puts the word's previous content on the read data the next cycle
   // ---------------------------------------------------------------------------
   logic [127:0] bank_mem [4][256];
+  int           bank_errors;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (bank_ce[bank]) begin
+        bank_rdata[bank] <= bank_mem[bank][bank_addr[bank]];
         if (bank_we[bank]) begin
           bank_mem[bank][bank_addr[bank]] <= bank_wdata[bank];
-        end else begin
-          bank_rdata[bank] <= bank_mem[bank][bank_addr[bank]];
         end
       end
+    end
+  end
+
+  // Bank controls are known after reset. Write data may hold unknown
+  // slots before the group registers were first loaded, but only in slots
+  // that the layout leaves invalid, which the content checks cover.
+  always_ff @(posedge clk) begin
+    if (!rst && (^{bank_ce, bank_we} === 1'bx || (bank_ce != 4'd0 && (^bank_addr === 1'bx)))) begin
+      $display("ERROR bank control unknown: ce %b we %b", bank_ce, bank_we);
+      bank_errors <= bank_errors + 1;
     end
   end
 
@@ -136,7 +147,12 @@ module tb_builder;
   int          sectors;
   int          cycles_2048;
   int          cycles_1800;
+  int          cycles_2047;
+  int          cycles_2000;
+  int          cycles_clustered;
   int          worst_cycles;
+
+  int cluster_base;
 
   function automatic logic [15:0] coordinate(input int mode);
     case (mode)
@@ -144,6 +160,7 @@ module tb_builder;
       1: return 16'($urandom_range(0, 3));
       2: return $urandom_range(0, 1) ? 16'h8000 : 16'h7FFF;
       3: return 16'($signed($urandom_range(0, 6)) - 3);
+      5: return 16'(cluster_base + $signed($urandom_range(0, 160)) - 80);
       default: begin
         int pick;
         pick = $urandom_range(0, 3);
@@ -157,7 +174,9 @@ module tb_builder;
   endfunction
 
   task automatic send_sector(input int total, input int mode);
+    // clustered sectors: lidar-like objects of about 1.6 m at up to 90 m
     for (int position = 0; position < total; position++) begin
+      if (position % 40 == 0) cluster_base = $signed($urandom_range(0, 18000)) - 9000;
       sent[position] = {16'(position), coordinate(mode), coordinate(mode), coordinate(mode)};
     end
     fill_enable = 1'b1;
@@ -330,6 +349,9 @@ module tb_builder;
     if (total == 2048 && mode == 0 && build_cycles > worst_cycles) worst_cycles = build_cycles;
     if (total == 2048 && mode == 0) cycles_2048 = build_cycles;
     if (total == 1800 && mode == 0) cycles_1800 = build_cycles;
+    if (total == 2047 && mode == 0) cycles_2047 = build_cycles;
+    if (total == 2000 && mode == 0) cycles_2000 = build_cycles;
+    if (total == 2048 && mode == 5) cycles_clustered = build_cycles;
     sectors++;
   endtask
 
@@ -338,6 +360,7 @@ module tb_builder;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     errors       = 0;
+    bank_errors  = 0;
     sectors      = 0;
     worst_cycles = 0;
     pt_valid     = 1'b0;
@@ -354,7 +377,12 @@ module tb_builder;
     run_sector(3,    0, 0, "n3");
     run_sector(4,    0, 0, "n4");
     run_sector(5,    0, 1, "n5");
+    run_sector(6,    0, 2, "n6");
+    run_sector(7,    0, 0, "n7");
     run_sector(8,    0, 0, "n8");
+    run_sector(9,    0, 1, "n9");
+    run_sector(16,   5, 0, "n16_clustered");
+    run_sector(17,   1, 0, "n17_equal");
     run_sector(63,   0, 0, "n63");
     run_sector(64,   0, 2, "n64");
     run_sector(65,   0, 0, "n65");
@@ -366,17 +394,26 @@ module tb_builder;
     run_sector(2000, 0, 1, "n2000");
     run_sector(2047, 0, 0, "n2047");
     run_sector(2048, 0, 0, "n2048");
+    run_sector(2048, 5, 0, "n2048_clustered");
+    run_sector(2047, 5, 1, "n2047_clustered");
+    run_sector(1800, 5, 0, "n1800_clustered");
+    run_sector(1025, 0, 2, "n1025");
+    run_sector(1024, 5, 0, "n1024_clustered");
     run_sector(2048, 1, 0, "n2048_equal");
     run_sector(2048, 3, 2, "n2048_narrow");
     run_sector(2048, 2, 0, "n2048_extremes");
     run_sector(700,  4, 0, "n700_extremes");
     run_sector(2050, 0, 0, "n2050_overflow");
     for (int trial = 0; trial < 6; trial++) begin
-      run_sector($urandom_range(1, 2048), $urandom_range(0, 4), $urandom_range(0, 1), "random");
+      run_sector($urandom_range(1, 2048), $urandom_range(0, 5), $urandom_range(0, 2), "random");
     end
 
     $display("FIGURE build_cycles_2048 %0d", cycles_2048);
+    $display("FIGURE build_cycles_2047 %0d", cycles_2047);
+    $display("FIGURE build_cycles_2000 %0d", cycles_2000);
     $display("FIGURE build_cycles_1800 %0d", cycles_1800);
+    $display("FIGURE build_cycles_2048_clustered %0d", cycles_clustered);
+    errors += bank_errors;
     if (errors == 0) begin
       $display("BENCH PASS %0d sectors", sectors);
     end else begin
