@@ -236,14 +236,18 @@ module kdc_builder (
   logic [7:0]  node;
   logic [1:0]  axis;
   logic [20:0] low_sum;
-  logic [20:0] mid_sum;
   logic [11:0] node_low;
   logic [11:0] node_mid;
   logic [11:0] node_high;
+  logic        cursor_moved;
 
-  assign node_low  = 12'(low_sum >> level);
-  assign node_mid  = 12'(mid_sum >> (level + 4'd1));
-  assign node_high = 12'((low_sum + {9'd0, points}) >> level);
+  // Bounds of node k at depth d are k*N, (2k+1)*N/2 and (k+1)*N over 2^d,
+  // registered a cycle after the cursor moves.
+  always_ff @(posedge clk) begin
+    node_low  <= 12'(low_sum >> level);
+    node_mid  <= 12'(({low_sum, 1'b0} + {10'd0, points}) >> (level + 4'd1));
+    node_high <= 12'(({1'b0, low_sum} + {10'd0, points}) >> level);
+  end
 
   // ---------------------------------------------------------------------------
   // Spread from input order to the leaf layout
@@ -298,7 +302,7 @@ module kdc_builder (
       fetch_group <= fetch_group - 8'd1;
       fetch_more  <= fetch_group != 8'd0;
     end
-    if (state == SPREAD && !spread_primed) begin
+    if (state == SPREAD && !spread_primed && !cursor_moved) begin
       spread_primed <= 1'b1;
       spread_slot   <= 3'd3 + 3'(node_high - node_mid);
       spread_left   <= 3'(node_mid - node_low) - 3'd1;
@@ -525,14 +529,16 @@ module kdc_builder (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= IDLE;
-      build_done  <= 1'b0;
-      build_busy  <= 1'b0;
-      part_busy   <= 1'b0;
-      count_start <= 1'b0;
+      state        <= IDLE;
+      cursor_moved <= 1'b0;
+      build_done   <= 1'b0;
+      build_busy   <= 1'b0;
+      part_busy    <= 1'b0;
+      count_start  <= 1'b0;
     end else begin
-      build_done  <= 1'b0;
-      count_start <= 1'b0;
+      build_done   <= 1'b0;
+      count_start  <= 1'b0;
+      cursor_moved <= 1'b0;
 
       if (part_start) begin
         part_busy <= 1'b1;
@@ -551,19 +557,19 @@ module kdc_builder (
             end else begin
               // cursor on the last node of depth D-1, one per group
               state           <= SPREAD;
+              cursor_moved    <= 1'b1;
               level           <= sector_depth - 4'd1;
               node            <= 8'((12'd1 << (sector_depth - 4'd1)) - 12'd1);
               low_sum         <= 21'(({9'd0, sector_points} << (sector_depth - 4'd1)) - {9'd0, sector_points});
-              mid_sum         <= 21'(({9'd0, sector_points} << sector_depth) - {9'd0, sector_points});
             end
           end
         end
 
         SPREAD: begin
-          if (!spread_primed || spread_write) begin
-            node    <= node - 8'd1;
-            low_sum <= low_sum - {9'd0, points};
-            mid_sum <= mid_sum - {8'd0, points, 1'b0};
+          if ((!spread_primed && !cursor_moved) || spread_write) begin
+            cursor_moved <= 1'b1;
+            node         <= node - 8'd1;
+            low_sum      <= low_sum - {9'd0, points};
           end
           if (spread_write && spread_group == 8'd0) begin
             state <= LEVEL_START;
@@ -571,22 +577,24 @@ module kdc_builder (
         end
 
         LEVEL_START: begin
-          level   <= '0;
-          node    <= '0;
-          axis    <= '0;
-          low_sum <= '0;
-          mid_sum <= {9'd0, points};
-          state   <= (depth == 4'd1) ? LEAF_WAIT : SETUP;
+          cursor_moved <= 1'b1;
+          level        <= '0;
+          node         <= '0;
+          axis         <= '0;
+          low_sum      <= '0;
+          state        <= (depth == 4'd1) ? LEAF_WAIT : SETUP;
         end
 
         SETUP: begin
-          select_first  <= 8'(node << (depth - level - 4'd1));
-          select_groups <= 9'(9'd1 << (depth - level - 4'd1));
-          select_rank   <= node_mid - node_low - 12'd1;
-          select_index  <= 9'(9'd1 << level) + {1'b0, node};
-          select_axis   <= axis;
-          count_start   <= 1'b1;
-          state         <= SELECT;
+          if (!cursor_moved) begin
+            select_first  <= 8'(node << (depth - level - 4'd1));
+            select_groups <= 9'(9'd1 << (depth - level - 4'd1));
+            select_rank   <= node_mid - node_low - 12'd1;
+            select_index  <= 9'(9'd1 << level) + {1'b0, node};
+            select_axis   <= axis;
+            count_start   <= 1'b1;
+            state         <= SELECT;
+          end
         end
 
         SELECT: begin
@@ -599,16 +607,15 @@ module kdc_builder (
         // the first node of depth 1, which lies inside the root.
         HANDOFF: begin
           if (select_push) begin
+            cursor_moved <= 1'b1;
             if (level_end) begin
               level   <= level + 4'd1;
               node    <= '0;
               axis    <= (axis == 2'd2) ? 2'd0 : axis + 2'd1;
               low_sum <= '0;
-              mid_sum <= {9'd0, points};
             end else begin
               node    <= node + 8'd1;
               low_sum <= low_sum + {9'd0, points};
-              mid_sum <= mid_sum + {8'd0, points, 1'b0};
             end
             if (level_end && level + 4'd2 == depth) begin
               state <= LEAF_WAIT;
