@@ -70,7 +70,7 @@
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x28", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": ["constraints/kdc_func.sdc", "constraints/kdc_shift.sdc"]
   },
   "goal": {"figure": "bench_sector_cycles", "claimed": null},
