@@ -60,7 +60,15 @@ x (um)           Overflow
 elsewhere        under 1%
 ================ ==========
 
-The south quarter of the core (y under 25 um) holds 30% of it. The
+The south quarter of the core (y under 25 um) holds 30% of it.
+
+The strip holds 30,800 standard cells, 24,365 of them the builder's and
+5,848 repair and clock cells; the units that the floorplan puts in the
+centre column (dispatcher, label unit, frontier, visited bitmap and node
+crossbar) have fewer than 500 there. Of the 6,709 nets that leave the strip,
+5,011 are the builder's. The placer has filled the channels of the centre
+column with builder logic, whose wires must then leave through the few
+tracks that the macros leave free. The
 picture of the crowded edges over the placement's estimated demand is
 ``build/kdc/pictures/congestion.png`` (``make congestion``).
 
