@@ -7,8 +7,8 @@ perception SoC. It clusters one sector of up to 2,048 points at a time. Points
 arrive in input order and are written into one of two point sets, where a
 builder turns them into a kd-tree while the other set is being clustered.
 Clustering is a breadth-first flood fill driven by radius queries on the
-tree, run by eight query lanes with four queries each. The block is flat, on
-ASAP7, with 22 SRAM macros and about 80,000 placed standard cells.
+tree, run by four query lanes with four queries each. The block is flat, on
+ASAP7, with 18 SRAM macros at four lanes.
 
 The main figures are listed below.
 
@@ -20,11 +20,13 @@ Register port clock ``cfg_clk``      4.0 ns (250 MHz), asynchronous to ``clk``
 Scan shift                           10 ns on both clocks
 Uncertainty                          28 ps setup, 8 ps hold, hold also checked at FF
 Sector                               1 to 2,048 clustered points of 64 bits
-Query lanes ``LANES``                8, accepted range 4 to 10 after trial synthesis
-Throughput                           at most 13,000 cycles per 2,048-point workload sector
-Macros                               22 (section 3), 14,981 um²
-Standard cells                       about 80,000 instances, about 11,000 um²
-Core                                 about 410 by 103 um, 4:1, long side east-west
+Query lanes ``LANES``                4, the default of ``kdc`` (accepted range 4 to 10)
+Throughput goal                      at most 13,000 cycles per 2,048-point workload sector
+Throughput measured                  65,205 cycles per workload sector, goal not met (section 4)
+Build                                about 20,100 cycles for 2,048 points, hidden under expansion
+Macros                               18 at four lanes (section 3), 14,630 um²
+Standard cells                       planned about 80,000 instances (section 6.1)
+Core                                 4:1, long side east-west, sized at 62% utilization
 SLVT share                           at most 35% of instances
 Static IR drop                       at most 3% of the supply per rail
 ==================================== =============================================================
@@ -60,11 +62,12 @@ depth D, the smallest depth with N at most 4·2^D. A full sector has D = 9.
 Internal nodes have heap indices 1 to 2^D - 1, with children 2h and 2h + 1,
 and the axis of depth d is d mod 3. Node (d, k) holds the points ranked from
 floor(k·N/2^d) to floor((k+1)·N/2^d) - 1, so every leaf holds 1 to 4 points.
-Points are ranked by coordinate and then by current position, so ties split
-exactly.
+Points with the median coordinate are divided so that each child receives
+exactly its count.
 
-Leaf k of size s stores its points in slots 4k to 4k + s - 1. A leaf therefore fills its own
-two aligned words 2k and 2k + 1, which lie in banks 0 and 1 for even k and in
+Leaf k of size s stores its points in slots 4k to 4k + s - 1. A leaf
+therefore fills its own two aligned words 2k and 2k + 1, which lie in banks
+0 and 1 for even k and in
 banks 2 and 3 for odd k. Unused slots are invalid and are marked visited
 before clustering. A point is addressed by its 11-bit slot number, and slot s
 is half s[0] of word s >> 1, which sits in bank w[1:0] at address w[9:2].
@@ -89,8 +92,7 @@ increasing slot order.
 A leaf point p is a hit when each of its coordinate differences from q
 (dx, dy, dz) is at most r in magnitude and dx² + dy² + dz² is at most r².
 The per-axis test rejects most points early and bounds each square to 24
-bits, so the sum fits 26 bits. The query point is
-always its own hit.
+bits, so the sum fits 26 bits. The query point is always its own hit.
 
 1.4 Expansion
 -------------
@@ -106,14 +108,16 @@ even when two lanes hit it in the same cycle.
 An outstanding-work counter rises at each pop and at each hit word that
 leaves a lane, and falls when that item has been resolved. A cluster is
 complete only when the counter is zero, every query context is idle, and both
-the frontier SRAM and its write buffer are empty. The seed search reads the
-bitmap through the same write bypass as the test-and-set, so it sees every
-resolved operation, including one whose write is still in flight.
+the frontier SRAM and its write buffer are empty. The seed search probes the
+bitmap through the same operation pipeline as the test-and-set, so it sees
+every operation accepted before it.
 
-The frontier also serves as the member log of the open cluster. When the
-cluster is complete, the label unit reads its members from the log, decides
-acceptance against the minimum size, gives accepted clusters the next ID,
-fetches each member's index from the point set and sends the labels.
+The frontier also serves as the member log of the open cluster, and its
+pointers restart at every sector. When the cluster is complete, the label
+unit reads its members from the log, decides acceptance against the minimum
+size, gives accepted clusters the next ID, fetches each member's index from
+the point set and sends the labels. It takes one cluster at a time from a
+queue of four completion events.
 
 1.5 Look-ahead
 --------------
@@ -124,14 +128,22 @@ own point proves that point isolated, because the distance test is
 symmetric. The point is then marked through an isolate operation and labelled
 at once as a cluster of one.
 
-A look-ahead query with other hits keeps up to four hit words in a table.
-When its point becomes the next seed, the stored words are used as the seed's
-first query. A stored result stays valid while other clusters grow, because a
+A look-ahead query with other hits keeps up to four hit words in a table of
+eight entries. An entry is held from the issue of its query until its point
+is seeded, popped from the frontier or taken by a closed cluster. When the
+point becomes the next seed, or is popped as a member of the open cluster,
+the stored words are replayed as bitmap operations in place of a query. An
+entry whose query is still in flight at the pop is dropped and the point is
+queried. A stored result stays valid while other clusters grow, because a
 query's hits depend only on the points, and marking happens when the words
-are used. A look-ahead query with more than four hit words is marked
+are replayed. A look-ahead query with more than four hit words is marked
 incomplete. Using only four of its words would lose the neighbours in the
 others and split the cluster, so an incomplete entry is discarded and the
-point is queried again in full when it becomes the seed.
+point is queried again in full.
+
+Look-ahead is issued only when no popped point waits, a lane was ready in the
+previous cycle and at most one query point fetch is queued, so it uses only
+capacity that the open cluster leaves idle.
 
 Look-ahead changes only timing. Cluster membership is the set of connected
 components of the graph whose edges join points within r, and the reference
@@ -142,29 +154,31 @@ model computes it both by brute force and through the tree.
 =====================
 
 Each unit is one or more modules, one module per file. The units are listed
-below with their memories and planned latencies. Figures marked planned are
-the values the RTL is designed to, and will be replaced by measured values.
+below with their memories and their latencies as built. The latencies were
+read from the RTL and agree with the expander unit bench and with the
+throughput model run, section 2.
 
 ================ ===================================================== ============================= ==================================================
 Unit             Function                                              Memories                      Latency and rate
 ================ ===================================================== ============================= ==================================================
-Query lane       four query contexts, tree walk with a stack, local    one 64x28 stack               one distance test per cycle, node visit 5 cycles
-                 copy of levels 0 to 4, distance test, hit words                                     from a node bank and 1 to 2 locally (planned)
+Query lane       four query contexts, tree walk with a stack, local    one 64x28 stack               one distance test per cycle, 2 cycles per level
+                 copy of levels 0 to 4, distance test, hit words                                     in the local copy, 6 cycles per node below level 5
 Input writer     pairs points into words, counts N, drops overflow     fill set's point banks        one point per cycle
-Builder          radix select of the median, streaming partition,      fill set's point banks,       about 1,024 cycles per large level (planned)
-                 register engine for nodes of 64 points or fewer       node banks (write)
+Builder          spread to the leaf layout, 16-bin radix select,       fill set's point banks,       about 20,100 cycles for 2,048 points
+                 exchange between two group registers, leaf split      node banks (write)
 Point banks      two sets of four banks, set ownership muxes           8 x 256x128                   read data one cycle after the access
-Point crossbar   lanes, query point fetch and label index fetch to     none                          about 5 cycles request to data (planned)
+Point crossbar   lanes, query point fetch and label index fetch to     none                          4 cycles from request to data
                  the four banks of the expand set, round-robin
 Node banks       node i in bank i mod 4, lane reads first, builder     4 x 256x32                    read data one cycle after the access
                  writes through a small queue
-Node crossbar    lanes and the level copy reader to the node banks     none                          part of the 5-cycle node visit
-Visited bitmap   masked test-and-set with write bypass, seed search,   one 64x64 1R1W, write mask    one operation per cycle, back-to-back on one word
-                 clear of the fill half with invalid slots marked
-Frontier         queue of 11-bit slots, eight per word, member log     one 256x128                   eight entries per word, one word access per cycle
+Node crossbar    lanes and the level copy reader to the node banks     none                          4 cycles from request to data
+Visited bitmap   masked test-and-set, probes, clear of the fill half   one 64x64 1R1W, write mask    one operation per cycle, result after 4 cycles,
+                 with invalid slots marked                                                           up to 8 results in flight
+Frontier         queue of 11-bit slots, eight per word, member log     one 256x128                   one slot written per cycle, one word access per
+                                                                                                     cycle
 Dispatcher       seed search, look-ahead issue and table, pop, query   none                          one issue per cycle
                  point fetch, issue, outstanding-work counter
-Label unit       acceptance, IDs, index fetch, label stream            none                          one label per cycle
+Label unit       acceptance, IDs, index fetch, label stream            none                          one label per cycle, one cluster at a time
 Sector control   set ownership, tree and bitmap halves, snapshots      none
 Register port    registers, four-phase handshakes, reset               none                          an access in at most 64 ``cfg_clk`` cycles
                  synchronizers
@@ -176,56 +190,82 @@ Register port    registers, four-phase handshakes, reset               none     
 A lane keeps four contexts, each with its query point, its precomputed
 q[a] - r and q[a] + r for every axis, its stack pointer and its current node.
 Levels 0 to 4 (heap indices 1 to 31) are read from a register copy that is
-loaded in one broadcast pass at the set change, so a node visit there takes
-one or two cycles. Deeper nodes are read from the node banks. The node visit
-loop from a node bank takes five cycles (section 5.2).
+loaded in one broadcast pass at the set change. A level there takes two
+cycles, a select stage and a split stage, which the four contexts of the lane
+share. A node below level 5 is read from the node banks and is split 6 cycles
+after the split of its parent (section 5.2).
 
 The stack is one 64x28 macro per lane, 16 entries per context, of which a
-walk of depth 9 uses at most nine. The top entry of each context is also held
-in a register, so a pop does not wait for the macro (planned).
+walk of depth 9 uses at most nine. The top entry of each context is held in
+flops and the rest in the macro. A context whose top entry has been used
+refills it from the macro in 3 cycles.
 
-The distance test is a three-stage pipeline (planned): subtraction, absolute
-value and per-axis compare, then the three 12-bit squares in a stage of their
-own, then the sum and the compare with r², which is computed once per query.
-Hits are gathered into one mask per bitmap word and leave the lane in
-increasing word order, the last word of a query flagged.
+A context has one leaf in flight. It asks for the leaf's two words, one word
+a cycle per lane into a buffer of six words, and claims the next leaf only
+when both words have returned. The distance test is a three-stage pipeline:
+subtraction, absolute value and per-axis compare, then the three 12-bit
+squares in a stage of their own, then the sum in carry-save form and the
+compare with r². The lane makes r² with its x squarer while it takes the
+sector's settings, before any test. Hits are gathered into one mask per
+bitmap word and leave the lane in increasing word order through a one-entry
+queue, the last word of a query flagged.
 
-The lane's work per query sets the context count. A query of the workload
-makes about 12 node visits below level 5 at 5 cycles each, about 5 visits in
-the local copy at 1 to 2 cycles each, and 32 distance tests, which is about
-100 cycles of which 32 use the test unit. About three contexts therefore keep
-the test unit busy, and four leave a margin for bank conflicts.
+A workload query takes about 155 cycles on average from issue to its last hit
+word, of which 32 cycles use the test unit, so four busy contexts would keep
+the test unit about 80% busy. With one open cluster most contexts are idle
+(section 4.3), and four contexts are enough.
 
 2.2 Builder
 -----------
 
-The builder works in place on the fill set's four banks. Each node of more
-than 64 points takes a 256-bin radix select in two passes (high byte, then
-low byte), counting eight keys a cycle (four banks of two slots). A two-level
-prefix over the bins finds the median bin in a few cycles instead of a
-256-cycle scan. A streaming partition then moves exactly the left count of
-section 1.2 to the left. Nodes of 64 points or fewer go to a register engine,
-which also moves the points from packed order to the aligned leaf layout.
-Node words go to the node banks through a small queue behind lane reads.
+The builder works in place on the fill set's four banks, in the steps below.
+
+1. The points are spread from input order to the leaf layout of section 1.2,
+   one a cycle from the last down. Every node above the leaf pairs then covers
+   whole groups of eight slots, one word in each bank, and no group is shared
+   by two nodes.
+2. Each node above the leaf pairs, level by level, takes a radix select of the
+   key of its median rank in four passes of four bits. A pass reads eight keys
+   a cycle (four banks of two slots) into 16 cumulative counters, whose signs
+   give the bin of the rank at once, so no bin scan follows a pass.
+3. The node's misplaced points are then exchanged, one pair a cycle, between a
+   group register of its left half and one of its right half, so that exactly
+   the left count of section 1.2 goes left. The select of the next node runs
+   during this exchange.
+4. Each group of eight is finally split into its two leaves by ranking its
+   eight keys against each other.
+
+Input points are collected in one of the two group registers and written to
+the banks one group at a time. Node words go to the node banks through a small
+queue behind lane reads. The builder unit bench measures 20,112 cycles for a
+build of 2,048 points, 22,251 for 2,047, 22,083 for 2,000 and 21,583 for
+1,800. Synthesis of the builder alone gives about 13,200 cells. The earlier
+builder, a 256-bin select with a 64-entry register engine, built 2,048 points
+in about 10,900 cycles but took about 96,900 cells. It was replaced because
+the build is hidden under expansion (section 4.4).
 
 2.3 Visited bitmap
 ------------------
 
 The bitmap holds one bit per slot of both sets, 64 words of 64 bits, with word
-{set, w5} covering slots 64·w5 to 64·w5 + 63. Every operation reads its word,
-forms the new word and pushed mask, and writes with the mask. A write still
-in flight is bypassed to a following read of the same word, because the
-macro returns the old word when a read and a write of one word meet in a
-cycle. The clear of the fill half writes each word with its invalid-slot mask
-in cycles without a test-and-set write, and ends before the set change.
+{set, w5} covering slots 64·w5 to 64·w5 + 63. Every operation reads its word
+and writes its mask of set bits to the same word in the same cycle. The macro
+returns the old word to that read and the new word to every later read, so
+operations on one word follow each other in consecutive cycles without a
+bypass. The pushed mask is mask & ~old, and the result leaves 4 cycles after
+the operation was accepted, with up to eight results in flight. Seed search
+and look-ahead checks are probe operations in the same pipeline. The clear
+of the fill half starts at the fill sector's last point, writes each word with
+its invalid-slot mask in cycles without a test-and-set write, and ends before
+the set change.
 
 
 3 Memories
 ==========
 
-The block holds 22 macros of four types from the kit. The sizes are those of
-the kit's LEF abstracts, and the power figures are the stated values that the
-IR analysis uses as a minimum.
+The block holds 18 macros of four types from the kit at four lanes, one
+stack for each lane. The sizes are those of the kit's LEF abstracts, and the
+power figures are the stated values that the IR analysis uses as a minimum.
 
 =================== ===================== ====== ============= ============ ============ ==========
 Use                 Macro                 Count  Size (um)     Area (um²)   Total (um²)  Power (mW)
@@ -233,9 +273,9 @@ Use                 Macro                 Count  Size (um)     Area (um²)   Tot
 Point banks         fakeram_256x128       8      16.72 x 84    1,404.48     11,235.84    3.0 each
 Frontier            fakeram_256x128       1      16.72 x 84    1,404.48     1,404.48     3.0
 Node banks          fakeram7_256x32       4      8.36 x 42     351.12       1,404.48     1.5 each
-Lane stacks         fakeram7_64x28        8      14.63 x 6     87.78        702.24       1.0 each
+Lane stacks         fakeram7_64x28        4      14.63 x 6     87.78        351.12       1.0 each
 Visited bitmap      fakeregfile_64x64     1      8.36 x 28     234.08       234.08       1.2
-Total                                     22                                14,981.12    42.2
+Total                                     18                                14,630.00    38.2
 =================== ===================== ====== ============= ============ ============ ==========
 
 The capacities follow from section 1. A point set of 2,048 slots is 1,024
@@ -243,7 +283,7 @@ words of 128 bits in four banks of 256. Both trees of up to 511 internal
 nodes fit the 1,024 words of the node banks. The frontier holds 2,048
 entries of 11 bits, eight to a word. The bitmap holds 4,096 bits for both
 sets. With ``LANES`` from 4 to 10 the stack count, and so the macro count,
-runs from 18 to 24.
+runs from 18 to 24. The 22 macros of the plan belong to eight lanes.
 
 Every macro sits in a wrapper that gates its clock with its own access
 enable, and the 64x64 has a gate on each of its two clock pins. The kit's
@@ -265,11 +305,15 @@ generates it with a fixed seed, and the figure is defined in the resia-kdc
 interface, section 8. Two stress sectors, every point isolated and a single
 long fence, are reported by the model without a goal.
 
-4.2 Expansion
--------------
+4.2 Planned bounds
+------------------
+
+The plan derived the following bounds for eight lanes, with every context
+busy. They remain the limits of the datapath.
 
 A workload sector needs 2,048 queries of 32 tests, or 65,536 tests, which
-take 8,192 cycles with eight lanes at one test per cycle.
+take 8,192 cycles with eight lanes at one test per cycle, and 16,384 cycles
+with four.
 
 The point banks set a second bound. With aligned leaves a visited leaf of
 three or four points costs two word reads, so a 9-level tree of 1,537 to
@@ -278,8 +322,10 @@ points and 0.53 at 1,932 points. At the same tests per query the test reads
 stay near 32,768 for every N and the fetches fall with N, so the full sector
 is the bound. The tests of a full sector need 32,768 reads, and the query
 point fetches and label index fetches add 2,048 each, a total of 36,864 reads
-or 9,216 cycles over four banks. 13,000 cycles therefore needs at least 71% of the bank cycles
-used, with start-up, hand-over and arbitration losses included.
+or 9,216 cycles over four banks. 13,000 cycles therefore needs at least 71%
+of the bank cycles used, with start-up, hand-over and arbitration losses
+included. The throughput model run, section 9, measures 0.500 word reads per
+test at 2,048 and 2,047 points, 0.511 at 2,000 and 0.566 at 1,800.
 
 The other resources have more margin. About 12 node reads per query below
 level 5 give 24,600 reads per sector, or 6,150 cycles over four node banks
@@ -288,22 +334,77 @@ level 5 give 24,600 reads per sector, or 6,150 cycles over four node banks
 about 770 word accesses per sector (256 each for pushes, pops and the member
 log), and the label unit sends 2,048 labels.
 
-4.3 Build
+4.3 Measured and modelled sector time
+-------------------------------------
+
+The expander is bound by query latency, not by the resources above, and the
+throughput goal is not met. The figures per workload sector are listed below
+next to the goal.
+
+======================================== ========= ========
+Source                                   ``LANES`` Cycles
+======================================== ========= ========
+Goal of the plan                         8         13,000
+Throughput model run, section 1          4         64,781
+Throughput model run, section 1          8         64,322
+Workload run of the top-level testbench  4         65,205
+======================================== ========= ========
+
+The model was held to the RTL within 1% on every workload and stress sector
+at four and eight lanes (throughput model run, section 2). The testbench
+figure was measured on the RTL with the builder of section 2.2.
+
+A query takes about 155 cycles from issue to its last hit word. Each
+breadth-first level of the one open cluster waits for the queries of the
+level before it, and adds about 17 cycles through the bitmap, the frontier
+and the query point fetch. The banks are therefore used 14% of the time, and
+eight lanes give the same sector time as four. The block uses four lanes,
+because eight gave 201,130 cells in trial synthesis. In the model at four
+lanes the stress sectors take 26,845 cycles of expansion when every point is
+isolated and 109,521 cycles for the fence.
+
+Look-ahead helps only as far as the table reaches. At four lanes the model
+gives 58,694 cycles with 16 entries of two words and 49,464 with 32 entries
+of two words (throughput model run, section 5).
+
+4.4 Build
 ---------
 
-The next sector is received and built while the current one is clustered, so
-input and build together must also fit in 13,000 cycles. Input takes 2,048
-cycles at one point per cycle, and the set change with the copy of 31 nodes
-takes about 50 cycles, which leaves 10,900 cycles for the build.
+The plan required input and build to fit in 13,000 cycles together, because
+the next sector is received and built while the current one is clustered.
+Input takes 2,048 cycles at one point per cycle, and the set change with the
+copy of 31 nodes takes about 50 cycles, which left 10,900 cycles for the
+build.
 
-Each of the five large levels (nodes of more than 64 points, depths 0 to 4)
-reads every point twice for the radix select, 2 x 256 cycles at eight keys a
-cycle, and reads and writes every word once for the partition, 2 x 256 cycles
-over four banks. That is about 1,024 cycles a level, or 5,120 cycles. A plain
-bin scan would have added 256 cycles per select, about 15,900 cycles over 31
-nodes, and the two-level prefix reduces it to a few cycles per select. The
-register engine then has about 5,780 cycles for depths 5 to 8 and the move to
-the aligned layout, about 180 cycles for each of the 32 nodes of 64 points.
+As built, the build of 2,048 points takes about 20,100 cycles (20,112 in the
+builder unit bench, 20,116 in the BUILD register of the workload run), and
+22,251 cycles at 2,047 points. It runs in the other point set while the
+current sector is expanded, so it stays hidden as long as expansion takes
+longer than input and build, about 24,300 cycles at most. Expansion takes
+over 60,000 cycles, so the build does not set the sector time. The
+10,900-cycle budget returns as a requirement if expansion is ever brought
+near 13,000 cycles.
+
+4.5 Reaching the goal
+---------------------
+
+One open cluster cannot reach 13,000 cycles at any lane count. In the model,
+open clusters with merging help up to about eight and then stop near 21,400
+cycles at four lanes and 16,200 at eight (throughput model run, section 4).
+The model reaches the goal only with the following changes together, which
+give 12,494 cycles per workload sector.
+
+1. Every unreached point is claimed as the seed of a cluster of its own as
+   the seed search finds it, and clusters whose queries touch are merged.
+   Look-ahead is removed.
+2. Eight lanes run.
+3. The build of 2,048 points ends within 10,900 cycles again.
+
+These need an owner field per slot beside the visited bit, a merge unit,
+completion and member lists per cluster, eight lanes and a faster builder,
+about twice the planned cell count together. The model counts a merge as
+free, so 12,494 is a lower bound for that design. The goal stays open with
+its figure (design review, finding R15).
 
 
 5 Timing
@@ -342,37 +443,40 @@ against the flops, to avoid losing it from the read path.
 5.2 Node visit loop
 -------------------
 
-A query's node visit from a node bank takes five cycles from one request
-register to the next. The stages are listed below (planned).
+A node below level 5 is split 6 cycles after the split of its parent. The
+stages are listed below. The plan had five, and the sixth is the lane's
+request queue, which registers the request between the split test and the
+crossbar's arbitration.
 
 ====== ================ =================================================================== ===========
 Cycle  Stage            Path                                                                Left (ps)
 ====== ================ =================================================================== ===========
-1      arbitration      lane request register, round-robin grant per node bank, address     784
-                        select, bank address register
-2      SRAM read        bank address register, 2:1 mux with the builder's queued write,     759
+1      split test       split register, compare with q[a] - r and q[a] + r, next heap       784
+                        index, write of the lane's node request queue
+2      arbitration      queue head, round-robin grant per node bank, address select,        784
+                        bank address register
+3      SRAM read        bank address register, 2:1 mux with the builder's queued write,     759
                         macro pins (50 ps setup)
-3      return mux       macro clock-to-output (218 ps), 4:1 bank select at the lane,        666
-                        arrival register
-4      split test       arrival register, compare with q[a] - r and q[a] + r, decision      784
-                        register
-5      stack update     decision register, next heap index, push or pop from the top        784
-                        register, request register
+4      port channel     macro clock-to-output (218 ps), read data register by the bank      666
+5      return           4:1 bank select at the lane, return register                        784
+6      select           return register or local copy, context select, split register       784
 ====== ================ =================================================================== ===========
 
-The node banks stand in the centre column between the two lane zones, so no
-node path is longer than about 120 um. The 18-bit compares of cycle 4 are
-against values precomputed at issue, about six levels of logic.
+Cycles 2 to 5 are the crossbar, 4 cycles from request to data, which the
+point crossbar shares. The node banks stand in the centre column between the
+two lane zones. The 18-bit compares of cycle 1 are against values
+precomputed at issue, about six levels of logic.
 
 5.3 Point bank paths
 --------------------
 
-Point banks stand on the flanks, so a lane can be up to about 290 um from a
+Point banks stand on the flanks, so a lane can be more than 300 um from a
 bank of the expand set. Read data is registered in the bank's port channel,
 within about 20 um of the macro, which leaves the 666 ps macro-to-flop budget
 almost entirely for the bank select. It is registered again on arrival at
 the requester, so the long crossing has a whole flop-to-flop stage of 784 ps
 for repeated M6 wire and the requester's select.
+
 
 5.4 Ports and crossings
 -----------------------
@@ -393,81 +497,120 @@ two-flop synchronizers.
 6.1 Outline and area
 --------------------
 
-The macros take 14,981 um² and the standard cells about 11,000 um², 25,981
-um² together. At the starting utilization of 62%, counted over all instances
-with the macros included, the core needs 41,905 um², which at 4:1 is 409 by
-102.4 um. The core is therefore about 410 by 103 um. The 256x128 macros are 84 um tall and stand
-upright across the core height, which leaves 19 um (70 rows of 0.27 um) for
-the rows above and below them. The standard cells fill about 40% of the
-27,249 um² outside the macros, and the rest holds the macro halos, the port
-channels and the repeaters of the crossbar buses.
+The floorplan script sizes the core from the synthesized netlist. It counts
+every flop at the size of its scan twin, adds the macros, and divides by the
+starting utilization of 62%. The die is 4:1, long side east-west, with a
+margin of 1.08 um around the core and a whole number of 0.27 um rows.
 
-Macros keep orientation R0 or MY, so their pins, all on one M4 edge, face the
-logic they serve. M5 to M7 can cross over the macros, and M1 to M4 cannot.
+The plan expected about 80,000 instances with about 11,000 um² of standard
+cells, and 14,981 um² of macros, which give a core of about 410 by 103 um.
+The four-lane netlist with the earlier builder, 166,505 cells, gave a core of
+500.04 by 123.39 um at 61.8% (run place_4).
+The rebuilt builder removes about 83,700 cells, so the core will shrink when
+the block is next synthesized. The figures of this section are from run
+place_4 unless marked as planned.
+
+The 256x128 macros are 84 um tall and stand upright in the middle of the core
+height, which leaves about 19 um of rows above them and 20 um below. Macro
+origins sit on a 2.16 um grid in y, where rows and the M4 pin tracks meet,
+with a halo of 1.08 um. Macros keep orientation R0 or MY, so their pins, all
+on the west M4 edge in R0, face the logic they serve. M5 to M7 can cross over
+the macros, and M1 to M4 cannot.
 
 6.2 Zones
 ---------
 
-The core is divided from west to east into the zones below. The widths are
-first estimates and will be set from the trial synthesis area of each unit.
+The core is divided from west to east into the zones below. The script fixes
+the width of the west end, the flanks and the centre column, and the two lane
+zones share the rest. The areas are those of the 123.39 um core of run
+place_4.
 
 ============== ====== ========== =========== ========== ==========================================================
 Zone           Width  Area       Macros      Free       Contents
                (um)   (um²)      (um²)       (um²)
 ============== ====== ========== =========== ========== ==========================================================
-West end       25     2,575      0           2,575      register port, crossings, reset synchronizers, clock entry,
+West end       25     3,085      0           3,085      register port, crossings, reset synchronizers, clock entry,
                                                         scan ports
-West flank     95     9,785      5,618       4,167      bank pairs (A0, B0) and (A1, B1), each pair face to face
+West flank     100    12,339     5,618       6,721      bank pairs (A0, B0) and (A1, B1), each pair face to face
                                                         around a port channel of its registers and muxes
-Centre west    75     7,725      351         7,374      lanes 0 to 3 with their stacks, under a north strip holding
-                                                        the input writer and builder
-Centre column  45     4,635      3,043       1,592      frontier, node banks and visited bitmap, with the dispatcher
-                                                        and label unit at the south edge
-Centre east    75     7,725      351         7,374      lanes 4 to 7 with their stacks, under the north strip
-East flank     95     9,785      5,618       4,167      bank pairs (A2, B2) and (A3, B3)
-Total          410    42,230     14,981      27,249
+Centre west    97.52  12,033     176         11,857     lanes 0 and 1 with their stacks
+Centre column  80     9,871      3,043       6,828      frontier, node banks and visited bitmap, with the dispatcher
+                                                        and label unit between them
+Centre east    97.52  12,033     176         11,857     lanes 2 and 3 with their stacks
+East flank     100    12,339     5,618       6,721      bank pairs (A2, B2) and (A3, B3)
+Total          500.04 61,700     14,630      47,070
 ============== ====== ========== =========== ========== ==========================================================
 
-The centre column holds the frontier (16.72 um wide), the node banks as two
-columns of two (16.72 um) and the visited bitmap (8.36 um), 41.8 um of macro
-width. The column is therefore 45 um wide, and each lane zone is 75 um. Each flank holds four 16.72 um macros, 66.9 um of its 95 um, and two
-port channels of about 14 um.
+Each flank holds four 16.72 um macros. In each pair the bank of set A is
+placed MY, facing east, and the bank of set B is placed R0, facing west,
+across a port channel of 14.94 um. Each set has two banks on each flank, so
+the builder and the lanes see the same distances in either phase.
 
-Each set has two banks on each flank, so the builder and the lanes see the
-same distances in either phase. Both port channels of a flank send their
-buses across its innermost macro, about 410 signals each (128 read data and
-9 address and enable bits for the crossbar, 128 read data, 128 write data and
-10 address and control bits for the builder, and their gates). The 1,312 M6
-tracks over an 84 um macro carry these 820 signals at 63% use, with the rest
-in the rows above and below. Congestion there and each zone's density after
-global placement are measured before the floorplan is accepted.
+The centre column holds node banks 0 and 1 at its west edge facing the west
+lane zone and node banks 2 and 3 at its east edge facing the east lane zone,
+each pair stacked north and south of the core's middle. The frontier stands
+beside the west node banks and faces the visited bitmap, which stands at the
+north of the column beside the east node banks, across a channel of about
+34 um for their logic. The column was widened from 64 to 80 um when its rows
+reached 85.5% (run place_3). The stacks of the first half of the lanes stand
+in the west lane zone and the rest in the east one, at both sides of their
+zone facing in, at 45% of the core height.
+
+The plan puts the input writer and builder in a north strip over both lane
+zones. The placement does not enforce it, because fences for the units made
+timing far worse (-707 ps against +58.6 ps, run place_2). The placer puts all
+lanes in the west lane zone and the builder east of the centre column, so
+the stacks of lanes 2 and 3 stand about 200 um from their lanes. The
+floorplan check passed in run place_4, with the centre column as the densest
+zone at 69.5%.
+
+The global route after the clock tree left 24.6% of the die over its routing
+capacity, with a peak of 391% over the centre column (run route_4). The
+channels of that column held 30,800 standard cells, 24,365 of them the
+earlier builder's, whose wires had to leave through the few tracks that the
+macros leave free. The rebuilt builder has about a seventh of those cells,
+and its placement and route are not yet run. The plan estimated about 820
+bus signals across the innermost macro of each flank, on M6 and in the rows
+above and below the macros (planned, not yet measured).
 
 6.3 Pins and layers
 -------------------
 
-Pins are placed by side as follows.
+Pins are placed by side as follows. Pins on the north and south edges are on
+M5, pins on the west edge on M4, at least two tracks apart and 2 um from the
+corners.
 
 ======== ====== ===================================================================================
 Side     Pins   Ports
 ======== ====== ===================================================================================
-North    67     ``pt_valid``, ``pt_ready``, ``pt_last``, ``pt_data``, over the input writer
-South    35     ``lbl_valid``, ``lbl_ready``, ``lbl_last``, ``lbl_data``, over the label unit
+North    67     ``pt_valid``, ``pt_ready``, ``pt_last``, ``pt_data``, over the west lane zone
+South    35     ``lbl_valid``, ``lbl_ready``, ``lbl_last``, ``lbl_data``, under the centre column
 West     93     ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_*``, ``test_mode``, ``scan_en``,
                 ``scan_in``, ``scan_out``
 East     0
 ======== ====== ===================================================================================
 
-Signals route on M1 to M7. M8 and M9 carry only the power grid.
+Signals route on M1 to M7. The power grid uses the M1 and M2 rails, M7
+straps, M8 and M9 (section 8).
 
 6.4 Clock distribution
 ----------------------
 
 Both clocks enter at the west end. ``cfg_clk`` serves only the register port
 and its side of the crossings, in the west end. ``clk`` is distributed as one
-tree to every flop and macro, with clock gates on each lane, the builder, each
-SRAM, each bank port group and the label unit. Every gate is an ICGx1 cell
-inside a wrapper, with its test enable on ``scan_en``. No port uses a divided
-clock.
+tree to every flop and macro. It has clock gates on the builder, on each lane
+and on each point set, and one in every SRAM wrapper, two on the visited
+bitmap. The gates of the point banks hang on their set's gate, and the gates
+of the stacks on their lane's gate. Every gate is an ICGx1 cell inside a
+wrapper, with its test enable on ``scan_en``. No port uses a divided clock.
+
+The layout replaces each SRAM's gate by an ICGx4 and places it 1.5 um beside
+the SRAM's clock pin, because an ICGx1 took 190 ps to drive the 25 fF pin at
+SS. The SRAMs stay on their gates while the tree is built, so each gated
+branch is balanced against the registers. The other gates stand at the median
+of their loads. In run cts_4 the registers of ``clk`` had 16.8 ps of skew at
+SS, the port registers lay within 4.7 ps of the mean latency, and the SRAM
+clock pins lay 4.4 to 14.7 ps after it.
 
 
 7 Clocks, modes and resets
@@ -507,26 +650,33 @@ ends, the register side resends the configuration before it acknowledges a
 new access, and ``pt_ready`` stays low until the core has it.
 
 The eight scan chains each hold flops of one domain, seven for ``clk`` and
-one for ``cfg_clk`` (planned). No chain ends on a synchronizer's first stage.
+one for ``cfg_clk``. They are stitched after placement. In run place_4 the
+``cfg_clk`` chain held 93 flops and each ``clk`` chain 4,629 or 4,630. No
+chain ends on a synchronizer's first stage.
 
 
 8 Power grid and IR drop
 ========================
 
-The power grid has straps on M8 and M9 over the M1 followpin rails. Each rail
-may drop at most 3% of 0.63 V, or 18.9 mV, from its feed points to any cell or
-macro pin. The block is flat, so the whole budget is its own.
+The power grid rises from the M1 and M2 followpin rails to M7 straps 0.544 um
+wide at a pitch of 7.2 um for each net, which M8 and M9 straps 1.6 um wide at
+a pitch of 12.96 um cross. M8 runs parallel to the rails, so straps on M8
+alone would cover whole rails of the other net and block their via stacks.
+The 7.2 um pitch puts both supplies over every macro, the 8.36 um wide ones
+too, and each macro's M4 supply bars are reached from the M7 straps above it.
 
-The grid is fed only at the SoC's bumps, which have a pitch of 50 um for each
-rail and are 16 um wide on M9. The two rails alternate, so VDD bumps are
-centred at x = 25 + 50i um and VSS bumps at x = 50 + 50i um (i from 0 to 7),
-in rows at y = 25 and 75 um from the core's south-west corner. That gives 16
-feed points per rail. The IR analysis connects the supply at these feed
-points alone and at no strap end.
+Each rail may drop at most 3% of 0.63 V, or 18.9 mV, from its feed points to
+any cell or macro pin. The block is flat, so the whole budget is its own. The
+grid is to be fed only at the SoC's bumps, which have a pitch of 50 um for
+each rail and are 16 um wide on M9. The two rails alternate, so VDD bumps are
+centred at x = 25 + 50i um and VSS bumps at x = 50 + 50i um along the whole
+core, in rows at y = 25 and 75 um from the core's south-west corner. The IR
+analysis connects the supply at these feed points alone and at no strap end.
+It has not yet been run, so the feed points are planned.
 
-The SRAMs alone draw 42.2 mW (section 3), 67 mA per rail. A flank's four
-point banks draw 12 mW, or 19 mA, from about four feed points of each rail.
-The Liberty power of these macros is about the same for every size, so with
-clock gating it can fall short of the stated figures, and the analysis adds
-each macro's shortfall to reach at least its stated power. Standard cell
-power comes from the activity of the workload run.
+The SRAMs alone draw 38.2 mW at four lanes (section 3), 61 mA per rail. A
+flank's four point banks draw 12 mW, or 19 mA, from about four feed points of
+each rail. The Liberty power of these macros is about the same for every
+size, so with clock gating it can fall short of the stated figures, and the
+analysis adds each macro's shortfall to reach at least its stated power.
+Standard cell power comes from the activity of the workload run.
