@@ -366,10 +366,11 @@ The workload run prints two figure lines, each once, with N a whole number of
   sectors are sent back to back with ``lbl_ready`` held high, and N is the
   time from the first to the last ``lbl_last`` transfer divided by the number
   of intervals (at least four), rounded to the nearest whole cycle. The target
-  is at most 13,000 cycles at eight lanes.
+  is at most 13,000 cycles.
 * ``FIGURE build_cycles N`` is the BUILD register read after the first label
   of a 2,048-point workload sector has left and before the next sector's
-  ``pt_last`` is accepted. The target is at most 10,900 cycles.
+  ``pt_last`` is accepted. It has no target while the build stays hidden
+  under clustering (resia-kdc specification, section 4.4).
 
 
 9 Test ports
