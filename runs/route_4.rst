@@ -95,3 +95,14 @@ With 10% held back on each layer instead of 25%, the route still left
 37,958 tracks of overflow, 26.2% of the die over 100% and a peak of 292% at
 the same place, and setup at SS fell to -425.6 ps. Routing capacity alone
 does not close this layout; fewer wires must cross the centre column.
+
+A second trial placed the same floorplan again with a soft placement
+blockage over the channel of the centre column (x = 251 to 294 um), then
+built the trees and routed as above. Placement met setup by 68.6 ps and the
+trees by 16.3 ps at SS, but the route left 121,308 tracks of overflow and
+28.2% of the die over 100%, with the peak (231%) moved to the column's west
+edge near (225, 39) um. There the router found 3,414 nets that must cross
+x = 225 um over 1,949 tracks. Keeping the builder out of the channel only
+moves the crossing: the macros of the centre column stand from y = 19 to
+106 um and leave the east-west wires M5 to M7 over them and the two bands
+of rows at the north and south edges.
