@@ -38,3 +38,34 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ------------------------------------------------------------------------------
+
+# Scan ports carry no functional data: they get the stream ports' budget in
+# the functional mode and a tester's budget in the shift mode.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The functional ports keep their own budgets in the shift mode.
+[[timing.port]]
+name      = ["pt_*", "lbl_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.2]
+output_ns = [0.0, 2.2]
