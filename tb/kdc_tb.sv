@@ -340,6 +340,9 @@ module kdc_tb;
         problem = check.close();
         if (problem != "")
           error($sformatf("%s: %s", sector_text(check), problem));
+        if (debug)
+          note($sformatf("%s done, %0d cycles after its pt_last", sector_text(check),
+                         cycle - check.last_point_cycle));
         sectors_done++;
         last_cycles.push_back(cycle);
         cluster_history.push_back(check.largest_id());
@@ -1122,8 +1125,11 @@ module kdc_tb;
   endfunction
 
   task automatic wait_active(kdc_tb_access access);
-    while (active != access && !access.done && !finished)
+    while (!access.done && !finished) begin
+      if (active == access)
+        break;
       @(posedge cfg_clk);
+    end
   endtask
 
   function automatic int mean_interval(int first, int last);
@@ -1133,23 +1139,21 @@ module kdc_tb;
   endfunction
 
   // Background register traffic: reads of every address, writes to read-only
-  // and unused ones, sometimes two accesses back to back.
-
+  // and unused ones, sometimes two accesses back to back. It draws from the
+  // timing source, so that sector contents never depend on the design's timing.
   task automatic register_traffic(int longest_gap);
     while (traffic_on && !finished) begin
-      int address;
-      wait_cycles(random.between(1, longest_gap));
+      wait_cycles(noise.between(1, longest_gap));
       if (active != null)
         continue;
       if (!traffic_on || access_queue.size() > 0 || !cfg_rst_n)
         continue;
-      address = random.below(16);
-      if (random.chance(20))
-        void'(post(1, random.between(2, 15), 32'(random.next())));
+      if (noise.chance(20))
+        void'(post(1, noise.between(2, 15), 32'(noise.next())));
       else
-        void'(post(0, address, 0));
-      if (random.chance(30))
-        void'(post(0, random.below(16), 0));
+        void'(post(0, noise.below(16), 0));
+      if (noise.chance(30))
+        void'(post(0, noise.below(16), 0));
     end
   endtask
 
@@ -1210,21 +1214,22 @@ module kdc_tb;
 
     points  = 0;
     sectors = 0;
-    while (points < 6000 || cases.size() > 0) begin
-      if (cases.size() > 0 && random.chance(30)) begin
+    while (points < 4000 || cases.size() > 0) begin
+      if (cases.size() > 0 && (sectors % 3 == 1 || points >= 4000)) begin
         sector = load_case(cases.pop_front());
         if (sector == null)
           continue;
       end
-      else
+      else begin
         sector = random_sector($sformatf("random %0d", sectors));
+        points += sector.count;
+      end
 
       // configuration change during the previous sector's clustering
       if (sectors % 5 == 4 && (sector.radius != radius_register || sector.min_size != min_register)
           && label_queue.size() > 0)
         wait_labels(label_queue[$].sector, 1);
       send(sector);
-      points += sector.count;
       sectors++;
     end
     wait_idle();
@@ -1278,7 +1283,7 @@ module kdc_tb;
     ready_forced_low = 0;
     wait_idle();
 
-    // point gaps only, then labels refused in long bursts
+    // point gaps alone, then a slow label sink
     ready_percent = 100;
     ready_burst   = 0;
     send(random_sector("gaps only"));
