@@ -2,8 +2,13 @@
 # kdc.toml  sign-off configuration of the kd-tree clusterer
 # ------------------------------------------------------------------------------
 
-include = "signoff/kdc.limits.toml"
+include = ["signoff/kdc.limits.toml", "signoff/kdc_power.toml"]
 design  = "design.json"
+
+[files]
+synth = "build/kdc/synth/kdc.v"
+def   = "build/kdc/final/kdc.def"
+gds   = "build/kdc/final/kdc.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -69,3 +74,26 @@ name      = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rd
 modes     = ["shift"]
 input_ns  = [0.0, 2.2]
 output_ns = [0.0, 2.2]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The macros' Liberty gives about the same power for every size, so the stated
+# power of each macro is added in full: each then draws at least its stated
+# figure in the drop analysis. The feed points stand in kdc_power.toml.
+[power]
+macro_mw.fakeram_256x128   = 3.0
+macro_mw.fakeram7_256x32   = 1.5
+macro_mw.fakeram7_64x28    = 1.0
+macro_mw.fakeregfile_64x64 = 1.2
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
