@@ -206,9 +206,16 @@ module kdc_build_count (
       end
 
       if (search) begin
-        prefix[4*position +: 4] <= found_bin;
-        remaining               <= found_rank;
-        position                <= position - 2'd1;
+        // Constant selects only: Yosys writes a part-select target with a
+        // variable offset out as a select at a negative offset, and Verilator
+        // reads that at offset zero.
+        for (int nibble = 0; nibble < 4; nibble++) begin
+          if (position == 2'(nibble)) begin
+            prefix[4*nibble +: 4] <= found_bin;
+          end
+        end
+        remaining <= found_rank;
+        position  <= position - 2'd1;
         if (position == 2'd0) begin
           running <= 1'b0;
           done    <= 1'b1;

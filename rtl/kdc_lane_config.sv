@@ -65,7 +65,14 @@ module kdc_lane_config
 
   always_ff @(posedge clk) begin
     if (running && !changed) begin
-      leaf_sizes[2*leaf +: 2] <= 2'(size - 3'd1);
+      // Constant selects only: Yosys writes a part-select target with a
+      // variable offset out as a select at a negative offset, and Verilator
+      // reads that at offset zero.
+      for (int index = 0; index < 32; index++) begin
+        if (leaf == 5'(index)) begin
+          leaf_sizes[2*index +: 2] <= 2'(size - 3'd1);
+        end
+      end
     end
   end
 

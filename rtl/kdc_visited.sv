@@ -173,7 +173,14 @@ module kdc_visited #(
       clear_product  <= 22'(clear_num_points);
       clear_previous <= 12'd0;
     end else if (clear_step) begin
-      clear_bits[clear_leaf[3:0]*4 +: 4] <= leaf_invalid;
+      // Constant selects only: Yosys writes a part-select target with a
+      // variable offset out as a select at a negative offset, and Verilator
+      // reads that at offset zero.
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        if (clear_leaf[3:0] == 4'(nibble)) begin
+          clear_bits[4*nibble +: 4] <= leaf_invalid;
+        end
+      end
       clear_leaf     <= clear_leaf + 10'd1;
       clear_product  <= clear_product + 22'(clear_count);
       clear_previous <= leaf_bound;
