@@ -10,13 +10,13 @@ BUILD           ?= build/$(TOP)
 SETUP           ?= $(BUILD)/setup_generated.tcl
 SIGNOFF_DIR     ?= build/signoff/$(TOP)
 SIGNOFF_SLOW    ?= SS
-MEASURE_DIR     ?= build/measure
+MEASURE_OUT     ?= build/measure
 MEASURE_STAGE   ?= final
 MEASURE_THREADS ?= 4
 
 MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/kdc.def
-MEASURE_DB      ?= $(BUILD)/$(MEASURE_STAGE)/kdc.odb
-MEASURE_SPEF    ?= $(BUILD)/$(MEASURE_STAGE)/kdc.spef
+MEASURED_DB     ?= $(BUILD)/$(MEASURE_STAGE)/kdc.odb
+MEASURED_SPEF   ?= $(BUILD)/$(MEASURE_STAGE)/kdc.spef
 POWER_TABLE     ?= $(SIGNOFF_DIR)/power/instances.tsv
 SIGNOFF_TIMING  ?= $(SIGNOFF_DIR)/timing/func/$(SIGNOFF_SLOW)/sta.tsv
 
@@ -29,40 +29,40 @@ MEASUREMENTS = measure_cells measure_sram_power measure_wire_rc measure_stage_sl
 # -----------------------------------------------------------------------------
 
 measure_cells:
-	@mkdir -p $(MEASURE_DIR)
-	python3 flow/measure_cells.py --def $(MEASURE_DEF) --setup $(SETUP) > $(MEASURE_DIR)/cells.txt; \
-	  status=$$?; cat $(MEASURE_DIR)/cells.txt; exit $$status
+	@mkdir -p $(MEASURE_OUT)
+	python3 flow/measure_cells.py --def $(MEASURE_DEF) --setup $(SETUP) > $(MEASURE_OUT)/cells.txt; \
+	  status=$$?; cat $(MEASURE_OUT)/cells.txt; exit $$status
 
 measure_sram_power:
-	@mkdir -p $(MEASURE_DIR)
+	@mkdir -p $(MEASURE_OUT)
 	python3 flow/measure_sram_power.py --power $(POWER_TABLE) --def $(MEASURE_DEF) \
-	  > $(MEASURE_DIR)/sram_power.txt; status=$$?; cat $(MEASURE_DIR)/sram_power.txt; exit $$status
+	  > $(MEASURE_OUT)/sram_power.txt; status=$$?; cat $(MEASURE_OUT)/sram_power.txt; exit $$status
 
-measure_wire_rc: export MEASURE_DB := $(MEASURE_DB)
-measure_wire_rc: export MEASURE_DIR := $(MEASURE_DIR)/wire_rc
+measure_wire_rc: export MEASURE_DB = $(MEASURED_DB)
+measure_wire_rc: export MEASURE_DIR = $(MEASURE_OUT)/wire_rc
 measure_wire_rc: THREADS = $(MEASURE_THREADS)
 measure_wire_rc:
-	@test -f $(MEASURE_DB) || { echo "FAIL  wire delay: $(MEASURE_DB) is missing"; exit 1; }
-	$(call run_layout,flow/measure_wire_rc.tcl,$(MEASURE_DIR))
-	@cat $(MEASURE_DIR)/summary.txt
+	@test -f $(MEASURED_DB) || { echo "FAIL  wire delay: $(MEASURED_DB) is missing"; exit 1; }
+	$(call run_layout,flow/measure_wire_rc.tcl,$(MEASURE_OUT)/wire_rc)
+	@cat $(MEASURE_OUT)/wire_rc/summary.txt
 
 # Sign-off's slack of each endpoint where a run has left one; until then the
 # final stage's extracted timing, reported afresh for every endpoint.
-measure_endpoint_slack: export MEASURE_DB   := $(MEASURE_DB)
-measure_endpoint_slack: export MEASURE_SPEF := $(MEASURE_SPEF)
-measure_endpoint_slack: export MEASURE_DIR  := $(MEASURE_DIR)/stage_slack
+measure_endpoint_slack: export MEASURE_DB   = $(MEASURED_DB)
+measure_endpoint_slack: export MEASURE_SPEF = $(MEASURED_SPEF)
+measure_endpoint_slack: export MEASURE_DIR  = $(MEASURE_OUT)/stage_slack
 measure_endpoint_slack: THREADS = $(MEASURE_THREADS)
 measure_endpoint_slack:
-	@test -f $(MEASURE_DB) -a -f $(MEASURE_SPEF) \
-	  || { echo "FAIL  stage slack: $(MEASURE_DB) or $(MEASURE_SPEF) is missing"; exit 1; }
+	@test -f $(MEASURED_DB) -a -f $(MEASURED_SPEF) \
+	  || { echo "FAIL  stage slack: $(MEASURED_DB) or $(MEASURED_SPEF) is missing"; exit 1; }
 	@echo "no sign-off timing in $(SIGNOFF_TIMING): the final stage's extraction stands in"
-	rm -f $(MEASURE_DIR)/stage_slack/endpoints_slow.txt
-	$(call run_layout,flow/measure_endpoint_slack.tcl,$(MEASURE_DIR)/stage_slack)
+	rm -f $(MEASURE_OUT)/stage_slack/endpoints_slow.txt
+	$(call run_layout,flow/measure_endpoint_slack.tcl,$(MEASURE_OUT)/stage_slack)
 
 measure_stage_slack: $(if $(wildcard $(SIGNOFF_TIMING)),,measure_endpoint_slack)
 	python3 flow/measure_stage_slack.py --build $(BUILD) --setup $(SETUP) --signoff $(SIGNOFF_TIMING) \
-	  --reference $(MEASURE_DIR)/stage_slack/endpoints_slow.txt > $(MEASURE_DIR)/stage_slack.txt; \
-	  status=$$?; cat $(MEASURE_DIR)/stage_slack.txt; exit $$status
+	  --reference $(MEASURE_OUT)/stage_slack/endpoints_slow.txt > $(MEASURE_OUT)/stage_slack.txt; \
+	  status=$$?; cat $(MEASURE_OUT)/stage_slack.txt; exit $$status
 
 # -----------------------------------------------------------------------------
 # All
