@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Measurement run 1: the four-lane layout
-=====================================
+=======================================
 
 1. Run
 ======
