@@ -125,3 +125,17 @@ $(LAYOUT_PNG): $(STAMPS)/layout_png.sha
 # 'make congestion' draws where it failed.
 $(GROUTE_PNG): $(STAMPS)/groute_png.sha
 	$(call draw_pictures,$(CTS_DB:.odb=.def),$(BUILD)/groute/first_congestion.rpt,$(BUILD)/pictures/congestion_log.txt)
+
+# Small pictures of the final layout and of the final global route's
+# congestion for the README and the run records: drawn at full width, then
+# halved.
+.PHONY: readme_pictures
+readme_pictures: $(LAYOUT_PNG) $(GROUTE_DB)
+	mkdir -p $(BUILD)/pictures_groute
+	FLOW_BUILD=$(BUILD) THREADS=$(THREADS) PICTURE_DEF=$(CTS_DB:.odb=.def) PICTURE_DIR=$(BUILD)/pictures_groute \
+	  PICTURE_CONGESTION=$(BUILD)/groute/groute_congestion.rpt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/pictures_groute/congestion_log.txt 2>&1 \
+	  || { tail -20 $(BUILD)/pictures_groute/congestion_log.txt; exit 1; }
+	python3 flow/shrink_png.py $(BUILD)/pictures/placement.png doc/layout.png
+	python3 flow/shrink_png.py $(BUILD)/pictures/signals.png runs/routed_layout.png
+	python3 flow/shrink_png.py $(BUILD)/pictures_groute/congestion.png runs/congestion.png
