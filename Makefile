@@ -79,6 +79,7 @@ clean:
 FORCE:
 
 include flow/backend.mk
+include flow/measure.mk
 include tools/checks.mk
 include tests/unit/unit.mk
 include tools/unit.mk
