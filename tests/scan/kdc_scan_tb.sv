@@ -172,8 +172,8 @@ module kdc_scan_tb;
              compared[chain] == RANDOM_BITS;
       if (!pass)
         failures++;
-      $display("chain %0d  length %5d  expected %5d  %s  expected %s  random bits %4d  mismatches %4d  %s",
-               chain, measured[chain], length[chain],
+      $display("chain %0d  length %5d  expected %5d  toggles %4d  %s  expected %s  random bits %4d  mismatches %4d  %s",
+               chain, measured[chain], length[chain], toggles[chain],
                rest_level[chain] ? "inverting    " : "non-inverting",
                polarity[chain] ? "inverting    " : "non-inverting",
                compared[chain], mismatches[chain], pass ? "PASS" : "FAIL");
