@@ -35,16 +35,21 @@ endef
 # -----------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one level below.
-# $(1): set-up file, $(2): synthesis folder, $(3): equivalence folder
+# it runs in the real folder with its inputs one level below. Output ports
+# that the netlist lacks, such as scan outputs taken off a functional copy,
+# are taken off the reference too.
+# $(1): set-up file, $(2): netlist, $(3): synthesis stages, $(4): equivalence
+# folder, $(5): output ports that the netlist lacks
 define run_equivalence
-	rm -rf $(3) && mkdir -p $(3)/in
-	cp -r $(2)/kdc.v $(2)/stages $(3)/in/
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/kdc.v
+	cp -r $(3) $(4)/in/stages
 	libraries=$$(sed -n 's/^set \(slow\|macro\)_libs *{\(.*\)}/\2/p' $(1) | tr '\n' ' '); \
-	$(SYNTHESIS) ref --top $(TOP) $$(printf -- '--lib %s ' $$libraries) -o $(3)/in/ref.v $(RTL_FILES) \
-	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }; \
+	$(SYNTHESIS) ref --top $(TOP) $$(printf -- '--lib %s ' $$libraries) $(addprefix --remove-port ,$(5)) \
+	  -o $(4)/in/ref.v $(RTL_FILES) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }; \
 	quoted=$$(printf "'%s', " $$libraries | sed 's/, $$//'); \
-	sed "s|@LIBRARIES@|$$quoted|" tools/eqcheck.yaml > $(3)/job.yaml
-	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	sed "s|@LIBRARIES@|$$quoted|" tools/eqcheck.yaml > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
+	tail -1 $(4)/run.log | sed 's/.*Verdict: //' | cut -c1-120
 endef
