@@ -13,9 +13,10 @@ SETUP     = $(BUILD)/setup_generated.tcl
 NETLIST   = $(BUILD)/synth/kdc.v
 FLOORPLAN = $(BUILD)/floorplan/kdc.odb
 PLACED    = $(BUILD)/place/kdc.odb
+PLACED_V  = $(BUILD)/place_netlist/kdc_func.v
 STAMPS    = $(BUILD)/stamps
 
-.PHONY: all setup synth equiv floorplan place check_floorplan clean FORCE
+.PHONY: all setup synth equiv equiv_synth floorplan place check_floorplan clean FORCE
 all: place
 
 setup:     $(SETUP)
@@ -36,6 +37,7 @@ inputs_floorplan = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.t
                    constraints/kdc_func.sdc $(SETUP)
 inputs_place     = $(FLOORPLAN:.odb=.def) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
                    constraints/kdc_func.sdc $(SETUP)
+inputs_place_netlist = $(PLACED:.odb=.def) flow/setup.tcl flow/netlist.tcl $(SETUP)
 
 $(STAMPS)/setup.sha: FORCE
 	@mkdir -p $(@D)
@@ -50,6 +52,7 @@ $(STAMPS)/%.sha: FORCE
 $(STAMPS)/synth.sha:     $(SETUP)
 $(STAMPS)/floorplan.sha: $(NETLIST) $(SETUP)
 $(STAMPS)/place.sha:     $(FLOORPLAN) $(SETUP)
+$(STAMPS)/place_netlist.sha: $(PLACED) $(SETUP)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -67,8 +70,22 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha
 $(PLACED): $(STAMPS)/place.sha
 	$(call run_layout,flow/place.tcl,$(@D))
 
-equiv: $(NETLIST)
-	$(call run_equivalence,$(SETUP),$(BUILD)/synth,$(BUILD)/equiv)
+$(PLACED_V): export NETLIST_STAGE = place
+$(PLACED_V): $(STAMPS)/place_netlist.sha
+	$(call run_layout,flow/netlist.tcl,$(@D))
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# equiv proves the last netlist of the flow, the placed one with its scan
+# chains, in functional mode and without its scan outputs, which the RTL ties
+# low. equiv_synth proves the synthesized netlist.
+equiv: $(PLACED_V) $(NETLIST)
+	$(call run_equivalence,$(SETUP),$(PLACED_V),$(BUILD)/synth/stages,$(BUILD)/equiv,scan_out)
+
+equiv_synth: $(NETLIST)
+	$(call run_equivalence,$(SETUP),$(NETLIST),$(BUILD)/synth/stages,$(BUILD)/equiv_synth,)
 
 check_floorplan: $(PLACED)
 	python3 flow/check_floorplan.py --def $(PLACED:.odb=.def) --setup $(SETUP) --zones $(BUILD)/floorplan/zones.txt
