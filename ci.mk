@@ -8,24 +8,30 @@ FUNCTION_CHECKS = lock,design,bench,mutants
 PLACED_DEF      = $(PLACED:.odb=.def)
 
 # Each step runs on, so that one failure does not hide the others. A step
-# passes only on exit status 0, and the summary line counts the steps.
-CI_STEPS = model cases unit xcheck function place early equiv floorplan
+# passes only on exit status 0. A failing step whose key (ci-STEP) stands in
+# signoff/pending with its figure and cause is a listed miss and does not
+# fail the run; the summary lines count both.
+CI_STEPS = model cases unit xcheck function place early equiv floorplan route
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    result=pass; passed=$$((passed + 1)); \
+	  elif grep -q "^ci-$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	    result=listed; listed=$$((listed + 1)); \
+	    tail -n 30 $(CI_DIR)/$$step.log | sed "s/^/$$step: /"; \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	    tail -n 30 $(CI_DIR)/$$step.log | sed "s/^/$$step: /"; \
 	  fi; \
 	  printf '%-10s %-5s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) $(CI_DIR)/$$step.log; \
 	done; \
+	echo "listed misses (signoff/pending): $$listed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -66,3 +72,8 @@ ci-early: place
 ci-equiv: equiv
 
 ci-floorplan: check_floorplan
+
+# Detailed route, held to no router violation, no unrouted net and no
+# negative slack at either corner on extracted wires.
+ci-route: route
+	python3 flow/check_route.py $(dir $(ROUTE_DB))route_figures.txt

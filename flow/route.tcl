@@ -138,6 +138,21 @@ close $handle
 puts "route: $drc_count router violations"
 set antenna_count [check_antennas]
 
+# unrouted signal nets
+set unrouted_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted_count
+  }
+}
+puts "route: $unrouted_count unrouted nets"
+
 write_db  $stage_dir/kdc.odb
 write_def $stage_dir/kdc.def
 
@@ -154,4 +169,5 @@ clock_report::run $stage_dir/clock.txt $corners
 set handle [open $stage_dir/route_figures.txt a]
 puts $handle "router_violations $drc_count"
 puts $handle "antenna_violations $antenna_count"
+puts $handle "unrouted_nets $unrouted_count"
 close $handle
