@@ -35,7 +35,12 @@ synthesized netlist, ``make equiv`` as it was EQUIVALENT (exit 0)       41 s
 placed netlist, scratch job                   EQUIVALENT (exit 0)       41 s
 placed netlist, ``make equiv``                EQUIVALENT (exit 0)       41 s
 synthesized netlist, ``make equiv_synth``     EQUIVALENT (exit 0)       37 s
+placed netlist, ``make equiv`` from scratch   EQUIVALENT (exit 0)       46 s
 ============================================= ======================== ==========
+
+The last run rebuilt set-up, synthesis, floorplan and placement in a folder
+of its own from the committed scripts before the check, in 4 min 11 s in
+all. Its synthesized netlist was the same file as that of the other runs.
 
 The certificate of each pass was accepted by the checker's own proof
 checker. The pass line of the placed netlist, with what it assumes, is kept
