@@ -14,9 +14,10 @@ NETLIST   = $(BUILD)/synth/kdc.v
 FLOORPLAN = $(BUILD)/floorplan/kdc.odb
 PLACED    = $(BUILD)/place/kdc.odb
 PLACED_V  = $(BUILD)/place_netlist/kdc_func.v
+ROUTED_V  = $(BUILD)/route_netlist/kdc_func.v
 STAMPS    = $(BUILD)/stamps
 
-.PHONY: all setup synth equiv equiv_synth floorplan place check_floorplan clean FORCE
+.PHONY: all setup synth equiv equiv_synth equiv_route floorplan place check_floorplan clean FORCE
 all: place
 
 setup:     $(SETUP)
@@ -38,6 +39,7 @@ inputs_floorplan = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.t
 inputs_place     = $(FLOORPLAN:.odb=.def) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
                    constraints/kdc_func.sdc $(SETUP)
 inputs_place_netlist = $(PLACED:.odb=.def) flow/setup.tcl flow/netlist.tcl $(SETUP)
+inputs_route_netlist = $(BUILD)/route/kdc.def flow/setup.tcl flow/netlist.tcl $(SETUP)
 
 $(STAMPS)/setup.sha: FORCE
 	@mkdir -p $(@D)
@@ -53,6 +55,7 @@ $(STAMPS)/synth.sha:     $(SETUP)
 $(STAMPS)/floorplan.sha: $(NETLIST) $(SETUP)
 $(STAMPS)/place.sha:     $(FLOORPLAN) $(SETUP)
 $(STAMPS)/place_netlist.sha: $(PLACED) $(SETUP)
+$(STAMPS)/route_netlist.sha: $(BUILD)/route/kdc.odb $(SETUP)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -74,18 +77,25 @@ $(PLACED_V): export NETLIST_STAGE = place
 $(PLACED_V): $(STAMPS)/place_netlist.sha
 	$(call run_layout,flow/netlist.tcl,$(@D))
 
+$(ROUTED_V): export NETLIST_STAGE = route
+$(ROUTED_V): $(STAMPS)/route_netlist.sha
+	$(call run_layout,flow/netlist.tcl,$(@D))
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 
-# equiv proves the last netlist of the flow, the placed one with its scan
-# chains, in functional mode and without its scan outputs, which the RTL ties
-# low. equiv_synth proves the synthesized netlist.
+# equiv proves the placed netlist with its scan chains, in functional mode
+# and without its scan outputs, which the RTL ties low. equiv_route proves the
+# routed netlist in the same way, and equiv_synth the synthesized one.
 equiv: $(PLACED_V) $(NETLIST)
 	$(call run_equivalence,$(SETUP),$(PLACED_V),$(BUILD)/synth/stages,$(BUILD)/equiv,scan_out)
 
 equiv_synth: $(NETLIST)
 	$(call run_equivalence,$(SETUP),$(NETLIST),$(BUILD)/synth/stages,$(BUILD)/equiv_synth,)
+
+equiv_route: $(ROUTED_V) $(NETLIST)
+	$(call run_equivalence,$(SETUP),$(ROUTED_V),$(BUILD)/synth/stages,$(BUILD)/equiv_route,scan_out)
 
 check_floorplan: $(PLACED)
 	python3 flow/check_floorplan.py --def $(PLACED:.odb=.def) --setup $(SETUP) --zones $(BUILD)/floorplan/zones.txt
