@@ -36,11 +36,18 @@ placed netlist, scratch job                   EQUIVALENT (exit 0)       41 s
 placed netlist, ``make equiv``                EQUIVALENT (exit 0)       41 s
 synthesized netlist, ``make equiv_synth``     EQUIVALENT (exit 0)       37 s
 placed netlist, ``make equiv`` from scratch   EQUIVALENT (exit 0)       46 s
+routed netlist, scratch job                   EQUIVALENT (exit 0)       45 s
+routed netlist, ``make equiv_route``          EQUIVALENT (exit 0)       41 s
 ============================================= ======================== ==========
 
-The last run rebuilt set-up, synthesis, floorplan and placement in a folder
+The run from scratch rebuilt set-up, synthesis, floorplan and placement in a folder
 of its own from the committed scripts before the check, in 4 min 11 s in
 all. Its synthesized netlist was the same file as that of the other runs.
+The routed netlist was written by the same script from a copy of the routed
+database that the flow had written from the placement of these runs, and
+checked with the job of the placed netlist. ``make equiv_route`` then went on
+from the placement built from scratch through the clock tree and detailed
+routing to a routed netlist of 96,789 cells, in 6 min 30 s in all.
 
 The certificate of each pass was accepted by the checker's own proof
 checker. The pass line of the placed netlist, with what it assumes, is kept
@@ -90,5 +97,6 @@ simulation of the netlist was run, since the checks passed.
 
 Glitches on clocks and resets and the clock-domain crossings are not judged
 by this job. The scan outputs and shift mode are covered by the scan shift
-simulation, not here. The netlists after the clock tree and routing were not
-checked, because the flow that this check follows ends at placement.
+simulation, not here. The netlist after the clock tree alone was not
+checked. Fill cells are not in the routed database yet, and a netlist
+written after fill may need them left out like the well taps.

@@ -12,4 +12,4 @@ place_4,2026-12-21,placement (4 lanes),01751d9,188701,32506,40141,65.0,+55.0,0,,
 groute_4,2026-12-21,global route trial (4 lanes),01751d9,188701,32506,40141,65.0,-602.9,-168248,,29% of die over capacity (peak 263%),,place_4.rst
 cts_4,2026-12-21,clock tree (4 lanes),01751d9,202683,32506,40783,66.0,+22.3,0,+15.0 (FF),,,cts_4.rst
 route_4,2026-12-21,global route after the tree (4 lanes),01751d9,202683,32506,40783,66.0,-363.6,-68858,-27.9 (SS),110586 tracks; 24.6% of die over capacity (peak 391%),,route_4.rst
-equiv_2,2026-12-21,equivalence of the placed and synthesized netlists: EQUIVALENT (41 s and 37 s),0298ccf,90747,20317,,,,,,,,equiv_2.rst
+equiv_2,2026-12-21,"equivalence of the synthesized, placed and routed netlists: EQUIVALENT (37 to 46 s)",0298ccf,90747,20317,,,,,,,,equiv_2.rst
