@@ -1,11 +1,11 @@
-============================================================
-Run equiv_2: synthesized and placed netlists against the RTL
-============================================================
+====================================================================
+Run equiv_2: synthesized, placed and routed netlists against the RTL
+====================================================================
 
 1 Inputs
 ========
 
-Both checks took the RTL of commit 0298ccf, with four lanes, the rebuilt
+Every check took the RTL of commit 0298ccf, with four lanes, the rebuilt
 builder and the register port as it stands there. The synthesized netlist
 has 82,615 cells, of which 20,317 are registers. The placed netlist was
 written from the placement database by ``flow/netlist.tcl``, without its
@@ -19,7 +19,7 @@ of the RTL. It lists both clocks without the guards against glitches, takes
 an x of the RTL as free to fill, and holds ``scan_en`` and ``test_mode`` at
 0. For the placed netlist the scan outputs were taken off the reference and
 off a functional copy of the netlist, because the RTL ties them low. The
-synthesis stages served as hints in both checks. Every run used eight
+synthesis stages served as hints in every check. Every run used eight
 threads.
 
 2 Results
@@ -40,9 +40,9 @@ routed netlist, scratch job                   EQUIVALENT (exit 0)       45 s
 routed netlist, ``make equiv_route``          EQUIVALENT (exit 0)       41 s
 ============================================= ======================== ==========
 
-The run from scratch rebuilt set-up, synthesis, floorplan and placement in a folder
-of its own from the committed scripts before the check, in 4 min 11 s in
-all. Its synthesized netlist was the same file as that of the other runs.
+The run from scratch rebuilt set-up, synthesis, floorplan and placement in
+a folder of its own from the committed scripts before the check, in 4 min
+11 s in all. Its synthesized netlist was the same file as that of the other runs.
 The routed netlist was written by the same script from a copy of the routed
 database that the flow had written from the placement of these runs, and
 checked with the job of the placed netlist. ``make equiv_route`` then went on
