@@ -11,7 +11,7 @@ PLACED_DEF      = $(PLACED:.odb=.def)
 # passes only on exit status 0. A failing step whose key (ci-STEP) stands in
 # signoff/pending with its figure and cause is a listed miss and does not
 # fail the run; the summary lines count both.
-CI_STEPS = model cases unit xcheck function place early equiv floorplan route
+CI_STEPS = model cases unit xcheck function place early floorplan route equiv
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -69,7 +69,7 @@ ci-place: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early -j 8
 
-ci-equiv: equiv
+ci-equiv: equiv_route
 
 ci-floorplan: check_floorplan
 
