@@ -62,7 +62,9 @@
       "+test=limits",
       "+test=sizes",
       "+test=stress",
-      "+test=registers"
+      "+test=registers",
+    "+test=leaves",
+    "+test=lookahead"
     ]
   },
   "spec": "doc/specification.rst",

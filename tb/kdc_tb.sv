@@ -1071,7 +1071,7 @@ module kdc_tb;
   // Tests
   // ---------------------------------------------------------------------------
 
-  function automatic kdc_tb_sector random_sector(string name);
+  function automatic kdc_tb_sector random_sector(string name, int largest = 2056);
     int count;
     int radius;
     int min_size;
@@ -1089,6 +1089,8 @@ module kdc_tb;
       count = random.between(1201, 2048);
     else
       count = random.between(2049, 2056);
+    if (count > largest)
+      count = 1 + count % largest;
 
     // radius
     pick = random.below(100);
@@ -1163,6 +1165,7 @@ module kdc_tb;
 
   task automatic test_workload();
     kdc_tb_sector sectors [$];
+    kdc_tb_sector tail;
     logic [31:0]  build;
     for (int number = 0; number < 4; number++)
       sectors.push_back(load_case($sformatf("workload_%0d", number)));
@@ -1173,20 +1176,24 @@ module kdc_tb;
     foreach (sectors[number])
       send(sectors[number]);
 
-    // BUILD after the first label of the last sector, which no sector follows
+    // BUILD after the first label of the last sector, before the next pt_last
     wait_labels(sectors[$], 1);
     read_register(5, build);
+
+    // a small sector of strands, built while the last one is clustered
+    tail = make_strands(random, "strands after the workload", 120, 50, RADIUS_RESET, MIN_RESET, 10);
+    send(tail);
     wait_idle();
 
-    if (last_cycles.size() != sectors.size())
-      error($sformatf("%0d lbl_last transfers for %0d workload sectors", last_cycles.size(),
-                      sectors.size()));
+    if (last_cycles.size() != sectors.size() + 1)
+      error($sformatf("%0d lbl_last transfers for %0d workload sectors and one more",
+                      last_cycles.size(), sectors.size()));
     else begin
       $display("FIGURE sector_cycles %0d", mean_interval(0, sectors.size() - 1));
       $display("FIGURE build_cycles %0d", build[15:0]);
     end
-    expect_register(3, sectors.size(), "SECTORS after the workload");
-    expect_register(4, sectors[$].clusters, "CLUSTERS after the workload");
+    expect_register(3, sectors.size() + 1, "SECTORS after the workload");
+    expect_register(4, tail.clusters, "CLUSTERS after the workload");
     expect_register(2, 0, "STATUS after the workload");
   endtask
 
@@ -1256,13 +1263,13 @@ module kdc_tb;
     join_none
 
     // radius written in the middle of a sector's input
-    wide   = make_ladder(random, "ladder at r 50", 900, 40, 50, 2);
-    narrow = make_ladder(random, "ladder at r 30", 900, 40, 30, 2);
+    wide   = make_ladder(random, "ladder at r 50", 500, 40, 50, 2);
+    narrow = make_ladder(random, "ladder at r 30", 500, 40, 30, 2);
     send(wide);
-    wait_started(wide, 450);
+    wait_started(wide, 250);
     send(narrow);
     for (int number = 0; number < 6; number++)
-      send(random_sector($sformatf("stalled %0d", number)));
+      send(random_sector($sformatf("stalled %0d", number), 800));
     wait_idle();
 
     // lbl_ready held low: at most two sectors enter
@@ -1334,9 +1341,9 @@ module kdc_tb;
     expect_register(3, 1, "SECTORS after the tail of the cut sector");
 
     // cfg_rst_n alone with a write pending, a sector in flight
-    sector = make_ladder(random, "through cfg_rst_n", 900, 60, 75, 2);
+    sector = make_ladder(random, "through cfg_rst_n", 400, 60, 75, 2);
     send(sector);
-    wait_started(sector, 450);
+    wait_started(sector, 200);
     access = post(1, 0, 33);
     wait_active(access);
     register_reset_assert();
@@ -1428,8 +1435,8 @@ module kdc_tb;
     end
 
     // chains exactly at the radius and one unit beyond
-    send(make_ladder(random, "chains at r", 600, 80, 80, 3));
-    send(make_ladder(random, "chains at r + 1", 600, 81, 80, 3));
+    send(make_ladder(random, "chains at r", 400, 80, 80, 3));
+    send(make_ladder(random, "chains at r + 1", 400, 81, 80, 3));
     send(make_ladder(random, "chains at r, all accepted", 400, 25, 25, 0));
 
     // dense knots: lanes meet on one bitmap word
@@ -1437,10 +1444,10 @@ module kdc_tb;
     send(sector);
 
     // radius written while the previous sector is clustered
-    sector = make_ladder(random, "ladder r 50", 900, 40, 50, 3);
+    sector = make_ladder(random, "ladder r 50", 500, 40, 50, 3);
     send(sector);
     wait_labels(sector, 1);
-    send(make_ladder(random, "ladder r 30", 900, 40, 30, 3));
+    send(make_ladder(random, "ladder r 30", 500, 40, 30, 3));
     wait_idle();
   endtask
 
@@ -1466,7 +1473,7 @@ module kdc_tb;
     expect_register(2, 2, "STATUS after 2,050 points");
 
     // overflow stays until rst_n
-    send(make_scene(random, "after the overflow", 300, 50, 3, 10, 10));
+    send(make_scene(random, "after the overflow", 120, 50, 3, 10, 10));
     wait_idle();
     expect_register(2, 2, "STATUS one sector after the overflow");
     core_reset(8, 0);
@@ -1488,6 +1495,18 @@ module kdc_tb;
 
   task automatic test_sizes();
     int counts [$];
+    int falling [$];
+
+    // Sectors alternate between the two point sets, so each set is reused for
+    // a smaller sector than before, with stale points and bits in its slots.
+    send_case("r7_size_2047");
+    send(make_lone_pair(random, "1,025 points, a pair last", 1025, 100, 2));
+    falling = '{513, 129, 37, 9, 5, 2, 1};
+    foreach (falling[number])
+      send(make_strands(random, $sformatf("%0d points, strands", falling[number]), falling[number],
+                        40, 40, 2, 10));
+
+    // and then for larger ones
     counts = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 63, 64, 65};
     foreach (counts[number])
       send(make_scene(random, $sformatf("%0d points", counts[number]), counts[number],
@@ -1495,7 +1514,8 @@ module kdc_tb;
     foreach (counts[number])
       send(make_scene(random, $sformatf("%0d points, tight", counts[number]), counts[number], 400, 2,
                       40, 0));
-    send_case("r7_size_2047");
+    send(make_strands(random, "129 points, strands", 129, 40, 40, 2, 10));
+    send(make_strands(random, "300 points, strands", 300, 40, 41, 3, 10));
     send_case("r7_size_2000");
     send_case("r7_size_1800");
     wait_idle();
@@ -1506,6 +1526,52 @@ module kdc_tb;
     sector = load_case(name);
     if (sector != null)
       send(sector);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=leaves
+  // ---------------------------------------------------------------------------
+
+  // Trees of depth 5 or less with leaves of 2 and 3 points, strands joined
+  // through single points, at the step length, one below and one and a half.
+  task automatic test_leaves();
+    int counts [$];
+    counts = '{5, 6, 7, 9, 10, 11, 13, 14, 15, 18, 21, 23, 27, 30, 33, 35, 38, 42, 47, 51, 55, 59, 62,
+               63, 65, 67, 71, 77, 83, 90, 97, 101, 106, 113, 119, 123, 126, 127, 1, 2, 3};
+    foreach (counts[number]) begin
+      int unit;
+      int radius;
+      int pick;
+      unit   = random.between(12, 250);
+      pick   = number % 4;
+      radius = pick == 1 ? unit - 1 : pick == 3 ? unit + unit / 2 : unit;
+      send(make_strands(random, $sformatf("%0d points, strands at r %0d", counts[number], unit),
+                        counts[number], unit, radius, random.below(4), pick == 2 ? 30 : 5));
+    end
+
+    // dense objects, where a query tests most points of each leaf
+    counts = '{11, 13, 15, 27, 35, 47, 59, 71, 93, 113, 127};
+    foreach (counts[number])
+      send(make_scene(random, $sformatf("%0d points, dense", counts[number]), counts[number],
+                      random.between(30, 200), random.between(2, 4), random.between(8, 30), 10));
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=lookahead
+  // ---------------------------------------------------------------------------
+
+  // Small clusters between isolated points, so that look-ahead results are
+  // stored, replayed at a seed or a pop, and dropped, at every kind of
+  // minimum size.
+  task automatic test_lookahead();
+    int minimums [$];
+    minimums = '{0, 1, 2, 3, 6, 4095};
+    foreach (minimums[number])
+      send(make_fragments(random, $sformatf("fragments, min %0d", minimums[number]), 240,
+                          random.between(20, 90), minimums[number], 3));
+    send(make_lone_pair(random, "isolated points, a pair last", 300, 70, 2));
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1586,7 +1652,87 @@ module kdc_tb;
     expect_register(0, 90, "RADIUS across rst_n");
     send(make_ladder(random, "radius 90 after rst_n", 300, 85, 90, MIN_RESET));
     wait_idle();
+    write_handshake_resets();
+    writes_while_streaming();
     expect_register(4, cluster_history.size() > 0 ? cluster_history[$] : 0, "CLUSTERS");
+  endtask
+
+  // rst_n alone at points of a write's handshake, released a few cycles later,
+  // and a second write of the same register right behind the first. Chains
+  // at the spacing join at r and break at r - 1, and have 1 to 9 points.
+  task automatic write_handshake_resets();
+    kdc_tb_access first;
+    kdc_tb_access second;
+    longint       started;
+    int           latency;
+    int           spacing;
+    first = post(1, 1, 2);
+    wait_active(first);
+    started = cycle;
+    finish_access(first);
+    latency = int'(cycle - started);
+    for (int turn = 0; turn < 10; turn++) begin
+      int address;
+      int old_value;
+      int new_value;
+      spacing   = 60 + 4 * turn;
+      address   = turn % 3 == 2 ? 1 : 0;
+      if (address == 0) begin
+        old_value = turn % 2 == 0 ? spacing : spacing - 1;
+        new_value = turn % 2 == 0 ? spacing - 1 : spacing;
+        if (min_register != 2)
+          write_register(1, 2);
+      end
+      else begin
+        old_value = turn % 2 == 0 ? 2 : 5;
+        new_value = turn % 2 == 0 ? 5 : 2;
+        if (radius_register != spacing)
+          write_register(0, spacing);
+      end
+      first  = post(1, address, old_value);
+      second = post(1, address, new_value);
+      wait_active(first);
+      wait_cycles(latency * turn / 10);
+      if (first.done)
+        note("bench: write acknowledged before rst_n");
+      core_reset(2 + turn % 4, 0);
+      finish_access(first);
+      finish_access(second);
+      send(make_ladder(random, $sformatf("second write %0d", turn), 60, spacing,
+                       address == 0 ? new_value : spacing, address == 1 ? new_value : 2));
+      wait_idle();
+    end
+  endtask
+
+  // Four writes in a row while the previous sector's points stream, the first
+  // two with values that no sector uses.
+  task automatic writes_while_streaming();
+    kdc_tb_sector sectors [$];
+    gap_percent = 40;
+    gap_longest = 4;
+    for (int number = 0; number < 6; number++) begin
+      int spacing;
+      int radius;
+      int min_size;
+      spacing  = 50 + 7 * number;
+      radius   = number % 2 == 0 ? spacing : spacing - 1;
+      min_size = 2 + number % 3;
+      sectors.push_back(make_ladder(random, $sformatf("snapshot %0d", number), 100, spacing, radius,
+                                    min_size));
+    end
+    foreach (sectors[number]) begin
+      kdc_tb_access last;
+      while (!all_started() && !finished)
+        @(posedge clk);
+      void'(post(1, 0, 32'(sectors[number].radius + 1)));
+      void'(post(1, 1, 32'(sectors[number].min_size + 1)));
+      void'(post(1, 0, 32'(sectors[number].radius)));
+      last = post(1, 1, 32'(sectors[number].min_size));
+      finish_access(last);
+      send(sectors[number]);
+    end
+    wait_idle();
+    gap_percent = 0;
   endtask
 
   task automatic run_test();
@@ -1599,6 +1745,8 @@ module kdc_tb;
       "limits":    test_limits();
       "sizes":     test_sizes();
       "stress":    test_stress();
+      "leaves":    test_leaves();
+      "lookahead": test_lookahead();
       "registers": test_registers();
       default:     stop($sformatf("unknown test %s", test_name));
     endcase

@@ -554,4 +554,227 @@ package kdc_tb_pkg;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Sparse graphs for leaf, seed and look-ahead cases
+  // ---------------------------------------------------------------------------
+
+  // Step of length at most `unit` along an axis, a face diagonal or a space
+  // diagonal, each as long as that bound allows.
+  function automatic void step_vector(kdc_tb_random random, int unit, output int step [3]);
+    int kind;
+    int length;
+    kind = random.below(3);
+    for (int axis = 0; axis < 3; axis++)
+      step[axis] = 0;
+    if (kind == 0)
+      step[random.below(3)] = unit;
+    else if (kind == 1) begin
+      int skip;
+      length = 0;
+      while (2 * (length + 1) * (length + 1) <= unit * unit)
+        length++;
+      skip = random.below(3);
+      for (int axis = 0; axis < 3; axis++)
+        if (axis != skip)
+          step[axis] = length;
+    end
+    else begin
+      length = 0;
+      while (3 * (length + 1) * (length + 1) <= unit * unit)
+        length++;
+      for (int axis = 0; axis < 3; axis++)
+        step[axis] = length;
+    end
+    for (int axis = 0; axis < 3; axis++)
+      if (random.chance(50))
+        step[axis] = -step[axis];
+  endfunction
+
+  // Neighbours at `unit` of a candidate among the first `placed` points, at
+  // most `limit` of them counted.
+  function automatic int near_count(kdc_tb_sector sector, int placed, int x, int y, int z, int unit,
+                                    int limit, output int last);
+    int found;
+    found = 0;
+    last  = -1;
+    for (int position = 0; position < placed && found < limit; position++) begin
+      longint dx;
+      longint dy;
+      longint dz;
+      dx = sector.coordinate(position, 0) - x;
+      dy = sector.coordinate(position, 1) - y;
+      dz = sector.coordinate(position, 2) - z;
+      if (dx * dx + dy * dy + dz * dz <= longint'(unit) * unit) begin
+        found++;
+        last = position;
+      end
+    end
+    return found;
+  endfunction
+
+  // Strands of points one step apart that branch from single points, so that
+  // at radius `unit` most edges are bridges and most points cut vertices. A
+  // few knots add points within reach of two or more. The sector's radius may
+  // differ from `unit`.
+  function automatic kdc_tb_sector make_strands(kdc_tb_random random, string name, int count,
+                                                int unit, int radius, int min_size, int knot_percent);
+    kdc_tb_sector sector;
+    int           side;
+    int           step [3];
+    int           previous;
+    sector   = new(name, count, radius, min_size);
+    side     = unit * 3;
+    while (longint'(side) * side * side < longint'(count) * unit * unit * unit * 8)
+      side += unit;
+    previous = -1;
+    for (int position = 0; position < count; position++) begin
+      bit placed;
+      placed = 0;
+      for (int attempt = 0; attempt < 40 && !placed; attempt++) begin
+        int point [3];
+        int anchor;
+        int wanted;
+        int kind;
+        int last;
+        kind   = position == 0 ? 0 : random.below(100);
+        anchor = -1;
+        wanted = 0;
+        if (kind < 10)
+          anchor = -1;
+        else if (kind < 60) begin
+          anchor = previous;
+          wanted = 1;
+        end
+        else if (kind < 100 - knot_percent) begin
+          anchor = random.below(position);
+          wanted = 1;
+        end
+        else begin
+          anchor = random.below(position);
+          wanted = 2;
+        end
+        if (anchor < 0) begin
+          for (int axis = 0; axis < 3; axis++)
+            point[axis] = random.between(-side, side);
+        end
+        else begin
+          step_vector(random, unit, step);
+          for (int axis = 0; axis < 3; axis++)
+            point[axis] = sector.coordinate(anchor, axis) + step[axis];
+        end
+        if (wanted == 2) begin
+          if (near_count(sector, position, point[0], point[1], point[2], unit, 8, last) >= 2) begin
+            sector.place(position, point[0], point[1], point[2]);
+            placed = 1;
+          end
+        end
+        else if (near_count(sector, position, point[0], point[1], point[2], unit, 2, last) == wanted)
+          if (wanted == 0 || last == anchor) begin
+            sector.place(position, point[0], point[1], point[2]);
+            placed = 1;
+          end
+      end
+
+      // a lone point far out when the region is crowded
+      if (!placed) begin
+        int last;
+        for (int attempt = 0; attempt < 200 && !placed; attempt++) begin
+          int point [3];
+          for (int axis = 0; axis < 3; axis++)
+            point[axis] = random.between(-30000, 30000);
+          if (near_count(sector, position, point[0], point[1], point[2], unit + radius + 2, 1, last) == 0) begin
+            sector.place(position, point[0], point[1], point[2]);
+            placed = 1;
+          end
+        end
+      end
+      previous = position;
+    end
+    sector.shuffle(random);
+    sector.number(random);
+    sector.reference();
+    return sector;
+  endfunction
+
+  // Small clusters of 2 to 5 points, isolated points and a few large
+  // clusters, each in a cell of its own and interleaved in input order.
+  function automatic kdc_tb_sector make_fragments(kdc_tb_random random, string name, int count,
+                                                  int radius, int min_size, int large_count);
+    kdc_tb_sector sector;
+    int           position;
+    int           pitch;
+    int           cells;
+    int           item;
+    int           large_left;
+    int           large_size;
+    sector     = new(name, count, radius, min_size);
+    pitch      = 12 * radius + 40;
+    cells      = 1;
+    while (cells * cells * cells < count)
+      cells++;
+    if (pitch * cells > 62000)
+      pitch = 62000 / cells;
+    large_left = large_count;
+    large_size = count / 8;
+    position   = 0;
+    item       = 0;
+    while (position < count) begin
+      int centre [3];
+      int members;
+      int pick;
+      int lattice;
+      lattice = (item * 7919) % (cells * cells * cells);
+      for (int axis = 0; axis < 3; axis++)
+        centre[axis] = -31000 + pitch * (lattice / (axis == 0 ? 1 : axis == 1 ? cells : cells * cells)
+                                            % cells);
+      pick = random.below(100);
+      if (large_left > 0 && pick < 8) begin
+        members = large_size;
+        large_left--;
+      end
+      else if (pick < 55)
+        members = 1;
+      else
+        members = random.between(2, 5);
+      if (members > count - position)
+        members = count - position;
+
+      // a strand or a knot inside the cell
+      for (int member = 0; member < members; member++) begin
+        int step [3];
+        if (member == 0)
+          sector.place(position, centre[0], centre[1], centre[2]);
+        else begin
+          int anchor;
+          anchor = random.chance(60) ? position - 1 : position - 1 - random.below(member);
+          step_vector(random, radius, step);
+          if (members > 5)
+            for (int axis = 0; axis < 3; axis++)
+              step[axis] = step[axis] * random.between(2, 10) / 10;
+          sector.place(position, sector.coordinate(anchor, 0) + step[0],
+                       sector.coordinate(anchor, 1) + step[1], sector.coordinate(anchor, 2) + step[2]);
+        end
+        position++;
+      end
+      item++;
+    end
+    sector.number(random);
+    sector.reference();
+    return sector;
+  endfunction
+
+  // Isolated points and one pair, which comes last in input order and in the
+  // tree, at the far corner of every axis.
+  function automatic kdc_tb_sector make_lone_pair(kdc_tb_random random, string name, int count,
+                                                  int radius, int min_size);
+    kdc_tb_sector sector;
+    sector = new(name, count, radius, min_size);
+    place_isolated(sector, 0, count - 3, radius, -30000);
+    sector.place(count - 2, 31000, 31000, 31000);
+    sector.place(count - 1, 31000 + radius, 31000, 31000);
+    sector.number(random);
+    sector.reference();
+    return sector;
+  endfunction
+
 endpackage
