@@ -97,3 +97,62 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+          "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the writable registers are 12 bits wide, and the interface ignores the upper write data bits"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_core.config_valid", "u_cfg_core.link_ack", "u_reg_port.link_req"]
+reason = "levels of the four-phase configuration handshake and the core's configured flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage"]
+reason = "the core reset into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.stage"]
+reason = "the register port reset into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage[3]"]
+reason = "the synchronized core reset into the register side's core-in-reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_core.status_build", "u_cfg_core.status_clusters", "u_cfg_core.status_overflow", "u_cfg_core.status_sectors"]
+to     = ["u_reg_port.cfg_rdata"]
+reason = "status snapshot that the core holds while its acknowledge level is high; the register side loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.link_radius", "u_reg_port.link_min_size"]
+to     = ["u_cfg_core.radius", "u_cfg_core.min_size"]
+reason = "configuration that the register side holds while its request level is high; the core loads it only after the synchronized request"
+
+# Each reset clears its synchronizer at once, so the asserted reset reaches the
+# synchronous resets of its domain before the next clock edge. Release is
+# synchronous through the four stages, and a reset lasts at least two clocks.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous assertion of each reset through its synchronizer's clear; the release is synchronous"
