@@ -13,3 +13,9 @@ groute_4,2026-12-21,global route trial (4 lanes),01751d9,188701,32506,40141,65.0
 cts_4,2026-12-21,clock tree (4 lanes),01751d9,202683,32506,40783,66.0,+22.3,0,+15.0 (FF),,,cts_4.rst
 route_4,2026-12-21,global route after the tree (4 lanes),01751d9,202683,32506,40783,66.0,-363.6,-68858,-27.9 (SS),110586 tracks; 24.6% of die over capacity (peak 391%),,route_4.rst
 equiv_2,2026-12-21,"equivalence of the synthesized, placed and routed netlists: EQUIVALENT (37 to 46 s)",0298ccf,90747,20317,,,,,,,,equiv_2.rst
+synth_5,2026-12-21,synthesis (release_1 clean clone),80b3e40,82615,20317,25478,,-245 (estimate),,,,,release_1.rst
+place_5,2026-12-21,placement (release_1),80b3e40,90729,20317,28222,64.1,+69.4,0,,,,release_1.rst
+cts_5,2026-12-21,clock tree and repair (release_1),80b3e40,,20317,28614,65.0,+46.2,0,+15.0 (FF),,,release_1.rst
+groute_5,2026-12-21,global route and repair (release_1),80b3e40,,20317,28865,65.0,+30.4,0,+15.0 (FF),13005 tracks over the derated capacity; none over the real tracks,,release_1.rst
+route_5,2026-12-21,detailed route on extracted wires (release_1),80b3e40,,20317,28865,65.0,+29.0,0,+9.5 (FF),,0,release_1.rst
+final_5,2026-12-21,ECO round and fill (release_1),80b3e40,97309,20317,28907,66.0,+28.9,0,+14.3 (FF),,0,release_1.rst
