@@ -29,7 +29,13 @@ source flow/scan_stitch.tcl
 # scan_en is held by case analysis in functional mode, yet it drives every
 # scan flop, so its net is buffered too.
 estimate_parasitics -placement
-repair_design -case_ports
+
+# Sign-off wants a buffer between each switching port and the logic.
+buffer_ports -inputs -outputs
+
+# Sign-off extracts the wires afresh and sees slews up to about 15% above the
+# estimate, so a fifth of each slew and load limit is kept in hand.
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin(place)
 
 detailed_placement
