@@ -19,3 +19,8 @@ cts_5,2026-12-21,clock tree and repair (release_1),80b3e40,,20317,28614,65.0,+46
 groute_5,2026-12-21,global route and repair (release_1),80b3e40,,20317,28865,65.0,+30.4,0,+15.0 (FF),13005 tracks over the derated capacity; none over the real tracks,,release_1.rst
 route_5,2026-12-21,detailed route on extracted wires (release_1),80b3e40,,20317,28865,65.0,+29.0,0,+9.5 (FF),,0,release_1.rst
 final_5,2026-12-21,ECO round and fill (release_1),80b3e40,97309,20317,28907,66.0,+28.9,0,+14.3 (FF),,0,release_1.rst
+place_6,2026-12-21,placement with port buffers,8964bb9,,20317,28256,64.1,+66.7,0,,,,release_1.rst
+cts_6,2026-12-21,clock tree and repair,8964bb9,,20317,28657,65.0,+45.2,0,+15.0 (FF),,,release_1.rst
+groute_6,2026-12-21,global route and repair,8964bb9,,20317,28900,65.0,-21.4,-89,+13.6 (FF),none over the real tracks,,release_1.rst
+route_6,2026-12-21,detailed route on extracted wires,8964bb9,,20317,28900,65.0,+14.4,0,+7.7 (FF),,0,release_1.rst
+final_6,2026-12-21,ECO round and fill,8964bb9,,20317,28964,66.0,+14.3,0,+15.1 (FF),,0,release_1.rst

@@ -42,16 +42,16 @@ listed in runs/runs.csv, with a record for each deciding run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup at SS | no worse than -47 ps | +69.4 ps | place_5, 80b3e40 |
-| Routed setup at SS, extracted wires | 0.937 ns, WNS >= 0 | +28.9 ps | final_5, 80b3e40 |
-| Routed hold at FF, extracted wires | WNS >= 0 | +14.3 ps | final_5, 80b3e40 |
-| Router violations, unrouted nets | 0 | 0, 0 | route_5, 80b3e40 |
+| Placed setup at SS | no worse than -47 ps | +66.7 ps | place_6, 8964bb9 |
+| Routed setup at SS, extracted wires | 0.937 ns, WNS >= 0 | +14.3 ps (flow), sign-off slack passed on release_1 | final_6, 8964bb9; release_1, 80b3e40 |
+| Routed hold at FF, extracted wires | WNS >= 0 | +15.1 ps (flow) | final_6, 8964bb9 |
+| Router violations, unrouted nets | 0 | 0, 0 | route_6, 8964bb9 |
 | Equivalence with the RTL | proved | synthesized, placed and routed netlists equivalent | equiv_2, 0298ccf |
 | Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | bench_1, 3470faa |
 | Build of 2,048 points | hidden under clustering | 20,116 cycles | bench_1, 3470faa |
 | Size | about 80,000 instances | 90,729 placed standard cells at 4 lanes | place_5, 80b3e40 |
 | SLVT share | at most 35% of instances | 7.1% | measure_1 |
-| Starting utilization | 62% | 62% at the floorplan, 66% final | place_5, final_5 |
+| Starting utilization | 62% | 62% at the floorplan, 66% final | place_6, final_6, 8964bb9 |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 13 of 20 | bench_1, 3470faa |
 | Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 22.9%, 75.7% | measure_1 |
 | Sign-off in both modes at SS and FF | SIGNOFF PASS | see runs/release_1.rst | release_1, 80b3e40 |
