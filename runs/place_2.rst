@@ -1,6 +1,6 @@
-================================================
+==================================================
 Run place_2: unit fences for the builder and lanes
-================================================
+==================================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run release_1: clean clone to GDS and whole sign-off
-==================================================
+====================================================
 
 1 Inputs
 ========
@@ -19,16 +19,16 @@ The figures of each stage at SS and FF are listed below. Slack is in ps,
 on estimated wires up to global route and on extracted wires from detailed
 route on.
 
-=========== ========= =========== =========== ============ ==================================
-Stage       Cells     Setup SS    Hold SS     Hold FF      Note
-=========== ========= =========== =========== ============ ==================================
-synthesis   82,615    -245        ..          ..           estimate before any repair
-placement   90,729    +69.4       ..          ..           64.1% utilization
-clock tree  ..        +46.2       +30.3       +15.0        skew 58 ps over 20,220 flops at SS
-global route ..       +30.4       +32.7       +15.0        2.9% of the die above 100% once
-detailed    ..        +29.0       +28.9       +9.5         0 router violations, 0 unrouted nets
-final       97,309    +28.9       +33.4       +14.3        ECO round found nothing to repair
-=========== ========= =========== =========== ============ ==================================
+============== ====== ======== ======= ======= ====================================
+Stage          Cells  Setup SS Hold SS Hold FF Note
+============== ====== ======== ======= ======= ====================================
+synthesis      82,615 -245     ..      ..      estimate before any repair
+placement      90,729 +69.4    ..      ..      64.1% utilization
+clock tree     ..     +46.2    +30.3   +15.0   skew 58 ps over 20,220 flops at SS
+global route   ..     +30.4    +32.7   +15.0   2.9% of the die above 100% once
+detailed route ..     +29.0    +28.9   +9.5    0 router violations, 0 unrouted nets
+final          97,309 +28.9    +33.4   +14.3   ECO round found nothing to repair
+============== ====== ======== ======= ======= ====================================
 
 The global route ended with 13,005 tracks over the derated capacity (25% of
 each layer held back) and none over the real tracks, and the detailed route
@@ -75,8 +75,22 @@ and status words as qualified, the reset synchronizers, and the asynchronous
 assertion of each reset as other). A run of ``--only crossings,structure``
 on the same layout then passed both checks. The placement stage now puts a
 buffer on every switching port and keeps a fifth of each slew and load limit
-in hand; section 5 gives the run that checked it. The slew misses on hold
-buffers stand in signoff/pending.
+in hand. Run ``signoff run signoff/kdc.toml --only slack,electrical`` on
+the layout of commit 8964bb9 (the main build, not a clean clone) then gave
+these results:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 633 s
+           fail slew/func/SS: 21 pins over; worst u_expander.u_point_xbar.u_xbar._6643_/B1 0.3762 ns (at most 0.32)
+           fail slew/shift/SS: 21 pins over
+   PASS  slack        42 of 42 items passed, 638 s
+   figures: period_ns=0.937 setup_slack_ns=0.028398 hold_slack_ns=0.011767
+
+Every port now has its buffer, and slack passes with 28.4 ps of setup and
+11.8 ps of hold. The slew misses moved from hold buffers to the point
+crossbar and stand in signoff/pending. The routed stages repair slew only on
+estimated wires, and the ECO round repairs setup and hold alone.
 
 5 Not checked
 =============
