@@ -24,3 +24,4 @@ cts_6,2026-12-21,clock tree and repair,8964bb9,,20317,28657,65.0,+45.2,0,+15.0 (
 groute_6,2026-12-21,global route and repair,8964bb9,,20317,28900,65.0,-21.4,-89,+13.6 (FF),none over the real tracks,,release_1.rst
 route_6,2026-12-21,detailed route on extracted wires,8964bb9,,20317,28900,65.0,+14.4,0,+7.7 (FF),,0,release_1.rst
 final_6,2026-12-21,ECO round and fill,8964bb9,,20317,28964,66.0,+14.3,0,+15.1 (FF),,0,release_1.rst
+check_6,2026-12-21,"sign-off --only slack,electrical on final_6 (slack pass; 21 slew misses at SS)",8964bb9,,20317,28964,66.0,+28.4,0,+11.8,,0,release_1.rst

@@ -34,6 +34,13 @@ main ones are these:
 - Mutants. The bench catches fewer mutants than the bars ask for.
 - Wire delay correlation. The pre-route estimate is one mean RC over M2 to M5
   and misses the extracted delays by more than the 10% and 25% targets.
+- Sign-off. The whole run release_1 passed lock, design, bench, placement,
+  size, grid, LVS, equivalence, parasitics, slack and corners, and failed
+  structure, crossings and electrical, which were mended since except for 21
+  pins over the slew limit at SS. Its other checks (DRC, power, IR drop,
+  gate-level simulation, coverage, clocks, constraints) had not ended when
+  these results were taken, so they have no verdict here, and the own
+  measurement of SRAM power has no power table yet.
 
 ## Targets and results
 
@@ -43,8 +50,9 @@ listed in runs/runs.csv, with a record for each deciding run.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup at SS | no worse than -47 ps | +66.7 ps | place_6, 8964bb9 |
-| Routed setup at SS, extracted wires | 0.937 ns, WNS >= 0 | +14.3 ps (flow), sign-off slack passed on release_1 | final_6, 8964bb9; release_1, 80b3e40 |
-| Routed hold at FF, extracted wires | WNS >= 0 | +15.1 ps (flow) | final_6, 8964bb9 |
+| Setup at SS, sign-off extraction, both modes | 0.937 ns, WNS >= 0 | +28.4 ps (flow: +14.3 ps) | check_6, final_6, 8964bb9 |
+| Hold, sign-off extraction, SS, TT and FF | WNS >= 0 | +11.8 ps (flow at FF: +15.1 ps) | check_6, final_6, 8964bb9 |
+| Slew at SS | at most 320 ps | 21 pins over, worst 376 ps | check_6, 8964bb9 |
 | Router violations, unrouted nets | 0 | 0, 0 | route_6, 8964bb9 |
 | Equivalence with the RTL | proved | synthesized, placed and routed netlists equivalent | equiv_2, 0298ccf |
 | Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | bench_1, 3470faa |
@@ -54,7 +62,7 @@ listed in runs/runs.csv, with a record for each deciding run.
 | Starting utilization | 62% | 62% at the floorplan, 66% final | place_6, final_6, 8964bb9 |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 13 of 20 | bench_1, 3470faa |
 | Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 22.9%, 75.7% | measure_1 |
-| Sign-off in both modes at SS and FF | SIGNOFF PASS | see runs/release_1.rst | release_1, 80b3e40 |
+| Sign-off in both modes at SS and FF | SIGNOFF PASS | not passed; checks and misses in runs/release_1.rst | release_1, 80b3e40 |
 
 ## Using the repository
 
