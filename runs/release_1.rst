@@ -75,7 +75,7 @@ and status words as qualified, the reset synchronizers, and the asynchronous
 assertion of each reset as other). A run of ``--only crossings,structure``
 on the same layout then passed both checks. The placement stage now puts a
 buffer on every switching port and keeps a fifth of each slew and load limit
-in hand. Run ``signoff run signoff/kdc.toml --only slack,electrical`` on
+in hand. Run check_6, ``signoff run signoff/kdc.toml --only slack,electrical`` on
 the layout of commit 8964bb9 (the main build, not a clean clone) then gave
 these results:
 
