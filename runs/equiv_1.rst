@@ -6,7 +6,7 @@ Run equiv_1: synthesized netlist against the RTL
 ========
 
 ``make equiv`` checked the eight-lane netlist of place_1's RTL against a
-reference that ``gatesyn ref`` wrote from the same files, with the
+reference that the synthesis tool wrote from the same files, with the
 synthesis stages as hints, in mode ``replace`` with both clocks and
 ``scan_en`` held at 0. The netlist had 201,130 cells.
 
@@ -33,7 +33,7 @@ incomplete witness. The last one named as suspects the register port's
 and a NAND2 of the builder.
 
 The reference holds x where the RTL reads past the end of an array
-(``gatesyn ref`` warns SV-276 in ``kdc_build_partition.sv`` lines 171 and
+(the synthesis tool warns of reads past an array end in ``kdc_build_partition.sv`` lines 171 and
 477, ``kdc_build_regs.sv`` line 308, ``kdc_lane_walk.sv`` line 230 and
 ``kdc_lane_buffer.sv`` lines 81 and 116 to 118). Taking x as dont_care did
 not remove the difference.
