@@ -35,7 +35,7 @@ measure_cells:
 
 measure_sram_power:
 	@mkdir -p $(MEASURE_OUT)
-	python3 flow/measure_sram_power.py --power $(POWER_TABLE) --def $(MEASURE_DEF) \
+	python3 flow/measure_sram_power.py --power $(POWER_TABLE) --def $(MEASURE_DEF) --config signoff/kdc.toml \
 	  > $(MEASURE_OUT)/sram_power.txt; status=$$?; cat $(MEASURE_OUT)/sram_power.txt; exit $$status
 
 measure_wire_rc: export MEASURE_DB = $(MEASURED_DB)

@@ -97,7 +97,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="instance power table of the sign-off run")
     parser.add_argument("--def", dest="def_file", help="layout, to name every macro and its master")
+    parser.add_argument("--config", help="sign-off configuration whose [power] macro_mw the analysis adds")
     options = parser.parse_args()
+
+    # The drop analysis adds [power] macro_mw to each macro's Liberty power,
+    # and the power table holds the Liberty power alone.
+    added = {}
+    if options.config:
+        import tomllib
+        with open(options.config, "rb") as handle:
+            added = tomllib.load(handle).get("power", {}).get("macro_mw", {})
 
     try:
         found = read_power(options.power, options.def_file)
@@ -108,6 +117,7 @@ def main():
 
     below = []
     print(f"{'instance':<48} {'macro':<18} {'mW':>7} {'stated':>7}")
+    found = {name: (kind, power + float(added.get(kind, 0.0))) for name, (kind, power) in found.items()}
     for name, (kind, power) in sorted(found.items()):
         short = power < STATED_MW[kind]
         if short:

@@ -92,7 +92,31 @@ Every port now has its buffer, and slack passes with 28.4 ps of setup and
 crossbar and stand in signoff/pending. The routed stages repair slew only on
 estimated wires, and the ECO round repairs setup and hold alone.
 
-5 Not checked
+5 Power and drop
+================
+
+The drop analysis of release_1 had written its logs when this record was
+taken, with the verdict of the check still to come. The power table holds
+40.9 mW of Liberty power, to which the analysis adds the stated power of
+each macro (38.2 mW), so 79.1 mW in all at the typical corner (0.7 V). The
+logs give the figures below.
+
+====== =================== =================== ========
+Rail   Worst drop          Average drop        Limit
+====== =================== =================== ========
+VDD    17.4 mV, 2.49%      9.7 mV              3%
+VSS    28.6 mV, 4.08%      20.3 mV             3%
+====== =================== =================== ========
+
+The VSS rail misses its limit, and drops twice as much on average as VDD
+with the same straps and feed points at the bump pitch, so a fault of the
+VSS grid is the first suspect; it stands in signoff/pending. The own check
+of SRAM power (``make measure_sram_power``) passes on this table with the
+added power (every macro at or above its stated figure, 46.1 mW for the 18
+macros) and fails without it (all 18 below), which shows it reading the
+table.
+
+6 Not checked
 =============
 
 The state of the checks that had not ended is given in section 3. The
