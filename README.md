@@ -37,10 +37,10 @@ main ones are these:
 - Sign-off. The whole run release_1 passed lock, design, bench, placement,
   size, grid, LVS, equivalence, parasitics, slack and corners, and failed
   structure, crossings and electrical, which were mended since except for 21
-  pins over the slew limit at SS. Its other checks (DRC, power, IR drop,
-  gate-level simulation, coverage, clocks, constraints) had not ended when
-  these results were taken, so they have no verdict here, and the own
-  measurement of SRAM power has no power table yet.
+  pins over the slew limit at SS. Its drop logs show VSS at 4.08% against
+  3%. Its other checks (DRC, power, the drop verdict, gate-level simulation,
+  coverage, clocks, constraints) had not ended when these results were
+  taken, so they have no verdict here.
 
 ## Targets and results
 
@@ -58,6 +58,8 @@ listed in runs/runs.csv, with a record for each deciding run.
 | Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | bench_1, 3470faa |
 | Build of 2,048 points | hidden under clustering | 20,116 cycles | bench_1, 3470faa |
 | Size | about 80,000 instances | 90,729 placed standard cells at 4 lanes | place_5, 80b3e40 |
+| Static IR drop | at most 3% per rail | VDD 2.49%, VSS 4.08% | release_1, 80b3e40 |
+| SRAM power in the drop analysis | at least the stated figure per macro | every macro at or above it | release_1, 80b3e40 |
 | SLVT share | at most 35% of instances | 7.1% | measure_1 |
 | Starting utilization | 62% | 62% at the floorplan, 66% final | place_6, final_6, 8964bb9 |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 13 of 20 | bench_1, 3470faa |
