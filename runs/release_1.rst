@@ -59,6 +59,11 @@ electrical       fail: 17 pins over the slew limit at SS (worst 364 ps against 3
 parasitics       pass
 slack            pass, 42 items: setup, hold and the rest in both modes at SS, TT and FF
 corners          pass
+exceptions       pass
+constrained      pass
+sdc              pass
+coverage         pass
+clocks           fail: one flop's clock pin slew 107.8 ps at TT (limit 60), 1 of 20,317 pins
 antenna          not applicable, the kit has no antenna rules
 frozen, rebuilt  not applicable
 ================ ====================================================================

@@ -38,9 +38,10 @@ main ones are these:
   size, grid, LVS, equivalence, parasitics, slack and corners, and failed
   structure, crossings and electrical, which were mended since except for 21
   pins over the slew limit at SS. Its drop logs show VSS at 4.08% against
-  3%. Its other checks (DRC, power, the drop verdict, gate-level simulation,
-  coverage, clocks, constraints) had not ended when these results were
-  taken, so they have no verdict here.
+  3%. Constraints, exceptions and coverage passed, and clocks failed on one
+  flop whose clock pin slew is 107.8 ps against 60 ps at TT. Its other checks
+  (DRC, power, the drop verdict, gate-level simulation, mutants, goals) had
+  not ended when these results were taken, so they have no verdict here.
 
 ## Targets and results
 
