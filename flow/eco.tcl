@@ -28,6 +28,10 @@ proc setting {name default} {
 set setup_target [setting ECO_SETUP_MARGIN $setup_margin(route)]
 set hold_target  [setting ECO_HOLD_MARGIN 10]
 
+# Share of each slew and load limit kept in hand, in %. Sign-off extracts
+# afresh and has read slews up to 10% above this round's extraction.
+set electrical_margin [setting ECO_ELECTRICAL_MARGIN 15]
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
@@ -43,19 +47,22 @@ if {[setting ECO_SPEF_SLOW ""] ne ""} {
   read_spef  $stage_dir/route.spef
 }
 
+# Slew, load and fanout limits broken on the extracted wires
+proc electrical_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  regexp -all {\(VIOLATED\)} $text
+}
+
 set before [stage_report $stage_dir before $corners]
+set electrical_before [electrical_violations]
 set setup_worst [dict get $before setup_wns_slow]
 set hold_worst  [expr {min([dict get $before hold_wns_slow], [dict get $before hold_wns_fast])}]
 set repair_setup [expr {$setup_worst < $setup_target}]
 set repair_hold  [expr {$hold_worst < $hold_target}]
+puts "eco: $electrical_before slew, load and fanout violations on extracted wires"
 
-if {!$repair_setup && !$repair_hold} {
-  puts "eco: setup $setup_worst ps and hold $hold_worst ps meet their targets; nothing to repair"
-  write_db  $stage_dir/kdc.odb
-  write_def $stage_dir/kdc.def
-  file copy -force $stage_dir/before_figures.txt $stage_dir/eco_figures.txt
-  exit
-}
+# Slews just under the limit here can be over it in sign-off's extraction,
+# so the slew repair runs in every round, whatever the slack.
 
 # -----------------------------------------------------------------------------
 # Snapshot
@@ -95,7 +102,9 @@ remove_fillers
 global_route -start_incremental
 
 # Cells stay where they stand; new and resized ones are legalized around
-# them.
+# them. The slew repair estimates the wires it changes, and keeps the
+# extracted ones elsewhere.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_target -skip_cell_moves
 }
@@ -184,4 +193,6 @@ set handle [open $stage_dir/eco_figures.txt a]
 puts $handle "router_violations $drc_count"
 puts $handle "changed_cells [dict size $changed_cells]"
 puts $handle "changed_nets $changed_nets"
+puts $handle "electrical_before $electrical_before"
+puts $handle "electrical_after [electrical_violations]"
 close $handle
