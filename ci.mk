@@ -4,7 +4,7 @@
 
 CI_DIR          = build/ci
 SIGNOFF_CONFIG  = signoff/kdc.toml
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 PLACED_DEF      = $(PLACED:.odb=.def)
 
 # Each step runs on, so that one failure does not hide the others. A step
