@@ -112,15 +112,17 @@ FORCE:
 # The whole sign-off on the block rebuilt to GDS, then the project's own
 # checks of what the sign-off command does not measure. Every step runs, and
 # the target fails when one of them did.
-SIGNOFF_OUT = build/signoff/kdc
-OWN_CHECKS  = check_floorplan measure scan_shift xcheck
+SIGNOFF_OUT   = build/signoff/kdc
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    = check_floorplan measure scan_shift xcheck
 
 .PHONY: signoff
 signoff: gds readme_pictures
 	python3 flow/power_sources.py --def $(FINAL_DB:.odb=.def) --out $(BUILD)/kdc_power.toml
 	cmp $(BUILD)/kdc_power.toml signoff/kdc_power.toml
 	status=0; \
-	signoff run signoff/kdc.toml --out $(SIGNOFF_OUT) -j 4 || status=1; \
+	signoff run signoff/kdc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
