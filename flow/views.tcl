@@ -1,0 +1,95 @@
+# -----------------------------------------------------------------------------
+# views.tcl  abstract, timing model and parasitics of one corner
+# -----------------------------------------------------------------------------
+
+set build_dir $::env(FLOW_BUILD)
+source $build_dir/setup_generated.tcl
+
+set corner    $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+set work_dir  $views_dir/$corner
+file mkdir $work_dir
+
+# -----------------------------------------------------------------------------
+# Libraries of the corner
+# -----------------------------------------------------------------------------
+
+# One corner a session: with two loaded, the fast model takes the slow
+# corner's clock-to-output.
+set corner_libs [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+foreach library [concat $corner_libs $macro_libs] {
+  read_liberty $library
+}
+
+read_db $build_dir/final/kdc.odb
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+
+# The abstract is the same at every corner. The slow session writes it,
+# before extraction changes the database.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/kdc.lef
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# The functional constraints without their driving cells, so that no arc of
+# the model holds the delay of a driver that the top replaces. A driving cell
+# cannot be undone by set_drive once read, so the lines are left out of a
+# copy of the SDC.
+set handle [open constraints/kdc_func.sdc]
+set sdc_lines [split [read $handle] "\n"]
+close $handle
+set handle [open $work_dir/kdc_func_views.sdc w]
+foreach line $sdc_lines {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $handle $line
+  }
+}
+close $handle
+
+set ::clock_tree_built 1
+read_sdc $work_dir/kdc_func_views.sdc
+set_propagated_clock [all_clocks]
+set_drive 0 [all_inputs]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# The technology LEF gives the vias no resistance, and extraction would then
+# guess it from their size, about a quarter more wire resistance than the
+# kit's figures give. The kit's figures, from its RC script, go on the cut
+# layers first.
+set tech [ord::get_db_tech]
+set handle [open $kit_dir/setRC.tcl]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohm]} {
+    [$tech findLayer $via] setResistance [expr {$kilohm * 1000.0}]
+  }
+}
+close $handle
+
+# The kit has one set of extraction rules, so every corner extracts the same
+# wires. The typical corner hands them to the timer without a file.
+if {$corner eq "typical"} {
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+} else {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $views_dir/kdc_$corner.spef
+  read_spef  $views_dir/kdc_$corner.spef
+}
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "views: $corner mean clk arrival at the registers [format %.1f [mean_clock_arrival clk]] ps"
+
+write_timing_model -library_name kdc_$corner -cell_name kdc $views_dir/kdc_$corner.lib
