@@ -97,6 +97,7 @@ Other targets:
 | `make unit`, `make xcheck`, `make reset_random` | unit tests, four-state reset check, runs from random start states |
 | `make equiv`, `make equiv_route` | equivalence of the placed or routed netlist with the RTL |
 | `make check_floorplan`, `make measure`, `make scan_shift` | floorplan, utilization, SLVT, SRAM power, correlation and scan checks |
+| `make views`, `make check_views` | the hand-off views of the final layout (abstract, timing models, parasitics, netlist, constraints) and their check against its DEF |
 
 `build/` holds every built file and is never committed. Make it a link to a
 folder outside the checkout if the disk of the checkout is small.
