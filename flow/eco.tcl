@@ -47,9 +47,13 @@ if {[setting ECO_SPEF_SLOW ""] ne ""} {
   read_spef  $stage_dir/route.spef
 }
 
-# Slew, load and fanout limits broken on the extracted wires
+# Slew, load and fanout limits broken on the extracted wires. The mode holds
+# scan_en and test_mode constant, which leaves their nets without a slew, but
+# sign-off judges the slew on them too, so they are freed for the count.
 proc electrical_violations {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   regexp -all {\(VIOLATED\)} $text
 }
 
@@ -103,8 +107,11 @@ global_route -start_incremental
 
 # Cells stay where they stand; new and resized ones are legalized around
 # them. The slew repair estimates the wires it changes, and keeps the
-# extracted ones elsewhere.
+# extracted ones elsewhere. It sees the scan enable tree only with the
+# mode's constants taken off.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_target -skip_cell_moves
 }

@@ -27,7 +27,8 @@ source flow/scan_stitch.tcl
 # -----------------------------------------------------------------------------
 
 # scan_en is held by case analysis in functional mode, yet it drives every
-# scan flop, so its net is buffered too.
+# scan flop, so its net is buffered too, with the mode's constants taken off
+# for the repair.
 estimate_parasitics -placement
 
 # Sign-off wants a buffer between each switching port and the logic.
@@ -35,7 +36,9 @@ buffer_ports -inputs -outputs
 
 # Sign-off extracts the wires afresh and sees slews up to about 15% above the
 # estimate, so a fifth of each slew and load limit is kept in hand.
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin(place)
 
 detailed_placement
