@@ -42,10 +42,14 @@ if {[setting ECO_SPEF_SLOW ""] ne ""} {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
+  use_extraction_resistance
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $stage_dir/route.spef
   read_spef  $stage_dir/route.spef
 }
+
+# Repaired nets are estimated again
+use_estimate_resistance
 
 # Slew, load and fanout limits broken on the extracted wires. The mode holds
 # scan_en and test_mode constant, which leaves their nets without a slew, but
@@ -190,6 +194,7 @@ write_def $stage_dir/kdc.def
 # Reports on extracted wires
 # -----------------------------------------------------------------------------
 
+use_extraction_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/kdc.spef
 read_spef  $stage_dir/kdc.spef

@@ -46,6 +46,7 @@ write_verilog $stage_dir/kdc.v
 # Extracted timing
 # -----------------------------------------------------------------------------
 
+use_extraction_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/kdc.spef
 read_spef  $stage_dir/kdc.spef

@@ -95,6 +95,7 @@ proc all_wire_delays {measured} {
 estimate_parasitics -placement
 set estimated [all_wire_delays $measured]
 
+use_extraction_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_dir/extracted.spef
 read_spef  $out_dir/extracted.spef

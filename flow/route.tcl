@@ -160,6 +160,7 @@ write_def $stage_dir/kdc.def
 # Reports on extracted wires
 # -----------------------------------------------------------------------------
 
+use_extraction_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/kdc.spef
 read_spef  $stage_dir/kdc.spef
