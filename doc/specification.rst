@@ -670,9 +670,11 @@ any cell or macro pin. The block is flat, so the whole budget is its own. The
 grid is to be fed only at the SoC's bumps, which have a pitch of 50 um for
 each rail and are 16 um wide on M9. The two rails alternate, so VDD bumps are
 centred at x = 25 + 50i um and VSS bumps at x = 50 + 50i um along the whole
-core, in rows at y = 25 and 75 um from the core's south-west corner. The IR
-analysis connects the supply at these feed points alone and at no strap end.
-It has not yet been run, so the feed points are planned.
+core, in rows at y = 25 and 75 um from the core's south-west corner. A
+bump's pad joins each M9 strap of its rail that it covers, over the pad's
+whole height, so the IR analysis feeds each such strap at points 1 um apart
+under the pad, and at no strap end. The feed points are written from the
+final layout by ``flow/power_sources.py``.
 
 The SRAMs alone draw 38.2 mW at four lanes (section 3), 61 mA per rail. A
 flank's four point banks draw 12 mW, or 19 mA, from about four feed points of
