@@ -115,7 +115,7 @@ FORCE:
 SIGNOFF_OUT   = build/signoff/kdc
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = check_floorplan measure scan_shift xcheck
+OWN_CHECKS    = check_floorplan measure scan_shift xcheck views check_views
 
 .PHONY: signoff
 signoff: gds readme_pictures
