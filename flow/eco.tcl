@@ -99,93 +99,196 @@ proc net_pins {block} {
   return $pins
 }
 
-set states_before [cell_states $block]
-set pins_before   [net_pins $block]
-
 # -----------------------------------------------------------------------------
-# Repair
+# Detours
 # -----------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
+# The slew repair prices a wire by its Steiner tree. Where the router had to
+# go round the centre column, the wire can be several times longer, and a
+# net still over its slew limit after a round gets a buffer on its detour:
+# at the net's route guide farthest from every pin.
+set detour_buffer    BUFx4f_ASAP7_75t_L
+set detour_min_reach 20.0
 
-# Cells stay where they stand; new and resized ones are legalized around
-# them. The slew repair estimates the wires it changes, and keeps the
-# extracted ones elsewhere. It sees the scan enable tree only with the
-# mode's constants taken off.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_target -skip_cell_moves
-}
-if {$repair_hold} {
-  repair_timing -hold -hold_margin $hold_target -skip_cell_moves
+proc slew_violators {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $states_before $name] && [dict get $states_before $name] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc buffer_detours {} {
+  global block detour_buffer detour_min_reach
+  set units [$block getDbUnitsPerMicron]
+  set done {}
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $done $net_name]} {
+      continue
+    }
+    dict set done $net_name 1
+    set net [$block findNet $net_name]
+    set ends {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set best_reach 0.0
+    set best {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set reach ""
+      foreach end $ends {
+        lassign $end end_x end_y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        set reach [expr {$reach eq "" ? $distance : min($reach, $distance)}]
+      }
+      if {$reach ne "" && $reach > $best_reach} {
+        set best_reach $reach
+        set best [list [expr {$x / $units}] [expr {$y / $units}]]
+      }
+    }
+    if {$best_reach / $units < $detour_min_reach} {
+      puts "eco: $net_name has no detour over $detour_min_reach um; left to the slew repair"
+      continue
+    }
+    insert_buffer -buffer_cell $detour_buffer -net $net_name -location $best -buffer_name detour
+    puts "eco: buffer on the detour of $net_name at $best"
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # -----------------------------------------------------------------------------
-# Wires of the changed nets
+# Rounds
 # -----------------------------------------------------------------------------
 
-# A net is changed when its pins differ or one of its cells was resized or
-# moved; its wire goes, and the router draws it anew.
-set states_after [cell_states $block]
-set changed_cells {}
-dict for {name state} $states_after {
-  if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
-    dict set changed_cells $name 1
+# A round repairs on the extracted wires, legalizes the new and resized
+# cells around the others, routes the changed nets anew and extracts again.
+# A net that the router draws longer than its estimate can still break a
+# limit after a round, so rounds go on while one does, up to a bound.
+proc repair_round {round repair_setup repair_hold} {
+  global block stage_dir electrical_margin setup_target hold_target extraction_rules
+
+  set states_before [cell_states $block]
+  set pins_before   [net_pins $block]
+
+  remove_fillers
+  global_route -start_incremental
+  if {$round > 1} {
+    buffer_detours
   }
+
+  # The slew repair estimates the wires it changes, and keeps the extracted
+  # ones elsewhere. It sees the scan enable tree only with the mode's
+  # constants taken off.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_target -skip_cell_moves
+  }
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_target -skip_cell_moves
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $states_before $name] && [dict get $states_before $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A net is changed when its pins differ or one of its cells was resized or
+  # moved; its wire goes, and the router draws it anew.
+  set states_after [cell_states $block]
+  set changed_cells {}
+  dict for {name state} $states_after {
+    if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+      dict set changed_cells $name 1
+    }
+  }
+  set changed_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      incr changed_nets
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: round $round, [dict size $changed_cells] cells and $changed_nets nets changed"
+
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_$round.rpt
+  detailed_route \
+    -output_drc           $stage_dir/drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -verbose              1
+
+  set handle [open $stage_dir/drc.rpt]
+  set drc_count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  puts "eco: round $round, $drc_count router violations"
+
+  use_extraction_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $stage_dir/kdc.spef
+  read_spef  $stage_dir/kdc.spef
+  use_estimate_resistance
+
+  list [dict size $changed_cells] $changed_nets $drc_count
 }
+
+set max_rounds [setting ECO_ROUNDS 3]
+set electrical_after $electrical_before
+set changed_cells 0
 set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    incr changed_nets
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  lassign [repair_round $round $repair_setup $repair_hold] cells nets drc_count
+  incr changed_cells $cells
+  incr changed_nets $nets
+  set figures [stage_report $stage_dir round_$round $corners]
+  set electrical_after [electrical_violations]
+  puts "eco: round $round, $electrical_after slew, load and fanout violations"
+  set repair_setup [expr {[dict get $figures setup_wns_slow] < 0}]
+  set repair_hold  [expr {min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) < 0}]
+  if {$drc_count > 0 || ($electrical_after == 0 && !$repair_setup && !$repair_hold)} {
+    break
   }
 }
-puts "eco: [dict size $changed_cells] cells and $changed_nets nets changed"
-
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-detailed_route \
-  -output_drc           $stage_dir/drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
-  -verbose              1
-
-set handle [open $stage_dir/drc.rpt]
-set drc_count [regexp -all {violation type:} [read $handle]]
-close $handle
-puts "eco: $drc_count router violations"
+set rounds [expr {min($round, $max_rounds)}]
 
 write_db  $stage_dir/kdc.odb
 write_def $stage_dir/kdc.def
@@ -194,17 +297,13 @@ write_def $stage_dir/kdc.def
 # Reports on extracted wires
 # -----------------------------------------------------------------------------
 
-use_extraction_resistance
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/kdc.spef
-read_spef  $stage_dir/kdc.spef
-
 stage_report $stage_dir eco $corners
 clock_report::run $stage_dir/clock.txt $corners
 set handle [open $stage_dir/eco_figures.txt a]
 puts $handle "router_violations $drc_count"
-puts $handle "changed_cells [dict size $changed_cells]"
+puts $handle "changed_cells $changed_cells"
 puts $handle "changed_nets $changed_nets"
+puts $handle "rounds $rounds"
 puts $handle "electrical_before $electrical_before"
-puts $handle "electrical_after [electrical_violations]"
+puts $handle "electrical_after $electrical_after"
 close $handle
