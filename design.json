@@ -64,7 +64,8 @@
       "+test=stress",
       "+test=registers",
     "+test=leaves",
-    "+test=lookahead"
+    "+test=lookahead",
+    "+test=small"
     ]
   },
   "spec": "doc/specification.rst",

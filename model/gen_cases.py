@@ -311,6 +311,136 @@ def random_case(rng):
 
 
 # ------------------------------------------------------------------------------
+# Series of small and odd sizes
+# ------------------------------------------------------------------------------
+
+SERIES_SIZES   = list(range(1, 141)) + [141, 192, 255, 256, 257, 383, 385, 511, 513, 700]
+SERIES_RADII   = [0, 4095, 1, 2, 7, 24, 50, 50, 63, 100, 128, 255, 600, 1500]
+SERIES_MINIMUM = [1, 2, 3, 0, 3, 4, 2, 6, 3, 1]
+
+
+def exact_steps(radius, limit=24):
+    """Integer vectors of length exactly `radius`, axis ones first."""
+    steps = [(radius, 0, 0), (0, radius, 0), (0, 0, radius)]
+    for a in range(0, radius):
+        rest = radius * radius - a * a
+        b = max(a, 1)
+        while b * b <= rest // 2 and len(steps) < limit:
+            c = math.isqrt(rest - b * b)
+            if c * c == rest - b * b and c >= b:
+                steps.append((a, b, c))
+                steps.append((c, a, b))
+            b += 1
+        if len(steps) >= limit:
+            break
+    return steps
+
+
+def signed(rng, step):
+    order = list(step)
+    rng.shuffle(order)
+    return tuple(value if rng.random() < 0.5 else -value for value in order)
+
+
+def inside_ball(rng, radius):
+    while True:
+        step = tuple(rng.randint(-radius, radius) for _ in range(3))
+        if sum(value * value for value in step) <= radius * radius:
+            return step
+
+
+def series_structure(rng, radius, steps, remaining):
+    """One group of points around the origin: clump, grid at r, chain, twins or a lone point."""
+    kind = rng.choice(("lone", "lone", "clump", "clump", "grid", "chain", "twins"))
+    if radius == 0 and kind != "lone":
+        kind = "twins"
+    size = min(remaining, {"lone": 1, "clump": rng.randint(2, 16), "grid": rng.randint(3, 6),
+                           "chain": rng.randint(2, 4), "twins": rng.randint(2, 6)}[kind])
+    points = [(0, 0, 0)]
+    while len(points) < size:
+        if kind == "twins":
+            base = points[0]
+            step = (0, 0, 0)
+        elif kind == "grid":
+            base = rng.choice(points)
+            step = signed(rng, (radius, 0, 0))
+        elif kind == "chain":
+            base = points[-1]
+            step = signed(rng, rng.choice(steps)) if rng.random() < 0.5 else inside_ball(rng, radius)
+        else:
+            base = rng.choice(points)
+            step = signed(rng, rng.choice(steps)) if rng.random() < 0.3 else inside_ball(rng, radius)
+        candidate = tuple(base[axis] + step[axis] for axis in range(3))
+        if kind != "grid" or candidate not in points:
+            points.append(candidate)
+
+    # a point just out of reach: r + 1 on one axis, or r on one axis and 1 on another
+    if kind in ("clump", "chain", "grid") and rng.random() < 0.4:
+        miss = signed(rng, rng.choice(((radius + 1, 0, 0), (radius, 1, 0))))
+        base = rng.choice(points)
+        candidate = tuple(base[axis] + miss[axis] for axis in range(3))
+        if all(not model.is_hit(candidate, point, radius) for point in points):
+            points.append(candidate)
+    return points[:remaining]
+
+
+def series_sector(rng, count, radius, min_size):
+    """Groups packed close together, so that leaf splits cut through them."""
+    steps = exact_steps(max(radius, 1))
+    reach = max(radius, 2)
+    groups = max(1, count // 3)
+    side = min(60000, int(reach * (4 + 5 * groups ** (1 / 3))))
+    low = max(-32768, min(-side // 2, 32767 - side))
+    points = []
+    while len(points) < count:
+        group = series_structure(rng, radius, steps, count - len(points))
+        for _ in range(30):
+            anchor = tuple(rng.randint(low, low + side) for _ in range(3))
+            moved = [tuple(clamp(anchor[axis] + point[axis]) for axis in range(3)) for point in group]
+            if all(far_from(point, points, 2 * reach) for point in moved[:1]):
+                break
+        points.extend(moved)
+    order = list(range(count))
+    rng.shuffle(order)
+    indices = rng.sample(range(0x10000), count)
+    return [points[i] + (indices[position],) for position, i in enumerate(order)]
+
+
+def leaf_statistics(points, radius):
+    """Leaf sizes and the number of neighbour pairs that lie in different leaves."""
+    tree = model.Tree(points)
+    leaf_of = {}
+    for slot in tree.valid_slots():
+        leaf_of[tree.slot_point[slot]] = slot // model.LEAF_SLOTS
+    crossing = 0
+    for first in range(len(points)):
+        for second in range(first + 1, len(points)):
+            if leaf_of[first] != leaf_of[second] and model.is_hit(points[first], points[second], radius):
+                crossing += 1
+    return sorted(set(tree.leaf_size)), crossing
+
+
+def series_cases(rng):
+    """Every size from 1 to 140 and sizes near 64, 128 and 256 times 1 to 4 up to 700."""
+    sizes = list(SERIES_SIZES)
+    rng.shuffle(sizes)
+    cases = []
+    for number, count in enumerate(sizes):
+        radius = SERIES_RADII[number % len(SERIES_RADII)]
+        min_size = SERIES_MINIMUM[number % len(SERIES_MINIMUM)]
+        for attempt in range(20):
+            points = series_sector(rng, count, radius, min_size)
+            leaf_sizes, crossing = leaf_statistics(points, radius)
+            equal_leaves = count % (1 << model.tree_depth(count)) == 0
+            if (len(leaf_sizes) > 1 or equal_leaves) and (crossing > 0 or count < 5):
+                break
+        else:
+            raise RuntimeError(f"no sector of {count} points with neighbours across leaves")
+        cases.append((points, radius, min_size, leaf_sizes, crossing))
+    return cases
+
+
+# ------------------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------------------
 
@@ -330,6 +460,29 @@ def write_case(directory, name, points, radius, min_size, description, index_lin
     index_lines.append(f"{name + '.hex':28s} {len(points):5d} {radius:5d} {min_size:4d} {result['accepted']:5d}  {description}")
     print(f"wrote {path}: N={len(points)} r={radius} min={min_size} accepted={result['accepted']} "
           f"clusters={len(result['clusters'])}")
+
+
+def write_series(directory, name, cases, description, index_lines):
+    path = os.path.join(directory, name + ".hex")
+    total = 0
+    with open(path, "w") as handle:
+        handle.write(f"// generated by {COMMAND}; do not edit\n")
+        handle.write(f"// {name}: {description}, sectors one after another, ended by a zero word\n")
+        for number, (points, radius, min_size, leaf_sizes, crossing) in enumerate(cases):
+            result = model.run_sector(points, radius, min_size)
+            sizes = " ".join(str(size) for size in leaf_sizes)
+            handle.write(f"// sector {number}: N {len(points)} radius {radius} min_size {min_size} "
+                         f"accepted {result['accepted']} leaf sizes {sizes}, {crossing} neighbour pairs across leaves\n")
+            header = (len(points) << 48) | (radius << 32) | (min_size << 16) | result["accepted"]
+            handle.write(f"{header:016x}\n")
+            for x, y, z, index in points:
+                handle.write(f"{model.pack_point(x, y, z, index):016x}\n")
+            for position, (_, _, _, index) in enumerate(points):
+                handle.write(f"{(result['groups'][position] << 16) | index:016x}\n")
+            total += len(points)
+        handle.write(f"{0:016x}\n")
+    index_lines.append(f"{name + '.hex':28s} {total:5d}     -    -     -  {len(cases)} sectors: {description}")
+    print(f"wrote {path}: {len(cases)} sectors, {total} points")
 
 
 def main():
@@ -376,6 +529,10 @@ def main():
         points, radius, min_size = random_case(rng)
         write_case(directory, f"random_{number}", points, radius, min_size, "random size, radius and minimum size",
                    index_lines)
+
+    rng = random.Random(4000)
+    write_series(directory, "series_small", series_cases(rng),
+                 "every size from 1 to 140, then 141, 192, 255 to 257, 383, 385, 511, 513 and 700", index_lines)
 
     with open(os.path.join(directory, "index.txt"), "w") as handle:
         handle.write(f"// generated by {COMMAND}; do not edit\n")

@@ -42,20 +42,30 @@ def read_hex_words(path):
     return words
 
 
-def read_case(path):
+def read_cases(path):
+    """Every case of a file; a series holds several, ended by a zero word."""
     words = read_hex_words(path)
-    header = words[0]
-    count = header >> 48
-    case = {
-        "radius":   (header >> 32) & 0xFFFF,
-        "min_size": (header >> 16) & 0xFFFF,
-        "clusters": header & 0xFFFF,
-        "points":   [unpack_point(word) for word in words[1:1 + count]],
-        "expected": [],
-    }
-    for word in words[1 + count:1 + 2 * count]:
-        case["expected"].append(((word >> 16) & 0xFFFF, word & 0xFFFF))
-    return case
+    cases = []
+    start = 0
+    while start < len(words) and words[start] != 0:
+        header = words[start]
+        count = header >> 48
+        case = {
+            "radius":   (header >> 32) & 0xFFFF,
+            "min_size": (header >> 16) & 0xFFFF,
+            "clusters": header & 0xFFFF,
+            "points":   [unpack_point(word) for word in words[start + 1:start + 1 + count]],
+            "expected": [],
+        }
+        for word in words[start + 1 + count:start + 1 + 2 * count]:
+            case["expected"].append(((word >> 16) & 0xFFFF, word & 0xFFFF))
+        cases.append(case)
+        start += 1 + 2 * count
+    return cases
+
+
+def read_case(path):
+    return read_cases(path)[0]
 
 
 # ------------------------------------------------------------------------------
@@ -367,12 +377,14 @@ def main():
 
     failures = 0
     for path in arguments.cases:
-        case = read_case(path)
-        result = run_sector(case["points"], case["radius"], case["min_size"])
-        expected = [group for group, _ in case["expected"]]
-        good = expected == result["groups"] and case["clusters"] == result["accepted"]
+        cases = read_cases(path)
+        good = len(cases) > 0
+        for case in cases:
+            result = run_sector(case["points"], case["radius"], case["min_size"])
+            expected = [group for group, _ in case["expected"]]
+            good &= expected == result["groups"] and case["clusters"] == result["accepted"]
         failures += not good
-        print(f"{'ok  ' if good else 'FAIL'} {path}")
+        print(f"{'ok  ' if good else 'FAIL'} {path}" + (f" ({len(cases)} sectors)" if len(cases) > 1 else ""))
     return 1 if failures else 0
 
 

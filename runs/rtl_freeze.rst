@@ -12,7 +12,7 @@ RTL freeze
 
 The RTL in ``rtl/`` is frozen at commit 0298ccf, the last commit that
 changed it. The frozen design has four lanes and 18 SRAM macros. Its last
-changes were called for by a testbench failure (``lbl_last``), the cell
+changes were called for by the four-state reset check (``lbl_last``), the cell
 count of the first builder and a read of the RTL that differed from
 Verilator's.
 

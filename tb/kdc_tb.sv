@@ -853,13 +853,17 @@ module kdc_tb;
   logic [63:0] case_words [0:8191];
 
   function automatic kdc_tb_sector load_case(string name);
+    foreach (case_words[line])
+      case_words[line] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, case_words);
+    return case_sector(name);
+  endfunction
+
+  function automatic kdc_tb_sector case_sector(string name);
     kdc_tb_sector sector;
     kdc_tb_sector reference;
     logic [63:0]  header;
     int           count;
-    foreach (case_words[line])
-      case_words[line] = '0;
-    $readmemh({"tests/cases/", name, ".hex"}, case_words);
     header = case_words[0];
     count  = int'(header[63:48]);
     if (count == 0 || 1 + 2 * count > 8192) begin
@@ -894,6 +898,37 @@ module kdc_tb;
         break;
       end
     return sector;
+  endfunction
+
+  // Cases of a series file follow each other, each as in a single case file,
+  // and a zero word ends the series.
+  logic [63:0] series_words [0:32767];
+
+  function automatic void load_series(string name, ref kdc_tb_sector sectors [$]);
+    int start;
+    int number;
+    foreach (series_words[line])
+      series_words[line] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, series_words);
+    start  = 0;
+    number = 0;
+    while (series_words[start] !== '0) begin
+      logic [63:0] header;
+      int          count;
+      header = series_words[start];
+      count  = int'(header[63:48]);
+      if (count == 0 || start + 1 + 2 * count >= $size(series_words)) begin
+        error($sformatf("series %s: sector %0d is unreadable", name, number));
+        return;
+      end
+      for (int line = 0; line <= 2 * count; line++)
+        case_words[line] = series_words[start + line];
+      sectors.push_back(case_sector($sformatf("%s %0d", name, number)));
+      start += 1 + 2 * count;
+      number++;
+    end
+    if (number == 0)
+      error($sformatf("series %s is missing or empty", name));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1529,6 +1564,21 @@ module kdc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test=small
+  // ---------------------------------------------------------------------------
+
+  // Every size from 1 to 140 and odd sizes up to 700 in a shuffled order, back
+  // to back with no reset, so that a slot, bit or count left by an earlier
+  // sector of either point set shows in a later one.
+  task automatic test_small();
+    kdc_tb_sector sectors [$];
+    load_series("series_small", sectors);
+    foreach (sectors[number])
+      send(sectors[number]);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=leaves
   // ---------------------------------------------------------------------------
 
@@ -1746,6 +1796,7 @@ module kdc_tb;
       "sizes":     test_sizes();
       "stress":    test_stress();
       "leaves":    test_leaves();
+      "small":     test_small();
       "lookahead": test_lookahead();
       "registers": test_registers();
       default:     stop($sformatf("unknown test %s", test_name));
