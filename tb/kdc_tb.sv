@@ -1169,6 +1169,16 @@ module kdc_tb;
     end
   endtask
 
+  // A figure more than the margin above the block's documented one fails the
+  // run, so that a change which costs throughput cannot pass unnoticed.
+  function automatic void check_figure(string name, int value, int documented);
+    if (longint'(value) * 100 > longint'(documented) * (100 + FIGURE_MARGIN_PERCENT))
+      error($sformatf("%s is %0d cycles, more than %0d%% above the documented %0d", name, value,
+                      FIGURE_MARGIN_PERCENT, documented));
+    else if (value <= 0)
+      error($sformatf("%s is %0d cycles, not measured", name, value));
+  endfunction
+
   function automatic int mean_interval(int first, int last);
     longint span;
     span = last_cycles[last] - last_cycles[first];
@@ -1226,6 +1236,8 @@ module kdc_tb;
     else begin
       $display("FIGURE sector_cycles %0d", mean_interval(0, sectors.size() - 1));
       $display("FIGURE build_cycles %0d", build[15:0]);
+      check_figure("sector_cycles", mean_interval(0, sectors.size() - 1), SECTOR_CYCLES_DOCUMENTED);
+      check_figure("build_cycles", int'(build[15:0]), BUILD_CYCLES_DOCUMENTED);
     end
     expect_register(3, sectors.size() + 1, "SECTORS after the workload");
     expect_register(4, tail.clusters, "CLUSTERS after the workload");
@@ -1643,9 +1655,11 @@ module kdc_tb;
     send(isolated);
     wait_idle();
     $display("FIGURE isolated_cycles %0d", sector_latency());
+    check_figure("isolated_cycles", sector_latency(), ISOLATED_CYCLES_DOCUMENTED);
     send(fence);
     wait_idle();
     $display("FIGURE fence_cycles %0d", sector_latency());
+    check_figure("fence_cycles", sector_latency(), FENCE_CYCLES_DOCUMENTED);
   endtask
 
   function automatic int sector_latency();
