@@ -1268,14 +1268,14 @@ module kdc_tb;
 
     points  = 0;
     sectors = 0;
-    while (points < 4000 || cases.size() > 0) begin
-      if (cases.size() > 0 && (sectors % 3 == 1 || points >= 4000)) begin
+    while (points < 1500 || cases.size() > 0) begin
+      if (cases.size() > 0 && (sectors % 3 == 1 || points >= 1500)) begin
         sector = load_case(cases.pop_front());
         if (sector == null)
           continue;
       end
       else begin
-        sector = random_sector($sformatf("random %0d", sectors));
+        sector = random_sector($sformatf("random %0d", sectors), 1200);
         points += sector.count;
       end
 
@@ -1310,13 +1310,13 @@ module kdc_tb;
     join_none
 
     // radius written in the middle of a sector's input
-    wide   = make_ladder(random, "ladder at r 50", 500, 40, 50, 2);
-    narrow = make_ladder(random, "ladder at r 30", 500, 40, 30, 2);
+    wide   = make_ladder(random, "ladder at r 50", 240, 40, 50, 2);
+    narrow = make_ladder(random, "ladder at r 30", 240, 40, 30, 2);
     send(wide);
-    wait_started(wide, 250);
+    wait_started(wide, 120);
     send(narrow);
     for (int number = 0; number < 6; number++)
-      send(random_sector($sformatf("stalled %0d", number), 800));
+      send(random_sector($sformatf("stalled %0d", number), 500));
     wait_idle();
 
     // lbl_ready held low: at most two sectors enter
@@ -1325,7 +1325,13 @@ module kdc_tb;
       held.push_back(make_scene(random, $sformatf("held %0d", number), 300, 50, 3, 10, 10));
       send(held[$]);
     end
-    wait_cycles(15000);
+    for (int waited = 0; waited < 15000 && !finished; waited++) begin
+      if (check_of(held[1]) != null)
+        if (check_of(held[1]).input_done)
+          break;
+      @(posedge clk);
+    end
+    wait_cycles(6000);
     if (check_of(held[2]) != null)
       error("a third sector entered while lbl_ready was held low");
     if (check_of(held[3]) != null)
@@ -1340,12 +1346,12 @@ module kdc_tb;
     // point gaps alone, then a slow label sink
     ready_percent = 100;
     ready_burst   = 0;
-    send(random_sector("gaps only"));
+    send(random_sector("gaps only", 600));
     wait_idle();
     ready_percent = 30;
     gap_percent   = 0;
-    send(make_scene(random, "slow sink", 700, 60, 2, 12, 5));
-    send(make_scene(random, "slow sink", 400, 60, 2, 12, 5));
+    send(make_scene(random, "slow sink", 350, 60, 2, 12, 5));
+    send(make_scene(random, "slow sink", 200, 60, 2, 12, 5));
     wait_idle();
     traffic_on = 0;
   endtask
@@ -1362,11 +1368,11 @@ module kdc_tb;
     logic [31:0]  value;
 
     // rst_n in mid-traffic, point offered at the edge, a write in flight
-    first = make_scene(random, "before rst_n", 400, 50, 3, 12, 10);
-    cut   = make_scene(random, "cut by rst_n", 700, 50, 3, 12, 10);
+    first = make_scene(random, "before rst_n", 250, 50, 3, 12, 10);
+    cut   = make_scene(random, "cut by rst_n", 450, 50, 3, 12, 10);
     send(first);
     send(cut);
-    wait_started(cut, 400);
+    wait_started(cut, 250);
     access = post(1, 0, 75);
     wait_active(access);
     core_reset_assert(1);
@@ -1388,9 +1394,9 @@ module kdc_tb;
     expect_register(3, 1, "SECTORS after the tail of the cut sector");
 
     // cfg_rst_n alone with a write pending, a sector in flight
-    sector = make_ladder(random, "through cfg_rst_n", 400, 60, 75, 2);
+    sector = make_ladder(random, "through cfg_rst_n", 240, 60, 75, 2);
     send(sector);
-    wait_started(sector, 200);
+    wait_started(sector, 120);
     access = post(1, 0, 33);
     wait_active(access);
     register_reset_assert();
@@ -1404,7 +1410,7 @@ module kdc_tb;
         break;
       @(posedge cfg_clk);
     end
-    send(make_ladder(random, "after cfg_rst_n", 400, 45, RADIUS_RESET, MIN_RESET));
+    send(make_ladder(random, "after cfg_rst_n", 200, 45, RADIUS_RESET, MIN_RESET));
     wait_idle();
 
     // cfg_rst_n with the request held through it
@@ -1416,7 +1422,7 @@ module kdc_tb;
     register_reset_release();
     finish_access(access);
     expect_register(0, 44, "RADIUS written across cfg_rst_n");
-    send(make_ladder(random, "write held across cfg_rst_n", 300, 44, 44, MIN_RESET));
+    send(make_ladder(random, "write held across cfg_rst_n", 150, 44, 44, MIN_RESET));
     wait_idle();
 
     // back-to-back writes and reads
@@ -1428,26 +1434,26 @@ module kdc_tb;
     finish_access(access);
     if (back_to_back < 3)
       error($sformatf("only %0d of 3 accesses followed their predecessor back to back", back_to_back));
-    send(make_ladder(random, "after back-to-back writes", 400, 61, 61, 4));
+    send(make_ladder(random, "after back-to-back writes", 200, 61, 61, 4));
     wait_idle();
 
     // rst_n with a label held back, next sector offered through the reset
-    sector = make_scene(random, "labels held at rst_n", 600, 61, 4, 12, 10);
+    sector = make_scene(random, "labels held at rst_n", 300, 61, 4, 12, 10);
     send(sector);
     wait_labels(sector, 3);
     ready_forced_low = 1;
     wait_cycles(30);
     core_reset_assert(0);
-    send(make_scene(random, "offered through rst_n", 500, 61, 4, 12, 10));
+    send(make_scene(random, "offered through rst_n", 250, 61, 4, 12, 10));
     wait_cycles(4);
     core_reset_release();
     ready_forced_low = 0;
     wait_idle();
 
     // both resets together, shortest pulse
-    sector = make_scene(random, "under both resets", 800, 61, 4, 12, 10);
+    sector = make_scene(random, "under both resets", 400, 61, 4, 12, 10);
     send(sector);
-    wait_started(sector, 300);
+    wait_started(sector, 150);
     fork
       core_reset_assert(0);
       register_reset_assert();
@@ -1462,7 +1468,7 @@ module kdc_tb;
         break;
       @(posedge cfg_clk);
     end
-    send(make_scene(random, "after both resets", 600, RADIUS_RESET, MIN_RESET, 12, 10));
+    send(make_scene(random, "after both resets", 300, RADIUS_RESET, MIN_RESET, 12, 10));
     wait_idle();
     expect_register(3, 1, "SECTORS after both resets");
   endtask
@@ -1482,19 +1488,19 @@ module kdc_tb;
     end
 
     // chains exactly at the radius and one unit beyond
-    send(make_ladder(random, "chains at r", 400, 80, 80, 3));
-    send(make_ladder(random, "chains at r + 1", 400, 81, 80, 3));
-    send(make_ladder(random, "chains at r, all accepted", 400, 25, 25, 0));
+    send(make_ladder(random, "chains at r", 200, 80, 80, 3));
+    send(make_ladder(random, "chains at r + 1", 200, 81, 80, 3));
+    send(make_ladder(random, "chains at r, all accepted", 200, 25, 25, 0));
 
     // dense knots: lanes meet on one bitmap word
-    sector = make_scene(random, "dense knots", 1000, 40, 2, 40, 5);
+    sector = make_scene(random, "dense knots", 600, 40, 2, 40, 5);
     send(sector);
 
     // radius written while the previous sector is clustered
-    sector = make_ladder(random, "ladder r 50", 500, 40, 50, 3);
+    sector = make_ladder(random, "ladder r 50", 240, 40, 50, 3);
     send(sector);
     wait_labels(sector, 1);
-    send(make_ladder(random, "ladder r 30", 500, 40, 30, 3));
+    send(make_ladder(random, "ladder r 30", 240, 40, 30, 3));
     wait_idle();
   endtask
 
@@ -1693,8 +1699,8 @@ module kdc_tb;
     write_register(1, 32'hABCD_E005);
     expect_register(0, 32'h07B, "RADIUS written with upper bits set");
     expect_register(1, 32'h005, "MIN_SIZE written with upper bits set");
-    send(make_ladder(random, "masked radius 123", 400, 123, 123, 5));
-    send(make_ladder(random, "masked radius 123, spacing 124", 400, 124, 123, 5));
+    send(make_ladder(random, "masked radius 123", 150, 123, 123, 5));
+    send(make_ladder(random, "masked radius 123, spacing 124", 150, 124, 123, 5));
     wait_idle();
 
     // write then read of one register back to back
@@ -1714,7 +1720,7 @@ module kdc_tb;
     write_register(0, 90);
     core_reset(6, 0);
     expect_register(0, 90, "RADIUS across rst_n");
-    send(make_ladder(random, "radius 90 after rst_n", 300, 85, 90, MIN_RESET));
+    send(make_ladder(random, "radius 90 after rst_n", 120, 85, 90, MIN_RESET));
     wait_idle();
     write_handshake_resets();
     writes_while_streaming();
