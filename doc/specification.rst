@@ -350,6 +350,20 @@ Throughput model run, section 1          8         64,322
 Workload run of the top-level testbench  4         65,205
 ======================================== ========= ========
 
+The stress sectors and the build have measured figures of their own, from
+the testbench run bench_2. The testbench fails when any of the four figures
+below lies more than 1% above its value here, so they are the block's
+documented throughput.
+
+============================================== ========
+Figure of the top-level testbench              Cycles
+============================================== ========
+Workload sector, mean over the run             65,205
+Build of 2,048 points (``BUILD`` register)     20,116
+Stress sector, every point isolated            47,172
+Stress sector, one long fence                  129,091
+============================================== ========
+
 The model was held to the RTL within 1% on every workload and stress sector
 at four and eight lanes (throughput model run, section 2). The testbench
 figure was measured on the RTL with the builder of section 2.2.
