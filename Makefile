@@ -15,9 +15,10 @@ FLOORPLAN = $(BUILD)/floorplan/kdc.odb
 PLACED    = $(BUILD)/place/kdc.odb
 PLACED_V  = $(BUILD)/place_netlist/kdc_func.v
 ROUTED_V  = $(BUILD)/route_netlist/kdc_func.v
+FINAL_V   = $(BUILD)/final_netlist/kdc_func.v
 STAMPS    = $(BUILD)/stamps
 
-.PHONY: all setup synth equiv equiv_synth equiv_route floorplan place check_floorplan clean FORCE
+.PHONY: all setup synth equiv equiv_synth equiv_route equiv_final floorplan place check_floorplan clean FORCE
 all: place
 
 setup:     $(SETUP)
@@ -40,6 +41,7 @@ inputs_place     = $(FLOORPLAN:.odb=.def) flow/setup.tcl flow/place.tcl flow/sca
                    constraints/kdc_func.sdc $(SETUP)
 inputs_place_netlist = $(PLACED:.odb=.def) flow/setup.tcl flow/netlist.tcl $(SETUP)
 inputs_route_netlist = $(BUILD)/route/kdc.def flow/setup.tcl flow/netlist.tcl $(SETUP)
+inputs_final_netlist = $(BUILD)/final/kdc.def flow/setup.tcl flow/netlist.tcl $(SETUP)
 
 $(STAMPS)/setup.sha: FORCE
 	@mkdir -p $(@D)
@@ -56,6 +58,7 @@ $(STAMPS)/floorplan.sha: $(NETLIST) $(SETUP)
 $(STAMPS)/place.sha:     $(FLOORPLAN) $(SETUP)
 $(STAMPS)/place_netlist.sha: $(PLACED) $(SETUP)
 $(STAMPS)/route_netlist.sha: $(BUILD)/route/kdc.odb $(SETUP)
+$(STAMPS)/final_netlist.sha: $(BUILD)/final/kdc.odb $(SETUP)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -81,13 +84,18 @@ $(ROUTED_V): export NETLIST_STAGE = route
 $(ROUTED_V): $(STAMPS)/route_netlist.sha
 	$(call run_layout,flow/netlist.tcl,$(@D))
 
+$(FINAL_V): export NETLIST_STAGE = final
+$(FINAL_V): $(STAMPS)/final_netlist.sha
+	$(call run_layout,flow/netlist.tcl,$(@D))
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 
 # equiv proves the placed netlist with its scan chains, in functional mode
 # and without its scan outputs, which the RTL ties low. equiv_route proves the
-# routed netlist in the same way, and equiv_synth the synthesized one.
+# routed netlist in the same way, equiv_final the final one after the ECO
+# round, and equiv_synth the synthesized one.
 equiv: $(PLACED_V) $(NETLIST)
 	$(call run_equivalence,$(SETUP),$(PLACED_V),$(BUILD)/synth/stages,$(BUILD)/equiv,scan_out)
 
@@ -96,6 +104,9 @@ equiv_synth: $(NETLIST)
 
 equiv_route: $(ROUTED_V) $(NETLIST)
 	$(call run_equivalence,$(SETUP),$(ROUTED_V),$(BUILD)/synth/stages,$(BUILD)/equiv_route,scan_out)
+
+equiv_final: $(FINAL_V) $(NETLIST)
+	$(call run_equivalence,$(SETUP),$(FINAL_V),$(BUILD)/synth/stages,$(BUILD)/equiv_final,scan_out)
 
 check_floorplan: $(PLACED)
 	python3 flow/check_floorplan.py --def $(PLACED:.odb=.def) --setup $(SETUP) --zones $(BUILD)/floorplan/zones.txt

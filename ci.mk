@@ -69,11 +69,12 @@ ci-place: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early -j 8
 
-ci-equiv: equiv_route
+ci-equiv: equiv_final
 
 ci-floorplan: check_floorplan
 
-# Detailed route, held to no router violation, no unrouted net and no
-# negative slack at either corner on extracted wires.
-ci-route: route
-	python3 flow/check_route.py $(dir $(ROUTE_DB))route_figures.txt
+# Detailed route and the ECO rounds on it, held to no router violation, no
+# unrouted net and no negative slack at either corner on extracted wires. The
+# routed stage's own figures are read first and the final stage's replace them.
+ci-route: final
+	python3 flow/check_route.py $(dir $(ROUTE_DB))route_figures.txt $(dir $(FINAL_DB))final_figures.txt

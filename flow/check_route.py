@@ -19,21 +19,22 @@ BOUNDS = {
 
 def main():
     parser = argparse.ArgumentParser(description="hold a routed stage to zero violations and positive slack")
-    parser.add_argument("figures")
+    parser.add_argument("figures", nargs="+", help="figure files; a later file's figure replaces an earlier one's")
     args = parser.parse_args()
 
     figures = {}
-    with open(args.figures) as handle:
-        for line in handle:
-            fields = line.split()
-            if len(fields) != 2:
-                sys.exit(f"check_route: unparsed line in {args.figures}: {line.rstrip()}")
-            figures[fields[0]] = float(fields[1])
+    for path in args.figures:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 2:
+                    sys.exit(f"check_route: unparsed line in {path}: {line.rstrip()}")
+                figures[fields[0]] = float(fields[1])
 
     failed = 0
     for name, least in BOUNDS.items():
         if name not in figures:
-            print(f"FAIL  {name:18s} missing from {args.figures}")
+            print(f"FAIL  {name:18s} missing from {' '.join(args.figures)}")
             failed += 1
             continue
         value = figures[name]

@@ -31,6 +31,8 @@ set handle [open $stage_dir/drc.rpt]
 set drc_count [regexp -all {violation type:} [read $handle]]
 close $handle
 puts "final: $drc_count router violations"
+set unrouted_count [unrouted_nets]
+puts "final: $unrouted_count unrouted nets"
 
 # -----------------------------------------------------------------------------
 # Final views
@@ -57,4 +59,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_di
 
 set handle [open $stage_dir/final_figures.txt a]
 puts $handle "router_violations $drc_count"
+puts $handle "unrouted_nets $unrouted_count"
 close $handle

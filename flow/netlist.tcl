@@ -8,8 +8,11 @@ set stage      $::env(NETLIST_STAGE)
 set stage_dir  $build_dir/${stage}_netlist
 read_db $build_dir/$stage/kdc.odb
 
+# Taps, fill and decap carry no logic
+set physical_cells [concat $tap_cell [lsort -unique [lmap cell $fill_cells { regsub {_[A-Z]+$} $cell {_*} }]]]
+
 # Well taps have no logic view, so the logic netlists leave them out.
-write_verilog -remove_cells [list $tap_cell] $stage_dir/kdc.v
+write_verilog -remove_cells $physical_cells $stage_dir/kdc.v
 
 # -----------------------------------------------------------------------------
 # Functional copy
@@ -24,4 +27,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells [list $tap_cell] $stage_dir/kdc_func.v
+write_verilog -remove_cells $physical_cells $stage_dir/kdc_func.v

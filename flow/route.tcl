@@ -138,19 +138,7 @@ close $handle
 puts "route: $drc_count router violations"
 set antenna_count [check_antennas]
 
-# unrouted signal nets
-set unrouted_count 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted_count
-  }
-}
+set unrouted_count [unrouted_nets]
 puts "route: $unrouted_count unrouted nets"
 
 write_db  $stage_dir/kdc.odb
