@@ -263,6 +263,7 @@ module kdc_tb;
   logic [31:0]  captured_rdata;
   bit           register_reset_since_capture;
   int           accesses_done;
+  int           acks_seen;
   int           back_to_back;
   bit           acknowledged;
   bit           traffic_on;
@@ -652,6 +653,8 @@ module kdc_tb;
             error("cfg_rdata changed between cfg_clk edges with cfg_ack high");
       end
     end
+    if (cfg_ack === 1'b1)
+      acks_seen++;
     if (active == null) begin
       if (cfg_ack)
         error("cfg_ack high with no access in progress");
@@ -941,6 +944,10 @@ module kdc_tb;
   task automatic core_reset_assert(bit keep);
     @(posedge clk);
     #(ps(clk_period_ps * 45 / 100));
+    core_reset_fall(keep);
+  endtask
+
+  task automatic core_reset_fall(bit keep);
     rst_n = 0;
     core_reset_applied(keep);
     #(ps(1));
@@ -1872,6 +1879,7 @@ module kdc_tb;
     config_settled   = 1;
     register_resets  = 0;
     accesses_done    = 0;
+    acks_seen        = 0;
     back_to_back     = 0;
     acknowledged     = 0;
     traffic_on       = 0;
