@@ -1478,6 +1478,160 @@ module kdc_tb;
     send(make_scene(random, "after both resets", 300, RADIUS_RESET, MIN_RESET, 12, 10));
     wait_idle();
     expect_register(3, 1, "SECTORS after both resets");
+
+    // writes cut by rst_n, then a write in reset
+    writes_cut_by_reset();
+  endtask
+
+  function automatic bit same_groups(kdc_tb_sector first, kdc_tb_sector second);
+    foreach (first.group[position])
+      if (first.group[position] != second.group[position])
+        return 0;
+    return 1;
+  endfunction
+
+  // True when the three values of one register give the sector three
+  // different label sets, address 0 for the radius and 1 for the minimum size.
+  function automatic bit labels_differ(kdc_tb_sector sector, int address, int values [3]);
+    kdc_tb_sector variants [3];
+    for (int number = 0; number < 3; number++) begin
+      variants[number] = copy(sector, sector.name);
+      if (address == 0)
+        variants[number].radius = values[number];
+      else
+        variants[number].min_size = values[number];
+      variants[number].reference();
+    end
+    return !same_groups(variants[0], variants[1]) && !same_groups(variants[0], variants[2])
+           && !same_groups(variants[1], variants[2]);
+  endfunction
+
+  // A write of RADIUS or MIN_SIZE starts, and rst_n falls `cycles` cfg_clk
+  // cycles later at `phase` percent of a clk cycle. A second write of the
+  // same register follows while the core is in reset, and the sector is
+  // offered from the first clk cycle after the release. The values are the
+  // register's before the first write, the first write's and the second's,
+  // and the sector must be clustered with the last.
+  task automatic write_cut_by_reset(int address, int values [3], kdc_tb_sector sector, int cycles,
+                                    int phase);
+    kdc_tb_access first;
+    kdc_tb_access second;
+    int           acks;
+    string        name;
+    string        where;
+    if (address == 0)
+      name = "RADIUS";
+    else
+      name = "MIN_SIZE";
+    where = $sformatf("%s write cut by rst_n %0d cfg_clk cycles in, %0d%% into a clk cycle", name,
+                      cycles, phase);
+    wait_idle();
+    if (address == 1 && radius_register != sector.radius)
+      write_register(0, 32'(sector.radius));
+    if (address == 0 && min_register != sector.min_size)
+      write_register(1, 32'(sector.min_size));
+    if ((address == 0 ? radius_register : min_register) != values[0])
+      write_register(address, 32'(values[0]));
+
+    // rst_n inside the first write
+    first = unposted(1, address, 32'(values[1]));
+    @(posedge cfg_clk);
+    #(ps(CFG_DRIVE_PS));
+    register_access_now(first);
+    acks = acks_seen;
+    #(ps(cycles * CFG_PERIOD_PS));
+    @(posedge clk);
+    #(ps(clk_period_ps * phase / 100));
+    if (first.done)
+      note($sformatf("%s, acknowledged before rst_n fell", where));
+    core_reset_fall(0);
+    finish_access(first);
+    if (debug)
+      note($sformatf("%s, acknowledged after %0d cfg_clk cycles", where, first.cycles));
+
+    // status and the second write with the core in reset
+    while ($realtime - core_reset_time < ps(5 * CFG_PERIOD_PS) && !finished)
+      @(posedge cfg_clk);
+    if (acks_seen - acks != 1)
+      error($sformatf("%s: %0d cfg_ack pulses for it, expected 1", where, acks_seen - acks));
+    expect_register(2, 1, {where, ", STATUS with the core in reset"});
+    second = post(1, address, 32'(values[2]));
+    acks   = acks_seen;
+    finish_access(second);
+    repeat (2)
+      @(posedge cfg_clk);
+    if (acks_seen - acks != 1)
+      error($sformatf("%s: %0d cfg_ack pulses for the write in reset, expected 1", where,
+                      acks_seen - acks));
+    expect_register(address, 32'(values[2]), {where, ", value written in reset"});
+
+    // sector offered in the first clk cycle after the release
+    core_reset_release();
+    send(sector);
+    if (debug)
+      note($sformatf("rst_n released, sector %0d offered (r %0d, min %0d)", sector.serial,
+                     sector.radius, sector.min_size));
+    wait_idle();
+  endtask
+
+  // rst_n falls in every cfg_clk cycle that a plain write takes, and in the
+  // cycle after its cfg_ack, each at three clk phases. Every ladder has three
+  // radii, or three minimum sizes, that give it different label sets.
+  task automatic writes_cut_by_reset();
+    int           phases [3] = '{15, 50, 85};
+    int           turn;
+    int           latency;
+    kdc_tb_access plain;
+    plain = post(1, 1, 2);
+    finish_access(plain);
+    latency = plain.cycles;
+    note($sformatf("a plain MIN_SIZE write takes %0d cfg_clk cycles", latency));
+    turn = 0;
+    for (int cycles = 0; cycles <= latency; cycles++)
+      foreach (phases[pass]) begin
+        kdc_tb_sector sector;
+        int           values [3];
+        int           spacing;
+        int           roles;
+        spacing = 40 + 3 * turn;
+        roles   = turn % 6;
+        for (int attempt = 0; attempt < 10; attempt++) begin
+          int candidates [3];
+          candidates[0] = spacing - 1;
+          candidates[1] = spacing;
+          candidates[2] = random.between(1800, 4095);
+          values[0] = candidates[roles / 2];
+          values[1] = candidates[(roles / 2 + 1 + roles % 2) % 3];
+          values[2] = candidates[(roles / 2 + 2 - roles % 2) % 3];
+          sector = make_ladder(random, $sformatf("radius cut %0d", turn), random.between(20, 60),
+                               spacing, values[2], 2);
+          if (labels_differ(sector, 0, values))
+            break;
+          sector = null;
+        end
+        if (sector == null)
+          error($sformatf("bench: no ladder at spacing %0d tells its three radii apart", spacing));
+        else
+          write_cut_by_reset(0, values, sector, cycles, phases[pass]);
+        turn++;
+      end
+
+    // minimum size, once
+    begin
+      kdc_tb_sector sector;
+      int           values [3] = '{7, 2, 4};
+      sector = null;
+      for (int attempt = 0; attempt < 10 && sector == null; attempt++) begin
+        sector = make_ladder(random, "minimum size cut", 60, 55, 55, values[2]);
+        if (!labels_differ(sector, 1, values))
+          sector = null;
+      end
+      if (sector == null)
+        error("bench: no ladder tells its three minimum sizes apart");
+      else
+        write_cut_by_reset(1, values, sector, 3, 50);
+    end
+    expect_register(3, 1, "SECTORS after the writes cut by rst_n");
   endtask
 
   // ---------------------------------------------------------------------------
