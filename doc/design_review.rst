@@ -82,8 +82,9 @@ sign-off check.
      - serious
      - Each leaf in its own aligned words 2k and 2k + 1, leaf sizes in the
        nodes of depth D - 1, empty slots marked visited.
-     - ``+test=sizes`` (2,047, 2,000 and 1,800 points),
-       ``make unit-builder``, throughput model run
+     - ``+test=sizes`` (2,047, 2,000 and 1,800 points), ``+test=small``
+       (every size from 1 to 140 and odd sizes to 700, leaves of unequal
+       size), ``make unit-builder``, throughput model run
    * - R8 Centre zones do not fit
      - The 84 um frontier cannot stand in a 51 um half zone, and the lane
        half fills to about 90% while the builder half is 40% full.
@@ -91,8 +92,13 @@ sign-off check.
      - Centre macro column, 80 um wide, with a lane zone west and east of
        it. The builder's north strip is not enforced, because unit fences
        took the slack to -707 ps (run place_2). The global route still
-       overflows over the column (run route_4).
-     - ``make check_floorplan``, ``make congestion``
+       overflows over the column (run route_4). The macros block M1 to M4,
+       so signals crossing the column east to west have only M6, and the
+       router took some of them round it, up to six times their straight
+       length. The ECO round buffers such a net on its detour (run
+       release_2).
+     - ``make check_floorplan``, ``make congestion``, sign-off
+       electrical check
    * - R9 SRAM power understated
      - The Liberty gives every macro about 2.9 mW when clocked each cycle.
        With free-running stacks, node banks and bitmap the macros draw
