@@ -195,15 +195,18 @@ sign-off check.
      - ``+test=resets +seed=3``, ``+test=registers``,
        ``+test=random +seed=1``
 
-The records show the following results so far. The floorplan check passed in
-runs place_1, place_3 and place_4. The four-state reset check passed once the
-label unit held ``lbl_last`` low with no label offered, and the ten runs from
-random start states passed. The throughput model is within 1% of the expander
-unit bench on every workload and stress sector. The workload run of the
-testbench gave 65,205 cycles per sector and a build of 20,116 cycles. No run
-record yet holds a result of the other testbench runs or of the unit benches.
-The sign-off power and IR checks have not run, and the script comparing macro
-power with the stated figures is not yet written.
+The records show the following results. The floorplan check passed in runs
+place_1, place_3, place_4 and release_2. The four-state reset check passed
+once the label unit held ``lbl_last`` low with no label offered, and the ten
+runs from random start states passed. The throughput model is within 1% of
+the expander unit bench on every workload and stress sector. In the whole
+sign-off of run release_2 every testbench run passed on the RTL and on the
+synthesized and final netlists, coverage reached 99.7% of lines and 99.2% of
+branches, the power check gave 77.7 mW with every SRAM at or above its
+stated power, and the drop was 1.80% with the grid fed over the bump pads
+alone. The workload run gave 65,205 cycles per sector and a build of 20,116
+cycles. The unit benches pass in ``make unit``; no run record holds their
+figures.
 
 One point was checked and found not to be a fault. The sign-off command
 records every ``FIGURE`` line under its own name with a ``bench_`` prefix, so

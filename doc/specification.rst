@@ -582,10 +582,16 @@ The global route after the clock tree left 24.6% of the die over its routing
 capacity, with a peak of 391% over the centre column (run route_4). The
 channels of that column held 30,800 standard cells, 24,365 of them the
 earlier builder's, whose wires had to leave through the few tracks that the
-macros leave free. The rebuilt builder has about a seventh of those cells,
-and its placement and route are not yet run. The plan estimated about 820
-bus signals across the innermost macro of each flank, on M6 and in the rows
-above and below the macros (planned, not yet measured).
+macros leave free. The rebuilt builder has about a seventh of those cells.
+With it, the global route of run release_2 left 13,052 tracks over the
+derated capacity (a quarter of each layer held back) and none over the real
+tracks, and detailed routing ended with no violation. The macros block M1 to
+M4, so a signal crossing the centre column east to west has M6 alone, and
+the router took some such nets round the column at several times their
+straight length. The ECO rounds repair the slew of these nets on the
+extracted wires and buffer a net on its detour where needed. The crossing
+counts over each flank's innermost macro, which the plan estimated at about
+820 bus signals, were not measured.
 
 6.3 Pins and layers
 -------------------

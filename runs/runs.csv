@@ -25,3 +25,10 @@ groute_6,2026-12-21,global route and repair,8964bb9,,20317,28900,65.0,-21.4,-89,
 route_6,2026-12-21,detailed route on extracted wires,8964bb9,,20317,28900,65.0,+14.4,0,+7.7 (FF),,0,release_1.rst
 final_6,2026-12-21,ECO round and fill,8964bb9,,20317,28964,66.0,+14.3,0,+15.1 (FF),,0,release_1.rst
 check_6,2026-12-21,"sign-off --only slack,electrical on final_6 (slack pass; 21 slew misses at SS)",8964bb9,,20317,28964,66.0,+28.4,0,+11.8,,0,release_1.rst
+synth_7,2026-12-21,synthesis,8fcc719,82597,20317,25478,,-106 (estimate),,,,,release_2.rst
+place_7,2026-12-21,placement,8fcc719,,20317,28275,64.1,+69.7,0,,,,release_2.rst
+cts_7,2026-12-21,clock tree and repair,8fcc719,,20317,28603,65.0,+46.3,0,+15.0 (FF),,,release_2.rst
+groute_7,2026-12-21,global route and repair,8fcc719,,20317,28750,65.0,-204.7,-527.4,+15.0 (FF),none over the real tracks,,release_2.rst
+route_7,2026-12-21,detailed route on extracted wires with via resistance,8fcc719,,20317,28750,65.0,-137.0,-219.9,+9.4 (FF),,0,release_2.rst
+final_7,2026-12-21,two ECO rounds and fill,8fcc719,96819,20317,28829,65.3,+10.1,0,+14.8 (FF),,0,release_2.rst
+release_2,2026-12-21,"whole sign-off of a clean clone (FAIL: rtl; open: mutants, goals)",8fcc719,96819,20317,28829,65.3,+37.9,0,+14.0,,0,release_2.rst

@@ -15,57 +15,71 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 The picture shows the placed and routed block (425.5 by 106.4 um, 4:1) with
 the point banks on both flanks, the frontier, node banks and visited bitmap in
 the centre column and the lane stacks between them. It is drawn by
-`make readme_pictures` from the final layout of run release_1.
+`make readme_pictures` from the final layout of run release_2 (commit
+8fcc719); runs/routed_layout.png and runs/congestion.png come from the same
+run.
 
 ## Status
 
-The RTL, the testbench, the flow through detailed routing and GDS, and the
-sign-off configuration are in place. The block is **not signed off**. The open
-items, each with its figure and cause, stand in `signoff/pending`, and the
-main ones are these:
+The block is **not signed off**. The whole sign-off of a clean clone, run
+release_2 at 8fcc719, ended `SIGNOFF FAIL` with 25 checks passed, the rtl
+check failed, and the mutants and goals checks open (runs/release_2.rst).
+Every layout, timing, power, drop, DRC, LVS, equivalence, gate-level and
+coverage check passed. The open items, each with its figure and cause, stand
+in `signoff/pending`:
 
 - Throughput. The workload sector takes 65,205 cycles against the goal of
   13,000. Expansion with one open cluster is bound by query latency, and the
   cycle model, held to the RTL within 1%, shows that no change short of
   seeding every point at once with cluster merging, eight lanes and a fast
   builder reaches the goal (finding R15 of doc/design_review.rst).
-- Size. Four lanes, the smallest count accepted, give about 90,700 placed
-  standard cells against about 80,000 planned (runs/trial_size.rst).
-- Mutants. The bench catches fewer mutants than the bars ask for.
-- Wire delay correlation. The pre-route estimate is one mean RC over M2 to M5
-  and misses the extracted delays by more than the 10% and 25% targets.
-- Sign-off. The whole run release_1 passed lock, design, bench, placement,
-  size, grid, LVS, equivalence, parasitics, slack and corners, and failed
-  structure, crossings and electrical, which were mended since except for 21
-  pins over the slew limit at SS. Its drop logs show VSS at 4.08% against
-  3%. Constraints, exceptions and coverage passed, and clocks failed on one
-  flop whose clock pin slew is 107.8 ps against 60 ps at TT. Its other checks
-  (DRC, power, the drop verdict, gate-level simulation, mutants, goals) had
-  not ended when these results were taken, so they have no verdict here.
+- Mutants. The benches catch 23 of 30 mutants over all modules against a bar
+  of 26. The control-logic bar (14 of 20) is met with 15.
+- The rtl check. It paired none of the builder's group registers and
+  reported the registers they feed as differing, while the equivalence check
+  of the final netlist proves it equal to the RTL. The builder is now listed
+  for that check (section 4 of runs/release_2.rst), and the check run again
+  on the same layout is recorded there.
+- Wire delay correlation. The pre-route estimate, one mean RC of M2 to M5
+  with no via resistance, reads 35% low at the median against extraction.
+- Size. Four lanes, the smallest count accepted, give 96,819 placed
+  standard cells against about 80,000 planned, and 18 SRAM macros against
+  the planned 22 (runs/trial_size.rst).
+
+The RTL is frozen at 0298ccf (runs/rtl_freeze.rst). A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message.
 
 ## Targets and results
 
-Each figure names the run that made it and its commit. The runs are
-listed in runs/runs.csv, with a record for each deciding run.
+Each figure names the run that made it and its commit. The runs are listed in
+runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
+holds the figures that the sign-off command recorded from release_2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup at SS | no worse than -47 ps | +66.7 ps | place_6, 8964bb9 |
-| Setup at SS, sign-off extraction, both modes | 0.937 ns, WNS >= 0 | +28.4 ps (flow: +14.3 ps) | check_6, final_6, 8964bb9 |
-| Hold, sign-off extraction, SS, TT and FF | WNS >= 0 | +11.8 ps (flow at FF: +15.1 ps) | check_6, final_6, 8964bb9 |
-| Slew at SS | at most 320 ps | 21 pins over, worst 376 ps | check_6, 8964bb9 |
-| Router violations, unrouted nets | 0 | 0, 0 | route_6, 8964bb9 |
-| Equivalence with the RTL | proved | synthesized, placed and routed netlists equivalent | equiv_2, 0298ccf |
-| Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | bench_1, 3470faa |
-| Build of 2,048 points | hidden under clustering | 20,116 cycles | bench_1, 3470faa |
-| Size | about 80,000 instances | 90,729 placed standard cells at 4 lanes | place_5, 80b3e40 |
-| Static IR drop | at most 3% per rail | VDD 2.49%, VSS 4.08% | release_1, 80b3e40 |
-| SRAM power in the drop analysis | at least the stated figure per macro | every macro at or above it | release_1, 80b3e40 |
-| SLVT share | at most 35% of instances | 7.1% | measure_1 |
-| Starting utilization | 62% | 62% at the floorplan, 66% final | place_6, final_6, 8964bb9 |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 13 of 20 | bench_1, 3470faa |
-| Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 22.9%, 75.7% | measure_1 |
-| Sign-off in both modes at SS and FF | SIGNOFF PASS | not passed; checks and misses in runs/release_1.rst | release_1, 80b3e40 |
+| Setup at SS, sign-off, both modes | 0.937 ns, WNS >= 0 | +37.9 ps (flow's final stage: +10.1 ps) | release_2, 8fcc719 |
+| Hold, sign-off, SS, TT and FF | WNS >= 0 | +14.0 ps at FF | release_2, 8fcc719 |
+| Slew, load and fanout | Liberty and SDC limits | no violation | release_2, 8fcc719 |
+| Clock pin slew, skew, port registers | 60 ps at TT, within 30 ps of the mean | 33.9 ps, skew 31.2 ps, ports within 14.2 ps | release_2, 8fcc719 |
+| Placed setup at SS | no worse than -47 ps | +69.7 ps | release_2, 8fcc719 |
+| Router violations, unrouted nets, DRC | 0 | 0, 0, 0 (95 of 473 windows) | release_2, 8fcc719 |
+| LVS, equivalence with the synthesized netlist | pass | pass | release_2, 8fcc719 |
+| Equivalence of the final netlist with the RTL | proved | equivalent | make equiv_final on the build of release_2, 8fcc719 |
+| Gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | release_2, 8fcc719 |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | release_2, 8fcc719 |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | release_2, 8fcc719 |
+| Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | release_2, 8fcc719 |
+| Build of 2,048 points | hidden under clustering | 20,116 cycles | release_2, 8fcc719 |
+| Size | about 80,000 instances | 82,597 synthesized, 96,819 placed standard cells | release_2, 8fcc719 |
+| Power at the workload | none stated | 77.7 mW, 46.1 mW of it in the SRAMs | release_2, 8fcc719 |
+| Static IR drop | at most 3% per rail | 1.80% (12.6 mV) | release_2, 8fcc719 |
+| SRAM power in the drop analysis | at least the stated figure per macro | every macro at or above it | release_2, 8fcc719 |
+| SLVT share | at most 35% of instances | 6.0% | release_2, 8fcc719 |
+| Starting utilization | 62% | 64.1% placed, 65.3% final | release_2, 8fcc719 |
+| Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 36.9%, 76.1% | release_2, 8fcc719 |
+| Stage slack against sign-off | no stage more optimistic | none more optimistic | release_2, 8fcc719 |
+| Sign-off in both modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: rtl failed, mutants and goals open | release_2, 8fcc719 |
 
 ## Using the repository
 
@@ -81,12 +95,14 @@ The test command is
 
 It runs the reference model's self-test, a regeneration of the committed
 cases, the unit testbenches, the four-state reset check, the sign-off
-function checks (lock, design, bench, mutants), the flow through detailed
-routing with the early sign-off check on the placed layout, the floorplan
-check, the routed stage's check (router violations, unrouted nets, setup and
-hold at SS and FF) and equivalence of the routed netlist with the RTL, and
-ends with one summary line. A failing step stands in `signoff/pending` with
-its figure and cause, or the run fails.
+function checks (lock, design, bench, coverage, mutants), the flow through
+detailed routing and the ECO rounds with the early sign-off check on the
+placed layout, the floorplan check, the final stage's check (router
+violations, unrouted nets, setup and hold at SS and FF on extracted wires)
+and equivalence of the final netlist with the RTL, and ends with one summary
+line. A failing step stands in `signoff/pending` with its figure and cause,
+or the run fails. `make signoff` runs the whole sign-off with the sign-off
+command, which is not part of CI.
 
 Other targets:
 
@@ -95,7 +111,7 @@ Other targets:
 | `make place`, `make route`, `make gds` | the flow up to that stage, restarting from the stage whose inputs changed by content |
 | `make signoff` | the block rebuilt to GDS, the whole sign-off run, then the own checks |
 | `make unit`, `make xcheck`, `make reset_random` | unit tests, four-state reset check, runs from random start states |
-| `make equiv`, `make equiv_route` | equivalence of the placed or routed netlist with the RTL |
+| `make equiv`, `make equiv_route`, `make equiv_final` | equivalence of the placed, routed or final netlist with the RTL |
 | `make check_floorplan`, `make measure`, `make scan_shift` | floorplan, utilization, SLVT, SRAM power, correlation and scan checks |
 | `make views`, `make check_views` | the hand-off views of the final layout (abstract, timing models, parasitics, netlist, constraints) and their check against its DEF |
 
@@ -114,5 +130,5 @@ folder outside the checkout if the disk of the checkout is small.
 | flow/ | Tcl library of the layout, its generated set-up and own checks |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configuration, locked limits and pending items |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes |
 | runs/ | table of runs and their records |
