@@ -159,10 +159,10 @@ its own output folder.
 ========== ==================================== ==========================================================
 Run        Layout                               Result
 ========== ==================================== ==========================================================
-drc_1      final_6 with one ECO slew round      drc pass, 95 windows in 21 minutes on ten jobs
+drc_1      final_6 (8964bb9)                    drc pass, 95 windows in 21 minutes on ten jobs
 ir_1       the same                             power pass; drop 1.41% (VDD) and 1.45% (VSS) with the feed
                                                 over each bump pad, against 2.49% and 4.08% with one point
-check_7    the same                             slack pass; electrical fail on 13 pins of the scan enable
+check_7    final_6 with one ECO slew round      slack pass; electrical fail on 13 pins of the scan enable
                                                 tree (up to 340 ps), which the flow's timer did not see
 check_8    flow of c30a2e7, as release_2        slack and electrical pass
 ========== ==================================== ==========================================================
