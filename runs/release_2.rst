@@ -172,9 +172,26 @@ The view session of run views_1 found that the flow's extraction had about
 resistance left in the database and no via resistance. Commit 53ce236 put
 the technology's and the kit's figures back for extraction.
 
-7 Not yet in this record
+7 Scan, reset and hand-off views
+================================
+
+The last own checks of the run passed. ``make scan_shift`` pushed 512
+random bits through each of the eight chains of the final netlist (one of
+93 flops in the ``cfg_clk`` domain, seven of 2,888 in the ``clk`` domain)
+and read every bit back at ``scan_out`` with no mismatch. ``make xcheck``
+took 2,647 samples of the control outputs from an unknown start, none
+unknown, with the seven clock gates open at 43 edges in reset and
+``pt_ready`` high 29 cycles after ``rst_n`` rose. ``make views`` wrote the
+abstract, three timing models and two SPEF files, and ``make check_views``
+passed on 195 signal and 2 supply ports and 152 clock-to-output pairs. The
+views give a ``clk`` insertion delay of 293 to 339 ps at SS and 185 to
+221 ps at FF.
+
+``make signoff`` ended with exit status 2, as it must when the sign-off run
+or an own check fails: here the sign-off verdict and the wire delay study.
+
+8 Not yet in this record
 ========================
 
-The scan shift simulation, the four-state reset check and the hand-off
-views had not ended when this record was written. The rtl check run again
-with the builder listed (run rtl_2) had not ended either.
+The rtl check run again with the builder listed (run rtl_2) had not ended
+when this record was written.
