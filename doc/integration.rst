@@ -122,8 +122,8 @@ transition at the port, so the top supplies its own driver's transition. The
 derates, the clock uncertainty and the case analysis of the functional mode
 stay in force. The early and late times of the models therefore include the
 block's own 5% derate, and the slow model's minimum period of ``clk``
-(912.1 ps) is the 937 ps period less the session's slow setup slack
-(24.9 ps), which counts the 28 ps setup uncertainty.
+(926.9 ps in run release_2) is the 937 ps period less the session's slow
+setup slack (10.1 ps), which counts the 28 ps setup uncertainty.
 
 Each arc is written twice. The group with an ``sdf_cond`` holds the early
 times and the other the late times, as the model's header states.
@@ -158,28 +158,30 @@ sign-off the top is timed flat, with ``kdc.v`` and the SPEF of the matching
 corner read for the instance.
 
 
-6 Figures of run views_1
-========================
+6 Figures of run release_2
+==========================
 
 The figures below were read from the models by ``flow/check_views.py`` in run
-views_1, made with the scripts of commit 282d96a from the final layout
-written on 2026-12-21. They are taken at 0 ps transition on every port and a
-load of 4 fF on every output, and are given in ps.
+release_2, the whole sign-off of a clean clone at commit 8fcc719, whose
+``make signoff`` wrote the views from its final layout. They are taken at
+0 ps transition on every port and a load of 4 fF on every output, and are
+given in ps. The first version of these notes gave the figures of run
+views_1, on an earlier layout.
 
 The clock insertion delay at ``clk`` is given first, with the early and the
-late tree path of the model and the mean arrival at the registers that each
-session logged.
+late tree path of the model, and the mean arrival at the registers that the
+sign-off command measured on the same layout.
 
 ========= ============== ============== ==============
 Corner    Early (min)    Late (max)     Mean arrival
 ========= ============== ============== ==============
-slow      305.9          363.7          330.3
-fast      192.8          237.0          211.8
-typical   234.1          283.5          254.5
+slow      293.3          338.9          324.0
+fast      185.1          220.9          205.4
+typical   225.4          262.8          247.7
 ========= ============== ============== ==============
 
-At ``cfg_clk`` the insertion delay is 44.1 to 48.9 ps at slow, 27.6 to
-31.0 ps at fast and 33.4 to 37.3 ps at typical.
+At ``cfg_clk`` the insertion delay is 42.9 to 47.3 ps at slow, 27.0 to
+29.6 ps at fast and 32.8 to 36.0 ps at typical.
 
 The next table gives the clock-to-output range over the outputs, from the
 earliest early time to the latest late time, and the range of the setup and
@@ -188,12 +190,12 @@ hold times over the inputs.
 ========= ========= ================ ================ ================
 Corner    Clock     Clock-to-output  Setup            Hold
 ========= ========= ================ ================ ================
-slow      clk       448.6 to 772.5   -163.6 to 412.5  188.7 to 253.0
-fast      clk       267.3 to 437.9   -127.2 to 241.2  149.2 to 182.5
-typical   clk       333.1 to 547.5   -141.0 to 293.8  164.8 to 207.4
-slow      cfg_clk   179.0 to 358.6   60.2 to 470.6    -72.0 to -3.8
-fast      cfg_clk   92.4 to 179.7    22.8 to 222.7    -31.3 to 5.9
-typical   cfg_clk   123.9 to 242.9   35.6 to 310.2    -45.0 to 3.8
+slow      clk       431.0 to 776.8   -137.9 to 418.8  171.4 to 240.4
+fast      clk       256.0 to 440.1   -108.5 to 225.3  130.4 to 161.7
+typical   clk       320.1 to 551.3   -117.8 to 295.7  148.2 to 184.2
+slow      cfg_clk   180.1 to 314.0   61.5 to 471.7    -73.4 to -5.1
+fast      cfg_clk   92.2 to 164.4    23.2 to 221.1    -32.4 to 4.4
+typical   cfg_clk   124.1 to 217.9   36.7 to 311.1    -45.9 to 2.9
 ========= ========= ================ ================ ================
 
 The hold times at ``clk`` are large and positive because data enters the
