@@ -25,8 +25,8 @@ The block is **not signed off**. The whole sign-off of a clean clone, run
 release_2 at 8fcc719, ended `SIGNOFF FAIL` with 25 checks passed, the rtl
 check failed, and the mutants and goals checks open (runs/release_2.rst).
 Every layout, timing, power, drop, DRC, LVS, equivalence, gate-level and
-coverage check passed. The open items, each with its figure and cause, stand
-in `signoff/pending`:
+coverage check passed. The open items are listed below. Those that a check
+still fails stand in `signoff/pending` with their figure and cause.
 
 - Throughput. The workload sector takes 65,205 cycles against the goal of
   13,000. Expansion with one open cluster is bound by query latency, and the
