@@ -190,8 +190,21 @@ views give a ``clk`` insertion delay of 293 to 339 ps at SS and 185 to
 ``make signoff`` ended with exit status 2, as it must when the sign-off run
 or an own check fails: here the sign-off verdict and the wire delay study.
 
-8 Not yet in this record
-========================
+8 The rtl check again
+=====================
 
-The rtl check run again with the builder listed (run rtl_2) had not ended
-when this record was written.
+Run rtl_2 ran ``signoff run signoff/kdc.toml --only rtl`` at commit c62a905,
+with the builder listed under ``[[retimed]]``, on a copy of release_2's
+build (the same synthesized netlist and final layout). It passed.
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1084 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 213 of 62847 compare points rest on 20000 random cycles
+                 (u_expander.g_lane[0].u_lane.u_distance.second_square[0][10], ... and 210 more)
+
+The points that rest on random cycles lie in the lanes' squaring
+multipliers. With this entry the whole run would end with the rtl check
+passed, and mutants and goals open, which is the verdict ``SIGNOFF OPEN``;
+that whole run was not repeated.

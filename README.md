@@ -35,11 +35,12 @@ still fails stand in `signoff/pending` with their figure and cause.
   builder reaches the goal (finding R15 of doc/design_review.rst).
 - Mutants. The benches catch 23 of 30 mutants over all modules against a bar
   of 26. The control-logic bar (14 of 20) is met with 15.
-- The rtl check. It paired none of the builder's group registers and
-  reported the registers they feed as differing, while the equivalence check
-  of the final netlist proves it equal to the RTL. The builder is now listed
-  for that check (section 4 of runs/release_2.rst), and the check run again
-  on the same layout is recorded there.
+- The rtl check. In release_2 it paired none of the builder's group
+  registers and reported the registers they feed as differing, while the
+  equivalence check of the final netlist proves it equal to the RTL. With
+  the builder listed for that check, the check alone passed on the same
+  layout (run rtl_2 at c62a905, section 8 of runs/release_2.rst), so a whole
+  run would now end `SIGNOFF OPEN`. The whole run was not repeated.
 - Wire delay correlation. The pre-route estimate, one mean RC of M2 to M5
   with no via resistance, reads 35% low at the median against extraction.
 - Size. Four lanes, the smallest count accepted, give 96,819 placed
@@ -79,6 +80,7 @@ holds the figures that the sign-off command recorded from release_2.
 | Starting utilization | 62% | 64.1% placed, 65.3% final | release_2, 8fcc719 |
 | Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 36.9%, 76.1% | release_2, 8fcc719 |
 | Stage slack against sign-off | no stage more optimistic | none more optimistic | release_2, 8fcc719 |
+| RTL against the final netlist (rtl check) | pass | fail in release_2; pass with the builder listed | release_2, 8fcc719; rtl_2, c62a905 |
 | Sign-off in both modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: rtl failed, mutants and goals open | release_2, 8fcc719 |
 
 ## Using the repository
