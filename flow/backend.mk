@@ -49,7 +49,7 @@ picture:    $(LAYOUT_PNG) $(GROUTE_PNG)
 # Input stamps
 # -----------------------------------------------------------------------------
 
-layout_scripts  = flow/setup.tcl flow/stage_report.tcl flow/clock_report.tcl constraints/kdc_func.sdc $(SETUP)
+layout_scripts  = flow/setup.tcl flow/kit_vias.tcl flow/stage_report.tcl flow/clock_report.tcl constraints/kdc_func.sdc $(SETUP)
 inputs_cts      = $(PLACED:.odb=.def) flow/cts.tcl $(layout_scripts)
 inputs_groute   = $(CTS_DB:.odb=.def) flow/route.tcl $(layout_scripts)
 inputs_route    = $(GROUTE_DB:.odb=.def) flow/route.tcl $(layout_scripts)

@@ -51,13 +51,12 @@ if {[setting ECO_SPEF_SLOW ""] ne ""} {
 # Repaired nets are estimated again
 use_estimate_resistance
 
-# Slew, load and fanout limits broken on the extracted wires. The mode holds
-# scan_en and test_mode constant, which leaves their nets without a slew, but
-# sign-off judges the slew on them too, so they are freed for the count.
+# Slew, load and fanout limits broken on the extracted wires, the scan enable
+# tree's too
 proc electrical_violations {} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  with_scan_constants_freed {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
   regexp -all {\(VIOLATED\)} $text
 }
 
@@ -111,9 +110,9 @@ set detour_buffer    BUFx4f_ASAP7_75t_L
 set detour_min_reach 20.0
 
 proc slew_violators {} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  with_scan_constants_freed {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+  }
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -190,11 +189,10 @@ proc repair_round {round repair_setup repair_hold} {
   }
 
   # The slew repair estimates the wires it changes, and keeps the extracted
-  # ones elsewhere. It sees the scan enable tree only with the mode's
-  # constants taken off.
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # ones elsewhere.
+  with_scan_constants_freed {
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_target -skip_cell_moves
   }
@@ -251,15 +249,7 @@ proc repair_round {round repair_setup repair_hold} {
   puts "eco: round $round, [dict size $changed_cells] cells and $changed_nets nets changed"
 
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_$round.rpt
-  detailed_route \
-    -output_drc           $stage_dir/drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
-    -verbose              1
-
-  set handle [open $stage_dir/drc.rpt]
-  set drc_count [regexp -all {violation type:} [read $handle]]
-  close $handle
+  set drc_count [route_details $stage_dir]
   puts "eco: round $round, $drc_count router violations"
 
   use_extraction_resistance

@@ -18,18 +18,14 @@ set stage_dir $build_dir/final
 # -----------------------------------------------------------------------------
 
 # Every row is filled; the supply pins of the new cells join the grid by the
-# database's global connections. Rows of each threshold flavour take fill of
-# their own flavour, so each fill cell is given in all of them.
-set fill_masters [lsort -unique [lmap cell $fill_cells { regsub {_[A-Z]+$} $cell {_*} }]]
+# database's global connections.
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 # The fill may not touch a wire: the router's checker runs once more.
 detailed_route -check_only -output_drc $stage_dir/drc.rpt -verbose 0
-set handle [open $stage_dir/drc.rpt]
-set drc_count [regexp -all {violation type:} [read $handle]]
-close $handle
+set drc_count [router_violations $stage_dir/drc.rpt]
 puts "final: $drc_count router violations"
 set unrouted_count [unrouted_nets]
 puts "final: $unrouted_count unrouted nets"

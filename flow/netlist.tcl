@@ -9,7 +9,7 @@ set stage_dir  $build_dir/${stage}_netlist
 read_db $build_dir/$stage/kdc.odb
 
 # Taps, fill and decap carry no logic
-set physical_cells [concat $tap_cell [lsort -unique [lmap cell $fill_cells { regsub {_[A-Z]+$} $cell {_*} }]]]
+set physical_cells [concat $tap_cell $fill_masters]
 
 # Well taps have no logic view, so the logic netlists leave them out.
 write_verilog -remove_cells $physical_cells $stage_dir/kdc.v

@@ -36,9 +36,9 @@ buffer_ports -inputs -outputs
 
 # Sign-off extracts the wires afresh and sees slews up to about 15% above the
 # estimate, so a fifth of each slew and load limit is kept in hand.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+with_scan_constants_freed {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin $setup_margin(place)
 
 detailed_placement

@@ -126,15 +126,7 @@ if {[check_antennas] > 0} {
   repair_antennas -jumper_only
 }
 
-detailed_route \
-  -output_drc           $stage_dir/drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
-  -verbose              1
-
-set handle [open $stage_dir/drc.rpt]
-set drc_count [regexp -all {violation type:} [read $handle]]
-close $handle
+set drc_count [route_details $stage_dir]
 puts "route: $drc_count router violations"
 set antenna_count [check_antennas]
 

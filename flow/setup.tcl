@@ -4,6 +4,7 @@
 
 set build_dir $::env(FLOW_BUILD)
 source $build_dir/setup_generated.tcl
+source flow/kit_vias.tcl
 
 # -----------------------------------------------------------------------------
 # Views
@@ -34,6 +35,21 @@ if {[llength $corners] == 1} {
 }
 
 set_dont_use $dont_use
+
+# Rows of each threshold flavour take fill of their own flavour, so each fill
+# cell is named in all of them.
+set fill_masters [lsort -unique [lmap cell $fill_cells { regsub {_[A-Z]+$} $cell {_*} }]]
+
+# The functional mode holds scan_en and test_mode at 0, which leaves their
+# nets without a slew, but sign-off judges the slew on them too. Slew counts
+# and repairs run with the two freed, and the mode's values come back after.
+proc with_scan_constants_freed {body} {
+  set ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $ports
+  catch {uplevel 1 $body} result options
+  set_case_analysis 0 $ports
+  return -options $options $result
+}
 
 # -----------------------------------------------------------------------------
 # Wire estimates
@@ -73,16 +89,5 @@ proc use_extraction_resistance {} {
   dict for {name resistance} $::technology_resistance {
     [$tech findLayer $name] setResistance $resistance
   }
-  set handle [open $::kit_dir/setRC.tcl]
-  set vias 0
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohm]} {
-      [$tech findLayer $via] setResistance [expr {$kilohm * 1000.0}]
-      incr vias
-    }
-  }
-  close $handle
-  if {$vias == 0} {
-    error "no via resistance in $::kit_dir/setRC.tcl"
-  }
+  set_kit_via_resistance $::kit_dir
 }

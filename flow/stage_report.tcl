@@ -72,6 +72,25 @@ proc stage_report {stage_dir stage corners} {
   return $figures
 }
 
+# Violations in a report of the router's checker
+proc router_violations {drc_file} {
+  set handle [open $drc_file]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Detailed route of every net without a wire, on the flow's signal layers;
+# returns the count of the router's violations
+proc route_details {stage_dir} {
+  detailed_route \
+    -output_drc           $stage_dir/drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -verbose              1
+  router_violations $stage_dir/drc.rpt
+}
+
 # Signal nets with two pins or more and no wire
 proc unrouted_nets {} {
   set count 0

@@ -25,7 +25,7 @@ views: $(VIEWS_DIR)/kdc.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_COPIES) $(VIEW_FIG
 # Input stamp
 # -----------------------------------------------------------------------------
 
-inputs_views = $(FINAL_DB:.odb=.def) flow/views.tcl constraints/kdc_func.sdc $(SETUP)
+inputs_views = $(FINAL_DB:.odb=.def) flow/views.tcl flow/kit_vias.tcl constraints/kdc_func.sdc $(SETUP)
 
 $(STAMPS)/views.sha: $(FINAL_DB) $(SETUP)
 

@@ -61,18 +61,8 @@ set_drive 0 [all_inputs]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The technology LEF gives the vias no resistance, and extraction would then
-# guess it from their size, about a quarter more wire resistance than the
-# kit's figures give. The kit's figures, from its RC script, go on the cut
-# layers first.
-set tech [ord::get_db_tech]
-set handle [open $kit_dir/setRC.tcl]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohm]} {
-    [$tech findLayer $via] setResistance [expr {$kilohm * 1000.0}]
-  }
-}
-close $handle
+source flow/kit_vias.tcl
+set_kit_via_resistance $kit_dir
 
 # The kit has one set of extraction rules, so every corner extracts the same
 # wires. The typical corner hands them to the timer without a file.
