@@ -208,3 +208,13 @@ The points that rest on random cycles lie in the lanes' squaring
 multipliers. With this entry the whole run would end with the rtl check
 passed, and mutants and goals open, which is the verdict ``SIGNOFF OPEN``;
 that whole run was not repeated.
+
+9 Later commits
+===============
+
+The commits after 8fcc719 change documents, records, the sign-off
+configuration (the ``[[retimed]]`` entry) and, in bce9e38, the flow scripts'
+shared procedures without a change of behaviour. The flow of bce9e38, run to
+GDS on eight threads, wrote a final DEF byte for byte equal to release_2's,
+with the same stage figures, a passing route check, an equivalent final
+netlist and passing view checks.

@@ -47,6 +47,10 @@ still fails stand in `signoff/pending` with their figure and cause.
   standard cells against about 80,000 planned, and 18 SRAM macros against
   the planned 22 (runs/trial_size.rst).
 
+The later commits change documents, records, the sign-off configuration and
+the flow scripts' shared procedures; the flow of bce9e38 rebuilds a final
+DEF equal byte for byte to release_2's (section 9 of runs/release_2.rst).
+
 The RTL is frozen at 0298ccf (runs/rtl_freeze.rst). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit
 message.
