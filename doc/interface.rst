@@ -215,10 +215,18 @@ to the core and is acknowledged only after the core's copy has been updated.
 
 STATUS, SECTORS, CLUSTERS and BUILD are kept in the ``clk`` domain. ``rst_n``
 returns them to 0 and ``cfg_rst_n`` leaves them unchanged. A read of one of
-them returns its value at some ``clk`` cycle between the start of the access
+them returns its value at one ``clk`` cycle between the start of the access
 and ``cfg_ack``. A read that meets the ``lbl_last`` transfer or the end of a
 build which changes the value returns either the old or the new value. Two
 reads of different registers can come from different cycles.
+
+The value is taken early in the access. Here the access starts at the
+``cfg_clk`` edge at which the block first samples its ``cfg_req`` high, with
+the previous access complete and no configuration resend waiting (section 6).
+The ``clk`` cycle whose value is returned then ends no later than one
+``cfg_clk`` cycle plus four ``clk`` cycles after that edge. The rest of the
+access only carries the value back, so a change after that point, even one
+long before ``cfg_ack``, is never returned by this read.
 
 SECTORS and CLUSTERS change at the ``lbl_last`` transfer of a sector. BUILD
 counts the ``clk`` cycles from the transfer of a sector's ``pt_last`` to the

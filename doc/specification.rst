@@ -350,10 +350,15 @@ Throughput model run, section 1          8         64,322
 Workload run of the top-level testbench  4         65,205
 ======================================== ========= ========
 
-The stress sectors and the build have measured figures of their own, from
-the testbench run bench_2. The testbench fails when any of the four figures
-below lies more than 1% above its value here, so they are the block's
-documented throughput.
+The stress sectors and the build have measured figures of their own, from the
+testbench run bench_2. The block is cycle-deterministic: the same inputs at
+the same cycles give the same outputs at the same cycles once reset has acted
+(the gate-level runs of release_2, from three random start states and from all
+ones, printed the same four figures). The four figures below are therefore
+exact, and the testbench fails when any of them differs from its value here by
+a single cycle, either way. They are the block's documented throughput and a
+check of its timing: a change of the design that moves any of them has to
+restate it here.
 
 ============================================== ========
 Figure of the top-level testbench              Cycles
