@@ -13,6 +13,7 @@ SIGNOFF_SLOW    ?= SS
 MEASURE_OUT     ?= build/measure
 MEASURE_STAGE   ?= final
 MEASURE_THREADS ?= 4
+MEASURE_ESTIMATE ?=
 
 MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/kdc.def
 MEASURED_DB     ?= $(BUILD)/$(MEASURE_STAGE)/kdc.odb
@@ -39,12 +40,13 @@ measure_sram_power:
 	  > $(MEASURE_OUT)/sram_power.txt; status=$$?; cat $(MEASURE_OUT)/sram_power.txt; exit $$status
 
 measure_wire_rc: export MEASURE_DB = $(MEASURED_DB)
-measure_wire_rc: export MEASURE_DIR = $(MEASURE_OUT)/wire_rc
+measure_wire_rc: export MEASURE_DIR = $(MEASURE_OUT)/wire_rc$(if $(MEASURE_ESTIMATE),_$(MEASURE_ESTIMATE))
+measure_wire_rc: export MEASURE_ESTIMATE := $(MEASURE_ESTIMATE)
 measure_wire_rc: THREADS = $(MEASURE_THREADS)
 measure_wire_rc:
 	@test -f $(MEASURED_DB) || { echo "FAIL  wire delay: $(MEASURED_DB) is missing"; exit 1; }
-	$(call run_layout,flow/measure_wire_rc.tcl,$(MEASURE_OUT)/wire_rc)
-	@cat $(MEASURE_OUT)/wire_rc/summary.txt
+	$(call run_layout,flow/measure_wire_rc.tcl,$$MEASURE_DIR)
+	@cat $$MEASURE_DIR/summary.txt
 
 # Sign-off's slack of each endpoint where a run has left one; until then the
 # final stage's extracted timing, reported afresh for every endpoint.

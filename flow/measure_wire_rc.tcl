@@ -90,9 +90,28 @@ proc all_wire_delays {measured} {
 # Estimate and extraction
 # -----------------------------------------------------------------------------
 
-# The estimate is the one the flow times placement and clock tree with:
-# Steiner trees priced by set_wire_rc from the generated set-up.
-estimate_parasitics -placement
+# The estimate is by default the one the flow times placement and clock tree
+# with: Steiner trees priced by set_wire_rc from the generated set-up. The
+# global-route stage's own, with each layer priced by set_layer_rc, needs the
+# routes found afresh on the routed block.
+set estimate_kind placement
+if {[info exists ::env(MEASURE_ESTIMATE)] && $::env(MEASURE_ESTIMATE) ne ""} {
+  set estimate_kind $::env(MEASURE_ESTIMATE)
+}
+switch -- $estimate_kind {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route
+    estimate_parasitics -global_routing
+  }
+  default {
+    error "measure_wire_rc: unknown estimate '$estimate_kind'"
+  }
+}
 set estimated [all_wire_delays $measured]
 
 use_extraction_resistance
@@ -138,6 +157,7 @@ proc percentile {values share} {
 
 set lines {}
 lappend lines "layout            $layout_db"
+lappend lines "estimate          $estimate_kind"
 lappend lines "nets over $min_length um   [llength $errors] compared, $constant held constant, [llength $missing] without a delay"
 if {[llength $errors]} {
   set median [percentile $errors 0.50]
