@@ -1175,14 +1175,18 @@ module kdc_tb;
     end
   endtask
 
-  // A figure more than the margin above the block's documented one fails the
-  // run, so that a change which costs throughput cannot pass unnoticed.
+  // A figure that differs from the documented one by a single cycle, either
+  // way, fails the run, so that no change of the design's timing passes
+  // unnoticed. A faster design has to restate the figure as well.
   function automatic void check_figure(string name, int value, int documented);
-    if (longint'(value) * 100 > longint'(documented) * (100 + FIGURE_MARGIN_PERCENT))
-      error($sformatf("%s is %0d cycles, more than %0d%% above the documented %0d", name, value,
-                      FIGURE_MARGIN_PERCENT, documented));
-    else if (value <= 0)
-      error($sformatf("%s is %0d cycles, not measured", name, value));
+    if (value <= 0)
+      error($sformatf("%s is %0d cycles, not measured (documented %0d)", name, value, documented));
+    else if (value > documented)
+      error($sformatf("%s is %0d cycles, %0d more than the documented %0d", name, value,
+                      value - documented, documented));
+    else if (value < documented)
+      error($sformatf("%s is %0d cycles, %0d fewer than the documented %0d", name, value,
+                      documented - value, documented));
   endfunction
 
   function automatic int mean_interval(int first, int last);

@@ -14,12 +14,12 @@ package kdc_tb_pkg;
   localparam int MIN_RESET     = 3;
   localparam int DROPPED       = -1;
 
-  // documented figures of the block in clk cycles, each run fails 1% above its own
+  // Documented figures of the block in clk cycles. The block is
+  // cycle-deterministic, so each is exact and a run fails on any difference.
   localparam int SECTOR_CYCLES_DOCUMENTED   = 65205;
   localparam int BUILD_CYCLES_DOCUMENTED    = 20116;
   localparam int ISOLATED_CYCLES_DOCUMENTED = 47172;
   localparam int FENCE_CYCLES_DOCUMENTED    = 129091;
-  localparam int FIGURE_MARGIN_PERCENT      = 1;
 
   // ---------------------------------------------------------------------------
   // Random source
