@@ -111,6 +111,14 @@ module kdc_tb;
     return $sformatf("%0.3f ns", $realtime);
   endfunction
 
+  // The time passes through a real, because an integer cast of $realtime
+  // truncates it to whole ns in the simulator that sign-off uses.
+  function automatic longint time_ps();
+    real value;
+    value = $realtime;
+    return longint'(value * 1000.0);
+  endfunction
+
   function automatic void error(string message);
     errors++;
     if (errors <= ERROR_LIMIT)
@@ -186,6 +194,7 @@ module kdc_tb;
   int           ready_burst;
   int           ready_hold;
   bit           ready_forced_low;
+  bit           last_label_hold;
 
   bit           captured;
   logic         captured_pt_ready;
@@ -228,6 +237,8 @@ module kdc_tb;
     bit          check;
     int          cycles;
     longint      start_cycle;
+    longint      start_ps;
+    longint      ack_ps;
     int          resets_at_start;
     int          releases_at_start;
     bit          in_reset_at_start;
@@ -246,6 +257,8 @@ module kdc_tb;
       dropped      = 0;
       check        = 1;
       cycles       = 0;
+      start_ps     = -1;
+      ack_ps       = -1;
     endfunction
   endclass
 
@@ -431,6 +444,10 @@ module kdc_tb;
     else
       lbl_ready = noise.below(100) < ready_percent;
 
+    // last label held for the status reads
+    if (last_label_hold && lbl_valid === 1'b1 && lbl_last === 1'b1)
+      lbl_ready = 0;
+
     // point source
     if (sending == null) begin
       if (send_queue.size() > 0 && point_gap == 0) begin
@@ -614,6 +631,7 @@ module kdc_tb;
   function automatic void complete_access(kdc_tb_access access);
     access.rdata   = cfg_rdata;
     access.done    = 1;
+    access.ack_ps  = time_ps() + CFG_GUARD_PS;
     accesses_done++;
     config_settled = 1;
     if (access.write) begin
@@ -665,6 +683,8 @@ module kdc_tb;
     end
     else begin
       active.cycles++;
+      if (active.cycles == 1)
+        active.start_ps = time_ps() + CFG_GUARD_PS;
       if (cfg_ack) begin
         if (active.cycles == 1)
           error($sformatf("cfg_ack in the first cycle of an access to register %0h", active.address));
@@ -1888,6 +1908,7 @@ module kdc_tb;
     wait_idle();
     write_handshake_resets();
     writes_while_streaming();
+    status_reads_after_window();
     expect_register(4, cluster_history.size() > 0 ? cluster_history[$] : 0, "CLUSTERS");
   endtask
 
@@ -1969,6 +1990,150 @@ module kdc_tb;
     gap_percent = 0;
   endtask
 
+  // A read of SECTORS or CLUSTERS starts from an idle port while the last
+  // label of a sector is held back. The label is let go at the first clk edge
+  // after the read's sampling window, or 1, 3 or 7 edges later, and the read
+  // must still return the value from before the transfer. A read started
+  // after the transfer must return the new value.
+  task automatic status_reads_after_window();
+    kdc_tb_sector sectors [$];
+    int           offsets [4] = '{1, 2, 4, 8};
+    int           judged  [2] = '{0, 0};
+    int           unjudged;
+    int           previous;
+    wait_idle();
+    unjudged = 0;
+    previous = cluster_history.size() > 0 ? cluster_history[$] : 0;
+
+    // each sector's cluster count differs from the one before
+    for (int number = 0; number < 2 * $size(offsets); number++) begin
+      kdc_tb_sector sector;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        sector = make_ladder(random, $sformatf("status read %0d", number), random.between(24, 48),
+                             50, 50, 2);
+        if (sector.clusters != previous)
+          break;
+      end
+      previous = sector.clusters;
+      sectors.push_back(sector);
+    end
+
+    last_label_hold = 1;
+    foreach (sectors[number])
+      send(sectors[number]);
+    foreach (sectors[number])
+      status_read_at_transfer(sectors[number], number % 2 == 0 ? 3 : 4, offsets[number / 2], judged,
+                              unjudged);
+    last_label_hold = 0;
+    wait_idle();
+
+    note($sformatf("reads against a later lbl_last: %0d of SECTORS, %0d of CLUSTERS judged, %0d not",
+                   judged[0], judged[1], unjudged));
+    if (judged[0] == 0)
+      error("no SECTORS read could be judged against a later lbl_last transfer");
+    if (judged[1] == 0)
+      error("no CLUSTERS read could be judged against a later lbl_last transfer");
+  endtask
+
+  function automatic logic [31:0] status_count(int address);
+    if (address == 3)
+      return 32'(sectors_done);
+    return cluster_history.size() > 0 ? 32'(cluster_history[$]) : 0;
+  endfunction
+
+  task automatic status_read_at_transfer(kdc_tb_sector sector, int address, int offset,
+                                         ref int judged [2], ref int unjudged);
+    kdc_tb_access held_read;
+    kdc_tb_access later_read;
+    longint       posted;
+    longint       cfg_period;
+    longint       clk_edge;
+    longint       clk_period;
+    longint       window_end;
+    longint       transfer;
+    int           sectors_before;
+    logic [31:0]  old_value;
+    logic [31:0]  new_value;
+    string        name;
+    string        where;
+    if (address == 3)
+      name = "SECTORS";
+    else
+      name = "CLUSTERS";
+    where = $sformatf("%s read at lbl_last of sector %0d, transfer at clk edge %0d after the window",
+                      name, sector.serial, offset);
+
+    // last label offered and held back
+    while (!finished && !(label_held && held_last))
+      @(posedge clk);
+    if (label_queue.size() == 0 || label_queue[0].sector != sector)
+      stop($sformatf("bench: %s, another sector's last label is held", where));
+
+    // read from an idle port
+    do
+      @(posedge cfg_clk);
+    while (!finished && (active != null || access_queue.size() > 0 || cfg_req));
+    posted         = time_ps();
+    sectors_before = sectors_done;
+    old_value      = status_count(address);
+    held_read      = post(0, address, 0);
+    @(posedge cfg_clk);
+    if (held_read.start_ps < 0)
+      stop($sformatf("bench: %s did not start", where));
+
+    // window from the periods as they run
+    cfg_period = held_read.start_ps - posted;
+    @(posedge clk);
+    clk_edge = time_ps();
+    @(posedge clk);
+    clk_period = time_ps() - clk_edge;
+    window_end = held_read.start_ps + cfg_period + 4 * clk_period;
+
+    // label let go at the chosen edge after the window
+    while (!finished && time_ps() + clk_period <= window_end)
+      @(posedge clk);
+    repeat (offset - 1)
+      @(posedge clk);
+    last_label_hold = 0;
+    @(posedge clk);
+    transfer        = time_ps();
+    last_label_hold = 1;
+    if (sectors_done != sectors_before + 1)
+      stop($sformatf("bench: %s, lbl_last not transferred at the chosen edge", where));
+    new_value = status_count(address);
+    finish_access(held_read);
+    note({$sformatf("%s: start %0.3f ns, window end %0.3f ns, transfer %0.3f ns, ", where,
+                    real'(held_read.start_ps) / 1000.0, real'(window_end) / 1000.0,
+                    real'(transfer) / 1000.0),
+          $sformatf("cfg_ack %0.3f ns, read %0d (%0d before, %0d after)",
+                    real'(held_read.ack_ps) / 1000.0, held_read.rdata, old_value, new_value)});
+
+    // judged only with cfg_ack after the transfer and a change to see
+    if (held_read.ack_ps <= transfer) begin
+      unjudged++;
+      note($sformatf("%s could not judge, cfg_ack came before the transfer", where));
+    end
+    else if (old_value == new_value) begin
+      unjudged++;
+      note($sformatf("%s could not judge, the transfer leaves the value at %0d", where, old_value));
+    end
+    else begin
+      judged[address - 3]++;
+      if (held_read.rdata !== old_value)
+        error($sformatf("%s returned %0d, expected %0d from before the transfer (%0d after it)",
+                        where, held_read.rdata, old_value, new_value));
+    end
+
+    // the converse, a read started after the transfer
+    while (!finished && (active != null || access_queue.size() > 0))
+      @(posedge cfg_clk);
+    later_read = post(0, address, 0);
+    finish_access(later_read);
+    if (later_read.rdata !== new_value)
+      error($sformatf("%s: a read started after the transfer returned %0d, expected %0d", where,
+                      later_read.rdata, new_value));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":  test_workload();
@@ -2013,6 +2178,7 @@ module kdc_tb;
     ready_burst      = 0;
     ready_hold       = 0;
     ready_forced_low = 0;
+    last_label_hold  = 0;
     captured         = 0;
     cfg_captured     = 0;
     label_held       = 0;
