@@ -100,9 +100,6 @@ module kdc_tb;
   int           serial;
   bit           debug;
 
-  event         clk_sample;
-  event         cfg_sample;
-
   function automatic real ps(int value);
     return real'(value) / 1000.0;
   endfunction
@@ -143,37 +140,6 @@ module kdc_tb;
       $finish;
     end
   endtask
-
-  // ---------------------------------------------------------------------------
-  // Clocks
-  // ---------------------------------------------------------------------------
-
-  initial begin : core_clock
-    clk = 0;
-    wait (clocks_set);
-    forever begin
-      clk = 1;
-      #(ps(clk_high_ps));
-      clk = 0;
-      #(ps(clk_period_ps - clk_high_ps - CLK_GUARD_PS));
-      -> clk_sample;
-      #(ps(CLK_GUARD_PS));
-    end
-  end
-
-  initial begin : register_clock
-    cfg_clk = 0;
-    wait (clocks_set);
-    #(ps(cfg_phase_ps));
-    forever begin
-      cfg_clk = 1;
-      #(ps(CFG_PERIOD_PS / 2));
-      cfg_clk = 0;
-      #(ps(CFG_PERIOD_PS / 2 - CFG_GUARD_PS));
-      -> cfg_sample;
-      #(ps(CFG_GUARD_PS));
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Point source and label sink state
@@ -278,6 +244,70 @@ module kdc_tb;
   int           back_to_back;
   bit           acknowledged;
   bit           traffic_on;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // Each clock's process also samples its side before the edge and captures
+  // and drives it after the edge. Separate processes woken by events cost
+  // about 5% of the run time. Neither side acts at the first edge.
+  initial begin : core_clock
+    bit running;
+    clk     = 0;
+    running = 0;
+    wait (clocks_set);
+    forever begin
+      clk = 1;
+      if (running)
+        cycle++;
+
+      // Outputs are captured in the drive slot, before the inputs change. A
+      // time slot of its own for the capture cost 5 to 14% of the run time.
+      #(ps(CLK_DRIVE_PS));
+      if (running) begin
+        capture_core();
+        drive_core();
+      end
+      #(ps(clk_high_ps - CLK_DRIVE_PS));
+      clk = 0;
+      #(ps(clk_period_ps - clk_high_ps - CLK_GUARD_PS));
+      sample_core();
+      if (cycle - progress_cycle > watchdog_cycles)
+        stop($sformatf("watchdog: no transfer for %0d cycles (%0d sectors to send, %0d holding labels)",
+                       watchdog_cycles, sectors_to_send(), label_queue.size()));
+      if (cycle > cycle_limit)
+        stop($sformatf("run longer than %0d cycles", cycle_limit));
+      if (errors >= ERROR_LIMIT)
+        stop("too many errors");
+      running = 1;
+      #(ps(CLK_GUARD_PS));
+    end
+  end
+
+  initial begin : register_clock
+    bit running;
+    cfg_clk = 0;
+    running = 0;
+    wait (clocks_set);
+    #(ps(cfg_phase_ps));
+    forever begin
+      cfg_clk = 1;
+      if (running)
+        cfg_cycle++;
+      #(ps(CFG_DRIVE_PS));
+      if (running) begin
+        capture_register();
+        drive_register();
+      end
+      #(ps(CFG_PERIOD_PS / 2 - CFG_DRIVE_PS));
+      cfg_clk = 0;
+      #(ps(CFG_PERIOD_PS / 2 - CFG_GUARD_PS));
+      sample_register();
+      running = 1;
+      #(ps(CFG_GUARD_PS));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Core side: sample before each edge, drive after it
@@ -500,29 +530,6 @@ module kdc_tb;
     return send_queue.size() + 1;
   endfunction
 
-  initial begin : core_side
-    wait (clocks_set);
-    forever begin
-      @(clk_sample);
-      sample_core();
-      if (cycle - progress_cycle > watchdog_cycles)
-        stop($sformatf("watchdog: no transfer for %0d cycles (%0d sectors to send, %0d holding labels)",
-                       watchdog_cycles, sectors_to_send(), label_queue.size()));
-      if (cycle > cycle_limit)
-        stop($sformatf("run longer than %0d cycles", cycle_limit));
-      if (errors >= ERROR_LIMIT)
-        stop("too many errors");
-      @(posedge clk);
-      cycle++;
-
-      // Outputs are captured in the drive slot, before the inputs change. A
-      // time slot of its own for the capture cost 5 to 14% of the run time.
-      #(ps(CLK_DRIVE_PS));
-      capture_core();
-      drive_core();
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Register side: sample before each edge, drive after it
   // ---------------------------------------------------------------------------
@@ -720,19 +727,6 @@ module kdc_tb;
       cfg_wdata = 32'(noise.next());
     end
   endfunction
-
-  initial begin : register_side
-    wait (clocks_set);
-    forever begin
-      @(cfg_sample);
-      sample_register();
-      @(posedge cfg_clk);
-      cfg_cycle++;
-      #(ps(CFG_DRIVE_PS));
-      capture_register();
-      drive_register();
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Register accesses for the tests
