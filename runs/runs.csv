@@ -33,3 +33,4 @@ route_7,2026-12-21,detailed route on extracted wires with via resistance,8fcc719
 final_7,2026-12-21,two ECO rounds and fill,8fcc719,96819,20317,28829,65.3,+10.1,0,+14.8 (FF),,0,release_2.rst
 release_2,2026-12-21,"whole sign-off of a clean clone (FAIL: rtl; open: mutants, goals)",8fcc719,96819,20317,28829,65.3,+37.9,0,+14.0,,0,release_2.rst
 rtl_2,2026-12-21,"sign-off --only rtl on the build of release_2, builder listed under retimed (pass)",c62a905,96819,20317,28829,65.3,,,,,,release_2.rst
+mutants_3,2026-12-21,"sign-off --only bench,mutants on a clean clone (pass: 26 of 30, 15 of 20 in control)",7e40d45,,,,,,,,,,mutants_3.rst
