@@ -12,7 +12,7 @@ read_sdc constraints/kdc_func.sdc
 
 set stage_dir $build_dir/cts
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+use_routing_layers
 
 # -----------------------------------------------------------------------------
 # Settings

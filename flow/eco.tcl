@@ -13,8 +13,8 @@ read_sdc constraints/kdc_func.sdc
 
 set stage_dir $build_dir/eco
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+use_routing_layers
+use_layer_adjustment
 
 # -----------------------------------------------------------------------------
 # Settings

@@ -103,8 +103,8 @@ switch -- $estimate_kind {
     estimate_parasitics -placement
   }
   global_routing {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
+    use_routing_layers
+    use_layer_adjustment
     global_route
     estimate_parasitics -global_routing
   }

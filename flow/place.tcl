@@ -8,7 +8,7 @@ read_db $build_dir/floorplan/kdc.odb
 read_sdc constraints/kdc_func.sdc
 
 set stage_dir $build_dir/place
-set_routing_layers -signal M2-M7 -clock M4-M7
+use_routing_layers
 
 # -----------------------------------------------------------------------------
 # Global placement

@@ -25,10 +25,8 @@ read_sdc constraints/kdc_func.sdc
 # Settings
 # -----------------------------------------------------------------------------
 
-# Signals route on M2 to M7 (M1 holds the cell pins, M8 and M9 the supply),
-# clock trunks on M4 and up.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+use_routing_layers
+use_layer_adjustment
 set hold_margin 15
 
 # A trial on a crowded layout may cut the rounds spent on overflow, to see

@@ -21,7 +21,11 @@ if {![info exists corners]} {
   set corners {slow}
 }
 if {[llength $corners] == 1} {
-  foreach library [concat $slow_libs $macro_libs] {
+  set libraries $slow_libs
+  if {$corners eq "fast"} {
+    set libraries $fast_libs
+  }
+  foreach library [concat $libraries $macro_libs] {
     read_liberty $library
   }
 } else {
@@ -49,6 +53,25 @@ proc with_scan_constants_freed {body} {
   catch {uplevel 1 $body} result options
   set_case_analysis 0 $ports
   return -options $options $result
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Signals route on M2 to M7 (M1 holds the cell pins, M8 and M9 the supply),
+# clock trunks on M4 and up. Global routing holds a quarter of each signal
+# layer back.
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+set layer_adjustment 0.25
+
+proc use_routing_layers {} {
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+proc use_layer_adjustment {} {
+  set_global_routing_layer_adjustment [join $::signal_layers -] $::layer_adjustment
 }
 
 # -----------------------------------------------------------------------------

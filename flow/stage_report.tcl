@@ -85,8 +85,8 @@ proc router_violations {drc_file} {
 proc route_details {stage_dir} {
   detailed_route \
     -output_drc           $stage_dir/drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
+    -bottom_routing_layer [lindex $::signal_layers 0] \
+    -top_routing_layer    [lindex $::signal_layers 1] \
     -verbose              1
   router_violations $stage_dir/drc.rpt
 }
