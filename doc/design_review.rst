@@ -196,16 +196,17 @@ sign-off check.
        ``+test=random +seed=1``
 
 The records show the following results. The floorplan check passed in runs
-place_1, place_3, place_4 and release_2. The four-state reset check passed
+place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten
 runs from random start states passed. The throughput model is within 1% of
 the expander unit bench on every workload and stress sector. In the whole
-sign-off of run release_2 every testbench run passed on the RTL and on the
+sign-off of run release_3 every testbench run passed on the RTL and on the
 synthesized and final netlists, coverage reached 99.7% of lines and 99.2% of
-branches, the power check gave 77.7 mW with every SRAM at or above its
-stated power, and the drop was 1.80% with the grid fed over the bump pads
-alone. The workload run gave 65,205 cycles per sector and a build of 20,116
-cycles. The unit benches pass in ``make unit``; no run record holds their
+branches, the benches caught 26 of 30 mutants over all modules and 15 of 20
+in control logic, the power check gave 77.7 mW with every SRAM at or above
+its stated power, and the drop was 1.80% with the grid fed over the bump
+pads alone. The workload run gave 65,205 cycles per sector and a build of
+20,116 cycles, each held to the cycle by the testbench. The unit benches pass in ``make unit``; no run record holds their
 figures.
 
 One point was checked and found not to be a fault. The sign-off command

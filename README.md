@@ -15,41 +15,46 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 The picture shows the placed and routed block (425.5 by 106.4 um, 4:1) with
 the point banks on both flanks, the frontier, node banks and visited bitmap in
 the centre column and the lane stacks between them. It is drawn by
-`make readme_pictures` from the final layout of run release_2 (commit
-8fcc719); runs/routed_layout.png and runs/congestion.png come from the same
-run.
+`make readme_pictures` from the final layout of run release_3 (layout built
+at commit 5bf1529, byte for byte release_2's); runs/routed_layout.png and
+runs/congestion.png come from the same run.
 
 ## Status
 
 The block is **not signed off**. The whole sign-off of a clean clone, run
-release_2 at 8fcc719, ended `SIGNOFF FAIL` with 25 checks passed, the rtl
-check failed, and the mutants and goals checks open (runs/release_2.rst).
-Every layout, timing, power, drop, DRC, LVS, equivalence, gate-level and
-coverage check passed. The open items are listed below. Those that a check
-still fails stand in `signoff/pending` with their figure and cause.
+release_3 (layout built at 5bf1529, sign-off at 96861ab), ended
+`SIGNOFF OPEN` with 27 checks passed and only the throughput goal open
+(runs/release_3.rst). Every function, layout, timing, power, drop, DRC, LVS,
+equivalence, gate-level, coverage and mutant check passed. The open items
+are listed below. Those that a check still fails stand in `signoff/pending`
+with their figure and cause.
 
 - Throughput. The workload sector takes 65,205 cycles against the goal of
   13,000. Expansion with one open cluster is bound by query latency, and the
   cycle model, held to the RTL within 1%, shows that no change short of
   seeding every point at once with cluster merging, eight lanes and a fast
   builder reaches the goal (finding R15 of doc/design_review.rst).
-- Mutants. The benches catch 23 of 30 mutants over all modules against a bar
-  of 26. The control-logic bar (14 of 20) is met with 15.
-- The rtl check. In release_2 it paired none of the builder's group
-  registers and reported the registers they feed as differing, while the
-  equivalence check of the final netlist proves it equal to the RTL. With
-  the builder listed for that check, the check alone passed on the same
-  layout (run rtl_2 at c62a905, section 8 of runs/release_2.rst), so a whole
-  run would now end `SIGNOFF OPEN`. The whole run was not repeated.
-- Wire delay correlation. The pre-route estimate, one mean RC of M2 to M5
-  with no via resistance, reads 35% low at the median against extraction.
+- Wire delay correlation. The placement estimate, one mean RC of M2 to M5
+  with no via resistance, reads 35% low at the median against extraction,
+  and its errors spread too widely for any one scale to meet the targets
+  (runs/measure_2.rst). This is an own check; the sign-off command does not
+  measure it.
 - Size. Four lanes, the smallest count accepted, give 96,819 placed
   standard cells against about 80,000 planned, and 18 SRAM macros against
   the planned 22 (runs/trial_size.rst).
+- DRC ran on the command's sample of 95 of the die's 473 windows; the other
+  windows were not checked.
 
-The later commits change documents, records, the sign-off configuration and
-the flow scripts' shared procedures; the flow of bce9e38 rebuilds a final
-DEF equal byte for byte to release_2's (section 9 of runs/release_2.rst).
+The benches now catch 26 of 30 mutants over all modules and 15 of 20 in
+control logic (run mutants_3, runs/mutants_3.rst): the four throughput
+figures are held to the cycle, and the registers run checks when a status
+read takes its value. The four survivors and the reasoning on them, not
+proved, stand in that record.
+
+The commits after release_3 change documents, records and, in ff7b030, the
+flow scripts' naming of the routing layers; the flow of ff7b030 rebuilds a
+final DEF equal byte for byte to release_3's (section 4 of
+runs/release_3.rst).
 
 The RTL is frozen at 0298ccf (runs/rtl_freeze.rst). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit
@@ -59,33 +64,35 @@ message.
 
 Each figure names the run that made it and its commit. The runs are listed in
 runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
-holds the figures that the sign-off command recorded from release_2.
+holds the figures that the sign-off command recorded from release_3 (the
+same as release_2's). Rows marked release_3 come from its layout, built at
+5bf1529, and its sign-off at 96861ab.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, sign-off, both modes | 0.937 ns, WNS >= 0 | +37.9 ps (flow's final stage: +10.1 ps) | release_2, 8fcc719 |
-| Hold, sign-off, SS, TT and FF | WNS >= 0 | +14.0 ps at FF | release_2, 8fcc719 |
-| Slew, load and fanout | Liberty and SDC limits | no violation | release_2, 8fcc719 |
-| Clock pin slew, skew, port registers | 60 ps at TT, within 30 ps of the mean | 33.9 ps, skew 31.2 ps, ports within 14.2 ps | release_2, 8fcc719 |
-| Placed setup at SS | no worse than -47 ps | +69.7 ps | release_2, 8fcc719 |
-| Router violations, unrouted nets, DRC | 0 | 0, 0, 0 (95 of 473 windows) | release_2, 8fcc719 |
-| LVS, equivalence with the synthesized netlist | pass | pass | release_2, 8fcc719 |
-| Equivalence of the final netlist with the RTL | proved | equivalent | make equiv_final on the build of release_2, 8fcc719 |
-| Gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | release_2, 8fcc719 |
-| Coverage | 90% of lines and branches | 99.7% and 99.2% | release_2, 8fcc719 |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | release_2, 8fcc719 |
-| Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | release_2, 8fcc719 |
-| Build of 2,048 points | hidden under clustering | 20,116 cycles | release_2, 8fcc719 |
-| Size | about 80,000 instances | 82,597 synthesized, 96,819 placed standard cells | release_2, 8fcc719 |
-| Power at the workload | none stated | 77.7 mW, 46.1 mW of it in the SRAMs | release_2, 8fcc719 |
-| Static IR drop | at most 3% per rail | 1.80% (12.6 mV) | release_2, 8fcc719 |
-| SRAM power in the drop analysis | at least the stated figure per macro | every macro at or above it | release_2, 8fcc719 |
-| SLVT share | at most 35% of instances | 6.0% | release_2, 8fcc719 |
-| Starting utilization | 62% | 64.1% placed, 65.3% final | release_2, 8fcc719 |
-| Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 36.9%, 76.1% | release_2, 8fcc719 |
-| Stage slack against sign-off | no stage more optimistic | none more optimistic | release_2, 8fcc719 |
-| RTL against the final netlist (rtl check) | pass | fail in release_2; pass with the builder listed | release_2, 8fcc719; rtl_2, c62a905 |
-| Sign-off in both modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: rtl failed, mutants and goals open | release_2, 8fcc719 |
+| Setup at SS, sign-off, both modes | 0.937 ns, WNS >= 0 | +37.9 ps (flow's final stage: +10.1 ps) | release_3, 96861ab |
+| Hold, sign-off, SS, TT and FF | WNS >= 0 | +14.0 ps at FF | release_3, 96861ab |
+| Slew, load and fanout | Liberty and SDC limits | no violation | release_3, 96861ab |
+| Clock pin slew, skew, port registers | 60 ps at TT, within 30 ps of the mean | 33.9 ps, skew 31.2 ps, ports within 14.2 ps | release_3, 96861ab |
+| Placed setup at SS | no worse than -47 ps | +69.7 ps | release_3, 96861ab |
+| Router violations, unrouted nets, DRC | 0 | 0, 0, 0 (95 of 473 windows) | release_3, 96861ab |
+| LVS, equivalence with the synthesized netlist | pass | pass | release_3, 96861ab |
+| Equivalence of the final netlist with the RTL | proved | equivalent | make equiv_final on the build of release_3, 96861ab |
+| Gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | release_3, 96861ab |
+| Coverage | 90% of lines and branches | 99.7% and 99.2% | release_3, 96861ab |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | release_3, 96861ab; mutants_3, 7e40d45 |
+| Throughput, workload sector | at most 13,000 cycles | 65,205 cycles (model 64,781) | release_3, 96861ab |
+| Build of 2,048 points | hidden under clustering | 20,116 cycles | release_3, 96861ab |
+| Size | about 80,000 instances | 82,597 synthesized, 96,819 placed standard cells | release_3, 96861ab |
+| Power at the workload | none stated | 77.7 mW, 46.1 mW of it in the SRAMs | release_3, 96861ab |
+| Static IR drop | at most 3% per rail | 1.80% (12.6 mV) | release_3, 96861ab |
+| SRAM power in the drop analysis | at least the stated figure per macro | every macro at or above it | release_3, 96861ab |
+| SLVT share | at most 35% of instances | 6.0% | release_3, 96861ab |
+| Starting utilization | 62% | 64.1% placed, 65.3% final | release_3, 96861ab |
+| Wire delay, estimate against extraction | median 10%, 95th percentile 25% | 36.9%, 76.1% (global-route estimate 32.0%, 58.7%) | release_3, 96861ab; measure_2, 0a09c67 |
+| Stage slack against sign-off | no stage more optimistic | none more optimistic | release_3, 96861ab |
+| RTL against the final netlist (rtl check) | pass | pass (213 of 62,847 points on random cycles) | release_3, 96861ab |
+| Sign-off in both modes at SS and FF | SIGNOFF PASS | SIGNOFF OPEN: goals open | release_3, 96861ab |
 
 ## Using the repository
 
