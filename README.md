@@ -42,8 +42,9 @@ with their figure and cause.
 - Size. Four lanes, the smallest count accepted, give 96,819 placed
   standard cells against about 80,000 planned, and 18 SRAM macros against
   the planned 22 (runs/trial_size.rst).
-- DRC ran on the command's sample of 95 of the die's 473 windows; the other
-  windows were not checked.
+- DRC ran on the command's sample of 95 of the die's 473 windows. Four more
+  draws on the same layout passed too (run drc_2, runs/drc_2.rst), and the
+  five together cover about 242 windows; the other 231 were not checked.
 
 The benches now catch 26 of 30 mutants over all modules and 15 of 20 in
 control logic (run mutants_3, runs/mutants_3.rst): the four throughput
@@ -75,7 +76,7 @@ same as release_2's). Rows marked release_3 come from its layout, built at
 | Slew, load and fanout | Liberty and SDC limits | no violation | release_3, 96861ab |
 | Clock pin slew, skew, port registers | 60 ps at TT, within 30 ps of the mean | 33.9 ps, skew 31.2 ps, ports within 14.2 ps | release_3, 96861ab |
 | Placed setup at SS | no worse than -47 ps | +69.7 ps | release_3, 96861ab |
-| Router violations, unrouted nets, DRC | 0 | 0, 0, 0 (95 of 473 windows) | release_3, 96861ab |
+| Router violations, unrouted nets, DRC | 0 | 0, 0, 0 (95 of 473 windows; about 242 over five draws) | release_3, 96861ab; drc_2, 96861ab |
 | LVS, equivalence with the synthesized netlist | pass | pass | release_3, 96861ab |
 | Equivalence of the final netlist with the RTL | proved | equivalent | make equiv_final on the build of release_3, 96861ab |
 | Gate-level runs, synthesized and final netlist | every run passes | 24 of 24 | release_3, 96861ab |
