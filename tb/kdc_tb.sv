@@ -1903,7 +1903,7 @@ module kdc_tb;
     write_handshake_resets();
     writes_while_streaming();
     status_reads_after_window();
-    expect_register(4, cluster_history.size() > 0 ? cluster_history[$] : 0, "CLUSTERS");
+    expect_register(4, status_count(4), "CLUSTERS");
   endtask
 
   // rst_n alone at points of a write's handshake, released a few cycles later,
@@ -1997,7 +1997,7 @@ module kdc_tb;
     int           previous;
     wait_idle();
     unjudged = 0;
-    previous = cluster_history.size() > 0 ? cluster_history[$] : 0;
+    previous = status_count(4);
 
     // each sector's cluster count differs from the one before
     for (int number = 0; number < 2 * $size(offsets); number++) begin
@@ -2029,6 +2029,7 @@ module kdc_tb;
       error("no CLUSTERS read could be judged against a later lbl_last transfer");
   endtask
 
+  // the bench's own SECTORS or CLUSTERS
   function automatic logic [31:0] status_count(int address);
     if (address == 3)
       return 32'(sectors_done);
