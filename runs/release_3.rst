@@ -132,4 +132,7 @@ Commit ff7b030 names the routing layers once in the flow's set-up instead
 of in each stage script. Its flow, run to GDS on eight threads from an empty
 build folder, wrote a final DEF byte for byte equal to release_3's, and the
 global-route wire delay measurement on it gave the figures of run
-measure_2 again. The commits after it change documents and records only.
+measure_2 again. Commit 22f399f takes one derived value of the
+registers run from a function the run already had; the bench passed all
+twelve runs with the same cycle counts. The other commits after ff7b030
+change documents and records only.

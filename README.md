@@ -52,10 +52,12 @@ figures are held to the cycle, and the registers run checks when a status
 read takes its value. The four survivors and the reasoning on them, not
 proved, stand in that record.
 
-The commits after release_3 change documents, records and, in ff7b030, the
-flow scripts' naming of the routing layers; the flow of ff7b030 rebuilds a
-final DEF equal byte for byte to release_3's (section 4 of
-runs/release_3.rst).
+The commits after release_3 change documents, records, in ff7b030 the flow
+scripts' naming of the routing layers, and in 22f399f one derived value of
+the testbench's registers run. The flow of ff7b030 rebuilds a final DEF
+equal byte for byte to release_3's (section 4 of runs/release_3.rst). The
+bench of 22f399f passes all twelve runs with the same cycle counts and
+assertions; the mutants check was not run again on it.
 
 The RTL is frozen at 0298ccf (runs/rtl_freeze.rst). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit
