@@ -57,7 +57,8 @@ scripts' naming of the routing layers, and in 22f399f one derived value of
 the testbench's registers run. The flow of ff7b030 rebuilds a final DEF
 equal byte for byte to release_3's (section 4 of runs/release_3.rst). The
 bench of 22f399f passes all twelve runs with the same cycle counts and
-assertions; the mutants check was not run again on it.
+assertions, and `signoff run --only bench,mutants` on a clean clone of
+c7b6d1b caught 26 of 30 and 15 of 20 again.
 
 The RTL is frozen at 0298ccf (runs/rtl_freeze.rst). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit
