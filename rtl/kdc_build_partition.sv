@@ -388,6 +388,7 @@ module kdc_build_partition (
       running <= 1'b0;
       forced  <= 1'b0;
       state   <= '{FIN, FIN};
+      holes   <= '{8'd0, 8'd0};
     end else begin
       forced <= 1'b0;
 
