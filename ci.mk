@@ -16,7 +16,7 @@ PLACED_DEF      = $(PLACED:.odb=.def)
 # groups run side by side, each in its own order; the layout keeps its pinned
 # thread count, so its results do not depend on the other group. A step that
 # leaves no result line (a group that crashed) counts as failed.
-CI_FUNCTION_STEPS = model cases unit xcheck view function
+CI_FUNCTION_STEPS = model cases unit xcheck random view function
 CI_LAYOUT_STEPS   = place early floorplan route equiv
 CI_STEPS          = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 CI_FUNCTION_JOBS ?= 6
@@ -85,6 +85,9 @@ ci-cases:
 ci-unit: unit
 
 ci-xcheck: xcheck
+
+# Every test of reset_random from five random start states (finding G1).
+ci-random: reset_random
 
 ci-view: merge_view
 

@@ -346,6 +346,36 @@ requirements (W1 to W8). The findings are listed below with their fixes.
      - The root is leaf 0 of size N, as the lane already did.
      - ``+test=small`` (sizes 1 to 4 among others)
 
+Finding of the revision's sign-off
+----------------------------------
+
+The gate-level runs of the revision's first whole sign-off (run release_4)
+start every flop and memory from a random or all-ones value. They showed one
+more fault, which the RTL showed too once the random-start check ran the
+small and chain tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1 Stale hole masks in the builder's partition after reset
+     - After reset the partition's hole masks hold any value. A stream that
+       has read its first group and waits for it counts as swappable, so
+       the first node swaps slots on those masks before its keys arrive,
+       and the first sector labels a point twice (release_4: 22 of 24
+       gate-level runs fail; RTL with random starts 2, 4 and 6 of the small
+       test).
+     - serious
+     - The hole masks are cleared by reset. Every node ends with empty
+       masks, so later nodes are unchanged.
+     - ``make reset_random`` (tests registers, limits, small and chain from
+       five random starts each), sign-off gatesim check
+
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten

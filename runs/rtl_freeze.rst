@@ -10,8 +10,11 @@ RTL freeze
 1. Frozen state
 ---------------
 
-The RTL in ``rtl/`` is frozen again at commit 3825583, the merge that brought
-its last change (da9da80). The frozen design is the revised expander with up
+The RTL in ``rtl/`` is frozen again at commit 922061a, its last change. The
+freeze at 3825583 (the merge that brought da9da80) was reopened once after
+the revision's first whole sign-off (run release_4), whose gate-level runs
+from random start states failed on finding G1 (doc/design_review.rst); the
+change clears the builder partition's hole masks at reset. The frozen design is the revised expander with up
 to 16 clusters open at once under tags, the lane with a five-cycle node visit
 and overlapped leaves, and the faster builder, at four lanes with 18 SRAM
 macros. The freeze of the first design at 0298ccf was reopened for this
@@ -43,14 +46,18 @@ d469ff0 seed search signals declared ahead of use                 four-state sim
 728e667 log entries tested against each tag's first word once     cell budget of the label unit
         per word
 da9da80 wording of comments                                       none of function
+922061a partition's hole masks cleared at reset                   release_4 gate-level report,
+                                                                  finding G1, random-start check
 ======= ========================================================= ==============================
 
 2. Outline
 ----------
 
 The floorplan script derives the outline from the synthesized netlist at
-62% starting utilization, 4:1. For the frozen RTL (synthesis of run release_4,
-103,575 cells and 28,963 registers) it gives the outline below.
+62% starting utilization, 4:1. For the RTL frozen at 3825583 (synthesis of
+run release_4, 103,575 cells and 28,963 registers) it gives the outline
+below. The synthesis of 922061a (103,863 cells by its own count, 28,963 registers, 61.9% of
+the core at the floorplan) gives the same outline.
 
 =========================== ==================
 Figure                      Value

@@ -81,7 +81,8 @@ The test command is
     make ci
 
 It runs the reference model's self-test, a regeneration of the committed
-cases, the unit testbenches, the four-state reset check, the merge table view
+cases, the unit testbenches, the four-state reset check, the runs from random
+start states (`make reset_random`), the merge table view
 (the chain and stress runs with the every-cycle checks of the merge table),
 and the sign-off function checks (lock, design, bench, coverage, mutants); side
 by side with these it runs the flow through detailed routing and the ECO
