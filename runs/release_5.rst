@@ -61,10 +61,13 @@ Three mutants survived, and no better test was written for them in this run:
 * 23 (all): lane 2's leaf-size table, bit 0 of a leaf index compare stuck
   at 1. It is the survivor 21 of release_3 (run mutants_3: a start of zeros
   should show it, and the check starts from all ones).
-* 95 (control): a bit of the visited bitmap's clear word inverted on its
-  hold path. If the inverted bit lies in a nibble written an even number of
-  steps before the word is taken, it toggles back before use; this reading
-  was not proved, and which nibble it is was not found.
+* 95 (control): bit 2 of the visited bitmap's clear word (leaf 0 of each
+  word of 16 leaves) inverted on its hold path, so it toggles in each clear
+  step that writes another leaf. It is written at the step of leaf 0 and
+  taken into the word at the step of leaf 15, 14 steps later, so it toggles
+  an even number of times and reaches the bitmap unchanged; a pause between
+  steps holds it. This reading of the RTL was not proved, and the command's
+  proof did not decide it.
 
 4 Own checks
 ============
