@@ -67,7 +67,7 @@ marked release_5 come from its layout and sign-off, both at 30b27b1.
 | IR drop | at most 3% | 1.80% | release_5, 30b27b1 |
 | Power | none stated | 102.4 mW | release_5, 30b27b1 |
 | Wire delay, estimate against extraction | 10%, 25% | 24.1%, 78.3% | release_5, 30b27b1 |
-| CI | about 30 minutes | 14.5 minutes, 11 of 11 steps | CI run on 6e40a60 |
+| CI | about 30 minutes | 31.9 minutes, 12 of 12 steps (beside a whole sign-off run) | CI run on 077701b |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim pending row only | release_5, 30b27b1 |
 
 ## Using the repository
