@@ -58,3 +58,4 @@ measure_5,2026-12-22,"wire delay, global-route layer figures fitted on gcell pat
 route_10,2026-12-22,"flow to final with the fitted global-route figures, flow extraction only","3328c9a RTL, set-up of measure_5",,,34570,68,+41.4 (final stage),0,+12.8 (FF),"2,034 derated tracks at the first global route",0,measure_5.rst
 release_4,2026-12-22,"clean clone to GDS and whole sign-off (SIGNOFF FAIL: gatesim, 2 of 24; goals pass at 19,265 cycles)",0a08c1d,103557,,34448,64.1,+60.2,0,+13.5 (FF),,0,release_4.rst
 release_5,2026-12-22,"clean clone to GDS and whole sign-off (SIGNOFF FAIL only on the stale gatesim pending row; all 24 gate-level runs pass; goals pass at 19,265 cycles)",30b27b1,103845,28963,34807,64.3,+40.7,0,+14.3 (FF),,0,release_5.rst
+release_6,2026-12-22,"clean clone to GDS and whole sign-off (SIGNOFF PASS; own checks pass but the listed wire delay miss)",077701b,103845,28963,34807,64.3,+40.7,0,+14.3 (FF),,0,release_6.rst

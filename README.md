@@ -17,58 +17,60 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 The picture shows the placed and routed block (456.84 by 114.21 um, 4:1) with
 the point banks on both flanks, the frontier, node banks and visited bitmap in
 the centre column and the lane stacks between them. It is drawn by
-`make readme_pictures` from the final layout of run release_5 (built at
-commit 30b27b1); runs/routed_layout.png and runs/congestion.png come from the
+`make readme_pictures` from the final layout of run release_6 (built at
+commit 077701b); runs/routed_layout.png and runs/congestion.png come from the
 same run.
 
 ## Status
 
-The block is **not yet signed off**. The whole sign-off of a clean clone,
-run release_5 (30b27b1), ended `SIGNOFF FAIL` with 26 checks passed and one
-failed, gatesim, on its pending row alone: all 24 gate-level runs passed
-from every random and all-ones start once the builder partition's hole
-masks were cleared at reset (finding G1 in doc/design_review.rst), and the
-sign-off command fails a pending row under which nothing fails. The row is
-removed; a whole sign-off without it has not yet ended (runs/release_5.rst).
-The throughput goal passes: 19,265 cycles per workload sector against
-21,200.
+The sign-off command passes: the whole sign-off of a clean clone, run
+release_6 (077701b), ended `SIGNOFF PASS` with 27 checks passed
+(runs/release_6.rst). The block is still **not signed off** as a whole,
+since one of the project's own scripts misses its target and stands in
+`signoff/pending` after three attempts:
 
-Open items, each in `signoff/pending` with its figure and cause:
+- Wire delay correlation: placement
+  estimate against extraction 24.1% at the median and 78.3% at the 95th
+  percentile, against 10% and 25% (runs measure_3, measure_4, measure_5;
+  figures of release_6).
 
-- Wire delay correlation: missed after three attempts (runs measure_3,
-  measure_4, measure_5); placement estimate 24.1% and 78.3% in release_5.
+All other own scripts pass. The gate-level runs from random starts, which
+failed in release_4, pass since the builder partition's hole masks are
+cleared at reset (finding G1 in doc/design_review.rst; run release_5).
 
 Known weaknesses: synthesis gives 103,845 cells, over the budget of about
 100,000; DRC ran on 111 of 552 windows, as the sign-off command samples
-them; three mutants survive (runs/release_5.rst, section 3) and have no
-better test yet; the merge reset delay of the testbench's chain run sits in
-a two-cycle window; the builder misses its aim on 2,047 points and on narrow
-data. The RTL is frozen at 922061a (runs/rtl_freeze.rst).
+them; four mutants survive in release_6 (runs/release_5.rst section 3,
+runs/release_6.rst section 3), read as changing no output but not proved,
+and have no better test; the merge reset delay of the testbench's chain
+run sits in a two-cycle window; the builder misses its aim on 2,047 points
+and on narrow data. The RTL is frozen at 922061a (runs/rtl_freeze.rst).
 
 ## Targets and results
 
 Each figure names the run that made it and its commit. The runs are listed in
 runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
-holds the figures that the sign-off command recorded in release_5. Rows
-marked release_5 come from its layout and sign-off, both at 30b27b1.
+holds the figures that the sign-off command recorded in release_6 (the
+same as in release_5). Rows marked release_6 come from its layout and
+sign-off, both at 077701b; its layout is byte for byte that of release_5.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +40.7 ps | release_5, 30b27b1 |
-| Hold, sign-off, FF | WNS >= 0 | +14.3 ps | release_5, 30b27b1 |
-| Throughput, workload sector | at most 21,200 cycles | 19,265 | release_5, 30b27b1 |
-| Build of 2,048 points | about 19,000 cycles | 16,579 | release_5, 30b27b1 |
-| Gate-level runs | every run passes | 24 of 24 | release_5, 30b27b1 |
-| Coverage | at least 90% | 99.9% lines, 99.8% branches | release_5, 30b27b1 |
-| Mutants | at least 85% (70% control) | 28 of 30, 19 of 20 | release_5, 30b27b1 |
-| Size | under about 100,000 cells | 103,845 synthesized | release_5, 30b27b1 |
-| Outline | 62% starting utilization | 456.84 by 114.21 um, 64.3% placed | release_5, 30b27b1 |
-| DRC, LVS, equivalence | pass | pass (DRC on 111 of 552 windows) | release_5, 30b27b1 |
-| IR drop | at most 3% | 1.80% | release_5, 30b27b1 |
-| Power | none stated | 102.4 mW | release_5, 30b27b1 |
-| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 78.3% | release_5, 30b27b1 |
+| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +40.7 ps | release_6, 077701b |
+| Hold, sign-off, FF | WNS >= 0 | +14.3 ps | release_6, 077701b |
+| Throughput, workload sector | at most 21,200 cycles | 19,265 | release_6, 077701b |
+| Build of 2,048 points | about 19,000 cycles | 16,579 | release_6, 077701b |
+| Gate-level runs | every run passes | 24 of 24 | release_6, 077701b |
+| Coverage | at least 90% | 99.9% lines, 99.8% branches | release_6, 077701b |
+| Mutants | at least 85% (70% control) | 28 of 30, 18 of 20 | release_6, 077701b |
+| Size | under about 100,000 cells | 103,845 synthesized | release_6, 077701b |
+| Outline | 62% starting utilization | 456.84 by 114.21 um, 64.3% placed | release_6, 077701b |
+| DRC, LVS, equivalence | pass | pass (DRC on 111 of 552 windows) | release_6, 077701b |
+| IR drop | at most 3% | 1.80% | release_6, 077701b |
+| Power | none stated | 102.4 mW | release_6, 077701b |
+| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 78.3% | release_6, 077701b |
 | CI | about 30 minutes | 31.9 minutes, 12 of 12 steps (beside a whole sign-off run) | CI run on 077701b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim pending row only | release_5, 30b27b1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release_6, 077701b |
 
 ## Using the repository
 
