@@ -352,7 +352,9 @@ Finding of the revision's sign-off
 The gate-level runs of the revision's first whole sign-off (run release_4)
 start every flop and memory from a random or all-ones value. They showed one
 more fault, which the RTL showed too once the random-start check ran the
-small and chain tests.
+small and chain tests. After the fix, ``make reset_random`` passed all four
+of its tests from five random starts each, and in runs release_5 and
+release_6 all 24 gate-level runs passed.
 
 .. list-table::
    :header-rows: 1
