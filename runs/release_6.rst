@@ -77,5 +77,6 @@ wire delay study failed as listed in signoff/pending (placement estimate
 
 The commits after 077701b change records and the README only; none
 changes the RTL, the testbench, the constraints or the flow, so this run's
-layout and figures stand for them. CI passed 12 of 12 steps on a clean
-clone of 077701b with an empty HOME.
+layout and figures stand for them. CI passed 12 of 12 steps with an empty
+HOME on a clean clone of 077701b (31.9 minutes, beside this run) and on one
+of e7b0fef (33.4 minutes, alone, over the 30-minute aim).

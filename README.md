@@ -69,7 +69,7 @@ sign-off, both at 077701b; its layout is byte for byte that of release_5.
 | IR drop | at most 3% | 1.80% | release_6, 077701b |
 | Power | none stated | 102.4 mW | release_6, 077701b |
 | Wire delay, estimate against extraction | 10%, 25% | 24.1%, 78.3% | release_6, 077701b |
-| CI | about 30 minutes | 31.9 minutes, 12 of 12 steps (beside a whole sign-off run) | CI run on 077701b |
+| CI | about 30 minutes | 33.4 minutes, 12 of 12 steps (run alone; over the aim) | CI run on e7b0fef |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release_6, 077701b |
 
 ## Using the repository
