@@ -77,3 +77,13 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_sector_cycles"
 max    = 21200
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 62% starting utilization of the netlist frozen at 922061a, 4:1:
+# die 456.84 by 114.21 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 52176
