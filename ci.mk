@@ -12,13 +12,16 @@ PLACED_DEF      = $(PLACED:.odb=.def)
 # signoff/pending with its figure and cause is a listed miss and does not
 # fail the run; the summary lines count both.
 #
-# The function steps and the layout steps share no built file, so the two
+# The function, bench and layout steps share no built file, so the three
 # groups run side by side, each in its own order; the layout keeps its pinned
-# thread count, so its results do not depend on the other group. A step that
-# leaves no result line (a group that crashed) counts as failed.
-CI_FUNCTION_STEPS = model cases unit xcheck random view function
+# thread count, so its results do not depend on the other groups. The bench
+# group holds the simulations that build their own models, which would
+# otherwise follow the sign-off command's function checks in one line. A
+# step that leaves no result line (a group that crashed) counts as failed.
+CI_FUNCTION_STEPS = model cases xcheck function
+CI_BENCH_STEPS    = unit random view
 CI_LAYOUT_STEPS   = place early floorplan route equiv
-CI_STEPS          = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+CI_STEPS          = $(CI_FUNCTION_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
 CI_FUNCTION_JOBS ?= 6
 
 .PHONY: ci ci-group $(addprefix ci-,$(CI_STEPS))
@@ -28,6 +31,7 @@ ci:
 	@rm -f $(CI_DIR)/results_*.txt
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-group CI_GROUP=function CI_GROUP_STEPS="$(CI_FUNCTION_STEPS)" & \
+	$(MAKE) --no-print-directory ci-group CI_GROUP=bench CI_GROUP_STEPS="$(CI_BENCH_STEPS)" & \
 	$(MAKE) --no-print-directory ci-group CI_GROUP=layout CI_GROUP_STEPS="$(CI_LAYOUT_STEPS)" & \
 	wait; \
 	passed=0; failed=0; listed=0; \
@@ -41,7 +45,7 @@ ci:
 	  esac; \
 	  echo "$$line"; \
 	done; \
-	echo "wall time of both groups: $$(( $$(date +%s) - start )) s"; \
+	echo "wall time of the three groups: $$(( $$(date +%s) - start )) s"; \
 	echo "listed misses (signoff/pending): $$listed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
