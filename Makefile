@@ -151,6 +151,7 @@ signoff: gds readme_pictures
 include flow/backend.mk
 include flow/measure.mk
 include flow/views.mk
+include flow/handoff.mk
 include tests/scan/scan.mk
 include tools/checks.mk
 include tests/unit/unit.mk

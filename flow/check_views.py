@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_views.py  ports, arcs and corners of the hand-off views
+# check_views.py  ports, arcs, corners and constraints of the hand-off views
 # -----------------------------------------------------------------------------
 
 import argparse
 import bisect
+import os
 import re
 import sys
 
@@ -332,12 +333,79 @@ def check(def_pins, lef_pins, models):
     return faults, len(signals), len(supplies), compared
 
 
+# -----------------------------------------------------------------------------
+# Stand-alone SDC read back
+# -----------------------------------------------------------------------------
+
+def check_sdc_log(path):
+    # The log of one read-back session of flow/check_sdc.tcl, and the files
+    # that it names: the SDC read and the constraints as the timer held them.
+    faults = []
+    if not os.path.exists(path):
+        return path, {}, [f"{path}: no read-back log"]
+    text = open(path).read()
+    reading = re.search(r"^check_sdc: reading (\S+) at the (\w+) corner$", text, re.M)
+    if reading is None:
+        return path, {}, [f"{path}: the session read no SDC"]
+    sdc, corner = reading.groups()
+    name = f"{os.path.basename(sdc)} at {corner}"
+
+    for line in text[reading.end():].splitlines():
+        if line.startswith("check_sdc: sourced "):
+            faults.append(f"{name}: sources {line.split(' ', 2)[2]}")
+        elif line.startswith(("check_sdc: procedure ", "check_sdc: namespace ")):
+            faults.append(f"{name}: leaves {line.split(' ', 1)[1]}")
+        elif line.startswith("check_sdc: error: "):
+            message = line.split(": ", 2)[2]
+            command = re.search(r'invalid command name "([^"]*)"', message)
+            if command:
+                faults.append(f"{name}: unknown command {command.group(1)}")
+            else:
+                faults.append(f"{name}: error: {message}")
+        elif "not found" in line:
+            faults.append(f"{name}: matches nothing: {line.strip()}")
+        elif re.search(r"\bERROR\b|^Error", line):
+            faults.append(f"{name}: {line.strip()}")
+        elif "WARNING" in line:
+            faults.append(f"{name}: warns: {line.strip()}")
+    if "check_sdc: read\n" not in text or "check_sdc: end" not in text:
+        faults.append(f"{name}: the session did not reach its end")
+
+    if os.path.exists(sdc):
+        with open(sdc) as handle:
+            for number, line in enumerate(handle, start=1):
+                if re.match(r"\s*source\b", line):
+                    faults.append(f"{name}: line {number} sources a file: {line.strip()}")
+
+    counts = {"clocks": 0, "input delays": 0, "output delays": 0}
+    as_read = os.path.join(os.path.dirname(path), "as_read.sdc")
+    if os.path.exists(as_read):
+        for line in open(as_read):
+            if line.startswith("create_clock "):
+                counts["clocks"] += 1
+            elif line.startswith("set_input_delay "):
+                counts["input delays"] += 1
+            elif line.startswith("set_output_delay "):
+                counts["output delays"] += 1
+            if "-reference_pin" in line:
+                faults.append(f"{name}: a port delay counts from a reference pin: {line.strip()}")
+                break
+        if not counts["clocks"] or not counts["input delays"] or not counts["output delays"]:
+            faults.append(f"{name}: the timer holds {counts['clocks']} clocks, {counts['input delays']}"
+                          f" input and {counts['output delays']} output delays")
+    else:
+        faults.append(f"{name}: the session wrote no constraints as read")
+    return name, counts, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold the hand-off views to the block's DEF and to each other")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lef")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=PATH")
     parser.add_argument("--figures", metavar="PATH", help="write the figures of the Liberty views and stop")
+    parser.add_argument("--sdc-log", action="append", default=[], metavar="PATH",
+                        help="log of a session of flow/check_sdc.tcl that read a stand-alone SDC back")
     args = parser.parse_args()
 
     models = {}
@@ -354,9 +422,20 @@ def main():
     faults, signal_count, supply_count, compared = check(read_def_pins(args.def_path), read_lef_pins(args.lef), models)
     for fault in faults:
         print(f"FAIL  {fault}")
+
+    for log in args.sdc_log:
+        name, counts, sdc_faults = check_sdc_log(log)
+        for fault in sdc_faults:
+            print(f"FAIL  {fault}")
+        verdict = "FAIL" if sdc_faults else "PASS"
+        print(f"{verdict}  {name}: {counts.get('clocks', 0)} clocks, {counts.get('input delays', 0)} input and"
+              f" {counts.get('output delays', 0)} output delays read back")
+        faults += sdc_faults
+
     verdict = "FAIL" if faults else "PASS"
     print(f"{verdict}  views: {signal_count} signal and {supply_count} supply ports against the LEF and"
-          f" {len(models)} Liberty views, {compared} clock-to-output pairs slow against fast, {len(faults)} faults")
+          f" {len(models)} Liberty views, {compared} clock-to-output pairs slow against fast,"
+          f" {len(args.sdc_log)} SDC files read back, {len(faults)} faults")
     return 1 if faults else 0
 
 

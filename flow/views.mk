@@ -14,18 +14,21 @@ VIEWS_DIR    = $(BUILD)/views
 VIEW_CORNERS = slow fast typical
 VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kdc_$(corner).lib)
 VIEW_SPEFS   = $(VIEWS_DIR)/kdc_slow.spef $(VIEWS_DIR)/kdc_fast.spef
-VIEW_COPIES  = $(VIEWS_DIR)/kdc.v $(VIEWS_DIR)/kdc_func.sdc $(VIEWS_DIR)/kdc_shift.sdc
+VIEW_MODES   = func shift
+VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kdc_$(mode)_$(corner).sdc))
+VIEW_COPIES  = $(VIEWS_DIR)/kdc.v
 VIEW_FIGURES = $(VIEWS_DIR)/views_figures.txt
 
 .PHONY: views check_views
 
-views: $(VIEWS_DIR)/kdc.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_COPIES) $(VIEW_FIGURES)
+views: $(VIEWS_DIR)/kdc.lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_FIGURES)
 
 # -----------------------------------------------------------------------------
 # Input stamp
 # -----------------------------------------------------------------------------
 
-inputs_views = $(FINAL_DB:.odb=.def) flow/views.tcl flow/kit_vias.tcl constraints/kdc_func.sdc $(SETUP)
+inputs_views = $(FINAL_DB:.odb=.def) flow/views.tcl flow/kit_vias.tcl flow/standalone_sdc.tcl \
+               $(foreach mode,$(VIEW_MODES),constraints/kdc_$(mode).sdc) $(SETUP)
 
 $(STAMPS)/views.sha: $(FINAL_DB) $(SETUP)
 
@@ -43,24 +46,27 @@ $(VIEWS_DIR)/kdc_%.lib: $(STAMPS)/views.sha
 	ln -sfn $*/log.txt $(VIEWS_DIR)/log_$*.txt
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/$*)
 
-# The abstract and the parasitics come out of the sessions above.
+# The abstract, the parasitics and the stand-alone SDC files come out of the
+# sessions above.
 $(VIEWS_DIR)/kdc.lef $(VIEWS_DIR)/kdc_slow.spef: $(VIEWS_DIR)/kdc_slow.lib
 	@test -f $@ || { echo "views: the slow session wrote no $@"; exit 1; }
 
 $(VIEWS_DIR)/kdc_fast.spef: $(VIEWS_DIR)/kdc_fast.lib
 	@test -f $@ || { echo "views: the fast session wrote no $@"; exit 1; }
 
+$(VIEWS_DIR)/kdc_func_%.sdc: $(VIEWS_DIR)/kdc_%.lib
+	@test -f $@ || { echo "views: the $* session wrote no $@"; exit 1; }
+
+$(VIEWS_DIR)/kdc_shift_%.sdc: $(VIEWS_DIR)/kdc_%.lib
+	@test -f $@ || { echo "views: the $* session wrote no $@"; exit 1; }
+
 # -----------------------------------------------------------------------------
-# Copies and figures
+# Netlist and figures
 # -----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/kdc.v: $(STAMPS)/views.sha
 	@mkdir -p $(@D)
 	cp $(FINAL_DB:.odb=.v) $@
-
-$(VIEWS_DIR)/kdc_%.sdc: constraints/kdc_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(VIEW_FIGURES): $(VIEW_LIBS) flow/check_views.py
 	python3 flow/check_views.py --figures $@ $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/kdc_$(corner).lib)
@@ -70,7 +76,24 @@ $(VIEW_FIGURES): $(VIEW_LIBS) flow/check_views.py
 # Check
 # -----------------------------------------------------------------------------
 
+# Every stand-alone SDC is read back in a fresh session of its own, which has
+# the corner's libraries and the delivered netlist alone. SDC_CHECK_FILES
+# points the read-back at other files, and SDC_CHECK_CORNER then names their
+# corner where the file name does not end in one.
+SDC_CHECK_DIR     = $(BUILD)/sdc_check
+SDC_CHECK_FILES  ?= $(VIEW_SDCS)
+SDC_CHECK_CORNER ?=
+SDC_CHECK_LOGS    = $(foreach file,$(SDC_CHECK_FILES),$(SDC_CHECK_DIR)/$(basename $(notdir $(file)))/log.txt)
+
+$(SDC_CHECK_DIR)/%/log.txt: THREADS = $(VIEW_THREADS)
+$(SDC_CHECK_DIR)/%/log.txt: export CHECK_SDC_FILE   = $(firstword $(filter %/$*.sdc $*.sdc,$(SDC_CHECK_FILES)))
+$(SDC_CHECK_DIR)/%/log.txt: export CHECK_SDC_CORNER = $(or $(SDC_CHECK_CORNER),$(lastword $(subst _, ,$*)))
+$(SDC_CHECK_DIR)/%/log.txt: export CHECK_SDC_DIR    = $(@D)
+$(SDC_CHECK_DIR)/%/log.txt: FORCE
+	$(call run_layout,flow/check_sdc.tcl,$(@D))
+
 # Reads what 'make views' wrote and never rebuilds it: a missing view fails.
-check_views:
+check_views: $(SDC_CHECK_LOGS)
 	python3 flow/check_views.py --def $(FINAL_DB:.odb=.def) --lef $(VIEWS_DIR)/kdc.lef \
-	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/kdc_$(corner).lib)
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/kdc_$(corner).lib) \
+	  $(addprefix --sdc-log ,$(SDC_CHECK_LOGS))

@@ -82,4 +82,24 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "views: $corner mean clk arrival at the registers [format %.1f [mean_clock_arrival clk]] ps"
 
-write_timing_model -library_name kdc_$corner -cell_name kdc $views_dir/kdc_$corner.lib
+# The model is the session's make target, so it takes its place last.
+write_timing_model -library_name kdc_$corner -cell_name kdc $work_dir/kdc_$corner.lib
+
+# -----------------------------------------------------------------------------
+# Stand-alone constraints
+# -----------------------------------------------------------------------------
+
+# Each mode's SDC is read as the project has it, driving cells and arrival procedures
+# included, into a mode of its own. The first replaces the model's
+# constraints, and each takes over the session's one scene with this corner's
+# libraries and parasitics, so that the reference registers and their
+# arrivals are those of a sign-off session on the same wires.
+source flow/standalone_sdc.tcl
+foreach mode {func shift} {
+  read_sdc -mode $mode constraints/kdc_$mode.sdc
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_standalone_sdc $mode constraints/kdc_$mode.sdc $corner $work_dir $views_dir/kdc_${mode}_$corner.sdc
+}
+
+file rename -force $work_dir/kdc_$corner.lib $views_dir/kdc_$corner.lib
