@@ -88,7 +88,7 @@ module kdc_build_count (
   // ---------------------------------------------------------------------------
   // Keys, registered from the banks
   // ---------------------------------------------------------------------------
-  logic [15:0] key [8];
+  logic [7:0][15:0] key;
 
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
@@ -104,7 +104,7 @@ module kdc_build_count (
   logic [1:0]  position;
   logic [15:0] prefix;
   logic [15:0] prefix_mask;
-  logic [3:0]  digit [8];
+  logic [7:0][3:0] digit;
   logic [7:0]  counted;
 
   always_comb begin
@@ -126,7 +126,7 @@ module kdc_build_count (
   // ---------------------------------------------------------------------------
   // Increments: keys at or below each bin
   // ---------------------------------------------------------------------------
-  logic [3:0] increment [16];
+  logic [15:0][3:0] increment;
 
   always_ff @(posedge clk) begin
     for (int bin = 0; bin < 16; bin++) begin
@@ -143,7 +143,7 @@ module kdc_build_count (
   // Counters
   // ---------------------------------------------------------------------------
   logic [11:0] remaining;
-  logic [12:0] counter [16];
+  logic [15:0][12:0] counter;
   logic [12:0] counter_start;
 
   assign counter_start = ~{1'b0, remaining};

@@ -73,12 +73,12 @@ module kdc_build_partition (
   logic [1:0]  node_axis;
   logic [8:0]  node_leaf_base;
 
-  logic [1:0]  state    [2];
-  logic [8:0]  next     [2];
-  logic [8:0]  count    [2];
-  logic [7:0]  first    [2];
-  logic [7:0]  current  [2];
-  logic [7:0]  holes    [2];
+  logic [1:0][1:0] state;
+  logic [1:0][8:0] next;
+  logic [1:0][8:0] count;
+  logic [1:0][7:0] first;
+  logic [1:0][7:0] current;
+  logic [1:0][7:0] holes;
 
   // ---------------------------------------------------------------------------
   // Exchange choice
@@ -189,7 +189,7 @@ module kdc_build_partition (
   // Arrival keys
   // ---------------------------------------------------------------------------
   logic        arrival_side;
-  logic [15:0] key [8];
+  logic [7:0][15:0] key;
 
   always_ff @(posedge clk) begin
     if (land_a || land_b) begin
@@ -210,7 +210,7 @@ module kdc_build_partition (
   logic [7:0] compare_slots;
   logic [1:0] compare_left_size;
   logic [1:0] compare_right_size;
-  logic       at_most [8][8];
+  logic [7:0][7:0] at_most;
   logic       arrived;
 
   always_ff @(posedge clk) begin
@@ -309,7 +309,7 @@ module kdc_build_partition (
   // while the keys still hold that group, and the largest of the four pairs
   // a cycle later.
   logic [3:0]  pair_valid;
-  logic [15:0] pair_key [4];
+  logic [3:0][15:0] pair_key;
   logic        pair_pending;
   logic [3:0]  top_pair;
   logic [15:0] top_key;
@@ -387,14 +387,14 @@ module kdc_build_partition (
     if (rst) begin
       running <= 1'b0;
       forced  <= 1'b0;
-      state   <= '{FIN, FIN};
-      holes   <= '{8'd0, 8'd0};
+      state   <= {FIN, FIN};
+      holes   <= '0;
     end else begin
       forced <= 1'b0;
 
       if (done) begin
         running <= 1'b0;
-        state   <= '{FIN, FIN};
+        state   <= {FIN, FIN};
       end
 
       if (start) begin
@@ -406,10 +406,12 @@ module kdc_build_partition (
         ties_left      <= ties;
         node_axis      <= axis;
         node_leaf_base <= leaf_base;
-        state          <= '{FREE, FREE};
-        next           <= '{9'd0, 9'd0};
-        first          <= '{left_first, right_first};
-        count          <= '{left_groups, right_groups};
+        state          <= {FREE, FREE};
+        next           <= '0;
+        first[0]       <= left_first;
+        first[1]       <= right_first;
+        count[0]       <= left_groups;
+        count[1]       <= right_groups;
       end
 
       // stream without further groups

@@ -30,8 +30,8 @@ module kdc_build_regs (
   // both points are in group A, slot x in its low half and slot 4 + y in
   // its high half. Both selects are one-hot.
 
-  logic [63:0] entry_a [8];
-  logic [63:0] entry_b [8];
+  logic [7:0][63:0] entry_a;
+  logic [7:0][63:0] entry_b;
   logic [63:0] value_x;
   logic [63:0] value_y;
 
