@@ -10,17 +10,19 @@ RTL freeze
 1. Frozen state
 ---------------
 
-The RTL in ``rtl/`` is frozen again at commit 922061a, its last change. The
-freeze at 3825583 (the merge that brought da9da80) was reopened once after
-the revision's first whole sign-off (run release_4), whose gate-level runs
-from random start states failed on finding G1 (doc/design_review.rst); the
-change clears the builder partition's hole masks at reset. The frozen design is the revised expander with up
+The RTL in ``rtl/`` is frozen again at commit 13f557a, its last change. The
+freeze at 3825583 (the merge that brought da9da80) was reopened twice. The
+revision's first whole sign-off (run release_4) failed its gate-level runs
+from random start states on finding G1, and 922061a clears the builder
+partition's hole masks at reset. The rtl check paired no register of the
+builder without an exception (finding L6, run rtl_3), and 13f557a declares
+the builder's registered arrays packed, with no change of logic. The frozen design is the revised expander with up
 to 16 clusters open at once under tags, the lane with a five-cycle node visit
 and overlapped leaves, and the faster builder, at four lanes with 18 SRAM
 macros. The freeze of the first design at 0298ccf was reopened for this
 revision, whose reasons are the sign-off goals report (throughput 65,205
 cycles against the goal), finding R15 and the findings of the second review
-round and of the review of the revised expander (doc/design_review.rst).
+round and of the review of the revised expander (resia-kdc design review).
 
 The RTL commits of the revision are listed below with their reasons. Some
 commit messages do not name the reason themselves, and the table gives it.
@@ -48,6 +50,8 @@ d469ff0 seed search signals declared ahead of use                 four-state sim
 da9da80 wording of comments                                       none of function
 922061a partition's hole masks cleared at reset                   release_4 gate-level report,
                                                                   finding G1, random-start check
+13f557a builder's registered arrays declared packed             finding L6, rtl check of run
+                                                                  rtl_3
 ======= ========================================================= ==============================
 
 2. Outline
@@ -57,7 +61,8 @@ The floorplan script derives the outline from the synthesized netlist at
 62% starting utilization, 4:1. For the RTL frozen at 3825583 (synthesis of
 run release_4, 103,575 cells and 28,963 registers) it gives the outline
 below. The synthesis of 922061a (103,863 cells by its own count, 28,963 registers, 61.9% of
-the core at the floorplan) gives the same outline.
+the core at the floorplan) gives the same outline, and so does that of
+13f557a (103,643 cells, 28,963 registers, 16,917 um² of cells, run rtl_3).
 
 =========================== ==================
 Figure                      Value

@@ -99,14 +99,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Registers that the rtl check cannot pair
-# ------------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_builder.*"]
-reason    = "the rtl check pairs none of the 1,024 bits of the builder's group registers entry_a and entry_b, which keep their names in the final netlist, nor 90 bits of its count and partition state, and reports the registers they feed as differing; make equiv_final proves the final netlist equal to the RTL"
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
