@@ -7,8 +7,11 @@ and the plan alone. Concrete cases were worked through it step by step and
 its budgets were recomputed, and only faults that a failing case shows were
 kept. The plan was fixed for every finding. A second reading of the fixed
 plan found four more cases (S1 to S4), which were fixed the same way. The
-throughput model, once held to the RTL, showed one more (R15), which this
-design does not fix.
+throughput model, once held to the RTL, showed one more (R15), on which the
+first design missed its throughput goal. The revised expander fixes it
+(Revision of the expander, below), and the workload run of the testbench
+now measures 19,265 cycles per sector against the goal of 21,200 (run
+release_6).
 
 The findings are listed below with the fix as built. The last column names
 what covers each one: a run of the top-level testbench by its arguments, a

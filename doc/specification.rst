@@ -30,7 +30,8 @@ Query latency                        about 125 cycles aimed, 140 in the cycle mo
                                      contexts (sections 4.5 and 4.6)
 Cluster tags T                       16, so at most 16 clusters open at once (section 4.6)
 Macros                               18 at four lanes (section 3), 14,630 um²
-Standard cells                       planned about 80,000 instances (section 6.1)
+Standard cells                       103,625 synthesized cells at four lanes, inside the sign-off fit
+                                     of about 110,000 (section 6.1)
 Core                                 4:1, long side east-west, sized at 62% utilization
 SLVT share                           at most 35% of instances
 Static IR drop                       at most 3% of the supply per rail
@@ -908,18 +909,67 @@ every flop at the size of its scan twin, adds the macros, and divides by the
 starting utilization of 62%. The die is 4:1, long side east-west, with a
 margin of 1.08 um around the core and a whole number of 0.27 um rows.
 
-The plan expected about 80,000 instances with about 11,000 um² of standard
-cells, and 14,981 um² of macros, which give a core of about 410 by 103 um.
-The four-lane netlist with the earlier builder, 166,505 cells, gave a core of
-500.04 by 123.39 um at 61.8% (run place_4).
-The rebuilt builder removes about 83,700 cells, so the core will shrink when
-the block is next synthesized. The figures of this section are from run
-place_4 unless marked as planned.
+The requirements ask for about 80,000 instances. The frozen design
+synthesizes to 103,625 cells at four lanes, the lowest lane count of the
+accepted range, as the sign-off command counts them (run release_7).
+Synthesis counts the same netlist with its 18 macros, 103,643 cells. The
+steps from the first design are given below in synthesis's own count, with
+the units of the revised expander as measured at T = 16 in run trial_size_2.
+
+================================================ ========= ========= =========
+Step                                             Commit    Change    Cells
+================================================ ========= ========= =========
+First design, one open cluster                   71a3de2             82,615
+Owner field, 2,048 owners of log2 T bits                   +14,594
+Merge table                                                +6,419
+Label unit                                                 +2,540
+Lanes with a five-cycle node visit (run lane_1)            +2,104
+Visited bitmap pipeline and result queue                   +1,873
+Frontier with the tagged log                               +218
+Dispatcher without look-ahead                              -6,680
+Expander's own logic and the rest of the block             -812
+Revised expander at T = 16 (run trial_size_2)    728e667   +20,256   102,871
+Faster builder (run release_4)                   3825583   +704      103,575
+Hole masks cleared at reset (run release_6)      922061a   +288      103,863
+Builder arrays declared packed (run rtl_3)       13f557a   -220      103,643
+================================================ ========= ========= =========
+
+The owner field, the merge table and the label unit add 23,553 cells. The
+owner field is the largest part, with its 8,192 owner flops and about 4,000
+cells of word select (section 2.3). The merge table holds 832 flops of tag
+state with the commit stage's compare over all tags and the sum tree of the
+completion events (section 2.5). The label unit gains its queue of
+completion events and the test of each log entry against the tags of its
+event (section 2.5).
+Removing look-ahead gives back 6,680 cells in the dispatcher. The faster
+builder adds 704 cells where it joins the revised expander (773 when the
+builder is synthesized alone, run build_cycles), and clearing the hole masks
+at reset adds 288 (finding G1). Declaring the builder's registered arrays
+packed gives back 220 (finding L6). The sign-off command counts the netlist of
+run release_4 as 103,557 cells, again without the macros.
+
+The block is therefore 29.5% over the 80,000 instances of the
+requirements and 3.6% over the budget of about 100,000 cells of section 4.6.
+It stays inside the sign-off fit of about 110,000 cells by 6,375. The four lanes take 43,340
+cells (run trial_size_2), about 10,800 a lane. Three lanes would bring the
+block near 93,000 cells, but their tests alone would take 65,536 / 3 =
+21,846 cycles per workload sector, over the goal of 21,200 (section 4.5), so
+the block keeps four. No logic was removed or added to reach a round figure.
+After the clock tree, repair and hold fixing, the final layout of run
+release_6 holds 137,940 placed standard cells, taps, fill and decap aside.
+
+For the frozen netlist the floorplan script counts 16,916 um² of standard
+cells and 14,630 um² of macros, and gives a core of 454.68 by 112.05 um
+(50,946.89 um²) at 61.9%, in a die of 456.84 by 114.21 um (52,175.70 um²),
+in run release_6 as at the freeze (RTL freeze, section 2). Placement ends at
+64.3%. The first design's four-lane netlist of 166,505 cells gave a core of
+500.04 by 123.39 um at 61.8% (run place_4), on which the zones of section
+6.2 were first sized.
 
 The 256x128 macros are 84 um tall and stand upright in the middle of the core
-height, which leaves about 19 um of rows above them and 20 um below. Macro
-origins sit on a 2.16 um grid in y, where rows and the M4 pin tracks meet,
-with a halo of 1.08 um. Macros keep orientation R0 or MY, so their pins, all
+height, which leaves about 14 um of rows above and below them (run
+release_6). Macro origins sit on a 2.16 um grid in y, where rows and the M4
+pin tracks meet, with a halo of 1.08 um. Macros keep orientation R0 or MY, so their pins, all
 on the west M4 edge in R0, face the logic they serve. M5 to M7 can cross over
 the macros, and M1 to M4 cannot.
 
