@@ -3,217 +3,542 @@ resia-kdc integration notes
 ==============================
 
 resia-kdc (top module ``kdc``) is handed to chip integration as a hard block.
-It is a flat ASAP7 layout of 425.52 um by 106.38 um with its power grid on M8
-and M9, routed on M1 to M7 and filled. The integration views describe this
-layout at its boundary: an abstract for placement and routing, timing models
-at three corners, extracted parasitics, the routed netlist and the block's own
-constraints. The ports and their protocols are specified in the resia-kdc
-interface document.
+It is a flat ASAP7 layout with 18 SRAM macros, routed on M1 to M7 and filled,
+with its power grid on the M1 and M2 rails and on M7, M8 and M9. The RTL is
+frozen at commit 922061a. The ports and their protocols are specified in the
+resia-kdc interface, and the floorplan, clocking and power grid in the
+resia-kdc specification.
+
+The figures of these notes come from run release_6, the whole sign-off of a
+clean clone of commit 077701b, and each table names the file of that run
+that it was read from. A later release run writes the same files, so every
+figure can be checked against it. The sign-off command passed in run
+release_6, but the block is not signed off as a whole (section 8.2).
 
 
-1 Views
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The outline of the final DEF of run release_6 (``build/kdc/final/kdc.def``)
+is given below. Coordinates in these notes are in um from the die's
+south-west corner.
+
+============ ==================================================
+Item         Value
+============ ==================================================
+Die          456.84 by 114.21 um, 52,175.70 um²
+Core         454.68 by 112.05 um, 50,946.89 um², 1.08 um inside
+             the die on every side
+Rows         415 of 0.27 um over the core height
+Macros       18, 14,630 um², all inside the core
+============ ==================================================
+
+1.2 Pins
+--------
+
+The block has 195 signal pins and two supply pins (section 2). Each signal
+pin is a 0.024 by 0.084 um shape at the die edge, and neighbouring pins are
+at least two tracks (0.096 um) apart. The sides and layers in the final DEF
+of run release_6 are listed below.
+
+====== ====== ==== ====================================================== ============================
+Side   Layer  Pins Ports                                                  Place along the edge (um)
+====== ====== ==== ====================================================== ============================
+North  M5     67   ``pt_valid``, ``pt_ready``, ``pt_last``, ``pt_data``   x = 192.49 to 198.83
+South  M5     35   ``lbl_valid``, ``lbl_ready``, ``lbl_last``,            x = 202.96 to 206.89
+                   ``lbl_data``
+West   M4     93   register port, clocks, resets and test pins            y = 2.03 to 112.14
+East          0    none
+====== ====== ==== ====================================================== ============================
+
+The point pins stand over the east end of the west lane zone and the label
+pins under the west edge of the centre column (resia-kdc specification,
+section 6.3), so the neighbours' ports should face about x = 196 and
+205 um. The west pins are placed as follows.
+
+===================== =====================================================================
+y (um)                Ports
+===================== =====================================================================
+2.03 to 2.32          ``scan_in[7:4]``
+10.09 to 16.04        ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_ack``, ``cfg_rdata``,
+                      ``cfg_wdata[11:0]``, ``cfg_clk``
+16.43 to 17.48        ``cfg_rst_n``, ``test_mode``, ``rst_n``
+47.63                 ``clk``
+58.67                 ``scan_en``
+85.74 to 86.70        ``scan_out[7:0]``
+109.93 to 110.22      ``scan_in[3:0]``
+110.32 to 112.14      ``cfg_wdata[31:12]``
+===================== =====================================================================
+
+``cfg_wdata[31:12]`` are not read inside the block, because the registers
+ignore the bits that they do not name (resia-kdc interface, section 4.2).
+These 20 pins have no load and no timing arc.
+
+
+2 Power
 =======
 
-The views are written into ``build/kdc/views/``. Each is listed below with
-its use at the top.
+2.1 Supply pins and grid
+------------------------
+
+``VDD`` (USE POWER) and ``VSS`` (USE GROUND) are inout pins, each made of 35
+M9 straps 1.6 um wide that run from y = 1.071 to 113.139 um. The ``VDD``
+straps are centred at x = 3.24 + 12.96 i um (3.24 to 443.88) and the ``VSS``
+straps at x = 9.72 + 12.96 i um (9.72 to 450.36), so the two rails alternate
+every 6.48 um over the whole width. The grid of the final DEF of run
+release_6, written by ``flow/pdn.tcl``, is listed below.
+
+======== ============ ========== ============== ========== ==========================================
+Layer    Direction    Width (um) Pitch per net  Straps     Placement
+                                 (um)           VDD, VSS
+======== ============ ========== ============== ========== ==========================================
+M9       north-south  1.6        12.96          35, 35     the supply pins
+M8       east-west    1.6        12.96          9, 8       ``VDD`` at y = 3.24 + 12.96 i, ``VSS`` at
+                                                           y = 9.72 + 12.96 i, over the whole width
+M7       north-south  0.544      7.2            64, 63     over every macro, reaching its M4 supply
+                                                           bars
+M1, M2   east-west    0.018      0.54           rails      followpin rails of the cell rows
+======== ============ ========== ============== ========== ==========================================
+
+The abstract obstructs every layer from M1 to M9, and the threshold voltage
+implant layers, over the whole outline. No top wire may cross the block, and
+the chip's supply must land on the M9 pin straps from above.
+
+2.2 Connection to the chip grid
+-------------------------------
+
+The grid is designed to be fed only at the SoC's bumps over the block
+(resia-kdc specification, section 8). The bumps are 16 um wide at a pitch of
+50 um for each rail. ``VDD`` bumps are centred at x = 26.08 + 50 i um and
+``VSS`` bumps at x = 51.08 + 50 i um (i = 0 to 8), in two rows at y = 26.08
+and 76.08 um. Each bump joins every M9 strap of its own rail that lies under
+it, over the bump's whole height. Ten straps of each rail are fed in this
+way, at the x positions below.
+
+====== ===========================================================================================
+Rail   M9 straps under a bump (x, um)
+====== ===========================================================================================
+VDD    29.16, 81.00, 119.88, 132.84, 171.72, 223.56, 275.40, 327.24, 379.08, 430.92
+VSS    48.60, 100.44, 152.28, 204.12, 255.96, 294.84, 307.80, 346.68, 398.52, 450.36
+====== ===========================================================================================
+
+The IR analysis of run release_6 fed these straps at 1 um steps under each
+bump, 340 points per rail, and nowhere else (``build/kdc/kdc_power.toml``,
+written by ``flow/power_sources.py``). The results in the sign-off report of
+that run (``build/signoff/kdc/report.json``) are given below, against the
+limit of 3% of 0.63 V (18.9 mV).
+
+=================================== ======================================================
+Figure                              Value
+=================================== ======================================================
+Worst static drop, ``VSS``          1.80%, 12.6 mV, at the stack of lane 0
+Worst static drop, ``VDD``          1.77%, 12.4 mV, at the stack of lane 1
+Power, TT, workload activity        102.4 mW, of which the macros 57.6 mW
+=================================== ======================================================
+
+The drop is counted from the bumps. Drop in the bumps, the package and the
+chip's own grid adds to it and is not part of these figures. The figures hold
+only while the chip feeds the straps at the places above or closer together.
+
+
+3 Clocks
+========
+
+3.1 Clock entries
+-----------------
+
+Both clocks enter on the west edge on M4, ``clk`` at y = 47.63 um and
+``cfg_clk`` at y = 14.51 um. Their periods are given below. The two clocks
+are asynchronous in both modes, and every crossing between them lies inside
+the block (resia-kdc specification, section 5.4). No port uses a divided
+clock.
+
+============ ================ ============== ===========================================
+Clock        Functional mode  Shift mode     Sinks
+============ ================ ============== ===========================================
+``clk``      0.937 ns         10 ns          every core flop and all 18 macros, through
+                                             one tree with clock gates
+``cfg_clk``  4.0 ns           10 ns          the register port and its side of the
+                                             crossings
+============ ================ ============== ===========================================
+
+3.2 Insertion delay and skew
+----------------------------
+
+The final stage's clock report of run release_6 (``build/kdc/final/clock.txt``,
+written by ``flow/clock_report.tcl``) gives the latencies below in ps. Each
+latency is the midpoint of the early and late arrival of the rising edge at a
+register, with each clock port driven by a BUFx4 cell. Port registers are the
+registers that an input with a delay reaches, or that reach an output, in one
+step of logic or more. There are 411 of them on ``clk`` and 61 on
+``cfg_clk``. The last column gives the port register farthest from the mean,
+against the report's limit of 30.0 ps.
+
+======== ============ ========== ====== ====== ====== ====== ==============
+Corner   Clock        Registers  Mean   Least  Most   Skew   Port registers
+======== ============ ========== ====== ====== ====== ====== ==============
+slow     ``clk``      28,866     394.0  379.0  445.7  66.7   28.9
+fast     ``clk``      28,866     246.6  231.7  294.0  62.4   25.0
+slow     ``cfg_clk``  97         69.0   65.3   69.7   4.4    0.9
+fast     ``cfg_clk``  97         41.1   38.1   41.9   3.8    1.0
+======== ============ ========== ====== ====== ====== ====== ==============
+
+The clock pins of the SRAMs lie 1.0 to 21.5 ps after the mean of ``clk`` at
+slow and -0.7 to 14.0 ps from it at fast. The worst slew at a clock pin is
+40.9 ps on ``clk`` and 19.1 ps on ``cfg_clk``.
+
+The sign-off command's clock check in the same run
+(``build/signoff/kdc/report.json``) times the clock on its own extraction. It gives a mean arrival of ``clk`` of 393.3 ps at SS, 299.6 ps at
+TT and 246.9 ps at FF, with every port register within 29.5, 27.6 and
+25.6 ps of it against a limit of 46.85 ps. For ``cfg_clk`` it gives 67.7,
+50.1 and 40.6 ps, with the port registers within 1.0 ps against a limit of
+200 ps.
+
+The port budgets count from the mean arrival at the block's registers, not
+from the clock pin (section 4.1). The top must therefore clock the
+registers of the neighbouring blocks that face these ports with the same
+latency as this block's mean, counted from the common clock root.
+
+
+4 Port timing
+=============
+
+4.1 Budgets
+-----------
+
+The input and output delays of the ports are the budgets of the resia-kdc
+interface, section 1. The block's own SDC applies them from the mean clock
+arrival at its registers through procedures of the sign-off command, which measure that
+arrival on the layout at run time. The scan ports take the stream budget in
+the functional mode and 2,000 ps in the shift mode (section 6).
+
+4.2 Timing models
+-----------------
+
+The timing models of run release_6 (``build/kdc/views/kdc_CORNER.lib``) give
+the port figures below in ps, counted from the edge at the block's clock pin.
+They are read at 0 ps transition on every port and 4 fF on every output. A
+setup or hold range runs from the smallest to the largest requirement among
+the ports of its row, and a clock-to-output range from the earliest early
+time to the latest late time. The point inputs are ``pt_valid``, ``pt_last``
+and ``pt_data``, and the register inputs ``cfg_req``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata[11:0]``.
+
+============================ =========== ================ ================ ================
+Inputs and check             Clock       slow             fast             typical
+============================ =========== ================ ================ ================
+Point inputs, setup          ``clk``     -163.6 to -58.4  -129.4 to -54.5  -145.3 to -60.7
+Point inputs, hold           ``clk``     206.9 to 325.5   161.5 to 206.7   177.8 to 249.2
+``lbl_ready``, setup         ``clk``     2.8              -10.8            -11.0
+``lbl_ready``, hold          ``clk``     281.1            184.2            218.3
+Register inputs, setup       ``cfg_clk`` 54.2 to 533.4    18.6 to 247.3    30.3 to 347.8
+Register inputs, hold        ``cfg_clk`` -64.1 to 3.9     -23.3 to 12.0    -37.4 to 10.0
+============================ =========== ================ ================ ================
+
+The clock-to-output times of the outputs are given next.
+
+=================================================== =========== ================ ================ ================
+Outputs                                             Clock       slow             fast             typical
+=================================================== =========== ================ ================ ================
+``pt_ready``                                        ``clk``     603.9 to 750.7   355.8 to 460.3   445.5 to 565.3
+``lbl_valid``, ``lbl_last``, ``lbl_data``           ``clk``     573.1 to 780.8   337.7 to 487.1   424.6 to 587.5
+``cfg_ack``, ``cfg_rdata``                          ``cfg_clk`` 193.2 to 290.3   102.2 to 154.5   135.3 to 202.8
+=================================================== =========== ================ ================ ================
+
+The models also give the clock tree paths and the minimum period of ``clk``
+below. The minimum period is the 937 ps period less the worst setup slack of
+the session that wrote the model, so it counts the 28 ps setup uncertainty.
+
+=========================== ================ ================ ================
+Figure                      slow             fast             typical
+=========================== ================ ================ ================
+``clk`` tree path           362.0 to 444.9   223.3 to 294.5   273.8 to 348.8
+``cfg_clk`` tree path       47.6 to 55.5     30.5 to 36.2     36.8 to 43.1
+``clk`` minimum period      908.6            747.9            787.2
+=========================== ================ ================ ================
+
+The setup times at ``clk`` are small or negative and the hold times large,
+because
+data enters the block on a short path while the clock reaches its registers
+over a tree of 220 to 445 ps. The minimum input delay of the budgets is 0
+from the block's mean arrival, so a neighbour clocked with that latency
+(section 3.2) meets the hold times.
+
+The resets have setup arcs without a hold arc, 401.2 ps for ``rst_n`` to
+``clk`` and 284.9 ps for ``cfg_rst_n`` to ``cfg_clk`` at slow. The models
+hold combinational arcs from ``rst_n`` to ``pt_ready``, ``lbl_valid`` and
+``lbl_last`` (251.9 to 325.3 ps at slow), and from ``cfg_rst_n`` to
+``cfg_ack`` (144.6 to 182.4 ps at slow), which act only on assertion. The
+scan ports carry arcs of the functional mode alone.
+
+The early and late times of the models include the block's derates (5% on
+cells and wires, 10% on the SRAMs) and its clock uncertainty (28 ps setup,
+8 ps hold). A top that applies its own derate or uncertainty to the ``kdc``
+instance counts them twice.
+
+4.3 Hand-off constraints
+------------------------
+
+The project's own SDC files give each port budget against the clock arrival
+at a reference register near the block's mean, through procedures of the
+sign-off command that a top does not have. The views session of each corner
+therefore writes stand-alone files, one for each mode and corner
+(``kdc_func_slow.sdc``, ``kdc_func_fast.sdc``, ``kdc_func_typical.sdc`` and
+the three ``kdc_shift_*.sdc`` files), which ``make handoff`` copies into the
+hand-off folder. Each holds the clocks, uncertainty, derates, case analysis,
+drivers, loads and exceptions of the project's SDC with their comments,
+propagates the clocks, and gives every port delay as a number in ps against
+the ideal clock edge.
+
+The number is the budget with the reference register's arrival folded in as
+the timer counts it. An input delay adds the late arrival (``-max``) or the
+early one (``-min``). An output delay takes off the early arrival plus the
+reconvergence credit of the shared clock path (``-max``), or the late
+arrival less that credit (``-min``). The paths from ``rst_n`` to
+``pt_ready``, ``lbl_valid`` and ``lbl_last`` get a bound of their own,
+lowered by the folded arrival, because their bound ignores clock latency.
+Each file's header gives these figures. With ``kdc.v`` and the SPEF of its
+corner, each file gives the same worst setup and hold slack at every port as
+the project's SDC within 0.001 ps (run views_2). The files hold this
+layout's clock arrivals, so they are written again with the views.
+``make check_views`` reads each of them back in a session that loads only
+the kit's libraries of its corner, the SRAM views and ``kdc.v``, and fails
+on an unknown command, a sourced file, a name that matches nothing or any
+other warning of the read.
+
+4.4 Constraints at the top
+--------------------------
+
+The top must keep the following.
+
+- ``clk`` at 0.937 ns and ``cfg_clk`` at 4.0 ns in the functional mode, with
+  ``test_mode`` and ``scan_en`` held at 0. In the shift mode both are held at
+  1 and both clocks run at 10 ns.
+- The two clocks asynchronous. Every crossing between them lies inside the
+  block and is bounded there to one ``clk`` period.
+- The neighbours' port registers clocked with the block's mean latency
+  (section 3.2).
+- ``rst_n`` and ``cfg_rst_n`` bounded by one ``clk`` period (937 ps) without
+  a hold check, since both assert asynchronously.
+- The path from ``cfg_rst_n`` to ``cfg_ack`` false. The models leave this
+  exception out, because exceptions with ``-to`` or ``-through`` are not
+  written, so the top must declare it false again.
+
+For a flat timing run at the top, ``kdc.v`` and the SPEF of the matching
+corner are read for the instance. Only the slow and fast corners have a SPEF.
+
+
+5 Resets and the first cycle
+============================
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer, so the reset of a domain ends 4 cycles of its clock
+after its input rises. What each reset alone does is specified in the
+resia-kdc interface, section 6. The top must keep the rules below.
+
+- Each reset input stays low for at least 2 cycles of its own clock, and
+  its clock runs while it is low and for 4 cycles after it rises.
+- Either reset may be asserted at any time, alone or with the other.
+- ``rst_n`` resets the neighbouring blocks as well. The first point accepted
+  after it always starts a sector, so the point source must start a sector
+  too, and not send the tail of an interrupted one.
+- ``pt_ready``, ``lbl_valid`` and ``lbl_last`` fall as soon as ``rst_n`` is
+  asserted, and ``cfg_ack`` as soon as ``cfg_rst_n`` is, without waiting for
+  an edge.
+
+After either reset the register side sends the configuration to the core
+again before it acknowledges a new access. The first cycle after a reset is
+therefore handled as follows (resia-kdc interface, section 6.2).
+
+- A point offered in the first ``clk`` cycle after ``rst_n`` ends waits for
+  ``pt_ready``, which stays low until the configuration has arrived, and then
+  starts a sector with the resent values.
+- An access whose ``cfg_req`` is high in the first ``cfg_clk`` cycle after
+  either reset ends is acknowledged after the resend. After ``cfg_rst_n`` a
+  write then reaches the core after the default values.
+- A status read in the first ``cfg_clk`` cycle after ``rst_n`` ends returns
+  either the in-reset answer or the core's values.
+
+In the shift mode ``test_mode`` bypasses the reset synchronizers, so both
+resets act directly.
+
+
+6 Scan chains
+=============
+
+The block has eight scan chains, chain i running from ``scan_in[i]`` to
+``scan_out[i]``. In the shift mode ``test_mode`` and ``scan_en`` are held at
+1 and both clocks run at 10 ns (100 MHz). Chain 0 shifts on ``cfg_clk`` and
+chains 1 to 7 on ``clk``. The chains of run release_6, as stitched in the
+placed layout (``build/scan/chains.txt``, written by
+``tests/scan/scan_chains.py``), are listed below.
+
+========== ============ =============== ================
+Chains     Clock        Flops           Polarity
+========== ============ =============== ================
+0          ``cfg_clk``  93              inverting
+1 to 6     ``clk``      4,123 each      inverting
+7          ``clk``      4,124           non-inverting
+========== ============ =============== ================
+
+The chains hold 28,955 flops. The 8 flops of the two reset synchronizers
+stay out of them. Every scan flop shifts through its inverted output, and the
+inverters that repair adds to a chain come in pairs, so a chain inverts when
+its length is odd. A load of the longest chain takes 4,124 cycles, or
+41.24 us at 100 MHz.
+
+The shift-mode SDC gives each scan port 2,000 ps outside the block, a fifth
+of the shift period, from the mean arrival of its chain's clock. In run
+release_6 the shift mode signed off with +129.2 ps of setup slack at SS and
++14.3 ps of hold slack at FF, and the shift simulation of the final netlist
+passed all 8 chains with no mismatch (the method is that of run scan_shift).
+
+
+7 Views
+=======
+
+7.1 Files
+---------
+
+``make views`` writes the views below into ``build/kdc/views/`` from the
+routed, filled database ``build/kdc/final/kdc.odb``, and ``make gds`` builds
+the GDS as ``build/kdc/final/kdc.gds``. ``make handoff`` runs
+``make check_views`` and then copies the GDS, the abstract, the three
+models, the routed netlist, both SPEF files, the six stand-alone SDC files
+and the flow's generated technology set-up (``setup_generated.tcl``) into
+``build/kdc/handoff/``, with a manifest (``MANIFEST.txt``) that gives each
+file's size and SHA-256, the commit of the checkout and the name of the run
+(``HANDOFF_RUN``).
 
 ====================== ======================================================
 File                   Content
 ====================== ======================================================
-``kdc.lef``            abstract of the block: outline, pins, obstructions
+``kdc.lef``            abstract of the block, outline, pins and obstructions
 ``kdc_slow.lib``       timing model at the slow corner
 ``kdc_fast.lib``       timing model at the fast corner
 ``kdc_typical.lib``    timing model at the typical corner
-``kdc_slow.spef``      extracted parasitics of the block, for the slow corner
-``kdc_fast.spef``      extracted parasitics of the block, for the fast corner
-``kdc.v``              routed netlist of the block, copied from the layout
-``kdc_func.sdc``       functional mode constraints of the block, copied
-``kdc_shift.sdc``      scan shift mode constraints of the block, copied
-``views_figures.txt``  port timing figures read back from the three models
+``kdc_slow.spef``      extracted parasitics for the slow corner
+``kdc_fast.spef``      extracted parasitics for the fast corner
+``kdc.v``              routed netlist, copied from the final stage
+``kdc_func_*.sdc``     functional constraints, stand-alone, at each corner
+``kdc_shift_*.sdc``    shift constraints, stand-alone, at each corner
+``views_figures.txt``  port figures read back from the three models
 ``log_CORNER.txt``     log of the session that wrote each corner
 ====================== ======================================================
 
-The GDS is not one of these views. It is built by ``make gds`` as
-``build/kdc/final/kdc.gds``.
+``make check_views`` fails unless every signal port of the final DEF stands
+in the LEF and in each model with the same direction, the supply pins stand
+as power and ground pins, every point and label port carries arcs of
+``clk``, and the slow clock-to-output of every output is larger than the
+fast one, and it reads the stand-alone SDC files back (section 4.3).
 
-
-2 Making the views
-==================
-
-``make views`` writes every view from the routed, filled database
-``build/kdc/final/kdc.odb``, and builds that database first if it is out of
-date. Each corner is written by a layout session of its own, on four threads
-(``VIEW_THREADS``), so ``make -j3 views`` runs the three corners side by side
-in 35 s. The slow session also writes the abstract and its SPEF, and
-the fast session its SPEF. The views are written again only when the content
-of one of their inputs changes: the final DEF, ``flow/views.tcl``, the
-functional SDC or the generated technology set-up.
-
-``make check_views`` reads the views and fails unless every signal port of
-the final DEF stands in the LEF and in each model with the same direction,
-the supply pins stand as inout power and ground pins, every point and label
-port carries arcs of ``clk``, and the slow clock-to-output of every output is
-larger than the fast one. It never rebuilds a view, so a missing view fails
-the check.
-
-
-3 Abstract
-==========
-
-The abstract is a LEF macro of class BLOCK, 425.52 um by 106.38 um, with
-197 pins. The pins are placed as given below.
-
-==================================================== ===== =========
-Pins                                                 Layer Edge
-==================================================== ===== =========
-``clk``, ``cfg_*``, ``rst_n``, ``test_mode``,        M4    west
-``scan_en``, ``scan_in``, ``scan_out``
-``pt_*``                                             M5    north
-``lbl_*``                                            M5    south
-``VDD``, ``VSS``                                     M9    straps
-==================================================== ===== =========
-
-``VDD`` (USE POWER) and ``VSS`` (USE GROUND) are inout pins on the block's
-M9 straps, 1.6 um wide and 104.2 um long, which alternate every 6.48 um over
-the whole width. The top grid must land on these straps. Every layer from M1
-to M9 is obstructed over the whole outline, so no top wire may cross the
-block, and the threshold voltage implant layers are obstructed as well.
-
-
-4 Timing models
-===============
-
-4.1 Corners
+7.2 Corners
 -----------
 
 Each model holds one cell, ``kdc``, in a library named after its corner. The
-corners and their libraries are given in the next table. Every corner uses
-the kit's NLDM libraries of the LVT, RVT and SLVT cells.
+corners are given below. Every corner uses the kit's NLDM libraries of the
+LVT, RVT and SLVT cells.
 
-========= ================================ ================ ================
-Corner    Cell libraries                   Voltage, temp.   Library name
-========= ================================ ================ ================
-slow      ASAP7 SS, NLDM                   0.63 V, 100 C    ``kdc_slow``
-fast      ASAP7 FF, NLDM                   0.77 V, 0 C      ``kdc_fast``
-typical   ASAP7 TT, NLDM                   0.70 V, 25 C     ``kdc_typical``
-========= ================================ ================ ================
+========= ================ ================ ================
+Corner    Cell libraries   Voltage, temp.   Library name
+========= ================ ================ ================
+slow      ASAP7 SS         0.63 V, 100 C    ``kdc_slow``
+fast      ASAP7 FF         0.77 V, 0 C      ``kdc_fast``
+typical   ASAP7 TT         0.70 V, 25 C     ``kdc_typical``
+========= ================ ================ ================
 
-The SRAM macros have a typical model alone, which every corner uses with the
-derate of the functional constraints (10%). Figures that rest on the SRAMs'
-paths are therefore estimates.
+The SRAM macros have the kit's typical view alone (0.7 V, 25 C), which every
+corner uses with the 10% derate of the constraints (section 8.1).
 
-4.2 How the models are written
+7.3 How the models are written
 ------------------------------
 
-Each session loads the libraries of its corner and the SRAM models, and no
-other corner, because a session with two corners gives the fast model the
-slow clock-to-output. The parasitics are extracted in the session with the
-kit's extraction rules. The technology LEF gives the vias no resistance, so
-the kit's via resistances are set on the cut layers first. The kit has one
-set of rules, so the three corners time the same wires. The final stage's
-own SPEF is not used, because it was extracted with the per-layer estimates
-of the flow in force and without via resistance.
+Each corner is written by a layout session of its own, which loads that
+corner's libraries and the SRAM views and no other corner, because a session
+with two corners gives the fast model the slow clock-to-output. The session
+extracts the parasitics with the kit's rules, after setting the kit's via
+resistances on the cut layers, since the technology LEF gives the vias no
+resistance. The kit has one set of rules, so all three corners time the same
+wires. The final stage's own SPEF is not used, because it was extracted with
+the flow's per-layer estimates in force and without via resistance.
 
 The clocks are propagated, and the functional SDC is read without its
-``set_driving_cell`` lines. A driving cell cannot be taken back by
-``set_drive`` once read, so the lines are left out of a run-time copy of the
-SDC, and every input is then given a drive of 0. Each arc is a table over the
-transition at the port, so the top supplies its own driver's transition. The
-derates, the clock uncertainty and the case analysis of the functional mode
-stay in force. The early and late times of the models therefore include the
-block's own 5% derate, and the slow model's minimum period of ``clk``
-(926.9 ps in run release_2) is the 937 ps period less the session's slow
-setup slack (10.1 ps), which counts the 28 ps setup uncertainty.
+``set_driving_cell`` lines, after which every input gets a drive of 0. Each
+arc is a table over the transition at the port, so the top supplies its own
+driver's transition. The derates, the uncertainty and the case analysis of
+the functional mode stay in force. Each arc is written twice, the group with
+an ``sdf_cond`` holding the early times and the other the late times, as
+each model's header states.
 
-Each arc is written twice. The group with an ``sdf_cond`` holds the early
-times and the other the late times, as the model's header states.
+Because of the driver and the extraction, the mean arrival of ``clk`` that
+the sessions of run release_6 logged (384.7 ps at slow, 242.2 ps at fast and
+293.8 ps at typical) differs from the figures of section 3.2 by up to 9.3 ps.
 
 
-5 Constraints at the top
-========================
+8 Estimates and known misses
+============================
 
-The copied SDC files constrain the block alone, and source the sign-off
-helper that counts the port budgets from the block's mean clock arrival. At
-the top the following must be kept:
+8.1 Estimates
+-------------
 
-- ``clk`` at 0.937 ns and ``cfg_clk`` at 4.0 ns, asynchronous to each other.
-- ``test_mode`` and ``scan_en`` held at 0 in the functional mode, and both at
-  1 in the shift mode, where both clocks run at 10 ns.
-- The point and label ports have 375 ps of the period outside the block and
-  the register port 2.2 ns, counted from the mean arrival of the block's
-  clock at its registers. The top must therefore deliver ``clk`` to the
-  neighbouring blocks' registers with the same insertion delay as this
-  block's (section 6).
-- ``rst_n`` and ``cfg_rst_n`` are bounded by one ``clk`` period without a
-  hold check.
-- The path from ``cfg_rst_n`` to ``cfg_ack`` is false. The models leave this
-  exception out, because exceptions with ``-to`` or ``-through`` are not
-  written, so a combinational arc from ``cfg_rst_n`` to ``cfg_ack`` stands in
-  them and the top must declare it false again.
-- The crossings between ``clk`` and ``cfg_clk`` lie inside the block.
+The SRAMs have a typical view alone, so every figure on a path that touches
+a macro is an estimate at slow and fast, as the sign-off report of run
+release_6 notes too. The figures of these notes that rest on that view are
+the following.
 
-The models already hold the block's derate and uncertainty. A top that
-applies its own derate to the ``kdc`` instance counts them twice. For
-sign-off the top is timed flat, with ``kdc.v`` and the SPEF of the matching
-corner read for the instance.
+- The slack of every path to or from a macro, and the minimum period of
+  ``clk`` in each model, which counts those paths (section 4.2).
+- The latency of the SRAM clock pins (section 3.2), which depends on the
+  macros' clock pin capacitance.
+- The macro power (57.6 mW) and with it the IR drop (section 2.2). They
+  rest on the SRAM views' power, which the analysis raises where needed to
+  each macro's stated power (resia-kdc specification, section 8).
 
+The port arcs run between the ports and the registers beside them and pass
+through no macro (resia-kdc specification, section 5.4).
 
-6 Figures of run release_2
-==========================
+8.2 Known misses
+----------------
 
-The figures below were read from the models by ``flow/check_views.py`` in run
-release_2, the whole sign-off of a clean clone at commit 8fcc719, whose
-``make signoff`` wrote the views from its final layout. They are taken at
-0 ps transition on every port and a load of 4 fF on every output, and are
-given in ps. The first version of these notes gave the figures of run
-views_1, on an earlier layout.
+The following misses stand as of run release_6.
 
-The clock insertion delay at ``clk`` is given first, with the early and the
-late tree path of the model, and the mean arrival at the registers that the
-sign-off command measured on the same layout.
+- The block is not signed off. The project's own wire delay check misses
+  its target after three attempts and stands in the pending list. The
+  placement estimate differs from extraction by 24.1% at the median and
+  78.3% at the 95th percentile, against 10% and 25%, on 14,751 nets over
+  20 um (run release_6). The timing of these notes rests on extracted wires,
+  so the miss does not change it.
+- DRC ran on 111 of the die's 552 windows, because the sign-off command
+  samples them. Of its 258 rules, 16 that stock blocks also break gave
+  99,392 markers, which are not judged.
+- The kit has no LVS deck. The sign-off command traced the GDS's metal and
+  vias to the cells' pins and extracted no device.
+- The GDS leaves the four SRAM cells empty, because the kit has no layout
+  for them. The chip's GDS merge must supply them.
+- The builder misses the goal's share on narrow data and the aim on 2,047
+  points. 2,048 points with seven values on each axis take 19,845 build
+  cycles, 743 over the build's share of the sector goal, and a
+  workload-like sector of 2,047 points takes 18,945 cycles, within the goal
+  and about 940 over the aim (run build_cycles). ``pt_ready`` then holds
+  the source back for longer, and no point is lost.
 
-========= ============== ============== ==============
-Corner    Early (min)    Late (max)     Mean arrival
-========= ============== ============== ==============
-slow      293.3          338.9          324.0
-fast      185.1          220.9          205.4
-typical   225.4          262.8          247.7
-========= ============== ============== ==============
+8.3 Limits of the views
+-----------------------
 
-At ``cfg_clk`` the insertion delay is 42.9 to 47.3 ps at slow, 27.0 to
-29.6 ps at fast and 32.8 to 36.0 ps at typical.
+The views leave out the following.
 
-The next table gives the clock-to-output range over the outputs, from the
-earliest early time to the latest late time, and the range of the setup and
-hold times over the inputs.
+- Noise and power models. The Liberty holds no CCS noise, leakage or
+  internal power.
+- A model of the shift mode. The models are written in the functional mode
+  alone.
+- The exceptions with ``-to`` or ``-through`` of the functional SDC
+  (section 4.4).
+- A typical SPEF. The typical session hands its extraction to the timer
+  without a file.
+- Antenna data in the LEF, since the kit has no antenna rules.
+- On-chip variation beyond the flat derates that the models include.
 
-========= ========= ================ ================ ================
-Corner    Clock     Clock-to-output  Setup            Hold
-========= ========= ================ ================ ================
-slow      clk       431.0 to 776.8   -137.9 to 418.8  171.4 to 240.4
-fast      clk       256.0 to 440.1   -108.5 to 225.3  130.4 to 161.7
-typical   clk       320.1 to 551.3   -117.8 to 295.7  148.2 to 184.2
-slow      cfg_clk   180.1 to 314.0   61.5 to 471.7    -73.4 to -5.1
-fast      cfg_clk   92.2 to 164.4    23.2 to 221.1    -32.4 to 4.4
-typical   cfg_clk   124.1 to 217.9   36.7 to 311.1    -45.9 to 2.9
-========= ========= ================ ================ ================
-
-The hold times at ``clk`` are large and positive because data enters the
-block on a short path while the clock reaches its registers over a 300 ps
-tree. The top meets them by balancing its clock to the insertion delay above.
-
-
-7 Limits of the views
-=====================
-
-The views leave out the following:
-
-- noise and power models: the Liberty holds no CCS noise, leakage or
-  internal power,
-- a shift mode model: the models are written in the functional mode alone,
-- the exceptions with ``-to`` or ``-through`` of the functional SDC (section 5),
-- a typical SPEF: the typical session hands its extraction to the timer
-  without a file,
-- antenna data in the LEF, since the kit has no antenna rules,
-- statistical or table-based on-chip variation beyond the flat derates that
-  the models include.
+No top has placed the abstract or read the models.
