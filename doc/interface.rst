@@ -62,7 +62,8 @@ Ports                            Input delay (ps)  Output delay (ps)
 ``lbl_ready``. ``cfg_ack`` is driven from a register, so it is high at the
 earliest in the cycle after the first cycle in which ``cfg_req`` is high. The
 only combinational paths from an input to an output run from ``rst_n`` to
-``pt_ready`` and ``lbl_valid`` and from ``cfg_rst_n`` to ``cfg_ack``, and they
+``pt_ready``, ``lbl_valid`` and ``lbl_last`` and from ``cfg_rst_n`` to
+``cfg_ack``, and they
 act only on assertion (section 6).
 
 ``pt_ready``, ``lbl_valid``, ``lbl_last`` and ``cfg_ack`` are 0 from the first
