@@ -2214,17 +2214,17 @@ module kdc_tb;
   localparam int NEAR_GAP_LONGEST  = 64;
   localparam int HOLD_SETTLE       = 250;
 
-  // Without the merge view rst_n falls this many cycles plus two after the
-  // longest chain's pt_last, the cycle in which the view run resets. A pair
-  // waits there for two cycles only, so the value must be restated whenever
-  // the view run reports another cycle.
-  localparam int MERGE_RESET_DELAY = 2322;
+  // rst_n in mid-merge
+  localparam int MERGE_CHAIN       = 2;
+  localparam int MERGE_RESET_FIRST = 854;
+  localparam int MERGE_RESET_STEP  = 2;
+  localparam int MERGE_RESETS      = 11;
 
   task automatic merging_clusters();
     kdc_tb_sector chains [$];
     kdc_tb_sector pair;
     load_series("v5_chains", chains);
-    if (chains.size() < 2)
+    if (chains.size() <= MERGE_CHAIN)
       stop("chain cases missing");
     pair = load_case("v2_near_pair");
     if (pair == null)
@@ -2243,48 +2243,76 @@ module kdc_tb;
       error("bench: the chains never held every tag open at once");
 `endif
 
-    merge_reset(chains);
+    merge_reset(chains[MERGE_CHAIN]);
     near_pair_sweep(pair);
   endtask
 
-  // rst_n falls while merge pairs wait, after every tag has been open at
-  // once, and a STATUS read starts in the first cfg_clk cycle after the
-  // release. Chains are tried from the longest until one gets there. A
-  // different sector waits at the point port through the reset, so that a
-  // label of the lost sector cannot pass for one of its.
-  task automatic merge_reset(kdc_tb_sector chains [$]);
-    kdc_tb_sector next;
-    bit           hit;
-    hit = 0;
-    for (int number = chains.size() - 1; number >= 0 && !hit && !finished; number--) begin
-      kdc_tb_sector lost;
-      lost = copy(chains[number], $sformatf("%s, cut by rst_n", chains[number].name));
-`ifdef KDC_MERGE_VIEW
-      view_all_open = 0;
-`endif
-      send(lost);
-      while (!finished && !(check_of(lost) != null && check_of(lost).input_done))
-        @(posedge clk);
-      for (int waited = 0; !finished && !hit && lost.labels_out < lost.count; waited++) begin
-        @(posedge clk);
-        #(ps(clk_period_ps * 45 / 100));
-`ifdef KDC_MERGE_VIEW
-        hit = view_all_open && view_pending != 0;
-`else
-        hit = waited == MERGE_RESET_DELAY;
-`endif
+  // Once every tag has been open, merge pairs wait for two cycles at a time
+  // and only a few times, so a reset at one fixed delay leaves the merge
+  // after a small change of timing anywhere ahead of it. rst_n therefore
+  // falls at offsets two cycles apart, each time on a new copy of one chain.
+  // The 64-point chain at radius 20 opens every tag soonest after its
+  // pt_last. In the merge view its pairs wait 843, 864, 868 and 885 cycles
+  // after pt_last, so the offsets from 854 to 874 meet two of them and still
+  // meet one if that timing moves by up to 30 cycles either way. The merge
+  // view reports which resets met a waiting pair and fails the run when none
+  // did. Move the offsets when the pairs it reports leave their middle.
+  task automatic merge_reset(kdc_tb_sector chain);
+    kdc_tb_sector scene;
+    int           pending;
+    string        offsets;
+    scene   = make_scene(random, "scene after rst_n in mid-merge", 200, RADIUS_RESET, MIN_RESET, 12, 10);
+    pending = 0;
+    offsets = "";
+    for (int number = 0; number < MERGE_RESETS && !finished; number++) begin
+      int offset;
+      bit waiting;
+      offset = MERGE_RESET_FIRST + number * MERGE_RESET_STEP;
+      merge_reset_at(chain, scene, offset, waiting);
+      if (waiting) begin
+        pending++;
+        offsets = {offsets, $sformatf(" %0d", offset)};
       end
     end
-    if (!hit) begin
-      error("bench: no chain had every tag open and then a merge pair waiting");
-      return;
-    end
 `ifdef KDC_MERGE_VIEW
-    note($sformatf("rst_n falls %0d cycles after pt_last, with merge_pending %0d, after every tag was open at once",
-                   cycle - last_point_cycle, view_pending));
+    if (pending == 0)
+      offsets = " none";
+    note($sformatf("rst_n in mid-merge: %0d of %0d resets, %0d to %0d cycles after pt_last, fell with every tag opened and a merge pair waiting, at offsets%s",
+                   pending, MERGE_RESETS, MERGE_RESET_FIRST,
+                   MERGE_RESET_FIRST + (MERGE_RESETS - 1) * MERGE_RESET_STEP, offsets));
+    if (pending == 0)
+      error("bench: no reset of the chain fell while a merge pair waited after every tag was open");
 `endif
+  endtask
+
+  // rst_n falls `offset` cycles after the copy's pt_last, and a STATUS read
+  // starts in the first cfg_clk cycle after the release. A different sector
+  // waits at the point port through the reset, so that a label of the lost
+  // sector cannot pass for one of its. That sector is the same scene every
+  // time, because the chain's timing depends on the sector before it, and
+  // only then do the waits fall on the same cycles in every copy.
+  task automatic merge_reset_at(kdc_tb_sector chain, kdc_tb_sector scene, int offset,
+                                output bit waiting);
+    kdc_tb_sector lost;
+    kdc_tb_sector next;
+    waiting = 0;
+    lost = copy(chain, $sformatf("%s, cut by rst_n %0d cycles after pt_last", chain.name, offset));
+`ifdef KDC_MERGE_VIEW
+    view_all_open = 0;
+`endif
+    send(lost);
+    while (!finished && !(check_of(lost) != null && check_of(lost).input_done))
+      @(posedge clk);
+    do begin
+      @(posedge clk);
+      #(ps(clk_period_ps * 45 / 100));
+    end while (!finished && lost.labels_out < lost.count && cycle - last_point_cycle < offset);
+`ifdef KDC_MERGE_VIEW
+    waiting = view_all_open && view_pending != 0;
+`endif
+
     core_reset_fall(0);
-    next = make_scene(random, "scene after rst_n in mid-merge", 200, RADIUS_RESET, MIN_RESET, 12, 10);
+    next = copy(scene, scene.name);
     send(next);
     wait_cycles(5);
     core_reset_release(unposted(0, 2, 0));
