@@ -168,6 +168,44 @@ proc buffer_detours {} {
   }
 }
 
+# Ports that setup repair left bare
+# Setup repair takes out buffers on late paths, a port's own buffer too, and
+# the port then meets logic directly. Each such port gets a buffer again at its
+# pin, and the hold repair and legalization of the round follow. The clocks
+# have their trees, and the test controls are held by case analysis in both
+# modes, so they are left as the placement's port buffering leaves them.
+set port_buffer       BUFx2_ASAP7_75t_SL
+set port_buffer_skips {clk cfg_clk test_mode scan_en}
+
+proc is_buffer {inst} {
+  string match "BUF*" [[$inst getMaster] getName]
+}
+
+proc buffer_bare_ports {} {
+  global block port_buffer port_buffer_skips
+  set units [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $port_buffer_skips} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [$iterm getInst]]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+    puts "eco: buffer at port [$bterm getName], $logic pins of logic on its net"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
@@ -196,6 +234,7 @@ proc repair_round {round repair_setup repair_hold} {
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_target -skip_cell_moves
   }
+  buffer_bare_ports
   if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_target -skip_cell_moves
   }
