@@ -381,6 +381,87 @@ release_6 all 24 gate-level runs passed.
      - ``make reset_random`` (tests registers, limits, small and chain from
        five random starts each), sign-off gatesim check
 
+Findings of the hand-off review
+-------------------------------
+
+A reading of the signed-off repository ahead of its hand-off found the
+faults below in the views, the sign-off configuration, the tests and the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L5 Hand-off constraints do not read at the top
+     - The views held copies of the project's SDC, which source a script of
+       the sign-off command and call its arrival procedures. A top has
+       neither, so the delivered SDC stops at its first port delay.
+     - serious
+     - The views session of each corner writes stand-alone SDC files of
+       both modes with every port delay as a number that folds in the
+       measured clock arrival, and the project's SDC stays as it is.
+     - ``make check_views`` (read-back in a fresh session, seen to fail on
+       a sourced file and an unknown port), run views_2
+   * - L6 The builder's rtl check rests on an exception that is not true
+     - The builder was listed under ``[[retimed]]``, though synthesis moves
+       none of its registers. Without the entry the rtl check fails on
+       1,383 builder registers (run rtl_3).
+     - serious
+     - The check reads unpacked arrays as memories or under flat names, so
+       it pairs none of them. The builder's registered arrays are declared
+       packed, with no change of logic, and the entry is removed.
+     - sign-off rtl check without the entry, ``make equiv_final``, run
+       rtl_3, whole sign-off of run release_7
+   * - L7 Mutant survivors without a better test
+     - Mutants 15, 23, 95 and 99 of run release_6 survive every bench run.
+       With the RTL of 13f557a the draw holds the same changes as 15, 23
+       and 94, and the builder's ``state == IDLE`` change (98) is set aside
+       by the command's rule.
+     - serious
+     - Not fixed. No test catches the three survivors, and no proof that
+       they change no output has been completed, so they stay survivors.
+       The bars still pass.
+     - sign-off mutants check, run release_8
+   * - L8 Chain reset lands in the merge by chance
+     - The chain run's reset came a fixed 2,322 cycles after its last point,
+       inside a window of two cycles, so a few cycles of change ahead of it
+       move it out of the merge without a failure.
+     - moderate
+     - The chain is cut at 11 offsets two cycles apart after one reused
+       follow-up scene, and the merge view run fails unless one of them
+       lands with a merge pair waiting (2 of 11 do; a shift of 100 cycles
+       leaves none and the run fails).
+     - ``make merge_view``, ``+test=chain``
+   * - L9 Stale documents
+     - The integration notes described the first design's outline, the
+       review's introduction called R15 unfixed, and the specification
+       planned about 80,000 instances.
+     - moderate
+     - The integration notes are rewritten for the frozen design, and the
+       specification states the size of the frozen design with its
+       derivation (section 6.1). No logic was added or removed.
+     - runs release_6, trial_size_2 and rtl_3
+   * - L10 CI over its time aim
+     - CI took 33.4 minutes on e7b0fef against 30, because one group ran
+       the simulations and the sign-off function checks one after another.
+     - minor
+     - The unit, random-start and merge view simulations run as a third
+       group. Every step and check stays.
+     - CI run on 0700684: 12 of 12 steps in 17.7 minutes
+   * - L11 Correlation results on the signed-off database
+     - Both correlation results of the exit criteria must come from the
+       signed-off database.
+     - record
+     - The stage slack check and the wire delay study run on the release
+       database in ``make signoff``. The wire delay study misses and stays
+       listed, for the reasons given in its pending row.
+     - ``make measure``, run release_7
+
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten
