@@ -416,7 +416,7 @@ documents.
        it pairs none of them. The builder's registered arrays are declared
        packed, with no change of logic, and the entry is removed.
      - sign-off rtl check without the entry, ``make equiv_final``, run
-       rtl_3, whole sign-off of run release_7
+       rtl_3, whole sign-off of run release_8
    * - L7 Mutant survivors without a better test
      - Mutants 15, 23, 95 and 99 of run release_6 survive every bench run.
        With the RTL of 13f557a the draw holds the same changes as 15, 23
@@ -458,9 +458,11 @@ documents.
        signed-off database.
      - record
      - The stage slack check and the wire delay study run on the release
-       database in ``make signoff``. The wire delay study misses and stays
+       database in ``make signoff``. In run release_8 no stage was more
+       optimistic than sign-off, and the wire delay study read 24.1% at the
+       median and 79.1% at the 95th percentile on 15,127 nets. It stays
        listed, for the reasons given in its pending row.
-     - ``make measure``, run release_7
+     - ``make measure``, run release_8
 
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
