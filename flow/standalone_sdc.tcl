@@ -63,8 +63,10 @@ proc write_standalone_sdc {mode sdc_file corner work_dir out_file} {
   # Reconvergence credit at the outputs
   # The credit is that of the clock path which the reference register shares
   # with each launching register. The timer adds it to the setup and takes it
-  # off the hold required time. One number serves a clock only if every output
-  # path of it gets the same credit.
+  # off the hold required time. Where the output paths of a clock get different
+  # credits, the smallest serves all of them, which leaves each output delay at
+  # or above what the project SDC gives, so the file errs on the safe side by
+  # up to the spread.
   dict for {clock pin} $reference {
     set outputs [dict keys [dict filter $budgets script {port entry} {
       expr {[dict get $entry direction] eq "output" && [dict get $entry clock] eq $clock}
@@ -81,10 +83,11 @@ proc write_standalone_sdc {mode sdc_file corner work_dir out_file} {
         }
       }
       set credit [expr {[llength $credits] ? [tcl::mathfunc::min {*}$credits] : 0.0}]
-      if {$credit < 0 || ([llength $credits] && [tcl::mathfunc::max {*}$credits] - $credit > 1.0)} {
-        error "standalone_sdc: the output paths of $clock get credits of $credit to [tcl::mathfunc::max {*}$credits] ps"
+      if {$credit < 0} {
+        error "standalone_sdc: the output paths of $clock get a credit of $credit ps"
       }
       dict set arrival $clock credit_$side $credit
+      dict set arrival $clock spread_$side [expr {[llength $credits] ? [tcl::mathfunc::max {*}$credits] - $credit : 0.0}]
     }
   }
 
@@ -169,6 +172,10 @@ proc write_standalone_sdc {mode sdc_file corner work_dir out_file} {
     dict with times {
       lappend out [format "#   %-*s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $clock_width $clock \
                      $early $late $mean $credit_max $credit_min [dict get $reference $clock]]
+      if {$spread_max > 0.001 || $spread_min > 0.001} {
+        lappend out [format "#   %-*s credits spread by %.3f (setup) and %.3f (hold) over its outputs; the smallest serves" \
+                       $clock_width "" $spread_max $spread_min]
+      }
     }
   }
 
