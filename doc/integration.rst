@@ -5,15 +5,16 @@ resia-kdc integration notes
 resia-kdc (top module ``kdc``) is handed to chip integration as a hard block.
 It is a flat ASAP7 layout with 18 SRAM macros, routed on M1 to M7 and filled,
 with its power grid on the M1 and M2 rails and on M7, M8 and M9. The RTL is
-frozen at commit 922061a. The ports and their protocols are specified in the
+frozen at commit 13f557a. The ports and their protocols are specified in the
 resia-kdc interface, and the floorplan, clocking and power grid in the
 resia-kdc specification.
 
-The figures of these notes come from run release_6, the whole sign-off of a
-clean clone of commit 077701b, and each table names the file of that run
+The figures of these notes come from run release_8, the whole sign-off of a
+clean clone of commit 7088ad1, and each table names the file of that run
 that it was read from. A later release run writes the same files, so every
-figure can be checked against it. The sign-off command passed in run
-release_6, but the block is not signed off as a whole (section 8.2).
+figure can be checked against it. The sign-off command gave SIGNOFF
+PASS in run release_8, but the block is not signed off as a
+whole (section 8.2).
 
 
 1 Outline and pins
@@ -22,7 +23,7 @@ release_6, but the block is not signed off as a whole (section 8.2).
 1.1 Outline
 -----------
 
-The outline of the final DEF of run release_6 (``build/kdc/final/kdc.def``)
+The outline of the final DEF of run release_8 (``build/kdc/final/kdc.def``)
 is given below. Coordinates in these notes are in um from the die's
 south-west corner.
 
@@ -42,13 +43,13 @@ Macros       18, 14,630 um², all inside the core
 The block has 195 signal pins and two supply pins (section 2). Each signal
 pin is a 0.024 by 0.084 um shape at the die edge, and neighbouring pins are
 at least two tracks (0.096 um) apart. The sides and layers in the final DEF
-of run release_6 are listed below.
+of run release_8 are listed below.
 
 ====== ====== ==== ====================================================== ============================
 Side   Layer  Pins Ports                                                  Place along the edge (um)
 ====== ====== ==== ====================================================== ============================
 North  M5     67   ``pt_valid``, ``pt_ready``, ``pt_last``, ``pt_data``   x = 192.49 to 198.83
-South  M5     35   ``lbl_valid``, ``lbl_ready``, ``lbl_last``,            x = 202.96 to 206.89
+South  M5     35   ``lbl_valid``, ``lbl_ready``, ``lbl_last``,            x = 202.96 to 206.22
                    ``lbl_data``
 West   M4     93   register port, clocks, resets and test pins            y = 2.03 to 112.14
 East          0    none
@@ -63,12 +64,12 @@ section 6.3), so the neighbours' ports should face about x = 196 and
 y (um)                Ports
 ===================== =====================================================================
 2.03 to 2.32          ``scan_in[7:4]``
-10.09 to 16.04        ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_ack``, ``cfg_rdata``,
-                      ``cfg_wdata[11:0]``, ``cfg_clk``
-16.43 to 17.48        ``cfg_rst_n``, ``test_mode``, ``rst_n``
-47.63                 ``clk``
-58.67                 ``scan_en``
-85.74 to 86.70        ``scan_out[7:0]``
+13.84 to 23.72        ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_ack``, ``cfg_rdata``,
+                      ``cfg_wdata[11:0]``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode``,
+                      ``rst_n``
+48.49                 ``clk``
+56.65                 ``scan_en``
+87.28 to 88.24        ``scan_out[7:0]``
 109.93 to 110.22      ``scan_in[3:0]``
 110.32 to 112.14      ``cfg_wdata[31:12]``
 ===================== =====================================================================
@@ -89,7 +90,7 @@ M9 straps 1.6 um wide that run from y = 1.071 to 113.139 um. The ``VDD``
 straps are centred at x = 3.24 + 12.96 i um (3.24 to 443.88) and the ``VSS``
 straps at x = 9.72 + 12.96 i um (9.72 to 450.36), so the two rails alternate
 every 6.48 um over the whole width. The grid of the final DEF of run
-release_6, written by ``flow/pdn.tcl``, is listed below.
+release_8, written by ``flow/pdn.tcl``, is listed below.
 
 ======== ============ ========== ============== ========== ==========================================
 Layer    Direction    Width (um) Pitch per net  Straps     Placement
@@ -125,7 +126,7 @@ VDD    29.16, 81.00, 119.88, 132.84, 171.72, 223.56, 275.40, 327.24, 379.08, 430
 VSS    48.60, 100.44, 152.28, 204.12, 255.96, 294.84, 307.80, 346.68, 398.52, 450.36
 ====== ===========================================================================================
 
-The IR analysis of run release_6 fed these straps at 1 um steps under each
+The IR analysis of run release_8 fed these straps at 1 um steps under each
 bump, 340 points per rail, and nowhere else (``build/kdc/kdc_power.toml``,
 written by ``flow/power_sources.py``). The results in the sign-off report of
 that run (``build/signoff/kdc/report.json``) are given below, against the
@@ -134,9 +135,9 @@ limit of 3% of 0.63 V (18.9 mV).
 =================================== ======================================================
 Figure                              Value
 =================================== ======================================================
-Worst static drop, ``VSS``          1.80%, 12.6 mV, at the stack of lane 0
-Worst static drop, ``VDD``          1.77%, 12.4 mV, at the stack of lane 1
-Power, TT, workload activity        102.4 mW, of which the macros 57.6 mW
+Worst static drop, ``VSS``          1.78%, 12.4 mV, at the stack of lane 0
+Worst static drop, ``VDD``          1.81%, 12.7 mV, at the stack of lane 1
+Power, TT, workload activity        102.5 mW, of which the macros 57.8 mW
 =================================== ======================================================
 
 The drop is counted from the bumps. Drop in the bumps, the package and the
@@ -150,8 +151,8 @@ only while the chip feeds the straps at the places above or closer together.
 3.1 Clock entries
 -----------------
 
-Both clocks enter on the west edge on M4, ``clk`` at y = 47.63 um and
-``cfg_clk`` at y = 14.51 um. Their periods are given below. The two clocks
+Both clocks enter on the west edge on M4, ``clk`` at y = 48.49 um and
+``cfg_clk`` at y = 19.88 um. Their periods are given below. The two clocks
 are asynchronous in both modes, and every crossing between them lies inside
 the block (resia-kdc specification, section 5.4). No port uses a divided
 clock.
@@ -168,34 +169,36 @@ Clock        Functional mode  Shift mode     Sinks
 3.2 Insertion delay and skew
 ----------------------------
 
-The final stage's clock report of run release_6 (``build/kdc/final/clock.txt``,
+The final stage's clock report of run release_8 (``build/kdc/final/clock.txt``,
 written by ``flow/clock_report.tcl``) gives the latencies below in ps. Each
 latency is the midpoint of the early and late arrival of the rising edge at a
 register, with each clock port driven by a BUFx4 cell. Port registers are the
 registers that an input with a delay reaches, or that reach an output, in one
-step of logic or more. There are 411 of them on ``clk`` and 61 on
+step of logic or more. There are 412 of them on ``clk`` and 62 on
 ``cfg_clk``. The last column gives the port register farthest from the mean,
 against the report's limit of 30.0 ps.
 
 ======== ============ ========== ====== ====== ====== ====== ==============
 Corner   Clock        Registers  Mean   Least  Most   Skew   Port registers
 ======== ============ ========== ====== ====== ====== ====== ==============
-slow     ``clk``      28,866     394.0  379.0  445.7  66.7   28.9
-fast     ``clk``      28,866     246.6  231.7  294.0  62.4   25.0
-slow     ``cfg_clk``  97         69.0   65.3   69.7   4.4    0.9
-fast     ``cfg_clk``  97         41.1   38.1   41.9   3.8    1.0
+slow     ``clk``      28,866     360.0  344.7  386.9  42.2   19.6
+fast     ``clk``      28,866     230.0  219.7  253.1  33.5   20.6
+slow     ``cfg_clk``  97         74.6   73.1   75.2   2.1    0.6
+fast     ``cfg_clk``  97         44.6   42.2   45.3   3.0    0.6
 ======== ============ ========== ====== ====== ====== ====== ==============
 
-The clock pins of the SRAMs lie 1.0 to 21.5 ps after the mean of ``clk`` at
-slow and -0.7 to 14.0 ps from it at fast. The worst slew at a clock pin is
-40.9 ps on ``clk`` and 19.1 ps on ``cfg_clk``.
+The clock pins of the SRAMs lie 4.1 to 21.1 ps after the mean of ``clk`` at
+slow and 0.9 to 14.3 ps after it at fast. The worst slew at a clock pin is
+44.2 ps on ``clk`` and 16.9 ps on ``cfg_clk``.
 
 The sign-off command's clock check in the same run
-(``build/signoff/kdc/report.json``) times the clock on its own extraction. It gives a mean arrival of ``clk`` of 393.3 ps at SS, 299.6 ps at
-TT and 246.9 ps at FF, with every port register within 29.5, 27.6 and
-25.6 ps of it against a limit of 46.85 ps. For ``cfg_clk`` it gives 67.7,
-50.1 and 40.6 ps, with the port registers within 1.0 ps against a limit of
-200 ps.
+(``build/signoff/kdc/report.json``) times the clock on its own extraction.
+It gives a mean arrival of ``clk`` of 360.3 ps at SS,
+277.4 ps at TT and 231.1 ps at FF, with every port
+register within 19.0, 19.2 and 20.1 ps of
+it against a limit of 46.85 ps. For ``cfg_clk`` it gives 75.5,
+55.5 and 45.1 ps, with the port registers within
+0.6 ps against a limit of 200 ps.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the clock pin (section 4.1). The top must therefore clock the
@@ -218,7 +221,7 @@ the functional mode and 2,000 ps in the shift mode (section 6).
 4.2 Timing models
 -----------------
 
-The timing models of run release_6 (``build/kdc/views/kdc_CORNER.lib``) give
+The timing models of run release_8 (``build/kdc/views/kdc_CORNER.lib``) give
 the port figures below in ps, counted from the edge at the block's clock pin.
 They are read at 0 ps transition on every port and 4 fF on every output. A
 setup or hold range runs from the smallest to the largest requirement among
@@ -227,52 +230,52 @@ time to the latest late time. The point inputs are ``pt_valid``, ``pt_last``
 and ``pt_data``, and the register inputs ``cfg_req``, ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata[11:0]``.
 
-============================ =========== ================ ================ ================
-Inputs and check             Clock       slow             fast             typical
-============================ =========== ================ ================ ================
-Point inputs, setup          ``clk``     -163.6 to -58.4  -129.4 to -54.5  -145.3 to -60.7
-Point inputs, hold           ``clk``     206.9 to 325.5   161.5 to 206.7   177.8 to 249.2
-``lbl_ready``, setup         ``clk``     2.8              -10.8            -11.0
-``lbl_ready``, hold          ``clk``     281.1            184.2            218.3
-Register inputs, setup       ``cfg_clk`` 54.2 to 533.4    18.6 to 247.3    30.3 to 347.8
-Register inputs, hold        ``cfg_clk`` -64.1 to 3.9     -23.3 to 12.0    -37.4 to 10.0
-============================ =========== ================ ================ ================
+============================ =========== ======================== ======================== ========================
+Inputs and check             Clock       slow                     fast                     typical
+============================ =========== ======================== ======================== ========================
+Point inputs, setup          ``clk``     -165.7 to 30.2           -130.0 to -8.2           -144.9 to 3.5
+Point inputs, hold           ``clk``     137.2 to 267.1           144.8 to 187.9           141.0 to 216.4
+``lbl_ready``, setup         ``clk``     46.5                     -0.6                     12.9
+``lbl_ready``, hold          ``clk``     253.2                    173.5                    203.3
+Register inputs, setup       ``cfg_clk`` 51.5 to 541.8            15.6 to 255.0            28.3 to 359.1
+Register inputs, hold        ``cfg_clk`` -68.8 to 7.5             -25.7 to 13.8            -39.9 to 12.9
+============================ =========== ======================== ======================== ========================
 
 The clock-to-output times of the outputs are given next.
 
-=================================================== =========== ================ ================ ================
-Outputs                                             Clock       slow             fast             typical
-=================================================== =========== ================ ================ ================
-``pt_ready``                                        ``clk``     603.9 to 750.7   355.8 to 460.3   445.5 to 565.3
-``lbl_valid``, ``lbl_last``, ``lbl_data``           ``clk``     573.1 to 780.8   337.7 to 487.1   424.6 to 587.5
-``cfg_ack``, ``cfg_rdata``                          ``cfg_clk`` 193.2 to 290.3   102.2 to 154.5   135.3 to 202.8
-=================================================== =========== ================ ================ ================
+=========================================== =========== ======================== ======================== ========================
+Outputs                                     Clock       slow                     fast                     typical
+=========================================== =========== ======================== ======================== ========================
+``pt_ready``                                ``clk``     597.2 to 720.3           352.5 to 431.4           440.5 to 535.5
+``lbl_valid``, ``lbl_last``, ``lbl_data``   ``clk``     543.1 to 756.3           313.3 to 438.8           396.1 to 551.4
+``cfg_ack``, ``cfg_rdata``                  ``cfg_clk`` 192.3 to 381.4           101.9 to 192.8           134.6 to 259.5
+=========================================== =========== ======================== ======================== ========================
 
 The models also give the clock tree paths and the minimum period of ``clk``
 below. The minimum period is the 937 ps period less the worst setup slack of
 the session that wrote the model, so it counts the 28 ps setup uncertainty.
 
-=========================== ================ ================ ================
-Figure                      slow             fast             typical
-=========================== ================ ================ ================
-``clk`` tree path           362.0 to 444.9   223.3 to 294.5   273.8 to 348.8
-``cfg_clk`` tree path       47.6 to 55.5     30.5 to 36.2     36.8 to 43.1
-``clk`` minimum period      908.6            747.9            787.2
-=========================== ================ ================ ================
+=========================== ======================== ======================== ========================
+Figure                      slow                     fast                     typical
+=========================== ======================== ======================== ========================
+``clk`` tree path           326.9 to 383.4           210.7 to 253.8           253.2 to 299.2
+``cfg_clk`` tree path       54.4 to 60.0             34.2 to 39.3             41.6 to 46.5
+``clk`` minimum period      890.5                    693.7                    740.9
+=========================== ======================== ======================== ========================
 
 The setup times at ``clk`` are small or negative and the hold times large,
-because
-data enters the block on a short path while the clock reaches its registers
-over a tree of 220 to 445 ps. The minimum input delay of the budgets is 0
-from the block's mean arrival, so a neighbour clocked with that latency
+because data enters the block on a short path while the clock reaches its
+registers over the tree paths above. The minimum input delay of the budgets
+is 0 from the block's mean arrival, so a neighbour clocked with that latency
 (section 3.2) meets the hold times.
 
-The resets have setup arcs without a hold arc, 401.2 ps for ``rst_n`` to
-``clk`` and 284.9 ps for ``cfg_rst_n`` to ``cfg_clk`` at slow. The models
-hold combinational arcs from ``rst_n`` to ``pt_ready``, ``lbl_valid`` and
-``lbl_last`` (251.9 to 325.3 ps at slow), and from ``cfg_rst_n`` to
-``cfg_ack`` (144.6 to 182.4 ps at slow), which act only on assertion. The
-scan ports carry arcs of the functional mode alone.
+The resets have setup arcs without a hold arc, 411.0 ps for
+``rst_n`` to ``clk`` and 275.5 ps for ``cfg_rst_n`` to
+``cfg_clk`` at slow. The models hold combinational arcs from ``rst_n`` to
+``pt_ready``, ``lbl_valid`` and ``lbl_last`` (215.3 to 353.6 ps at
+slow), and from ``cfg_rst_n`` to ``cfg_ack`` (210.0 to 267.2 ps at
+slow), which act only on assertion. The scan ports carry arcs of the
+functional mode alone.
 
 The early and late times of the models include the block's derates (5% on
 cells and wires, 10% on the SRAMs) and its clock uncertainty (28 ps setup,
@@ -300,9 +303,14 @@ reconvergence credit of the shared clock path (``-max``), or the late
 arrival less that credit (``-min``). The paths from ``rst_n`` to
 ``pt_ready``, ``lbl_valid`` and ``lbl_last`` get a bound of their own,
 lowered by the folded arrival, because their bound ignores clock latency.
-Each file's header gives these figures. With ``kdc.v`` and the SPEF of its
-corner, each file gives the same worst setup and hold slack at every port as
-the project's SDC within 0.001 ps (run views_2). The files hold this
+Each file's header gives these figures. Where the output paths of a clock
+get different credits, the smallest serves them all, so an output's budget
+is then tighter than the project's SDC by up to the spread, which the
+header states (``cfg_clk`` in the release layout, at most 4.9 ps). On the
+layout of run release_6, where every credit of a clock was the same, each
+file gave the same worst setup and hold slack at every port as the project's
+SDC within 0.001 ps (run views_2). The release layout's files were not
+compared in this way. The files hold this
 layout's clock arrivals, so they are written again with the views.
 ``make check_views`` reads each of them back in a session that loads only
 the kit's libraries of its corner, the SRAM views and ``kdc.v``, and fails
@@ -372,7 +380,7 @@ resets act directly.
 The block has eight scan chains, chain i running from ``scan_in[i]`` to
 ``scan_out[i]``. In the shift mode ``test_mode`` and ``scan_en`` are held at
 1 and both clocks run at 10 ns (100 MHz). Chain 0 shifts on ``cfg_clk`` and
-chains 1 to 7 on ``clk``. The chains of run release_6, as stitched in the
+chains 1 to 7 on ``clk``. The chains of run release_8, as stitched in the
 placed layout (``build/scan/chains.txt``, written by
 ``tests/scan/scan_chains.py``), are listed below.
 
@@ -392,9 +400,10 @@ its length is odd. A load of the longest chain takes 4,124 cycles, or
 
 The shift-mode SDC gives each scan port 2,000 ps outside the block, a fifth
 of the shift period, from the mean arrival of its chain's clock. In run
-release_6 the shift mode signed off with +129.2 ps of setup slack at SS and
-+14.3 ps of hold slack at FF, and the shift simulation of the final netlist
-passed all 8 chains with no mismatch (the method is that of run scan_shift).
+release_8 the shift mode signed off with +179.9 ps of setup
+slack at SS and +10.8 ps of hold slack at FF, and the shift
+simulation of the final netlist passed 8 of 8 chains with
+no mismatch (the method is that of run scan_shift).
 
 
 7 Views
@@ -474,8 +483,9 @@ an ``sdf_cond`` holding the early times and the other the late times, as
 each model's header states.
 
 Because of the driver and the extraction, the mean arrival of ``clk`` that
-the sessions of run release_6 logged (384.7 ps at slow, 242.2 ps at fast and
-293.8 ps at typical) differs from the figures of section 3.2 by up to 9.3 ps.
+the sessions of run release_8 logged (350.7 ps at slow,
+225.6 ps at fast and 270.6 ps at typical)
+differs from the figures of section 3.2 by up to 9.3 ps.
 
 
 8 Estimates and known misses
@@ -486,16 +496,16 @@ the sessions of run release_6 logged (384.7 ps at slow, 242.2 ps at fast and
 
 The SRAMs have a typical view alone, so every figure on a path that touches
 a macro is an estimate at slow and fast, as the sign-off report of run
-release_6 notes too. The figures of these notes that rest on that view are
+release_8 notes too. The figures of these notes that rest on that view are
 the following.
 
 - The slack of every path to or from a macro, and the minimum period of
   ``clk`` in each model, which counts those paths (section 4.2).
 - The latency of the SRAM clock pins (section 3.2), which depends on the
   macros' clock pin capacitance.
-- The macro power (57.6 mW) and with it the IR drop (section 2.2). They
-  rest on the SRAM views' power, which the analysis raises where needed to
-  each macro's stated power (resia-kdc specification, section 8).
+- The macro power and with it the IR drop (section 2.2). They rest on the
+  SRAM views' power, which the analysis raises where needed to each macro's
+  stated power (resia-kdc specification, section 8).
 
 The port arcs run between the ports and the registers beside them and pass
 through no macro (resia-kdc specification, section 5.4).
@@ -503,17 +513,21 @@ through no macro (resia-kdc specification, section 5.4).
 8.2 Known misses
 ----------------
 
-The following misses stand as of run release_6.
+The following misses stand as of run release_8.
 
 - The block is not signed off. The project's own wire delay check misses
   its target after three attempts and stands in the pending list. The
-  placement estimate differs from extraction by 24.1% at the median and
-  78.3% at the 95th percentile, against 10% and 25%, on 14,751 nets over
-  20 um (run release_6). The timing of these notes rests on extracted wires,
-  so the miss does not change it.
-- DRC ran on 111 of the die's 552 windows, because the sign-off command
-  samples them. Of its 258 rules, 16 that stock blocks also break gave
-  99,392 markers, which are not judged.
+  placement estimate differs from extraction by 24.1% at the
+  median and 79.1% at the 95th percentile, against 10% and 25%,
+  on 15,127 nets over 20 um (run release_8). The timing of these
+  notes rests on extracted wires, so the miss does not change it. The second
+  correlation, the stage slack check, passes on the release database, with
+  0 of 5 stages more optimistic than sign-off at the
+  slow corner (run release_8).
+- DRC ran on 111 of the die's 552 windows,
+  because the sign-off command samples them. Of its 258 rules,
+  13 that stock blocks also break gave 96,409
+  markers, which are not judged.
 - The kit has no LVS deck. The sign-off command traced the GDS's metal and
   vias to the cells' pins and extracted no device.
 - The GDS leaves the four SRAM cells empty, because the kit has no layout
