@@ -153,6 +153,7 @@ include flow/measure.mk
 include flow/views.mk
 include flow/handoff.mk
 include tests/scan/scan.mk
+include tests/mutants/mutants.mk
 include tools/checks.mk
 include tests/unit/unit.mk
 include tools/unit.mk

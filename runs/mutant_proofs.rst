@@ -1,0 +1,134 @@
+..
+   ---------------------------------------------------------------------------
+   mutant_proofs.rst  proofs for the mutant survivors of release_6
+   ---------------------------------------------------------------------------
+
+=====================================================
+Run mutant_proofs: the mutant survivors of release_6
+=====================================================
+
+1 Starting point
+================
+
+In release_6 four mutants survived all twelve bench runs: 15, 23 and 95 of
+the draw over all modules and 99 of the control draw. The sign-off command's
+own proof had left each undecided (99 was proved in release_5 and undecided
+in release_6). This run settles three of them by complete proofs that they
+change no output, and leaves 23 undecided.
+
+2 Method
+========
+
+``make mutant_proofs`` runs ``tests/mutants/prove.py`` for each mutant. It
+copies the RTL, applies the one-bit change of the draw to the one instance
+concerned, and proves the changed design equal to the frozen RTL at the
+outputs of the scope below. Every register starts at zero, as in the
+command's proofs. The SRAM wrappers are black boxes, their outputs are free
+inputs shared by both designs and their inputs are compared as outputs, in
+every cycle. The instances named as cuts are treated the same way, so each
+proof holds whatever they do. The test inputs are held at 0, as in the
+functional mode. A flop behind a clock gate takes the gate's enable, and
+where two clocks run, each advances on a tick input of its own, so that
+every order of edges is covered. ABC's signal correspondence (``&scorr``)
+then ``pdr`` decide the property. Only "Property proved" passes.
+
+The equivalence checker was tried first on the same scopes. It takes no RTL
+as candidate, and on a netlist of the changed copy it pairs registers, so
+it answered NOT-EQUIVALENT or INCONCLUSIVE for 15, 23 and 99. It proved 95
+from a reset, not from zeros. Its verdicts stand in
+``tools/log/mutant_proofs.txt``.
+
+3 Results
+=========
+
+The table below gives each proof as ``make mutant_proofs`` ran it on 2246c4c
+(one thread each, 74 s in all, and 130 s in a second run beside other
+jobs).
+
+======= ============ =================================================== ====== ===========
+Mutant  Scope        Cut from the scope                                  Method Result
+======= ============ =================================================== ====== ===========
+15      kdc          expander, point and node banks, builder's count,    miter  proved, 50 s
+                     partition and register units
+95      kdc_visited  (SRAM wrapper only)                                 miter  proved, 21 s
+99      kdc          expander, banks, register port, core link, reset    point  proved, 2 s
+                     synchronizers, builder's three units
+23      kdc          builder, banks, register port, core link, sector    miter  undecided
+                     control
+======= ============ =================================================== ====== ===========
+
+* 95: bit 2 of the clear word toggles in each clear step after the word's
+  leaf 0 is written. It is taken into the bitmap word after 14 toggles, so
+  the word written is unchanged. The miter proved this with 62 latches left
+  after signal correspondence.
+* 99: the point proof shows that a sector ends only while the builder is
+  idle, in every state that the changed design reaches. The changed enable
+  then equals the frozen one in every cycle, so both designs step alike.
+* 15: the request synchronizer of the core link keeps its old value for
+  the first edge of a core reset, so the core takes its status snapshot and
+  its copy of RADIUS and MIN_SIZE once more, inside the reset. The proof
+  shows that no read returns that snapshot and no sector takes that copy. The registers outside the
+  core link are held once and their next values in both designs are
+  compared. The proof holds for the clocks and resets that the resia-kdc
+  interface, section 6, allows: 4 or 5 ``clk`` edges in every
+  ``cfg_clk`` cycle, from the specified periods, and each reset low for at
+  least 2 cycles of its own clock. Without these rules the checker finds
+  differences that need ``clk`` to stall behind ``cfg_clk`` or a core reset
+  that the register side never samples.
+
+4 Seen to fail
+==============
+
+The bench-caught neighbour 14 (the clear engine's set bit inverted) stands
+in the script as the bad input:
+
+.. code-block:: text
+
+   $ make mutant_proofs MUTANT_PROOFS=14
+   mutant 14: FAIL, an output of kdc_visited differs in step 1 (miter, 19550 latches, 11 after reduction, 21 s)
+   mutant_proofs: FAIL, 0 of 1 proved in 21 s
+   make: *** [tests/mutants/mutants.mk:13: mutant_proofs] Error 1
+
+With ``MUTANT_PROOFS="14 95"`` the target also failed, with 95 proved. By
+hand, the clock and reset rules were seen not to hide differences: an
+inverted bit of the clusters snapshot failed in step 83 and an early
+``fresh`` flag of the core link in step 31, under the same rules as 15. A
+point check that no reachable state meets (the builder's enable without
+``sector_end``) failed in step 0.
+
+5 Mutant 23, undecided
+======================
+
+The draw reads "even entries never written", but the change sits in the
+compare of one entry only. Lane 2 writes entry 7 of its leaf-size table
+also at leaf 6, with leaf 6's size, and overwrites it with the right size at
+leaf 7 one cycle later. A table build always runs leaf 0 to 31 before the
+lane reports its settings ready, and a reset or a settings change restarts
+it, so entry 7 differs only while the table is being built. The start value
+plays no part, and zero or random starts cannot show it either.
+
+The lane reads the table only for a query that is walking, so the change
+can reach an output only if the expander changed lane 2's settings while a
+query of that lane was still walking. The expander takes new settings only
+when it is idle, and it goes idle only when every lane is idle, so this is
+not expected to happen. Proving it needs that guarantee of the expander and
+dispatcher, and the miter with the lane held twice (27,790 latches after
+reduction) was undecided after 480 s of ``pdr``. A single-design check that
+no lane selects a step while its settings are not ready was also undecided
+after 480 s, and ABC's gate-level abstraction did not converge in 480 s.
+Mutant 23 therefore stays a survivor. ``make mutant_proofs
+MUTANT_PROOFS=23`` repeats the attempt. No test scenario is known that
+shows it.
+
+6 Not checked
+=============
+
+The proofs cover the functional mode only. Mutant 15's proof assumes the
+specified clock periods and reset lengths and nothing else of the register
+port's handshake, so it also holds for requests that break the resia-kdc
+interface, section 4.1.
+
+With the RTL of 13f557a the sign-off command draws the same changes under
+other numbers in run release_8: 95 is 94, and 99 is 98, which the command
+now sets aside by its own rule. ``make mutant_proofs`` ran again on 13f557a
+and proved 15, 95 and 99 in 68 s. Mutant 23 stays undecided and a survivor.

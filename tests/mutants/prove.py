@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# prove.py  proofs that mutants change no output
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+MACROS = ["tb/macros/fakeram7_256x32.sv", "tb/macros/fakeram7_64x28.sv",
+          "tb/macros/fakeram_256x128.sv", "tb/macros/fakeregfile_64x64.sv",
+          "tb/macros/ICGx1_ASAP7_75t_R.sv"]
+SLANG = "read_slang -j 1 --single-unit --compat vcs --ignore-timing --unroll-limit 100000 --ignore-assertions"
+ABC_REDUCE = "strash; &get; &scl; &lcorr; &scorr; &put"
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+
+# Each mutant is the one-bit change of the sign-off draw, written as text edits
+# on a copy of the RTL. An edit with "module" copies that module under the name
+# in "copy" with the change, so that only the instance named by another edit
+# takes it.
+#
+# The scope is "top" less the "cuts" and the SRAM wrappers. Their outputs are
+# free inputs, shared by both designs, and their inputs are compared as
+# outputs. The test inputs in "held_low" stay at 0, as in the functional mode.
+#
+# Methods:
+#   miter  changed and frozen design side by side, every output compared in
+#          every step. Registers outside the "share" instances are held once,
+#          and their next values in both designs are compared as well.
+#   point  the changed design alone, with the frozen and the changed value of
+#          the changed net compared in every step. When they never differ,
+#          both designs take the same steps.
+#
+# Where two clocks run, "ratio" (FAST:SLOW:MIN:MAX) keeps the number of FAST
+# ticks from one SLOW tick to the next in range: the specified periods give
+# 4.27 core cycles a register port cycle, so 4 or 5. "low_for" (PORT:CLOCK:N)
+# keeps a reset input low for N cycles of its clock, as the specification
+# requires. A step that breaks either ends the comparison.
+
+SRAMS = ["kdc_sram_point", "kdc_sram_node", "kdc_sram_stack", "kdc_sram_visited"]
+
+MUTANTS = {
+    15: {
+        "change": "rtl/kdc_sync.sv:18: u_cfg_core.u_request_sync.q keeps no reset: "
+                  "the core reset stuck at inactive in the logic of its second stage",
+        "method": "miter",
+        "top": "kdc",
+        "held_low": ["test_mode", "scan_en"],
+        "share": ["u_cfg_core"],
+        "ratio": ["clk:cfg_clk:4:5"],
+        "low_for": ["rst_n:clk:2", "cfg_rst_n:cfg_clk:2"],
+        "cuts": ["kdc_expander", "kdc_point_banks", "kdc_node_banks",
+                 "kdc_build_count", "kdc_build_partition", "kdc_build_regs"],
+        "edits": [
+            {"file": "rtl/kdc_sync.sv", "module": "kdc_sync", "copy": "kdc_sync_mutant",
+             "old": "      q     <= {WIDTH{RESET_VALUE}};\n",
+             "new": "      q     <= stage;\n"},
+            {"file": "rtl/kdc_cfg_core.sv",
+             "old": "  kdc_sync #(\n    .WIDTH       (1),\n    .RESET_VALUE (1'b0)\n  ) u_request_sync (",
+             "new": "  kdc_sync_mutant #(\n    .WIDTH       (1),\n    .RESET_VALUE (1'b0)\n  ) u_request_sync ("},
+        ],
+    },
+    # Undecided within the limit, so not in the target's list: the proof
+    # needs the expander's guarantee that a lane's settings change only while
+    # none of its queries walks.
+    23: {
+        "change": "rtl/kdc_lane_config.sv:72: bit 0 of the leaf counter stuck at 1 in lane 2's "
+                  "compare with 7, so entry 7 of its leaf-size table is also written at leaf 6",
+        "method": "miter",
+        "top": "kdc",
+        "held_low": ["test_mode", "scan_en"],
+        "share": ["u_expander.g_lane[2].u_lane"],
+        "cuts": ["kdc_builder", "kdc_point_banks", "kdc_node_banks", "kdc_reg_port",
+                 "kdc_cfg_core", "kdc_sector_ctrl"],
+        "edits": [
+            {"file": "rtl/kdc_lane_config.sv",
+             "old": "module kdc_lane_config\n  import kdc_pkg::*;\n(\n",
+             "new": "module kdc_lane_config\n  import kdc_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n) (\n"},
+            {"file": "rtl/kdc_lane_config.sv",
+             "old": "        if (leaf == 5'(index)) begin\n",
+             "new": "        if (((MUTANT && index == 7) ? {leaf[4:1], 1'b1} : leaf) == 5'(index)) begin\n"},
+            {"file": "rtl/kdc_lane.sv",
+             "old": "  parameter int TAG_BITS = 5\n",
+             "new": "  parameter int TAG_BITS = 5,\n  parameter bit MUTANT   = 1'b0\n"},
+            {"file": "rtl/kdc_lane.sv",
+             "old": "  kdc_lane_config u_config (\n",
+             "new": "  kdc_lane_config #(.MUTANT(MUTANT)) u_config (\n"},
+            {"file": "rtl/kdc_expander.sv",
+             "old": "    kdc_lane #(.TAG_BITS(TAG_BITS)) u_lane (\n",
+             "new": "    kdc_lane #(.TAG_BITS(TAG_BITS), .MUTANT(l == 2)) u_lane (\n"},
+        ],
+    },
+    95: {
+        "change": "rtl/kdc_visited.sv:231: u_expander.u_visited.clear_bits[2] inverted on its "
+                  "hold path in a clear step of another leaf",
+        "method": "miter",
+        "top": "kdc_visited",
+        "held_low": ["scan_en"],
+        "cuts": [],
+        "edits": [
+            {"file": "rtl/kdc_visited.sv",
+             "old": "          clear_bits[4*nibble +: 4] <= leaf_invalid;\n        end\n      end\n",
+             "new": "          clear_bits[4*nibble +: 4] <= leaf_invalid;\n        end\n      end\n"
+                    "      if (clear_leaf[3:0] != 4'd0) begin\n"
+                    "        clear_bits[2] <= !clear_bits[2];\n"
+                    "      end\n"},
+        ],
+    },
+    99: {
+        "change": "rtl/kdc_builder.sv:321: 'state == IDLE' stuck at 1 where a sector end loads "
+                  "fetch_group, fetch_more, spread_group and spread_position",
+        "method": "point",
+        "top": "kdc",
+        "held_low": ["test_mode", "scan_en"],
+        "cuts": ["kdc_expander", "kdc_point_banks", "kdc_node_banks", "kdc_reg_port",
+                 "kdc_cfg_core", "kdc_reset_sync", "kdc_build_count",
+                 "kdc_build_partition", "kdc_build_regs"],
+        "edits": [
+            {"file": "rtl/kdc_builder.sv",
+             "old": "    if (state == IDLE && sector_end) begin\n"
+                    "      spread_position <= sector_points - 12'd1;\n",
+             "new": "    if (sector_end) begin\n"
+                    "      spread_position <= sector_points - 12'd1;\n"},
+            {"file": "rtl/kdc_builder.sv",
+             "old": "  state_t state;\n",
+             "new": "  state_t state;\n\n"
+                    "  (* keep *) logic mutant_differs;\n"
+                    "  assign mutant_differs = sector_end != (state == IDLE && sector_end);\n"},
+        ],
+    },
+    # Bench-caught neighbour, kept as the input on which the proofs are seen
+    # to fail: the clear engine writes the other half of the bitmap.
+    14: {
+        "change": "rtl/kdc_visited.sv:217: u_expander.u_visited.clear_set_q inverted",
+        "method": "miter",
+        "top": "kdc_visited",
+        "held_low": ["scan_en"],
+        "cuts": [],
+        "edits": [
+            {"file": "rtl/kdc_visited.sv",
+             "old": "      clear_set_q    <= clear_set;\n",
+             "new": "      clear_set_q    <= !clear_set;\n"},
+        ],
+    },
+}
+
+# -----------------------------------------------------------------------------
+# Steps
+# -----------------------------------------------------------------------------
+
+
+def rtl_files():
+    with open(ROOT / "design.json") as handle:
+        return json.load(handle)["files"]
+
+
+def apply_edits(number, mutant, folder):
+    for path in rtl_files():
+        target = folder / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(ROOT / path, target)
+    for edit in mutant["edits"]:
+        target = folder / edit["file"]
+        text = target.read_text()
+        if "module" in edit:
+            match = re.search(rf"^module {edit['module']}\b.*?^endmodule\n", text, re.S | re.M)
+            if not match:
+                sys.exit(f"mutant {number}: module {edit['module']} not found in {edit['file']}")
+            body = match.group(0).replace(f"module {edit['module']}", f"module {edit['copy']}", 1)
+            if body.count(edit["old"]) != 1:
+                sys.exit(f"mutant {number}: edit of {edit['module']} matches {body.count(edit['old'])} times")
+            text = text + "\n" + body.replace(edit["old"], edit["new"])
+        else:
+            if text.count(edit["old"]) != 1:
+                sys.exit(f"mutant {number}: edit of {edit['file']} matches {text.count(edit['old'])} times")
+            text = text.replace(edit["old"], edit["new"])
+        target.write_text(text)
+
+
+def read_design(sources, mutant, name):
+    boxes = " ".join(f"--blackboxed-module {module}" for module in mutant["cuts"] + SRAMS)
+    macros = " ".join(str(ROOT / path) for path in MACROS)
+    files = " ".join(str(sources / path) for path in rtl_files())
+    return f"""
+read_verilog -sv -lib {macros}
+{SLANG} --top {mutant['top']} {boxes} {files}
+hierarchy -top {mutant['top']}
+proc
+flatten
+memory_map
+opt_clean
+rename {mutant['top']} {name}
+"""
+
+
+def hold_inputs(mutant, module, prefix):
+    # functional mode: the test inputs are held low
+    return "".join(f"select -assert-count 1 {module}/w:{prefix}{name}\n"
+                   f"delete -input {module}/w:{prefix}{name}\n"
+                   f"connect -set {prefix}{name} 1'b0\n" for name in mutant["held_low"])
+
+
+def front_script(mutant, folder):
+    cuts = mutant["cuts"] + SRAMS
+    if mutant["method"] == "miter":
+        evert = " ".join(f"{side}/t:{module}" for side in ("gold", "gate") for module in cuts)
+        return (read_design(ROOT, mutant, "gold") + "design -stash gold\n"
+                + read_design(folder, mutant, "gate")
+                + f"""design -copy-from gold -as gold gold
+expose -evert {evert}
+setundef -undriven -zero gold gate
+miter -equiv -flatten gold gate proof
+hierarchy -top proof
+{hold_inputs(mutant, "proof", "in_")}dffunmap
+opt_clean
+write_json {folder}/proof.json
+""")
+    evert = " ".join(f"gate/t:{module}" for module in cuts)
+    return (read_design(folder, mutant, "gate")
+            + f"""expose -evert {evert}
+setundef -undriven -zero gate
+delete -output gate/o:*
+expose gate/w:*mutant_differs
+rename gate proof
+hierarchy -top proof
+{hold_inputs(mutant, "proof", "")}dffunmap
+opt_clean
+write_json {folder}/proof.json
+""")
+
+
+BACK_SCRIPT = """read_json {folder}/{netlist}
+hierarchy -top proof
+async2sync
+dffunmap
+setundef -undriven -zero
+setundef -init -zero
+opt_clean
+stat
+techmap
+opt -fast -nodffe -nosdff
+aigmap
+setundef -zero
+opt_clean
+write_aiger -zinit -map {folder}/proof.map {folder}/proof.aig
+"""
+
+
+def run(command, log, timeout):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                              cwd=ROOT, timeout=timeout).returncode
+
+
+def prove(number, out, limit):
+    mutant = MUTANTS[number]
+    folder = (out / str(number)).resolve()
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    start = time.time()
+
+    apply_edits(number, mutant, folder)
+    header = f"# generated by tests/mutants/prove.py: mutant {number}, {mutant['change']}\n"
+    (folder / "front.ys").write_text(header + front_script(mutant, folder))
+
+    python = sys.executable
+    steps = [(["yosys", "-q", "-l", str(folder / "front.log"), str(folder / "front.ys")], "front.out"),
+             ([python, str(HERE / "clock_enables.py"), str(folder / "proof.json"),
+               str(folder / "enables.json"), "--top", "proof"], "enables.log")]
+    netlist = "enables.json"
+    if "share" in mutant:
+        steps.append(([python, str(HERE / "share_state.py"), str(folder / netlist),
+                       str(folder / "shared.json"), "--top", "proof"]
+                      + [f"--keep={path}" for path in mutant["share"]], "shared.log"))
+        netlist = "shared.json"
+    if mutant.get("ratio") or mutant.get("low_for"):
+        steps.append(([python, str(HERE / "clock_rules.py"), str(folder / netlist),
+                       str(folder / "rules.json"), "--top", "proof"]
+                      + [f"--ratio={rule}" for rule in mutant.get("ratio", [])]
+                      + [f"--low-for={rule}" for rule in mutant.get("low_for", [])], "rules.log"))
+        netlist = "rules.json"
+    (folder / "back.ys").write_text(header + BACK_SCRIPT.format(folder=folder, netlist=netlist))
+    steps.append((["yosys", "-q", "-l", str(folder / "back.log"), str(folder / "back.ys")], "back.out"))
+    for command, log in steps:
+        if run(command, folder / log, 1200) != 0:
+            return f"mutant {number}: FAIL, {log.split('.')[0]} step failed ({folder / log})"
+
+    abc = f"read_aiger {folder}/proof.aig; print_stats; {ABC_REDUCE}; print_stats; pdr -T {limit}; write_cex -a {folder}/cex.aiw"
+    try:
+        run(["yosys-abc", "-c", abc], folder / "abc.log", limit + 300)
+    except subprocess.TimeoutExpired:
+        return f"mutant {number}: UNDECIDED, the model checker overran {limit + 300} s"
+    log = (folder / "abc.log").read_text()
+    latches = re.findall(r"lat =\s*(\d+)", log)
+    size = f"{latches[0]} latches, {latches[-1]} after reduction" if len(latches) >= 2 else "size unknown"
+    seconds = time.time() - start
+    scope = mutant["top"] + (" with cuts" if mutant["cuts"] else "")
+    if "Property proved." in log:
+        return (f"mutant {number}: PROVED, no output of {scope} changes "
+                f"({mutant['method']}, {size}, {seconds:.0f} s)")
+    failed = re.search(r"asserted in frame (\d+)", log)
+    if failed:
+        return (f"mutant {number}: FAIL, an output of {scope} differs in step {failed.group(1)} "
+                f"({mutant['method']}, {size}, {seconds:.0f} s)")
+    return f"mutant {number}: UNDECIDED ({mutant['method']}, {size}, {seconds:.0f} s, {folder / 'abc.log'})"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("numbers", nargs="+", type=int)
+    parser.add_argument("--out", default="build/mutants")
+    parser.add_argument("--limit", type=int, default=480, help="seconds for the model checker")
+    args = parser.parse_args()
+
+    failed = 0
+    start = time.time()
+    for number in args.numbers:
+        if number not in MUTANTS:
+            print(f"mutant {number}: FAIL, no such mutant in {Path(__file__).name}")
+            failed += 1
+            continue
+        line = prove(number, Path(args.out), args.limit)
+        print(line, flush=True)
+        if ": PROVED" not in line:
+            failed += 1
+    total = len(args.numbers)
+    verdict = "PASS" if not failed else "FAIL"
+    print(f"mutant_proofs: {verdict}, {total - failed} of {total} proved in {time.time() - start:.0f} s")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
