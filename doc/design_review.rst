@@ -423,10 +423,13 @@ documents.
        and 94, and the builder's ``state == IDLE`` change (98) is set aside
        by the command's rule.
      - serious
-     - Not fixed. No test catches the three survivors, and no proof that
-       they change no output has been completed, so they stay survivors.
-       The bars still pass.
-     - sign-off mutants check, run release_8
+     - None of the four changes an output that a test could see. 15, 95
+       (94) and 99 (98) are proved to change no output from a start of
+       zeros (15 under the specified clock ratio and reset lengths). 23
+       only rewrites one table entry a cycle late while the table is built;
+       its proof stays undecided, so it stays a survivor.
+     - ``make mutant_proofs`` (seen to fail on mutant 14), run
+       mutant_proofs, sign-off mutants check of run release_8
    * - L8 Chain reset lands in the merge by chance
      - The chain run's reset came a fixed 2,322 cycles after its last point,
        inside a window of two cycles, so a few cycles of change ahead of it

@@ -23,14 +23,17 @@ same run.
 
 ## Release 1.0
 
-Release 1.0 is commit 7088ad1. Run release_8 built it from a clean clone with an
-empty build folder and the flow unedited, by
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 THREADS=8` and then
-`make handoff HANDOFF_RUN=release_8` (record in runs/, run release_8).
+Release 1.0 is commit c8a4ad0. Run release_8 built commit 7088ad1 from a
+clean clone with an empty build folder and the flow unedited, by
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 THREADS=8`. Its views
+own check stopped on the stand-alone SDC generator, which c8a4ad0 mends
+without touching the layout or the sign-off, and `make views`,
+`make check_views` and `make handoff HANDOFF_RUN=release_8` then passed on
+the same build at c8a4ad0 (run release_8).
 
 The sign-off command passes on the release: run release_8 ended
 `SIGNOFF PASS` with 27 checks passed, and the hand-off folder was built and
-checked. The block is still **not signed off as a whole**, because one of the
+checked at c8a4ad0. The block is still **not signed off as a whole**, because one of the
 project's own scripts misses its target and stands in `signoff/pending`
 after three attempts. That is the wire delay study, the first correlation
 result of the exit criteria. On the release database the placement estimate
@@ -56,14 +59,21 @@ Closed for this release:
 Still open:
 
 - The wire delay miss above.
-- Three mutants survive with no better test and no completed proof: 15 and
-  23 over all modules and 94 in control logic (run release_8). The bars
-  pass with 28 of 30 and 19 of 20.
+- Three mutants survive the benches in release_8: 15 and 23 over all
+  modules and 94 in control logic (the bars pass with 28 of 30 and 19 of
+  20). `make mutant_proofs` proves that 15 and 94 change no output (15
+  under the specified clock ratio and reset lengths), as it does for the
+  set-aside 98 (run mutant_proofs). The proof for 23 stays undecided, so it
+  stays a survivor with no better test.
 - Synthesis gives 103,625 cells, over the requirements' 80,000 instances
   and the budget of about 100,000 cells; the specification derives the
   size (section 6.1).
 - DRC ran on the 111 of 552 windows that the sign-off command samples.
 - The builder misses its aim on 2,047 points and on narrow data.
+- The stand-alone SDC takes the smallest reconvergence credit where a
+  clock's outputs get several, so it is tighter than the project's SDC by
+  up to 4.9 ps (`cfg_clk` at typical). The release layout's files were not
+  timed against the project's SDC.
 - The bench runs took 67 s together on a loaded machine in release_8,
   against the command's advice of 40 s, which only slows gatesim and
   mutants.
@@ -130,6 +140,7 @@ Other targets:
 | `make equiv`, `make equiv_route`, `make equiv_final` | equivalence of the placed, routed or final netlist with the RTL |
 | `make check_floorplan`, `make measure`, `make scan_shift` | floorplan, utilization, SLVT, SRAM power, correlation and scan checks |
 | `make views`, `make check_views` | the hand-off views of the final layout (abstract, timing models, parasitics, netlist, stand-alone constraints) and their check against its DEF, with the constraints read back in a fresh session |
+| `make mutant_proofs` | proofs that surviving mutants change no output |
 | `make handoff` | the hand-off folder build/kdc/handoff/ (GDS, LEF, Liberty at slow, fast and typical, routed netlist, SPEF at slow and fast, stand-alone SDC of both modes, the generated technology set-up) with its manifest |
 
 `build/` holds every built file and is never committed. Make it a link to a
