@@ -164,10 +164,12 @@ setup_generated.tcl    17861      a02528462e9fca6064c2c735c5e9a0198703f745dcf356
 ===============
 
 The commits after 7088ad1 are c8a4ad0, the change to the stand-alone SDC
-generator above, and records and documents: this record, the README, the
+generator above, the mutant proofs (``make mutant_proofs`` with its scripts
+and the equivalence checker's log in tools/), and records and documents: this record, the README, the
 integration notes, the specification's figures, the design review and the
 pending row, and the pictures and runs/signoff.csv of this run. None
 changes the RTL, the testbench, the constraints, the sign-off configuration
 or a flow script ahead of the views, so the layout and the sign-off of this
 run stand for them. No whole sign-off was run at c8a4ad0. CI passed 12 of 12
-steps in 17.7 minutes with an empty HOME on a clean clone of 0700684.
+steps in 17.7 minutes with an empty HOME on a clean clone of 0700684,
+and was started on the final commit of this release.
