@@ -59,6 +59,9 @@ Closed for this release:
 Still open:
 
 - The wire delay miss above.
+- A whole sign-off and hand-off of c8a4ad0 itself from a clean clone. The
+  layout and sign-off of release_8 stand for it, since c8a4ad0 changes only
+  the stand-alone SDC generator.
 - Three mutants survive the benches in release_8: 15 and 23 over all
   modules and 94 in control logic (the bars pass with 28 of 30 and 19 of
   20). `make mutant_proofs` proves that 15 and 94 change no output (15
