@@ -13,8 +13,9 @@ of edges of asynchronous clocks.
 """
 
 import argparse
-import json
 import sys
+
+from netlist import Netlist
 
 GATE_CELL = "ICGx1_ASAP7_75t_R"
 PLAIN_FLOPS = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe",
@@ -32,35 +33,11 @@ def main():
     parser.add_argument("--top", required=True)
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        design = json.load(handle)
-    module = design["modules"][args.top]
-    cells = module["cells"]
-    next_bit = 1 + max(bit for bits in [net["bits"] for net in module["netnames"].values()]
-                       + [port["bits"] for port in module["ports"].values()]
-                       + [bits for cell in cells.values() for bits in cell["connections"].values()]
-                       for bit in bits if isinstance(bit, int))
-
-    def new_bits(count):
-        nonlocal next_bit
-        bits = list(range(next_bit, next_bit + count))
-        next_bit += count
-        return bits
-
-    def add_cell(name, kind, inputs, width=1):
-        output = new_bits(width)
-        connections = dict(inputs)
-        connections["Y"] = output
-        parameters = {"Y_WIDTH": width}
-        directions = {"Y": "output"}
-        for port, bits in inputs.items():
-            parameters[port + "_WIDTH"] = len(bits)
-            parameters[port + "_SIGNED"] = 0
-            directions[port] = "input"
-        cells[name] = {"hide_name": 1, "type": kind, "parameters": parameters,
-                       "attributes": {}, "port_directions": directions,
-                       "connections": connections}
-        return output
+    netlist = Netlist(args.netlist, args.top)
+    module = netlist.module
+    cells = netlist.cells
+    new_bits = netlist.new_bits
+    add_cell = netlist.add_cell
 
     # clock gates: output bit to (input clock bit, enable bit)
     gates = {}
@@ -140,8 +117,7 @@ def main():
     for name in flops:
         cells[name]["connections"]["CLK"] = [global_clock]
 
-    with open(args.output, "w") as handle:
-        json.dump(design, handle)
+    netlist.write(args.output)
     print(f"clock_enables: {len(flops)} flip-flops, {len(gates)} clock gates, "
           f"{len(roots)} root clock(s): {', '.join(bit_names.get(root, str(root)) for root in roots)}")
 

@@ -10,8 +10,9 @@ so that a proof over all inputs covers exactly the runs that keep the rules.
 """
 
 import argparse
-import json
 import sys
+
+from netlist import Netlist
 
 
 def main():
@@ -26,40 +27,16 @@ def main():
                         help="PORT:CLOCK:N, input PORT stays low for N ticks of CLOCK once it falls")
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        design = json.load(handle)
-    module = design["modules"][args.top]
-    cells = module["cells"]
-    next_bit = 1 + max(bit for bits in [net["bits"] for net in module["netnames"].values()]
-                       + [port["bits"] for port in module["ports"].values()]
-                       + [bits for cell in cells.values() for bits in cell["connections"].values()]
-                       for bit in bits if isinstance(bit, int))
+    netlist = Netlist(args.netlist, args.top)
+    module = netlist.module
+    cells = netlist.cells
+    new_bits = netlist.new_bits
+    add_cell = netlist.add_cell
     clocks = {tuple(cell["connections"]["CLK"]) for cell in cells.values() if "CLK" in cell["connections"]
               and cell["type"].startswith("$") and "ff" in cell["type"]}
     if len(clocks) != 1:
         sys.exit("clock_rules: the netlist needs exactly one global clock")
     global_clock = list(clocks.pop())[0]
-
-    def new_bits(count):
-        nonlocal next_bit
-        bits = list(range(next_bit, next_bit + count))
-        next_bit += count
-        return bits
-
-    def add_cell(name, kind, inputs, width=1):
-        output = new_bits(width)
-        connections = dict(inputs)
-        connections["Y"] = output
-        parameters = {"Y_WIDTH": width}
-        directions = {"Y": "output"}
-        for port, bits in inputs.items():
-            parameters[port + "_WIDTH"] = len(bits)
-            parameters[port + "_SIGNED"] = 0
-            directions[port] = "input"
-        cells[name] = {"hide_name": 1, "type": kind, "parameters": parameters,
-                       "attributes": {}, "port_directions": directions,
-                       "connections": connections}
-        return output
 
     def add_flop(name, data, output):
         cells[name] = {"hide_name": 1, "type": "$dff", "attributes": {},
@@ -152,8 +129,7 @@ def main():
             if port_name in module["netnames"]:
                 module["netnames"][port_name]["bits"] = gated
 
-    with open(args.output, "w") as handle:
-        json.dump(design, handle)
+    netlist.write(args.output)
     print(f"clock_rules: {len(args.ratio)} clock ratio(s), {len(args.low_for)} reset length(s)")
 
 

@@ -14,8 +14,9 @@ in both, and only the kept instances have two copies.
 """
 
 import argparse
-import json
 import sys
+
+from netlist import Netlist
 
 FLOPS = ("$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe")
 
@@ -33,20 +34,10 @@ def main():
                         help="instance path, such as u_cfg_core, whose registers stay in both halves")
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        design = json.load(handle)
-    module = design["modules"][args.top]
-    cells = module["cells"]
-    next_bit = 1 + max(bit for bits in [net["bits"] for net in module["netnames"].values()]
-                       + [port["bits"] for port in module["ports"].values()]
-                       + [bits for cell in cells.values() for bits in cell["connections"].values()]
-                       for bit in bits if isinstance(bit, int))
-
-    def new_bits(count):
-        nonlocal next_bit
-        bits = list(range(next_bit, next_bit + count))
-        next_bit += count
-        return bits
+    netlist = Netlist(args.netlist, args.top)
+    module = netlist.module
+    cells = netlist.cells
+    new_bits = netlist.new_bits
 
     def add_cell(name, kind, connections, parameters, directions):
         cells[name] = {"hide_name": 1, "type": kind, "attributes": {}, "parameters": parameters,
@@ -177,8 +168,7 @@ def main():
     module["ports"]["trigger"]["bits"] = raised
     module["netnames"]["trigger"]["bits"] = raised
 
-    with open(args.output, "w") as handle:
-        json.dump(design, handle)
+    netlist.write(args.output)
     with open(args.output.removesuffix(".json") + ".map", "w") as handle:
         for first, last, register in ranges:
             handle.write(f"{first} {last} {register}\n")
