@@ -398,6 +398,67 @@ def check_sdc_log(path):
     return name, counts, faults
 
 
+# -----------------------------------------------------------------------------
+# Port slack under the project SDC and the stand-alone file
+# -----------------------------------------------------------------------------
+
+# Rounding of the written delays (3 decimals) and of the slacks (4)
+SLACK_TOLERANCE = 0.002
+
+
+def check_slack_file(path):
+    # The rows of one comparison of flow/standalone_sdc.tcl. The stand-alone
+    # file may be tighter than the project SDC only at an output, and there by
+    # no more than the spread of the credits that it folded at their smallest;
+    # it may never be looser.
+    faults = []
+    name = os.path.basename(path)
+    if not os.path.exists(path):
+        return name, 0, 0.0, [f"{path}: no slack comparison"]
+    header = None
+    rows = 0
+    tightest = 0.0
+    for number, line in enumerate(open(path), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if header is None:
+            header = words
+            if header != ["port", "direction", "clock", "side", "project", "standalone", "spread"]:
+                faults.append(f"{name}: unexpected header {line.strip()}")
+                break
+            continue
+        if len(words) != 7:
+            faults.append(f"{name} line {number}: cannot read {line.strip()}")
+            continue
+        port, direction, clock, side, project, alone, spread = words
+        rows += 1
+        if project == "none" and alone == "none":
+            continue
+        if "none" in (project, alone):
+            faults.append(f"{name}: {port} {side} has a path under only one file"
+                          f" (project {project}, stand-alone {alone})")
+            continue
+        try:
+            difference = float(alone) - float(project)
+            allowed = float(spread) if direction == "output" else 0.0
+        except ValueError:
+            faults.append(f"{name} line {number}: cannot read {line.strip()}")
+            continue
+        tightest = min(tightest, difference)
+        if difference > SLACK_TOLERANCE:
+            faults.append(f"{name}: {port} {side} slack {alone} ps under the stand-alone file,"
+                          f" looser than {project} ps under the project SDC")
+        elif difference < -allowed - SLACK_TOLERANCE:
+            faults.append(f"{name}: {port} {side} slack {alone} ps under the stand-alone file,"
+                          f" {-difference:.4f} ps under {project} ps, beyond the credit spread of {spread} ps")
+    if header is None:
+        faults.append(f"{name}: no rows")
+    elif not rows:
+        faults.append(f"{name}: no ports compared")
+    return name, rows, tightest, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold the hand-off views to the block's DEF and to each other")
     parser.add_argument("--def", dest="def_path")
@@ -406,6 +467,8 @@ def main():
     parser.add_argument("--figures", metavar="PATH", help="write the figures of the Liberty views and stop")
     parser.add_argument("--sdc-log", action="append", default=[], metavar="PATH",
                         help="log of a session of flow/check_sdc.tcl that read a stand-alone SDC back")
+    parser.add_argument("--slack", action="append", default=[], metavar="PATH",
+                        help="port slacks under the project SDC and a stand-alone file, from flow/views.tcl")
     args = parser.parse_args()
 
     models = {}
@@ -432,10 +495,19 @@ def main():
               f" {counts.get('output delays', 0)} output delays read back")
         faults += sdc_faults
 
+    for path in args.slack:
+        name, rows, tightest, slack_faults = check_slack_file(path)
+        for fault in slack_faults:
+            print(f"FAIL  {fault}")
+        verdict = "FAIL" if slack_faults else "PASS"
+        print(f"{verdict}  {name}: {rows} port slacks, the stand-alone file {-tightest:.3f} ps tighter at most")
+        faults += slack_faults
+
     verdict = "FAIL" if faults else "PASS"
     print(f"{verdict}  views: {signal_count} signal and {supply_count} supply ports against the LEF and"
           f" {len(models)} Liberty views, {compared} clock-to-output pairs slow against fast,"
-          f" {len(args.sdc_log)} SDC files read back, {len(faults)} faults")
+          f" {len(args.sdc_log)} SDC files read back, {len(args.slack)} timed against the project SDC,"
+          f" {len(faults)} faults")
     return 1 if faults else 0
 
 

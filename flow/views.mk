@@ -93,7 +93,11 @@ $(SDC_CHECK_DIR)/%/log.txt: FORCE
 	$(call run_layout,flow/check_sdc.tcl,$(@D))
 
 # Reads what 'make views' wrote and never rebuilds it: a missing view fails.
+# Each corner session also timed every port under the project SDC and under
+# the stand-alone file of each mode on the block's parasitics; the check holds
+# the two slacks together.
 check_views: $(SDC_CHECK_LOGS)
 	python3 flow/check_views.py --def $(FINAL_DB:.odb=.def) --lef $(VIEWS_DIR)/kdc.lef \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/kdc_$(corner).lib) \
-	  $(addprefix --sdc-log ,$(SDC_CHECK_LOGS))
+	  $(addprefix --sdc-log ,$(SDC_CHECK_LOGS)) \
+	  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--slack $(VIEWS_DIR)/$(corner)/kdc_$(mode)_$(corner)_slack.txt))

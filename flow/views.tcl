@@ -95,11 +95,22 @@ write_timing_model -library_name kdc_$corner -cell_name kdc $work_dir/kdc_$corne
 # libraries and parasitics, so that the reference registers and their
 # arrivals are those of a sign-off session on the same wires.
 source flow/standalone_sdc.tcl
+#
+# The stand-alone file is then read into a mode of its own on the same scene,
+# and the worst slack at each of its ports is measured under both files, so
+# that check_views can hold the file to the project SDC on the layout.
 foreach mode {func shift} {
   read_sdc -mode $mode constraints/kdc_$mode.sdc
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  write_standalone_sdc $mode constraints/kdc_$mode.sdc $corner $work_dir $views_dir/kdc_${mode}_$corner.sdc
+  set standalone $views_dir/kdc_${mode}_$corner.sdc
+  set written [write_standalone_sdc $mode constraints/kdc_$mode.sdc $corner $work_dir $standalone]
+  set project [port_slacks $written]
+  read_sdc -mode ${mode}_standalone $standalone
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set alone [port_slacks $written]
+  write_slack_comparison $mode $corner $written $project $alone $work_dir/kdc_${mode}_${corner}_slack.txt
 }
 
 file rename -force $work_dir/kdc_$corner.lib $views_dir/kdc_$corner.lib
