@@ -116,9 +116,58 @@ dispatcher, and the miter with the lane held twice (27,790 latches after
 reduction) was undecided after 480 s of ``pdr``. A single-design check that
 no lane selects a step while its settings are not ready was also undecided
 after 480 s, and ABC's gate-level abstraction did not converge in 480 s.
-Mutant 23 therefore stays a survivor. ``make mutant_proofs
-MUTANT_PROOFS=23`` repeats the attempt. No test scenario is known that
-shows it.
+
+A second attempt on 2d0ffc5 split the proof into three parts, each with a
+scope of its own, which ``make mutant_proofs MUTANT_PROOFS=23`` now runs in
+turn (``tests/mutants/prove.py``, the table entry of mutant 23):
+
+======== ================================================ ============================ ==========================
+Part     Claim                                            Scope                        Result
+======== ================================================ ============================ ==========================
+sizes    every executed step of the lane takes the same   frozen lane behind its clock undecided: 1,154 latches
+         sizes from the changed table as from the frozen  gate, with the changed table after reduction, pdr at
+         one, assuming the lane's settings change only    as a shadow; buffer,         frame 5 with 18,654
+         while none of its contexts is active             distance, collect and queue  clauses, limit 1,200 s
+                                                          cut
+lane     the outputs of the changed lane, its pair index  changed and frozen lane,     proved, 53 s (2,726
+         and its execute enable equal the frozen lane's,  each behind its clock gate,  latches, none after
+         assuming only that the sizes taken into each     same cuts                    reduction)
+         executed step are equal
+settings the lane's settings change only while none of    block with the other lanes,  counterexample in step 9,
+         its contexts is active                           the builder, banks, register through the cuts
+                                                          side, visited bitmap,
+                                                          frontier, merge, point
+                                                          crossbar, labels, lane 2's
+                                                          datapath cut
+======== ================================================ ============================ ==========================
+
+The assumptions are constraints of the model checker: ``clock_rules.py``
+writes each as an output of its own, and signal correspondence
+(``scorr -c``) takes it into its induction before ``fold`` makes the
+property hold only in steps that keep it. On a two-line design the
+constraint was seen to hold an input low, and with the opposite constraint
+the property failed in step 1. Before the sizes assumption was added,
+the lane part, with the settings assumption alone, kept 5,386 of 5,532
+latches after signal correspondence (2,588 of 2,726 with the cuts), and pdr
+was stopped undecided after 900 and 500 s: the walk registers the sizes of
+the selected pair in every free cycle, valid or not, so the changed entry
+reaches a register of the changed lane while the table is built.
+
+The settings part's counterexample, replayed in the simulator, has lane 2
+send a node request in steps 5 to 8 with no context active, and the
+response then moves an idle context to its leaf state. The request comes
+from the cut request queue of the walk, whose outputs are free, so the
+counterexample does not exist in the design. With the visited bitmap,
+frontier, merge, point crossbar and labels in scope, the same cut gave the
+same counterexample (14,357 latches). With the labels alone in scope it gave
+one in step 9 as well, and the first version of the part, with the labels
+and the queue cut, had the labels finish before the dispatcher started. The lane-level parts leave the lane's node responses free in
+the same way, so the sizes part may not hold in its scope either: the
+lane's rule that a response follows a request would be a further
+assumption, to be proved at the block. This was not done.
+
+Mutant 23 therefore stays a survivor. No test scenario is known that shows
+it.
 
 6 Not checked
 =============

@@ -5,6 +5,11 @@
 
 """Adds the rules that legal stimulus keeps to a flat netlist with tick inputs.
 
+An assumption is a net of the netlist that must be 1 in every step. It
+becomes an output of its own, which the model checker takes as a constraint,
+so that its induction sees only states that keep it. A proof of the
+assumption, in a scope of its own, stands beside the proof that takes it.
+
 A step that breaks a rule, and every step after it, holds every output at 0,
 so that a proof over all inputs covers exactly the runs that keep the rules.
 """
@@ -25,6 +30,12 @@ def main():
                              "from one tick of clock SLOW to the next")
     parser.add_argument("--low-for", action="append", default=[],
                         help="PORT:CLOCK:N, input PORT stays low for N ticks of CLOCK once it falls")
+    parser.add_argument("--assume", action="append", default=[],
+                        help="NET, a one-bit net of the netlist that holds 1 in every step")
+    parser.add_argument("--assume-same", action="append", default=[],
+                        help="COND:A:B, nets A and B are equal in every step where net COND is 1")
+    parser.add_argument("--compare", action="append", default=[],
+                        help="A:B, nets A and B are compared in every step, beside the miter's output")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top)
@@ -32,6 +43,47 @@ def main():
     cells = netlist.cells
     new_bits = netlist.new_bits
     add_cell = netlist.add_cell
+    checks = []
+    constraints = []
+    for net_name in args.assume:
+        net = module["netnames"].get(net_name)
+        if net is None or len(net["bits"]) != 1:
+            near = [name for name in module["netnames"] if name.endswith(net_name.split(".")[-1])]
+            sys.exit(f"clock_rules: no one-bit net {net_name}; nets of that name: {near[:8]}")
+        constraints.append(add_cell(f"$assume{len(constraints)}$breaks", "$not", {"A": net["bits"]}))
+
+    def net_bits(net_name, width=None):
+        net = module["netnames"].get(net_name)
+        if net is None or (width is not None and len(net["bits"]) != width):
+            near = [name for name in module["netnames"] if name.endswith(net_name.split(".")[-1])]
+            sys.exit(f"clock_rules: no net {net_name}" + (f" of {width} bits" if width else "")
+                     + f"; nets of that name: {near[:8]}")
+        return net["bits"]
+
+    for rule in args.assume_same:
+        condition, first, second = rule.split(":")
+        first_bits = net_bits(first)
+        differs = add_cell(f"$same{len(constraints)}$differs", "$ne",
+                           {"A": first_bits, "B": net_bits(second, len(first_bits))})
+        constraints.append(add_cell(f"$same{len(constraints)}$breaks", "$and",
+                                    {"A": net_bits(condition, 1), "B": differs}))
+
+    compared = []
+    for rule in args.compare:
+        first, second = rule.split(":")
+        first_bits = net_bits(first)
+        compared.append(add_cell(f"$compare{len(compared)}$differs", "$ne",
+                                 {"A": first_bits, "B": net_bits(second, len(first_bits))}))
+    if compared:
+        if "trigger" not in module["ports"]:
+            sys.exit("clock_rules: --compare needs the miter's output trigger")
+        trigger = module["ports"]["trigger"]["bits"]
+        for index, differs in enumerate(compared):
+            trigger = add_cell(f"$compare{index}$trigger", "$or", {"A": trigger, "B": differs})
+        module["ports"]["trigger"]["bits"] = trigger
+        if "trigger" in module["netnames"]:
+            module["netnames"]["trigger"]["bits"] = trigger
+
     clocks = {tuple(cell["connections"]["CLK"]) for cell in cells.values() if "CLK" in cell["connections"]
               and cell["type"].startswith("$") and "ff" in cell["type"]}
     if len(clocks) != 1:
@@ -67,7 +119,6 @@ def main():
         stepped = add_mux(name + "$stepped", plus, count, full)
         return add_mux(name + "$counted", count, stepped, [tick])
 
-    checks = []
     for index, rule in enumerate(args.ratio):
         fast_name, slow_name, least, most = rule.split(":")
         if not 1 <= int(least) <= int(most) <= 6:
@@ -129,8 +180,17 @@ def main():
             if port_name in module["netnames"]:
                 module["netnames"][port_name]["bits"] = gated
 
+    # Each assumption becomes an output that is 1 where the step breaks it,
+    # after every other output, so that the model checker takes the last
+    # outputs as its constraints.
+    for index, bits in enumerate(constraints):
+        name = f"zz_constraint{index}"
+        module["ports"][name] = {"direction": "output", "bits": bits}
+        module["netnames"][name] = {"hide_name": 0, "bits": bits, "attributes": {}}
+
     netlist.write(args.output)
-    print(f"clock_rules: {len(args.ratio)} clock ratio(s), {len(args.low_for)} reset length(s)")
+    print(f"clock_rules: {len(args.ratio)} clock ratio(s), {len(args.low_for)} reset length(s),"
+          f" {len(args.assume) + len(args.assume_same)} assumption(s), {len(args.compare)} added comparison(s)")
 
 
 if __name__ == "__main__":
