@@ -404,9 +404,15 @@ documents.
      - serious
      - The views session of each corner writes stand-alone SDC files of
        both modes with every port delay as a number that folds in the
-       measured clock arrival, and the project's SDC stays as it is.
+       measured clock arrival, and the project's SDC stays as it is. The
+       session also times every port under both files on the block's
+       parasitics: on the release layout they agree within 0.001 ps but
+       ``cfg_rdata[2]`` at typical, 4.876 ps tighter (the folded credit
+       spread).
      - ``make check_views`` (read-back in a fresh session, seen to fail on
-       a sourced file and an unknown port), run views_2
+       a sourced file and an unknown port; port slacks against the project
+       SDC, seen to fail on two broken generators), runs views_2, views_3
+       and release_9
    * - L6 The builder's rtl check rests on an exception that is not true
      - The builder was listed under ``[[retimed]]``, though synthesis moves
        none of its registers. Without the entry the rtl check fails on
@@ -416,7 +422,7 @@ documents.
        it pairs none of them. The builder's registered arrays are declared
        packed, with no change of logic, and the entry is removed.
      - sign-off rtl check without the entry, ``make equiv_final``, run
-       rtl_3, whole sign-off of run release_8
+       rtl_3, whole sign-off of runs release_8 and release_9
    * - L7 Mutant survivors without a better test
      - Mutants 15, 23, 95 and 99 of run release_6 survive every bench run.
        With the RTL of 13f557a the draw holds the same changes as 15, 23
@@ -426,10 +432,13 @@ documents.
      - None of the four changes an output that a test could see. 15, 95
        (94) and 99 (98) are proved to change no output from a start of
        zeros (15 under the specified clock ratio and reset lengths). 23
-       only rewrites one table entry a cycle late while the table is built;
-       its proof stays undecided, so it stays a survivor.
+       only rewrites one table entry a cycle late while the table is built.
+       Split into three proofs, its lane part proves, but its sizes part
+       stays undecided and its settings part fails through the units cut
+       from its scope, so it stays a survivor with no better test.
      - ``make mutant_proofs`` (seen to fail on mutant 14), run
-       mutant_proofs, sign-off mutants check of run release_8
+       mutant_proofs, sign-off mutants check of runs release_8 and
+       release_9
    * - L8 Chain reset lands in the merge by chance
      - The chain run's reset came a fixed 2,322 cycles after its last point,
        inside a window of two cycles, so a few cycles of change ahead of it
@@ -461,11 +470,12 @@ documents.
        signed-off database.
      - record
      - The stage slack check and the wire delay study run on the release
-       database in ``make signoff``. In run release_8 no stage was more
-       optimistic than sign-off, and the wire delay study read 24.1% at the
-       median and 79.1% at the 95th percentile on 15,127 nets. It stays
+       database in ``make signoff``. In runs release_8 and release_9 (the
+       same layout) no stage was more optimistic than sign-off, and the
+       wire delay study read 24.1% at the median and 79.1% at the 95th
+       percentile on 15,127 nets. It stays
        listed, for the reasons given in its pending row.
-     - ``make measure``, run release_8
+     - ``make measure``, runs release_8 and release_9
 
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed

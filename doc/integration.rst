@@ -9,12 +9,13 @@ frozen at commit 13f557a. The ports and their protocols are specified in the
 resia-kdc interface, and the floorplan, clocking and power grid in the
 resia-kdc specification.
 
-The figures of these notes come from run release_8, the whole sign-off of a
-clean clone of commit 7088ad1, and each table names the file of that run
-that it was read from. A later release run writes the same files, so every
-figure can be checked against it. The sign-off command gave SIGNOFF
-PASS in run release_8, but the block is not signed off as a
-whole (section 8.2).
+The figures of these notes come from run release_9, the whole sign-off and
+hand-off of a clean clone of commit 2d0ffc5, release 1.0, and each table
+names the file of that run that it was read from. A later release run writes
+the same files, so every figure can be checked against it. Run release_8
+(7088ad1) wrote the same layout and the same hand-off files, byte for byte.
+The sign-off command gave SIGNOFF PASS in run release_9, but the block is
+not signed off as a whole (section 8.2).
 
 
 1 Outline and pins
@@ -23,7 +24,7 @@ whole (section 8.2).
 1.1 Outline
 -----------
 
-The outline of the final DEF of run release_8 (``build/kdc/final/kdc.def``)
+The outline of the final DEF of run release_9 (``build/kdc/final/kdc.def``)
 is given below. Coordinates in these notes are in um from the die's
 south-west corner.
 
@@ -43,7 +44,7 @@ Macros       18, 14,630 um², all inside the core
 The block has 195 signal pins and two supply pins (section 2). Each signal
 pin is a 0.024 by 0.084 um shape at the die edge, and neighbouring pins are
 at least two tracks (0.096 um) apart. The sides and layers in the final DEF
-of run release_8 are listed below.
+of run release_9 are listed below.
 
 ====== ====== ==== ====================================================== ============================
 Side   Layer  Pins Ports                                                  Place along the edge (um)
@@ -90,7 +91,7 @@ M9 straps 1.6 um wide that run from y = 1.071 to 113.139 um. The ``VDD``
 straps are centred at x = 3.24 + 12.96 i um (3.24 to 443.88) and the ``VSS``
 straps at x = 9.72 + 12.96 i um (9.72 to 450.36), so the two rails alternate
 every 6.48 um over the whole width. The grid of the final DEF of run
-release_8, written by ``flow/pdn.tcl``, is listed below.
+release_9, written by ``flow/pdn.tcl``, is listed below.
 
 ======== ============ ========== ============== ========== ==========================================
 Layer    Direction    Width (um) Pitch per net  Straps     Placement
@@ -126,7 +127,7 @@ VDD    29.16, 81.00, 119.88, 132.84, 171.72, 223.56, 275.40, 327.24, 379.08, 430
 VSS    48.60, 100.44, 152.28, 204.12, 255.96, 294.84, 307.80, 346.68, 398.52, 450.36
 ====== ===========================================================================================
 
-The IR analysis of run release_8 fed these straps at 1 um steps under each
+The IR analysis of run release_9 fed these straps at 1 um steps under each
 bump, 340 points per rail, and nowhere else (``build/kdc/kdc_power.toml``,
 written by ``flow/power_sources.py``). The results in the sign-off report of
 that run (``build/signoff/kdc/report.json``) are given below, against the
@@ -169,7 +170,7 @@ Clock        Functional mode  Shift mode     Sinks
 3.2 Insertion delay and skew
 ----------------------------
 
-The final stage's clock report of run release_8 (``build/kdc/final/clock.txt``,
+The final stage's clock report of run release_9 (``build/kdc/final/clock.txt``,
 written by ``flow/clock_report.tcl``) gives the latencies below in ps. Each
 latency is the midpoint of the early and late arrival of the rising edge at a
 register, with each clock port driven by a BUFx4 cell. Port registers are the
@@ -221,7 +222,7 @@ the functional mode and 2,000 ps in the shift mode (section 6).
 4.2 Timing models
 -----------------
 
-The timing models of run release_8 (``build/kdc/views/kdc_CORNER.lib``) give
+The timing models of run release_9 (``build/kdc/views/kdc_CORNER.lib``) give
 the port figures below in ps, counted from the edge at the block's clock pin.
 They are read at 0 ps transition on every port and 4 fF on every output. A
 setup or hold range runs from the smallest to the largest requirement among
@@ -306,11 +307,13 @@ lowered by the folded arrival, because their bound ignores clock latency.
 Each file's header gives these figures. Where the output paths of a clock
 get different credits, the smallest serves them all, so an output's budget
 is then tighter than the project's SDC by up to the spread, which the
-header states (``cfg_clk`` in the release layout, at most 4.9 ps). On the
-layout of run release_6, where every credit of a clock was the same, each
-file gave the same worst setup and hold slack at every port as the project's
-SDC within 0.001 ps (run views_2). The release layout's files were not
-compared in this way. The files hold this
+header states (``cfg_clk`` in the release layout, at most 4.9 ps). Each views
+session times every port under the project's SDC and under the stand-alone
+file of each mode on the block's extracted parasitics, and ``make
+check_views`` fails where a port is looser under the stand-alone file, or
+tighter by more than the spread. On the release layout every port agrees
+within 0.001 ps but ``cfg_rdata[2]`` at typical, which is 4.876 ps tighter
+in both modes (runs views_3 and release_9). The files hold this
 layout's clock arrivals, so they are written again with the views.
 ``make check_views`` reads each of them back in a session that loads only
 the kit's libraries of its corner, the SRAM views and ``kdc.v``, and fails
@@ -380,7 +383,7 @@ resets act directly.
 The block has eight scan chains, chain i running from ``scan_in[i]`` to
 ``scan_out[i]``. In the shift mode ``test_mode`` and ``scan_en`` are held at
 1 and both clocks run at 10 ns (100 MHz). Chain 0 shifts on ``cfg_clk`` and
-chains 1 to 7 on ``clk``. The chains of run release_8, as stitched in the
+chains 1 to 7 on ``clk``. The chains of run release_9, as stitched in the
 placed layout (``build/scan/chains.txt``, written by
 ``tests/scan/scan_chains.py``), are listed below.
 
@@ -400,7 +403,7 @@ its length is odd. A load of the longest chain takes 4,124 cycles, or
 
 The shift-mode SDC gives each scan port 2,000 ps outside the block, a fifth
 of the shift period, from the mean arrival of its chain's clock. In run
-release_8 the shift mode signed off with +179.9 ps of setup
+release_9 the shift mode signed off with +179.9 ps of setup
 slack at SS and +10.8 ps of hold slack at FF, and the shift
 simulation of the final netlist passed 8 of 8 chains with
 no mismatch (the method is that of run scan_shift).
@@ -442,7 +445,8 @@ File                   Content
 in the LEF and in each model with the same direction, the supply pins stand
 as power and ground pins, every point and label port carries arcs of
 ``clk``, and the slow clock-to-output of every output is larger than the
-fast one, and it reads the stand-alone SDC files back (section 4.3).
+fast one, and it reads the stand-alone SDC files back and holds their port
+slacks to the project's SDC (section 4.3).
 
 7.2 Corners
 -----------
@@ -483,7 +487,7 @@ an ``sdf_cond`` holding the early times and the other the late times, as
 each model's header states.
 
 Because of the driver and the extraction, the mean arrival of ``clk`` that
-the sessions of run release_8 logged (350.7 ps at slow,
+the sessions of run release_9 logged (350.7 ps at slow,
 225.6 ps at fast and 270.6 ps at typical)
 differs from the figures of section 3.2 by up to 9.3 ps.
 
@@ -496,7 +500,7 @@ differs from the figures of section 3.2 by up to 9.3 ps.
 
 The SRAMs have a typical view alone, so every figure on a path that touches
 a macro is an estimate at slow and fast, as the sign-off report of run
-release_8 notes too. The figures of these notes that rest on that view are
+release_9 notes too. The figures of these notes that rest on that view are
 the following.
 
 - The slack of every path to or from a macro, and the minimum period of
@@ -513,17 +517,17 @@ through no macro (resia-kdc specification, section 5.4).
 8.2 Known misses
 ----------------
 
-The following misses stand as of run release_8.
+The following misses stand as of run release_9.
 
 - The block is not signed off. The project's own wire delay check misses
   its target after three attempts and stands in the pending list. The
   placement estimate differs from extraction by 24.1% at the
   median and 79.1% at the 95th percentile, against 10% and 25%,
-  on 15,127 nets over 20 um (run release_8). The timing of these
+  on 15,127 nets over 20 um (run release_9). The timing of these
   notes rests on extracted wires, so the miss does not change it. The second
   correlation, the stage slack check, passes on the release database, with
   0 of 5 stages more optimistic than sign-off at the
-  slow corner (run release_8).
+  slow corner (run release_9).
 - DRC ran on 111 of the die's 552 windows,
   because the sign-off command samples them. Of its 258 rules,
   13 that stock blocks also break gave 96,409

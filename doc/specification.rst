@@ -955,13 +955,13 @@ cells (run trial_size_2), about 10,800 a lane. Three lanes would bring the
 block near 93,000 cells, but their tests alone would take 65,536 / 3 =
 21,846 cycles per workload sector, over the goal of 21,200 (section 4.5), so
 the block keeps four. No logic was removed or added to reach a round figure.
-After the clock tree, repair and hold fixing, the final layout of run
-release_8 holds 131,562 placed standard cells, taps, fill and decap aside.
+After the clock tree, repair and hold fixing, the final layout of runs
+release_8 and release_9 holds 131,562 placed standard cells, taps, fill and decap aside.
 
 For the frozen netlist the floorplan script counts 16,917 um² of standard
 cells and 14,630 um² of macros, and gives a core of 454.68 by 112.05 um
 (50,946.89 um²) at 61.9%, in a die of 456.84 by 114.21 um (52,175.70 um²),
-in run release_8 as at the freeze (RTL freeze, section 2). Placement ends at
+in runs release_8 and release_9 as at the freeze (RTL freeze, section 2). Placement ends at
 64.3%. The first design's four-lane netlist of 166,505 cells gave a core of
 500.04 by 123.39 um at 61.8% (run place_4), on which the zones of section
 6.2 were first sized.

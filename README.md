@@ -17,36 +17,41 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 The picture shows the placed and routed block (456.84 by 114.21 um, 4:1) with
 the point banks on both flanks, the frontier, node banks and visited bitmap in
 the centre column and the lane stacks between them. It is drawn by
-`make readme_pictures` from the final layout of run release_8 (built at
-commit 7088ad1); runs/routed_layout.png and runs/congestion.png come from the
+`make readme_pictures` from the final layout of run release_9 (built at
+commit 2d0ffc5); runs/routed_layout.png and runs/congestion.png come from the
 same run.
 
 ## Release 1.0
 
-Release 1.0 is commit c8a4ad0. Run release_8 built commit 7088ad1 from a
-clean clone with an empty build folder and the flow unedited, by
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 THREADS=8`. Its views
-own check stopped on the stand-alone SDC generator, which c8a4ad0 mends
-without touching the layout or the sign-off, and `make views`,
-`make check_views` and `make handoff HANDOFF_RUN=release_8` then passed on
-the same build at c8a4ad0 (run release_8).
+Release 1.0 is commit 2d0ffc5. Run release_9 built it from a clean clone
+with an empty build folder and the flow unedited, by
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 THREADS=8` (118 minutes)
+and then `make handoff HANDOFF_RUN=release_9`, whose manifest names the
+commit, clean, and the run. The layout and every hand-off file came out byte
+for byte those of run release_8 (7088ad1), since the flow repeats exactly at
+a fixed thread count.
 
-The sign-off command passes on the release: run release_8 ended
-`SIGNOFF PASS` with 27 checks passed, and the hand-off folder was built and
-checked at c8a4ad0. The block is still **not signed off as a whole**, because one of the
-project's own scripts misses its target and stands in `signoff/pending`
-after three attempts. That is the wire delay study, the first correlation
-result of the exit criteria. On the release database the placement estimate
-differs from sign-off's extraction by 24.1% at the median and 79.1% at the
-95th percentile on 15,127 nets, against 10% and 25%. The cause is the nets'
-topology and is given in the pending row. The second correlation result, the
-stage slack check, passes on the same database (no stage more optimistic
-than sign-off). Every other own script passes.
+The sign-off command passes on the release: run release_9 ended
+`SIGNOFF PASS` with 27 checks passed. The block is still **not signed off
+as a whole**, because one of the project's own scripts misses its target
+and stands in `signoff/pending` after three attempts. That is the wire delay
+study, the first correlation result of the exit criteria. On the release
+database the placement estimate differs from sign-off's extraction by 24.1%
+at the median and 79.1% at the 95th percentile on 15,127 nets, against 10%
+and 25%. The cause is the nets' topology and is given in the pending row.
+The second correlation result, the stage slack check, passes on the same
+database (no stage more optimistic than sign-off). Every other own script
+passes, and `make signoff` ends with an error for the wire delay study
+alone.
 
 Closed for this release:
 
 - The hand-off constraints are stand-alone files for each mode and corner,
-  read back in a fresh session by `make check_views` (run views_2).
+  read back in a fresh session by `make check_views` (run views_2). Each
+  views session also times every port under the project's SDC and under the
+  stand-alone file, and the check fails where a port is looser under the
+  stand-alone file, or tighter by more than the folded credit spread (runs
+  views_3 and release_9).
 - The rtl check proves the builder without an exception, since its
   registered arrays are declared packed (run rtl_3). The RTL is frozen at
   13f557a.
@@ -55,56 +60,61 @@ Closed for this release:
 - The specification and the integration notes describe the frozen design.
 - CI takes 17.7 minutes in three groups of steps.
 - The ECO round buffers any port that repair left bare (run release_7).
+- One clean-clone run of the release commit itself, from the empty build
+  folder to the hand-off folder (run release_9).
 
 Still open:
 
 - The wire delay miss above.
-- A whole sign-off and hand-off of c8a4ad0 itself from a clean clone. The
-  layout and sign-off of release_8 stand for it, since c8a4ad0 changes only
-  the stand-alone SDC generator.
-- Three mutants survive the benches in release_8: 15 and 23 over all
+- Three mutants survive the benches in release_9: 15 and 23 over all
   modules and 94 in control logic (the bars pass with 28 of 30 and 19 of
   20). `make mutant_proofs` proves that 15 and 94 change no output (15
   under the specified clock ratio and reset lengths), as it does for the
-  set-aside 98 (run mutant_proofs). The proof for 23 stays undecided, so it
-  stays a survivor with no better test.
+  set-aside 98 (run mutant_proofs). Mutant 23 stays a survivor with no
+  better test: split into three proofs, its lane part proves, but the part
+  that the lane takes the same sizes stays undecided and the part that its
+  settings change only while it is idle fails through the units cut from
+  its scope (run mutant_proofs, section 5).
 - Synthesis gives 103,625 cells, over the requirements' 80,000 instances
   and the budget of about 100,000 cells; the specification derives the
   size (section 6.1).
 - DRC ran on the 111 of 552 windows that the sign-off command samples.
 - The builder misses its aim on 2,047 points and on narrow data.
 - The stand-alone SDC takes the smallest reconvergence credit where a
-  clock's outputs get several, so it is tighter than the project's SDC by
-  up to 4.9 ps (`cfg_clk` at typical). The release layout's files were not
-  timed against the project's SDC.
-- The bench runs took 67 s together on a loaded machine in release_8,
+  clock's outputs get several, so one output, `cfg_rdata[2]`, is 4.876 ps
+  tighter than under the project's SDC at typical; every other port agrees
+  within 0.001 ps (run release_9).
+- The bench runs took 61 s together in release_9, beside two proof jobs,
   against the command's advice of 40 s, which only slows gatesim and
   mutants.
+- The ECO round re-buffers ports after timing repair has removed their
+  buffers; repair itself is not kept from removing them.
 
 ## Targets and results
 
 Each figure names the run that made it and its commit. The runs are listed in
 runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
-holds the figures that the sign-off command recorded in release_8.
+holds the figures that the sign-off command recorded in release_9.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +61.0 ps | release_8, 7088ad1 |
-| Hold, sign-off, FF | WNS >= 0 | +10.8 ps | release_8, 7088ad1 |
-| Throughput, workload sector | at most 21,200 cycles | 19,265 | release_8, 7088ad1 |
-| Outline (die area) | at most 52,176 um² | 456.84 by 114.21 um, 52,175.70 um², 64.3% placed | release_8, 7088ad1 |
-| Build of 2,048 points | about 19,000 cycles | 16,579 | release_8, 7088ad1 |
-| Gate-level runs | every run passes | 24 of 24 | release_8, 7088ad1 |
-| Coverage | at least 90% | 99.9% lines, 99.8% branches | release_8, 7088ad1 |
-| Mutants | at least 85% (70% control) | 28 of 30, 19 of 20 | release_8, 7088ad1 |
-| Size | 103,625 cells at four lanes (specification, section 6.1) | 103,625 synthesized | release_8, 7088ad1 |
-| DRC, LVS, equivalence, rtl | pass | pass (DRC on 111 of 552 windows) | release_8, 7088ad1 |
-| IR drop | at most 3% | 1.81% | release_8, 7088ad1 |
-| Power | none stated | 102.5 mW | release_8, 7088ad1 |
-| Stage slack against sign-off | no stage optimistic | 0 of 5 stages | release_8, 7088ad1 |
-| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 79.1% (miss, listed) | release_8, 7088ad1 |
+| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +61.0 ps | release_9, 2d0ffc5 |
+| Hold, sign-off, FF | WNS >= 0 | +10.8 ps | release_9, 2d0ffc5 |
+| Throughput, workload sector | at most 21,200 cycles | 19,265 | release_9, 2d0ffc5 |
+| Outline (die area) | at most 52,176 um² | 456.84 by 114.21 um, 52,175.70 um², 64.3% placed | release_9, 2d0ffc5 |
+| Build of 2,048 points | about 19,000 cycles | 16,579 | release_9, 2d0ffc5 |
+| Gate-level runs | every run passes | 24 of 24 | release_9, 2d0ffc5 |
+| Coverage | at least 90% | 99.9% lines, 99.8% branches | release_9, 2d0ffc5 |
+| Mutants | at least 85% (70% control) | 28 of 30, 19 of 20 | release_9, 2d0ffc5 |
+| Size | 103,625 cells at four lanes (specification, section 6.1) | 103,625 synthesized | release_9, 2d0ffc5 |
+| DRC, LVS, equivalence, rtl | pass | pass (DRC on 111 of 552 windows) | release_9, 2d0ffc5 |
+| IR drop | at most 3% | 1.81% | release_9, 2d0ffc5 |
+| Power | none stated | 102.5 mW | release_9, 2d0ffc5 |
+| Stage slack against sign-off | no stage optimistic | 0 of 5 stages | release_9, 2d0ffc5 |
+| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 79.1% (miss, listed) | release_9, 2d0ffc5 |
+| Hand-off views | read back, no port looser than the project's SDC | pass; ports within 0.001 ps but `cfg_rdata[2]`, 4.876 ps tighter at typical | release_9, 2d0ffc5 |
 | CI | about 30 minutes | 17.7 minutes, 12 of 12 steps | CI run on 0700684 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release_8, 7088ad1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release_9, 2d0ffc5 |
 
 ## Using the repository
 
