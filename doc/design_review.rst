@@ -464,7 +464,8 @@ documents.
      - minor
      - The unit, random-start and merge view simulations run as a third
        group. Every step and check stays.
-     - CI run on 0700684: 12 of 12 steps in 17.7 minutes
+     - CI run on 0700684: 12 of 12 steps in 17.7 minutes; on a clean
+       clone of 59bc21b with an empty HOME, 12 of 12 in 15.2 minutes
    * - L11 Correlation results on the signed-off database
      - Both correlation results of the exit criteria must come from the
        signed-off database.

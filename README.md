@@ -58,7 +58,8 @@ Closed for this release:
 - The chain run's reset now lands in the merge by construction, and the
   merge view run fails otherwise.
 - The specification and the integration notes describe the frozen design.
-- CI takes 17.7 minutes in three groups of steps.
+- CI takes 15.2 minutes in three groups of steps (a clean clone of 59bc21b
+  with an empty HOME, 12 of 12 steps).
 - The ECO round buffers any port that repair left bare (run release_7).
 - One clean-clone run of the release commit itself, from the empty build
   folder to the hand-off folder (run release_9).
@@ -113,7 +114,7 @@ holds the figures that the sign-off command recorded in release_9.
 | Stage slack against sign-off | no stage optimistic | 0 of 5 stages | release_9, 2d0ffc5 |
 | Wire delay, estimate against extraction | 10%, 25% | 24.1%, 79.1% (miss, listed) | release_9, 2d0ffc5 |
 | Hand-off views | read back, no port looser than the project's SDC | pass; ports within 0.001 ps but `cfg_rdata[2]`, 4.876 ps tighter at typical | release_9, 2d0ffc5 |
-| CI | about 30 minutes | 17.7 minutes, 12 of 12 steps | CI run on 0700684 |
+| CI | about 30 minutes | 15.2 minutes, 12 of 12 steps | CI run on a clean clone of 59bc21b with an empty HOME |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release_9, 2d0ffc5 |
 
 ## Using the repository
