@@ -433,9 +433,9 @@ documents.
        (94) and 99 (98) are proved to change no output from a start of
        zeros (15 under the specified clock ratio and reset lengths). 23
        only rewrites one table entry a cycle late while the table is built.
-       Split into three proofs, its lane part proves, but its sizes part
-       stays undecided and its settings part fails through the units cut
-       from its scope, so it stays a survivor with no better test.
+       Split into three proofs, its lane part proves, but its sizes and
+       settings parts stay undecided after 3,600 s, so it stays a survivor
+       with no better test.
      - ``make mutant_proofs`` (seen to fail on mutant 14), run
        mutant_proofs, sign-off mutants check of runs release_8 and
        release_9

@@ -119,26 +119,26 @@ after 480 s, and ABC's gate-level abstraction did not converge in 480 s.
 
 A second attempt on 2d0ffc5 split the proof into three parts, each with a
 scope of its own, which ``make mutant_proofs MUTANT_PROOFS=23`` now runs in
-turn (``tests/mutants/prove.py``, the table entry of mutant 23):
+turn (``tests/mutants/prove.py``, the table entry of mutant 23). The table
+gives the parts as committed; the limit of the model checker was 3,600 s.
 
 ======== ================================================ ============================ ==========================
 Part     Claim                                            Scope                        Result
 ======== ================================================ ============================ ==========================
 sizes    every executed step of the lane takes the same   frozen lane behind its clock undecided: 1,154 latches
          sizes from the changed table as from the frozen  gate, with the changed table after reduction, pdr at
-         one, assuming the lane's settings change only    as a shadow; buffer,         frame 5 with 18,654
-         while none of its contexts is active             distance, collect and queue  clauses, limit 1,200 s
-                                                          cut
+         one, assuming that the lane's settings change    as a shadow; buffer,         frame 8 with 30,233
+         only while none of its contexts is active and    distance, collect and queue  clauses after 3,600 s
+         that each node response is for an active context cut
 lane     the outputs of the changed lane, its pair index  changed and frozen lane,     proved, 53 s (2,726
          and its execute enable equal the frozen lane's,  each behind its clock gate,  latches, none after
          assuming only that the sizes taken into each     same cuts                    reduction)
          executed step are equal
-settings the lane's settings change only while none of    block with the other lanes,  counterexample in step 9,
-         its contexts is active                           the builder, banks, register through the cuts
-                                                          side, visited bitmap,
-                                                          frontier, merge, point
-                                                          crossbar, labels, lane 2's
-                                                          datapath cut
+settings both assumptions of sizes hold for lane 2        block with the other lanes,  undecided: 16,015
+                                                          the builder, banks, register latches after
+                                                          side and sector control cut  reduction, pdr at frame
+                                                                                       11 with 15,887 clauses
+                                                                                       after 3,600 s
 ======== ================================================ ============================ ==========================
 
 The assumptions are constraints of the model checker: ``clock_rules.py``
@@ -153,18 +153,21 @@ was stopped undecided after 900 and 500 s: the walk registers the sizes of
 the selected pair in every free cycle, valid or not, so the changed entry
 reaches a register of the changed lane while the table is built.
 
-The settings part's counterexample, replayed in the simulator, has lane 2
-send a node request in steps 5 to 8 with no context active, and the
-response then moves an idle context to its leaf state. The request comes
-from the cut request queue of the walk, whose outputs are free, so the
-counterexample does not exist in the design. With the visited bitmap,
-frontier, merge, point crossbar and labels in scope, the same cut gave the
-same counterexample (14,357 latches). With the labels alone in scope it gave
-one in step 9 as well, and the first version of the part, with the labels
-and the queue cut, had the labels finish before the dispatcher started. The lane-level parts leave the lane's node responses free in
-the same way, so the sizes part may not hold in its scope either: the
-lane's rule that a response follows a request would be a further
-assumption, to be proved at the block. This was not done.
+The first version of the sizes and settings parts had no assumption on node
+responses, and the settings part cut the lane's datapath and the expander's
+visited bitmap, frontier, merge, point crossbar and labels. Its
+counterexample in step 9, replayed in the simulator, had lane 2 send a node
+request in steps 5 to 8 with no context active, and the response then moved
+an idle context to its leaf state. The request came from the cut request
+queue of the walk, whose outputs are free, so that counterexample does not
+exist in the design; with the expander's units in scope, or the labels
+alone, the same cut gave one too (14,357 and 2,542 latches), and the version
+with the labels cut also had them finish before the dispatcher started. The
+lane's scope leaves node responses free in the same way, so the sizes part
+now assumes that each response is for an active context, and the settings
+part proves that assumption with lane 2 whole and the expander in scope.
+Its first version's sizes part was undecided after 1,200 s (frame 5, 18,654
+clauses).
 
 Mutant 23 therefore stays a survivor. No test scenario is known that shows
 it.

@@ -65,4 +65,4 @@ release_7,2026-12-23,"clean clone to GDS and whole sign-off, stopped after the e
 release_8,2026-12-23,"release 1.0: clean clone of 7088ad1 to GDS and whole sign-off (SIGNOFF PASS; own checks pass but the listed wire delay miss and the views, whose SDC generator stopped; views, check and hand-off pass on the same build at c8a4ad0)",7088ad1,103625,28963,34343,64.3,+61.0,0,+10.8 (FF),,0,release_8.rst
 views_3,2026-12-23,"stand-alone SDC timed against the project SDC at every port by the views sessions, on the release_8 layout (within 0.001 ps but cfg_rdata[2] at typical, 4.876 ps tighter, the folded credit spread); check seen to fail on two broken generators",7088ad1 layout,,,,,,,,,,views_3.rst
 release_9,2026-12-23,"release 1.0: clean clone of 2d0ffc5, the release commit, to GDS, whole sign-off, own checks and hand-off (SIGNOFF PASS; own checks pass but the listed wire delay miss; hand-off built and checked, stand-alone SDC timed against the project SDC; layout and hand-off files byte for byte those of release_8)",2d0ffc5,103625,28963,34343,64.3,+61.0,0,+10.8 (FF),,0,release_9.rst
-mutant_proofs,2026-12-23,"make mutant_proofs: mutants 15, 95 (94) and 99 (98) proved to change no output; 23 in three parts on 2d0ffc5: the lane part proved, the sizes part undecided after 1,200 s, the settings part failed through its cuts, so 23 stays a survivor; seen to fail on mutant 14",13f557a RTL,,,,,,,,,,mutant_proofs.rst
+mutant_proofs,2026-12-23,"make mutant_proofs: mutants 15, 95 (94) and 99 (98) proved to change no output; 23 in three parts on 2d0ffc5: the lane part proved, the sizes and settings parts undecided after 3,600 s, so 23 stays a survivor; seen to fail on mutant 14",13f557a RTL,,,,,,,,,,mutant_proofs.rst

@@ -85,7 +85,9 @@ def lane_block():
 LANE_PROBE = [
     {"file": "rtl/kdc_lane.sv", "old": LANE_BUSY,
      "new": LANE_BUSY + "\n  (* keep *) logic mutant_assume;\n"
-            "  assign mutant_assume = !config_changed || active == '0;\n"},
+            "  assign mutant_assume = !config_changed || active == '0;\n"
+            "  (* keep *) logic mutant_assume_rsp;\n"
+            "  assign mutant_assume_rsp = !node_rsp_valid || active[node_rsp_tag];\n"},
     {"file": "rtl/kdc_lane.sv", "old": "endmodule\n", "new": "endmodule\n" + lane_block()},
 ]
 
@@ -111,22 +113,23 @@ MUTANTS = {
         ],
     },
     # Three parts, each a proof of its own with every register at zero. Only
-    # lane proves; sizes is undecided and settings fails through the cuts
-    # (runs/mutant_proofs.rst, section 5), so the mutant stays a survivor.
+    # lane proves; sizes and settings stay undecided (runs/mutant_proofs.rst,
+    # section 5), so the mutant stays a survivor.
     #   sizes     the frozen lane behind its clock gate, with the changed
     #             leaf-size table beside it as a shadow fed by the same
     #             inputs: in every step where the walk executes a step, the
     #             sizes that it took from the table equal those that it
     #             would have taken from the shadow. It assumes that the
     #             lane's settings change only while none of its contexts is
-    #             active.
+    #             active, and that each node response is for an active
+    #             context.
     #   lane      the changed lane against the frozen one, each behind its
     #             clock gate: their outputs, and the pair index and execute
     #             enable that pick the sizes, are equal in every step, assuming
     #             only that the sizes taken into each executed step are equal.
-    #   settings  the block with lane 2 and the other lanes cut: lane 2's
-    #             settings change only while none of its contexts is active.
-    # Settings gives the assumption of sizes in the block. Up to the first
+    #   settings  the block with the other lanes cut: both assumptions of
+    #             sizes hold for lane 2.
+    # Settings gives the assumptions of sizes in the block. Up to the first
     # step where the sizes of an executed step differed, lane gives equal
     # pair indices and enables, so the changed lane's sizes register held
     # what the shadow's does, and sizes shows that step cannot come. Lane
@@ -141,9 +144,10 @@ MUTANTS = {
                 "top": "kdc_lane_block",
                 "held_low": ["scan_en"],
                 "cuts": LANE_DATAPATH,
-                "assume": ["u_lane.mutant_assume"],
+                "assume": ["u_lane.mutant_assume", "u_lane.mutant_assume_rsp"],
                 "claim": "every executed step of lane 2 takes the same sizes from the changed table as "
-                         "from the frozen one, while its settings change only with no context active",
+                         "from the frozen one, while its settings change only with no context active "
+                         "and each node response is for an active context",
                 "probe": LANE_PROBE,
                 "edits": [
                     {"file": "rtl/kdc_lane_config.sv", "module": "kdc_lane_config",
@@ -200,14 +204,15 @@ MUTANTS = {
                 "top": "kdc",
                 "held_low": ["test_mode", "scan_en"],
                 "cuts": ["kdc_builder", "kdc_point_banks", "kdc_node_banks", "kdc_reg_port",
-                         "kdc_cfg_core", "kdc_sector_ctrl", "kdc_lane", "kdc_visited", "kdc_frontier",
-                         "kdc_merge", "kdc_point_xbar", "kdc_label"] + LANE_DATAPATH,
-                "claim": "lane 2's settings change only while none of its contexts is active",
+                         "kdc_cfg_core", "kdc_sector_ctrl", "kdc_lane"],
+                "claim": "lane 2's settings change only while none of its contexts is active, and each "
+                         "node response to it is for an active context",
                 "edits": [
                     {"file": "rtl/kdc_lane.sv", "module": "kdc_lane", "copy": "kdc_lane_probe",
                      "old": LANE_BUSY,
                      "new": LANE_BUSY + "\n  (* keep *) logic mutant_differs;\n"
-                            "  assign mutant_differs = config_changed && active != '0;\n"},
+                            "  assign mutant_differs = (config_changed && active != '0)\n"
+                            "                       || (node_rsp_valid && !active[node_rsp_tag]);\n"},
                     {"file": "rtl/kdc_expander.sv", "instance": "u_lane", "module": "kdc_lane",
                      "copy": "kdc_lane_probe", "when": "l == 2"},
                 ],

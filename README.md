@@ -73,9 +73,9 @@ Still open:
   under the specified clock ratio and reset lengths), as it does for the
   set-aside 98 (run mutant_proofs). Mutant 23 stays a survivor with no
   better test: split into three proofs, its lane part proves, but the part
-  that the lane takes the same sizes stays undecided and the part that its
-  settings change only while it is idle fails through the units cut from
-  its scope (run mutant_proofs, section 5).
+  that the lane takes the same sizes and the part that proves the lane's
+  assumptions in the block stay undecided after an hour each (run
+  mutant_proofs, section 5).
 - Synthesis gives 103,625 cells, over the requirements' 80,000 instances
   and the budget of about 100,000 cells; the specification derives the
   size (section 6.1).
