@@ -130,7 +130,7 @@ sizes    every executed step of the lane takes the same   frozen lane behind its
          one, assuming that the lane's settings change    as a shadow; buffer,         frame 8 with 30,233
          only while none of its contexts is active and    distance, collect and queue  clauses after 3,600 s
          that each node response is for an active context cut
-lane     the outputs of the changed lane, its pair index  changed and frozen lane,     proved, 53 s (2,726
+lane     the outputs of the changed lane, its pair index  changed and frozen lane,     proved, 25 s (2,726
          and its execute enable equal the frozen lane's,  each behind its clock gate,  latches, none after
          assuming only that the sizes taken into each     same cuts                    reduction)
          executed step are equal
@@ -146,7 +146,11 @@ writes each as an output of its own, and signal correspondence
 (``scorr -c``) takes it into its induction before ``fold`` makes the
 property hold only in steps that keep it. On a two-line design the
 constraint was seen to hold an input low, and with the opposite constraint
-the property failed in step 1. Before the sizes assumption was added,
+the property failed in step 1. The script also stops unless the model's
+last outputs are its constraints, and was seen to stop on the lane part
+with its outputs reordered. Where reduction leaves no register, as in the
+lane part, the combinational check runs on the reduced model that the first
+run of the model checker wrote. Before the sizes assumption was added,
 the lane part, with the settings assumption alone, kept 5,386 of 5,532
 latches after signal correspondence (2,588 of 2,726 with the cuts), and pdr
 was stopped undecided after 900 and 500 s: the walk registers the sizes of

@@ -46,43 +46,23 @@ def main():
     checks = []
     constraints = []
     for net_name in args.assume:
-        net = module["netnames"].get(net_name)
-        if net is None or len(net["bits"]) != 1:
-            near = [name for name in module["netnames"] if name.endswith(net_name.split(".")[-1])]
-            sys.exit(f"clock_rules: no one-bit net {net_name}; nets of that name: {near[:8]}")
-        constraints.append(add_cell(f"$assume{len(constraints)}$breaks", "$not", {"A": net["bits"]}))
-
-    def net_bits(net_name, width=None):
-        net = module["netnames"].get(net_name)
-        if net is None or (width is not None and len(net["bits"]) != width):
-            near = [name for name in module["netnames"] if name.endswith(net_name.split(".")[-1])]
-            sys.exit(f"clock_rules: no net {net_name}" + (f" of {width} bits" if width else "")
-                     + f"; nets of that name: {near[:8]}")
-        return net["bits"]
+        constraints.append(add_cell(f"$assume{len(constraints)}$breaks", "$not",
+                                    {"A": netlist.net(net_name, 1)}))
 
     for rule in args.assume_same:
         condition, first, second = rule.split(":")
-        first_bits = net_bits(first)
+        first_bits = netlist.net(first)
         differs = add_cell(f"$same{len(constraints)}$differs", "$ne",
-                           {"A": first_bits, "B": net_bits(second, len(first_bits))})
+                           {"A": first_bits, "B": netlist.net(second, len(first_bits))})
         constraints.append(add_cell(f"$same{len(constraints)}$breaks", "$and",
-                                    {"A": net_bits(condition, 1), "B": differs}))
+                                    {"A": netlist.net(condition, 1), "B": differs}))
 
-    compared = []
-    for rule in args.compare:
+    for index, rule in enumerate(args.compare):
         first, second = rule.split(":")
-        first_bits = net_bits(first)
-        compared.append(add_cell(f"$compare{len(compared)}$differs", "$ne",
-                                 {"A": first_bits, "B": net_bits(second, len(first_bits))}))
-    if compared:
-        if "trigger" not in module["ports"]:
-            sys.exit("clock_rules: --compare needs the miter's output trigger")
-        trigger = module["ports"]["trigger"]["bits"]
-        for index, differs in enumerate(compared):
-            trigger = add_cell(f"$compare{index}$trigger", "$or", {"A": trigger, "B": differs})
-        module["ports"]["trigger"]["bits"] = trigger
-        if "trigger" in module["netnames"]:
-            module["netnames"]["trigger"]["bits"] = trigger
+        first_bits = netlist.net(first)
+        differs = add_cell(f"$compare{index}$differs", "$ne",
+                           {"A": first_bits, "B": netlist.net(second, len(first_bits))})
+        netlist.raise_output("trigger", differs, f"$compare{index}$trigger")
 
     clocks = {tuple(cell["connections"]["CLK"]) for cell in cells.values() if "CLK" in cell["connections"]
               and cell["type"].startswith("$") and "ff" in cell["type"]}

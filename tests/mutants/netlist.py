@@ -36,6 +36,25 @@ class Netlist:
                             "connections": connections}
         return output
 
+    def net(self, name, width=None):
+        # The bits of a named net, or a stop that names the nets of that name
+        net = self.module["netnames"].get(name)
+        if net is None or (width is not None and len(net["bits"]) != width):
+            near = [other for other in self.module["netnames"] if other.endswith(name.split(".")[-1])]
+            raise SystemExit(f"no net {name}" + (f" of {width} bits" if width else "")
+                             + f"; nets of that name: {near[:8]}")
+        return net["bits"]
+
+    def raise_output(self, port, bits, name):
+        # Output port also rises where the one-bit bits do
+        if port not in self.module["ports"]:
+            raise SystemExit(f"no output {port} to raise")
+        raised = self.add_cell(name, "$or", {"A": self.module["ports"][port]["bits"], "B": bits})
+        self.module["ports"][port]["bits"] = raised
+        if port in self.module["netnames"]:
+            self.module["netnames"][port]["bits"] = raised
+        return raised
+
     def write(self, path):
         with open(path, "w") as handle:
             json.dump(self.design, handle)

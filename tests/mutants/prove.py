@@ -80,14 +80,19 @@ def lane_block():
             "endmodule\n")
 
 
-# The lane's assumption, as a net, and the lane behind its clock gate as a
+# The lane's two assumptions: its settings change only while no context is
+# active, and each node response is for an active context.
+LANE_SETTINGS_RULE = "!config_changed || active == '0"
+LANE_RESPONSE_RULE = "!node_rsp_valid || active[node_rsp_tag]"
+
+# The lane's assumptions, as nets, and the lane behind its clock gate as a
 # module of its own. Both leave the lane's logic as it is.
 LANE_PROBE = [
     {"file": "rtl/kdc_lane.sv", "old": LANE_BUSY,
      "new": LANE_BUSY + "\n  (* keep *) logic mutant_assume;\n"
-            "  assign mutant_assume = !config_changed || active == '0;\n"
+            f"  assign mutant_assume = {LANE_SETTINGS_RULE};\n"
             "  (* keep *) logic mutant_assume_rsp;\n"
-            "  assign mutant_assume_rsp = !node_rsp_valid || active[node_rsp_tag];\n"},
+            f"  assign mutant_assume_rsp = {LANE_RESPONSE_RULE};\n"},
     {"file": "rtl/kdc_lane.sv", "old": "endmodule\n", "new": "endmodule\n" + lane_block()},
 ]
 
@@ -211,8 +216,7 @@ MUTANTS = {
                     {"file": "rtl/kdc_lane.sv", "module": "kdc_lane", "copy": "kdc_lane_probe",
                      "old": LANE_BUSY,
                      "new": LANE_BUSY + "\n  (* keep *) logic mutant_differs;\n"
-                            "  assign mutant_differs = (config_changed && active != '0)\n"
-                            "                       || (node_rsp_valid && !active[node_rsp_tag]);\n"},
+                            f"  assign mutant_differs = !(({LANE_SETTINGS_RULE}) && ({LANE_RESPONSE_RULE}));\n"},
                     {"file": "rtl/kdc_expander.sv", "instance": "u_lane", "module": "kdc_lane",
                      "copy": "kdc_lane_probe", "when": "l == 2"},
                 ],
@@ -442,9 +446,14 @@ def prove_part(number, label, mutant, folder, limit):
     constrain = ""
     constraint_count = len(mutant.get("assume", [])) + len(mutant.get("assume_same", []))
     if constraint_count:
+        outputs = [line.split()[-1] for line in (folder / "proof.map").read_text().splitlines()
+                   if line.startswith("output ")]
+        tail = outputs[-constraint_count:]
+        if tail != [f"zz_constraint{index}" for index in range(constraint_count)]:
+            return f"mutant {label}: FAIL, the last outputs of the model are {tail}, not its constraints"
         constrain = f"strash; scorr -c -N {constraint_count}; print_stats; fold; "
     abc = (f"read_aiger {folder}/proof.aig; print_stats; {constrain}{ABC_REDUCE}; print_stats; "
-           f"pdr -T {limit}; write_cex -a {folder}/cex.aiw")
+           f"write_aiger {folder}/reduced.aig; pdr -T {limit}; write_cex -a {folder}/cex.aiw")
     try:
         run(["yosys-abc", "-c", abc], folder / "abc.log", limit + 300)
     except subprocess.TimeoutExpired:
@@ -454,8 +463,8 @@ def prove_part(number, label, mutant, folder, limit):
         # Reduction left no register, which pdr does not decide: the
         # combinational check then decides whether the output is 0 in every
         # step.
-        combinational = abc.split("pdr -T")[0] + "iprove"
-        run(["yosys-abc", "-c", combinational], folder / "abc_comb.log", limit + 300)
+        run(["yosys-abc", "-c", f"read_aiger {folder}/reduced.aig; print_stats; iprove"],
+            folder / "abc_comb.log", limit + 300)
         if "UNSATISFIABLE" in (folder / "abc_comb.log").read_text():
             log += "\nProperty proved. (the combinational check, abc_comb.log)\n"
     latches = re.findall(r"lat =\s*(\d+)", log)

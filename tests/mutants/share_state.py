@@ -50,11 +50,7 @@ def main():
         return output
 
     def add_logic(name, kind, a, b, width=1):
-        output = new_bits(width)
-        add_cell(name, kind, {"A": a, "B": b, "Y": output},
-                 {"A_WIDTH": len(a), "B_WIDTH": len(b), "Y_WIDTH": width, "A_SIGNED": 0, "B_SIGNED": 0},
-                 {"A": "input", "B": "input", "Y": "output"})
-        return output
+        return netlist.add_cell(name, kind, {"A": a, "B": b}, width)
 
     # bit names of both halves
     named = {}
@@ -162,11 +158,8 @@ def main():
         net["bits"] = relink(net["bits"])
 
     # trigger rises on any difference of a shared next value
-    trigger = module["ports"]["trigger"]["bits"]
     differs = add_logic("$share$differs", "$ne", checks_gold, checks_gate)
-    raised = add_logic("$share$trigger", "$or", trigger, differs)
-    module["ports"]["trigger"]["bits"] = raised
-    module["netnames"]["trigger"]["bits"] = raised
+    netlist.raise_output("trigger", differs, "$share$trigger")
 
     netlist.write(args.output)
     with open(args.output.removesuffix(".json") + ".map", "w") as handle:

@@ -85,7 +85,7 @@ Still open:
   clock's outputs get several, so one output, `cfg_rdata[2]`, is 4.876 ps
   tighter than under the project's SDC at typical; every other port agrees
   within 0.001 ps (run release_9).
-- The bench runs took 61 s together in release_9, beside two proof jobs,
+- The bench runs took 61 s together in release_9,
   against the command's advice of 40 s, which only slows gatesim and
   mutants.
 - The ECO round re-buffers ports after timing repair has removed their
