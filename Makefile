@@ -131,27 +131,55 @@ merge_view:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off on the block rebuilt to GDS, then the project's own
-# checks of what the sign-off command does not measure. Every step runs, and
-# the target fails when one of them did.
-SIGNOFF_OUT   = build/signoff/kdc
-SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?=
-OWN_CHECKS    = check_floorplan measure scan_shift xcheck merge_view views check_views
+# The whole sign-off of release 1.0 and of ECO 1, each rebuilt to GDS, then
+# the project's own checks of what the sign-off command does not measure on
+# each layout. The two sign-off runs go side by side; SIGNOFF_CONFIGS selects
+# one of them for a working run. Every step runs, and the target fails when
+# one of them did.
+SIGNOFF_CONFIGS ?= kdc kdc_eco1
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_FLAGS   ?=
+SIGNOFF_FLAGS_kdc_eco1 ?= --release
+SIGNOFF_BUILT_kdc      = gds readme_pictures
+SIGNOFF_BUILT_kdc_eco1 = eco1_gds
+SIGNOFF_FINAL_kdc      = build/kdc/final/kdc.def
+SIGNOFF_FINAL_kdc_eco1 = build/kdc_eco1/final/kdc.def
+OWN_CHECKS_kdc         = check_floorplan measure scan_shift xcheck merge_view views check_views
+OWN_CHECKS_kdc_eco1    = check_floorplan_eco1 measure_eco1 scan_shift_eco1 xcheck_eco1 unit_eco1 eco1_netlist equiv_eco1
 
 .PHONY: signoff
-signoff: gds readme_pictures
-	python3 flow/power_sources.py --def $(FINAL_DB:.odb=.def) --out $(BUILD)/kdc_power.toml
-	cmp $(BUILD)/kdc_power.toml signoff/kdc_power.toml
+signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILT_$(config)))
 	status=0; \
-	signoff run signoff/kdc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  case $$config in kdc) final=$(SIGNOFF_FINAL_kdc);; kdc_eco1) final=$(SIGNOFF_FINAL_kdc_eco1);; esac; \
+	  python3 flow/power_sources.py --def $$final --out build/$${config}_power.toml \
+	    && cmp build/$${config}_power.toml signoff/kdc_power.toml || status=1; \
+	done; \
+	pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  mkdir -p build/signoff; \
+	  case $$config in kdc) flags="$(SIGNOFF_FLAGS_kdc)";; kdc_eco1) flags="$(SIGNOFF_FLAGS_kdc_eco1)";; esac; \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $$flags \
+	    > build/signoff/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== sign-off of $$config"; tail -n 40 build/signoff/$$config.log; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  case $$config in kdc) checks="$(OWN_CHECKS_kdc)";; kdc_eco1) checks="$(OWN_CHECKS_kdc_eco1)";; esac; \
+	  for check in $$checks; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 include flow/backend.mk
 include flow/measure.mk
 include flow/views.mk
 include flow/handoff.mk
+include eco/eco1.mk
 include tests/scan/scan.mk
 include tests/mutants/mutants.mk
 include tools/checks.mk

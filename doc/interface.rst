@@ -12,6 +12,12 @@ own. This document gives what is seen at the ports and registers, fully
 enough to verify the block from. The design itself is described in the
 resia-kdc specification.
 
+It covers two releases. Release 1.0 is the block as first signed off.
+Release 1.1 is release 1.0 changed by ECO 1, which adds the PERIOD register
+at address 0x7 and raises the identifier's revision to 2. Nothing else at the
+ports or registers differs between them: where this document names no
+release, it holds for both.
+
 
 1 Ports
 =======
@@ -205,8 +211,10 @@ Address Name       Access Reset value  Fields
 0x3     SECTORS    ro     0x0000_0000  [31:0] ``lbl_last`` transfers since ``rst_n``, wraps at 2^32
 0x4     CLUSTERS   ro     0x0000_0000  [11:0] accepted clusters of the last completed sector
 0x5     BUILD      ro     0x0000_0000  [15:0] ``clk`` cycles of the last completed build, saturating
-0x6     ID         ro     0x4B44_4301  [31:0] block identifier
-0x7-0xF            ro     0x0000_0000  unused
+0x6     ID         ro     see below    [31:0] block identifier: 0x4B44_4301 in release 1.0, 0x4B44_4302 in 1.1
+0x7     PERIOD     ro     0x0000_0000  [23:0] ``clk`` cycles between the two latest ``lbl_last`` transfers,
+                                       saturating at 0xFF_FFFF (release 1.1; unused in 1.0)
+0x8-0xF            ro     0x0000_0000  unused
 ======= ========== ====== ============ ==========================================================
 
 RADIUS and MIN_SIZE are held in the ``cfg_clk`` domain and are read from
@@ -214,8 +222,8 @@ there. ``cfg_rst_n`` returns them to their reset values and ``rst_n`` leaves
 them unchanged. A write to either of them carries the complete configuration
 to the core and is acknowledged only after the core's copy has been updated.
 
-STATUS, SECTORS, CLUSTERS and BUILD are kept in the ``clk`` domain. ``rst_n``
-returns them to 0 and ``cfg_rst_n`` leaves them unchanged. A read of one of
+STATUS, SECTORS, CLUSTERS, BUILD and PERIOD are kept in the ``clk`` domain.
+``rst_n`` returns them to 0 and ``cfg_rst_n`` leaves them unchanged. A read of one of
 them returns its value at one ``clk`` cycle between the start of the access
 and ``cfg_ack``. A read that meets the ``lbl_last`` transfer or the end of a
 build which changes the value returns either the old or the new value. Two
@@ -229,14 +237,44 @@ The ``clk`` cycle whose value is returned then ends no later than one
 access only carries the value back, so a change after that point, even one
 long before ``cfg_ack``, is never returned by this read.
 
-SECTORS and CLUSTERS change at the ``lbl_last`` transfer of a sector. BUILD
-counts the ``clk`` cycles from the transfer of a sector's ``pt_last`` to the
-end of that sector's build and changes when the build ends.
+SECTORS, CLUSTERS and PERIOD change at the ``lbl_last`` transfer of a
+sector. BUILD counts the ``clk`` cycles from the transfer of a sector's
+``pt_last`` to the end of that sector's build and changes when the build ends.
+
+The five values of the ``clk`` domain pass through one snapshot that the core
+takes in a single ``clk`` cycle of each status read, so the rules above hold
+for PERIOD unchanged.
 
 While the core is held in reset (section 6), the register side answers every
-access alone. A read of STATUS returns 0x0000_0001, and SECTORS, CLUSTERS and
-BUILD read 0. A status read that overlaps an edge of the core reset may
-return either this answer or the core's values.
+access alone. A read of STATUS returns 0x0000_0001, and SECTORS, CLUSTERS,
+BUILD and PERIOD read 0. A status read that overlaps an edge of the core reset
+may return either this answer or the core's values.
+
+4.3 Sector period (release 1.1)
+-------------------------------
+
+PERIOD counts rising edges of ``clk``. Let T be the edge at which an
+``lbl_last`` transfer takes place (``lbl_valid``, ``lbl_ready`` and
+``lbl_last`` high). PERIOD then becomes the number of rising edges of ``clk``
+after the reference edge R, up to and including T:
+
+* R is the edge of the previous ``lbl_last`` transfer, if there was one since
+  ``rst_n`` last rose. Two ``lbl_last`` transfers at consecutive edges give 1.
+* For the first ``lbl_last`` transfer after ``rst_n`` rises, R is the edge at
+  which the core's reset ends: the 4th rising edge of ``clk`` after ``rst_n``
+  rises (section 6). The count thus starts in the first cycle after the reset
+  ends as the core sees it, and the edge that ends that cycle counts 1.
+* A count above 0xFF_FFFF (16,777,215) reads 0xFF_FFFF, and the counter stays
+  there until the next ``lbl_last`` transfer.
+
+Edges at which ``lbl_valid`` is high and ``lbl_ready`` low count like any
+other: the count does not depend on the label stream's flow or on any other
+activity of the block, and runs while the core is idle. PERIOD holds its value
+until the next ``lbl_last`` transfer, so from the first transfer after a reset
+on it gives the interval of the latest two. It reads 0 from ``rst_n`` until
+the first ``lbl_last`` transfer after the reset. A sector lost to a reset ends
+no interval, and the count of the first sector after the reset starts at the
+reset, as above. ``cfg_rst_n`` does not affect PERIOD or its count.
 
 
 5 Configuration per sector

@@ -1281,3 +1281,68 @@ It also asserts the following rules, on which the design relies.
 * The items of a tag are never negative.
 * In the first cycle after a core reset all tags are free, ``merge_pending``
   is zero and ``event_used`` is zero.
+
+
+10 ECO 1: sector period register
+================================
+
+Release 1.1 is release 1.0 changed by ECO 1. It adds the read-only PERIOD
+register at address 0x7, the ``clk`` cycles between the two latest
+``lbl_last`` transfers, and raises the block identifier to 0x4B44_4302
+(revision 2). The register and its rules are given in the resia-kdc
+interface, section 4.3. Software that sets RADIUS and MIN_SIZE reads it to
+see whether the block keeps up with the lidar's sector interval.
+
+10.1 Logic
+----------
+
+The change touches three units and the top level.
+
+================== ===================================================================================
+Unit               Change
+================== ===================================================================================
+``kdc_sector_ctrl`` new output ``period_last`` [23:0]. A 24-bit counter ``period_count`` counts the
+                   ``clk`` edges since the last ``sector_done`` or since the reset ended, saturating
+                   at 0xFF_FFFF. ``sector_done`` (one cycle after the ``lbl_last`` transfer) loads
+                   the count into ``period_last`` and restarts the counter at 1, so both count up
+                   to the transfer's edge. ``rst`` clears both. The counter steps byte by byte,
+                   with two registered carries (``period_carry``), so no carry ripples beyond
+                   eight bits in one cycle.
+``kdc_cfg_core``   new input ``period`` [23:0] and output ``status_period`` [23:0], taken into the
+                   status snapshot with the other four values in the same cycle.
+``kdc_reg_port``   new input ``status_period`` [23:0]. Address 0x7 joins the status reads that go
+                   through the core's snapshot, its read multiplexer returns ``{8'd0,
+                   status_period}``, and the identifier constant changes two bits (0x...01 to
+                   0x...02). While the core is in reset the local answer for 0x7 is 0.
+``kdc``            wires ``period_last`` to ``period`` and ``status_period`` between the units.
+================== ===================================================================================
+
+The added flops are 74: 24 of the counter, its 2 carries and 24 of
+``period_last`` in the sector control, and 24 of ``status_period`` in the
+core side's snapshot. They
+are all on the ungated ``clk``. ``status_period`` joins the qualified crossing
+of the status snapshot: the core holds it while its acknowledge level is
+high, and the register side loads ``cfg_rdata`` from it only after the
+synchronized acknowledge.
+
+10.2 Method
+-----------
+
+ECO 1 is made on release 1.0's routed database before fill, so that the
+placement, pins, outline and timing of the rest of the block stay as signed
+off. The frozen RTL, testbench and scripts of release 1.0 stay as they are,
+and the build still makes and signs off release 1.0. The change itself lives
+in eco/ as a patch to the RTL, the testbench and the tests, which the build
+applies to a copy, with the ECO netlist of the added and changed logic and
+the script that makes it.
+
+The ECO netlist is derived from the patched RTL: the patched RTL is
+synthesized whole, and the fan-in cones of the new registers and of the
+registers whose next state changed are copied out of it, down to the
+registers and ports that both netlists share. The ECO script, part of the
+layout scripts, then adds these cells to the database, places them in free
+sites next to their loads, hangs each new flop on a leaf of the ungated
+``clk`` tree, makes it a scan flop and deals the new flops out over the
+``clk`` chains 1 to 7, routes the touched nets, and repairs timing with every
+start cell locked. The final stage of the flow then fills, extracts and
+writes the ECO layout.
