@@ -478,6 +478,79 @@ documents.
        listed, for the reasons given in its pending row.
      - ``make measure``, runs release_8 and release_9
 
+Review of ECO 1
+---------------
+
+ECO 1 (specification, section 10) adds the PERIOD register and raises the
+identifier's revision, as a change to release 1.0's routed database. Its plan
+was reviewed from the requirements, the plan and the released design, and
+the five findings below were fixed in the plan before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1 New flops on the register side's chain, and on one core chain
+     - The 24 snapshot flops lie by their loads at the west end, where the
+       nearest chain is chain 0, of ``cfg_clk`` flops alone, which would then
+       mix domains. The 48 flops of the sector control lie together, so a
+       nearest-chain rule puts them all on one chain.
+     - serious
+     - The ECO script deals each new flop to the shortest of the ``clk``
+       chains 1 to 7, at the place in it that adds the least wire. On
+       release_9's database chains 1 to 7 went from 4,123 or 4,124 flops
+       to 4,133 or 4,134, and chain 0 kept its 93.
+     - ``make check_floorplan_eco1`` (domains of each chain, and a new rule
+       that the ``clk`` chains stay within one flop, seen to fail with one
+       flop moved from chain 3 to chain 0), ``make scan_shift_eco1``, run
+       eco_1
+   * - E2 A new flop clocked from a gated leaf
+     - The nearest leaf of the PERIOD counter lies behind the builder's
+       clock gate, so PERIOD reads about 50,000 too low after a 50,000-cycle
+       stall of ``lbl_ready``; 48 new sinks on one leaf would move its
+       existing sinks' latency.
+     - serious
+     - The ECO script takes only leaves reached from ``clk`` through buffers
+       and inverters, with no clock gate, each the leaf whose nearest sink is
+       nearest the new flop, and at most two new sinks a leaf. Hold is then
+       mended by delay cells at the failing ends alone.
+     - equivalence of the ECO layout with the patched RTL (``make
+       equiv_eco1``, and the sign-off's equiv and rtl checks), ``+test=stalls``
+       with ``lbl_ready`` low for 50,000 cycles and PERIOD read exactly
+       (56,672), sign-off clocks and slack, run eco_1
+   * - E3 The released database has no free sites
+     - Release 1.0's final database fills every row, so the first new cell
+       could only be placed by removing fill; the timing ECO round can remove
+       buffers and move resized cells.
+     - serious
+     - The ECO and its ``[frozen]`` start use the database before fill, the
+       final stage fills again, and the ECO's setup repair runs with every
+       start cell held (no resizing, removal or move); hold is mended by added
+       delay cells alone.
+     - the ECO sign-off's frozen check: 463 cells added, 0 removed, 0 moved,
+       0 resized (run eco_1)
+   * - E4 Saturation needs 16.8 million cycles
+     - Checking saturation in the top-level testbench needs 2^24 - 1 cycles
+       without a label, which every netlist and mutant run would repeat.
+     - moderate
+     - Saturation is checked in the sector control's unit bench, which holds
+       ``sector_done`` low for 2^24 + 3,001 edges, and the top-level runs
+       check ordinary values and the first-sector rule.
+     - ``make unit_eco1`` (sector), seen to fail on a copy with the
+       saturation removed (the count wrapped to 3,000), run eco_1
+   * - E5 A cell goal that cannot fail
+     - Twice the resynthesized netlist would allow about 207,000 added cells.
+     - low
+     - The goal is twice the ECO netlist's own count: 456 cells, so at most
+       912 added, and none removed or moved.
+     - ``[[goal]]`` entries of the ECO's sign-off configuration on the frozen
+       check's figures, run eco_1
+
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten

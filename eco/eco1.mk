@@ -8,7 +8,7 @@
 
 ECO1          = build/kdc_eco1
 ECO1_COPY     = $(ECO1)/src
-ECO1_PATCHES  = eco/rtl.patch
+ECO1_PATCHES  = eco/rtl.patch eco/bench.patch
 ECO1_DESIGN   = $(ECO1)/design.json
 ECO1_SETUP    = $(ECO1)/setup_generated.tcl
 ECO1_SYNTH    = $(ECO1)/synth/kdc.v
@@ -18,8 +18,12 @@ ECO1_FINAL    = $(ECO1)/final/kdc.odb
 ECO1_GDS      = $(ECO1)/final/kdc.gds
 ECO1_FINAL_V  = $(ECO1)/final_netlist/kdc_func.v
 ECO1_START   := $(ECO_DB)
-ECO1_RTL      = $(addprefix $(ECO1_COPY)/,$(RTL_FILES))
-ECO1_COPIED   = rtl tb tests/unit tests/xcheck
+ECO1_RTL     := $(addprefix $(ECO1_COPY)/,$(RTL_FILES))
+ECO1_COPIED   = design.json rtl tb model tests/unit tests/xcheck tests/cases
+
+# The rules below serve the release's own build folder; a make of the ECO's
+# folder by the release's rules (the hand-off) reads them no more.
+ifeq ($(BUILD),build/$(TOP))
 
 .PHONY: eco1 eco1_copy eco1_netlist eco1_gds equiv_eco1 xcheck_eco1 unit_eco1
 
@@ -49,8 +53,10 @@ $(STAMPS)/eco1_final_netlist.sha: $(ECO1_FINAL)
 # Patched copy and its synthesis
 # -----------------------------------------------------------------------------
 
-# The copy holds the RTL, the bench and the tests that the patches change;
-# the test cases and the model are read from the project itself.
+# The copy holds the RTL, the bench and the tests that the patches change,
+# with the design file, model and test cases that the unit tests read beside
+# them; the sign-off's bench reads the cases and the model from the project
+# itself.
 $(ECO1_DESIGN): $(STAMPS)/eco1_copy.sha
 	rm -rf $(ECO1_COPY)
 	mkdir -p $(ECO1_COPY)
@@ -111,8 +117,10 @@ equiv_eco1: private RTL_FILES = $(ECO1_RTL)
 equiv_eco1: $(ECO1_FINAL_V) $(ECO1_SYNTH)
 	$(call run_equivalence,$(SETUP),$(ECO1_FINAL_V),$(ECO1)/synth/stages,$(ECO1)/equiv,scan_out)
 
+# The four-state reset check runs in the copy, on its patched RTL and bench
 xcheck_eco1: $(ECO1_DESIGN)
-	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO1_RTL)" CHECKS=$(ECO1)/checks
+	$(MAKE) --no-print-directory -C $(ECO1_COPY) -f $(CURDIR)/tools/checks.mk xcheck \
+	  RTL_FILES="$(RTL_FILES)" CHECKS=$(abspath $(ECO1))/checks
 
 unit_eco1: $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO1_COPY) -f $(CURDIR)/tests/unit/unit.mk unit \
@@ -141,3 +149,19 @@ scan_shift_eco1: $(ECO1_FINAL)
 measure_eco1:
 	$(MAKE) --no-print-directory measure MEASURE_OUT=build/measure_eco1 SIGNOFF_DIR=build/signoff/kdc_eco1 \
 	  MEASURE_DEF=$(ECO1_FINAL:.odb=.def) MEASURED_DB=$(ECO1_FINAL) MEASURED_SPEF=$(ECO1)/final/kdc.spef
+
+# -----------------------------------------------------------------------------
+# Hand-off of release 1.1
+# -----------------------------------------------------------------------------
+
+# The views, their check and the hand-off folder of the ECO layout, made by
+# the release's own rules on the ECO's build folder, whose database and GDS
+# are taken as they are.
+.PHONY: handoff_eco1
+handoff_eco1: $(ECO1_GDS) $(ECO1_SETUP)
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO1) -o $(ECO1_FINAL) -o $(ECO1_GDS) -o $(ECO1_SETUP) \
+	  HANDOFF_RUN='$(HANDOFF_RUN)'
+
+handoff: handoff_eco1
+
+endif

@@ -178,12 +178,13 @@ diff -ruN a/rtl/kdc_sector_ctrl.sv b/rtl/kdc_sector_ctrl.sv
    // Checks
    // ---------------------------------------------------------------------------
  
-@@ -153,4 +192,8 @@
+@@ -153,4 +192,9 @@
    assert property (@(posedge clk) disable iff (rst)
      expand_start |-> expand_done);
  
-+  // the byte carries are the count's own all-ones flags
-+  assert property (@(posedge clk) disable iff (rst)
++  // the byte carries are the count's own all-ones flags, once the reset is
++  // known
++  assert property (@(posedge clk) disable iff (rst !== 1'b0)
 +    period_carry == {&period_count[15:0], &period_count[7:0]});
 +
  endmodule

@@ -284,6 +284,7 @@ def main():
     scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
     chained = {}
     problems = []
+    core_lengths = []
     for index in range(CORE_CHAINS + 1):
         net = pin_of.get(("PIN", f"scan_in[{index}]"))
         length = 0
@@ -309,6 +310,12 @@ def main():
         if last and re.search(r"sync[^.]*\.stage", last):
             problems.append(f"chain {index} ends on synchronizer stage {last}")
         print(f"      chain {index}  {length:6d} flops  {','.join(sorted(map(str, domains)))}")
+        if index > 0:
+            core_lengths.append(length)
+    # The clk chains set the shift time, so none is more than a flop longer
+    # than another.
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        problems.append(f"clk chains of {min(core_lengths)} to {max(core_lengths)} flops")
     loose = len(scan_flops) - len(chained)
     report("scan chains", not problems and loose == 0,
            f"{len(chained)} of {len(scan_flops)} scan flops in {CORE_CHAINS + 1} chains {'; '.join(problems[:2])}")

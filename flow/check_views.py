@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import math
 import os
 import re
 import sys
@@ -402,8 +403,16 @@ def check_sdc_log(path):
 # Port slack under the project SDC and the stand-alone file
 # -----------------------------------------------------------------------------
 
-# Rounding of the written delays (3 decimals) and of the slacks (4)
+# Rounding of the written delays (3 decimals) and of the slacks (4). Timing
+# holds its times in single precision, whose step is about 0.001 ps at a
+# slack of 9 ns (shift mode), so two steps of the larger slack are allowed
+# on top.
 SLACK_TOLERANCE = 0.002
+
+
+def slack_tolerance(first, second):
+    largest = max(abs(first), abs(second), 1.0)
+    return SLACK_TOLERANCE + 2 * 2.0 ** (math.floor(math.log2(largest)) - 23)
 
 
 def check_slack_file(path):
@@ -446,10 +455,11 @@ def check_slack_file(path):
             faults.append(f"{name} line {number}: cannot read {line.strip()}")
             continue
         tightest = min(tightest, difference)
-        if difference > SLACK_TOLERANCE:
+        tolerance = slack_tolerance(float(alone), float(project))
+        if difference > tolerance:
             faults.append(f"{name}: {port} {side} slack {alone} ps under the stand-alone file,"
                           f" looser than {project} ps under the project SDC")
-        elif difference < -allowed - SLACK_TOLERANCE:
+        elif difference < -allowed - tolerance:
             faults.append(f"{name}: {port} {side} slack {alone} ps under the stand-alone file,"
                           f" {-difference:.4f} ps under {project} ps, beyond the credit spread of {spread} ps")
     if header is None:

@@ -639,7 +639,8 @@ puts $handle "router_violations $drc_count"
 puts $handle "unrouted_nets [unrouted_nets]"
 foreach line $chain_lines {
   lassign $line - index before after
-  puts $handle "chain_${index} $before $after"
+  puts $handle "chain_${index}_start $before"
+  puts $handle "chain_${index}_end $after"
 }
 close $handle
 

@@ -83,7 +83,7 @@ output_ns = [0.0, 2.2]
 # its timing ECO round, so that the new cells find free sites and the final
 # stage fills again.
 [frozen]
-start  = "build/kdc/eco/kdc.odb"
+start  = "build/kdc/eco/kdc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = """ports, pins, pin order and outline are those of release 1.0, which chip
 integration has placed; placement keeps every start cell where it was signed
