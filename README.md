@@ -148,14 +148,17 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make gds` | the flow up to that stage, restarting from the stage whose inputs changed by content |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off run, then the own checks |
+| `make signoff` | release 1.0 and ECO 1 rebuilt to GDS, the sign-off of both configurations side by side (`signoff/kdc.toml`, and `signoff/kdc_eco1.toml` with `--release`), then the own checks of each layout; `SIGNOFF_CONFIGS=kdc` or `kdc_eco1` selects one |
+| `make eco1` | ECO 1: the patched copy, the ECO script on release 1.0's routed database before fill, the final stage and the GDS in build/kdc_eco1/ |
+| `make eco1_netlist`, `make equiv_eco1` | the ECO netlist regenerated from the patched RTL and compared with eco/kdc_eco1.v; equivalence of the ECO layout with the patched RTL |
+| `make unit_eco1`, `make xcheck_eco1`, `make check_floorplan_eco1`, `make scan_shift_eco1`, `make measure_eco1` | the own checks of ECO 1 |
 | `make unit`, `make xcheck`, `make reset_random` | unit tests, four-state reset check, runs from random start states |
 | `make merge_view` | the testbench's chain and stress runs with the every-cycle checks of the merge table |
 | `make equiv`, `make equiv_route`, `make equiv_final` | equivalence of the placed, routed or final netlist with the RTL |
 | `make check_floorplan`, `make measure`, `make scan_shift` | floorplan, utilization, SLVT, SRAM power, correlation and scan checks |
 | `make views`, `make check_views` | the hand-off views of the final layout (abstract, timing models, parasitics, netlist, stand-alone constraints) and their check against its DEF, with the constraints read back in a fresh session |
 | `make mutant_proofs` | proofs that surviving mutants change no output |
-| `make handoff` | the hand-off folder build/kdc/handoff/ (GDS, LEF, Liberty at slow, fast and typical, routed netlist, SPEF at slow and fast, stand-alone SDC of both modes, the generated technology set-up) with its manifest |
+| `make handoff` | the hand-off folders of release 1.0 (build/kdc/handoff/) and release 1.1 (build/kdc_eco1/handoff/, also `make handoff_eco1` alone): GDS, LEF, Liberty at slow, fast and typical, routed netlist, SPEF at slow and fast, stand-alone SDC of both modes, the generated technology set-up, with a manifest each |
 
 `build/` holds every built file and is never committed. Make it a link to a
 folder outside the checkout if the disk of the checkout is small.
@@ -171,6 +174,7 @@ folder outside the checkout if the disk of the checkout is small.
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | Tcl library of the layout, its generated set-up and own checks |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configuration, locked limits and pending items |
+| eco/ | ECO 1: RTL and bench patches, the ECO netlist with its generator and register list, its make rules |
+| signoff/ | sign-off configurations of release 1.0 and ECO 1, locked limits and pending items |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | table of runs and their records |
