@@ -133,15 +133,22 @@ merge_view:
 
 # The whole sign-off of release 1.0 and of ECO 1, each rebuilt to GDS, then
 # the project's own checks of what the sign-off command does not measure on
-# each layout. The two sign-off runs go side by side; SIGNOFF_CONFIGS selects
-# one of them for a working run. Every step runs, and the target fails when
-# one of them did.
+# each layout. SIGNOFF_CONFIGS selects one of them for a working run. Every
+# step runs, and the target fails when one of them did.
+#
+# Sign-off runs of this block take up to about 10 GB a check, and three at
+# once ran out of the machine's 47 GB (the kernel stopped two checks), so the
+# runs go one after the other unless SIGNOFF_SIDE_BY_SIDE is 1.
 SIGNOFF_CONFIGS ?= kdc kdc_eco1
-SIGNOFF_JOBS    ?= 6
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_FLAGS   ?=
-SIGNOFF_FLAGS_kdc_eco1 ?= --release
 SIGNOFF_BUILT_kdc      = gds readme_pictures
-SIGNOFF_BUILT_kdc_eco1 = eco1_gds
+SIGNOFF_BUILT_kdc_eco1 = eco1_gds eco1_copy $(ECO1_SYNTH)
+
+# ECO 1 signs off with the release bars, which compare its figures with
+# runs/signoff.csv; a run that writes that record (--record) cannot use them.
+SIGNOFF_FLAGS_kdc_eco1 ?= $(if $(filter --record,$(SIGNOFF_FLAGS)),,--release)
 SIGNOFF_FINAL_kdc      = build/kdc/final/kdc.def
 SIGNOFF_FINAL_kdc_eco1 = build/kdc_eco1/final/kdc.def
 OWN_CHECKS_kdc         = check_floorplan measure scan_shift xcheck merge_view views check_views
@@ -161,7 +168,7 @@ signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILT_$(config)))
 	  case $$config in kdc) flags="$(SIGNOFF_FLAGS_kdc)";; kdc_eco1) flags="$(SIGNOFF_FLAGS_kdc_eco1)";; esac; \
 	  signoff run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $$flags \
 	    > build/signoff/$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then pids="$$pids $$!"; else wait $$! || status=1; fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do \

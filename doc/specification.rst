@@ -1319,8 +1319,22 @@ Unit               Change
 
 The added flops are 74: 24 of the counter, its 2 carries and 24 of
 ``period_last`` in the sector control, and 24 of ``status_period`` in the
-core side's snapshot. They
-are all on the ungated ``clk``. ``status_period`` joins the qualified crossing
+core side's snapshot.
+
+The size of the change is given below (run eco_1).
+
+=================================================== ===========
+Item                                                Count
+=================================================== ===========
+Cells of the patched RTL's synthesis                104,715
+Cells of the ECO netlist (new and changed cones)    456
+Flops of the ECO netlist                            74
+Registers rewired to a new next state               28
+Cells added to the layout (goal: at most 912)       463
+Cells removed, moved or resized                     0
+=================================================== ===========
+
+The new flops are all on the ungated ``clk``. ``status_period`` joins the qualified crossing
 of the status snapshot: the core holds it while its acknowledge level is
 high, and the register side loads ``cfg_rdata`` from it only after the
 synchronized acknowledge.

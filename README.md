@@ -148,7 +148,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make gds` | the flow up to that stage, restarting from the stage whose inputs changed by content |
-| `make signoff` | release 1.0 and ECO 1 rebuilt to GDS, the sign-off of both configurations side by side (`signoff/kdc.toml`, and `signoff/kdc_eco1.toml` with `--release`), then the own checks of each layout; `SIGNOFF_CONFIGS=kdc` or `kdc_eco1` selects one |
+| `make signoff` | release 1.0 and ECO 1 rebuilt to GDS, the sign-off of both configurations one after the other (`SIGNOFF_SIDE_BY_SIDE=1` runs them side by side) (`signoff/kdc.toml`, and `signoff/kdc_eco1.toml` with `--release`), then the own checks of each layout; `SIGNOFF_CONFIGS=kdc` or `kdc_eco1` selects one |
 | `make eco1` | ECO 1: the patched copy, the ECO script on release 1.0's routed database before fill, the final stage and the GDS in build/kdc_eco1/ |
 | `make eco1_netlist`, `make equiv_eco1` | the ECO netlist regenerated from the patched RTL and compared with eco/kdc_eco1.v; equivalence of the ECO layout with the patched RTL |
 | `make unit_eco1`, `make xcheck_eco1`, `make check_floorplan_eco1`, `make scan_shift_eco1`, `make measure_eco1` | the own checks of ECO 1 |
