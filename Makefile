@@ -136,8 +136,8 @@ merge_view:
 # each layout. SIGNOFF_CONFIGS selects one of them for a working run. Every
 # step runs, and the target fails when one of them did.
 #
-# Sign-off runs of this block take up to about 10 GB a check, and three at
-# once ran out of the machine's 47 GB (the kernel stopped two checks), so the
+# One sign-off run of ECO 1 alone used up to 31.6 GB of the machine's 47 GB
+# (run eco_2), and three at once ran out of memory (run release_10), so the
 # runs go one after the other unless SIGNOFF_SIDE_BY_SIDE is 1.
 SIGNOFF_CONFIGS ?= kdc kdc_eco1
 SIGNOFF_JOBS    ?= 8

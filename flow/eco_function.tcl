@@ -307,8 +307,12 @@ puts "eco_function: [dict size $leaves] leaves of the ungated clk tree"
 # at most leaf_new_sinks new sinks a leaf, so that the sinks already on a
 # leaf keep their slew and latency. A leaf's wire already reaches its sinks,
 # and the flop then shares the latency of the registers around it.
-set leaf_new_sinks 2
-set leaf_use {}
+set leaf_new_sinks  2
+set leaf_reach      25.0
+set group_reach     40.0
+set own_leaf_buffer BUFx8_ASAP7_75t_L
+set leaf_use  {}
+set far_flops {}
 foreach flop $new_flops {
   lassign [center $flop] x y
   set best ""
@@ -334,17 +338,84 @@ foreach flop $new_flops {
   if {$best eq ""} {
     error "eco_function: no clk leaf with room for [$flop getName]"
   }
+  if {$best_distance > $leaf_reach * $units} {
+    lappend far_flops $flop
+    continue
+  }
   lassign [dict get $leaves $best] net driver sinks used places
   [$flop findITerm CLK] connect $net
   dict set leaves $best [list $net $driver $sinks [expr {$used + 1}] $places]
   dict set leaf_use [$flop getName] [list $best [expr {$best_distance / double($units)}]]
 }
+
+# Flops with no leaf with room within leaf_reach take a leaf buffer of their
+# own, one for each group of them, fed from the net that feeds the nearest
+# leaf driver. A wire of 92 um from a leaf gave one of them a clock slew of
+# 64 ps at TT, over the 60 ps limit (run eco_2).
+set groups {}
+foreach flop $far_flops {
+  lassign [center $flop] x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($group_x - $x) + abs($group_y - $y) <= $group_reach * $units} {
+      lappend members $flop
+      set count [llength $members]
+      set group_x [expr {($group_x * ($count - 1) + $x) / $count}]
+      set group_y [expr {($group_y * ($count - 1) + $y) / $count}]
+      lset groups $index [list $group_x $group_y $members]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $x $y [list $flop]]
+  }
+}
+set own_leaves {}
+set index 0
+foreach group $groups {
+  lassign $group x y members
+  incr index
+  set nearest ""
+  set nearest_distance ""
+  dict for {name leaf} $leaves {
+    lassign $leaf net driver
+    lassign [center $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $own_leaf_buffer] eco1_clock_leaf_$index]
+  set leaf_net [odb::dbNet_create $block eco1_clknet_leaf_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  foreach flop $members {
+    [$flop findITerm CLK] connect $leaf_net
+    dict set leaf_use [$flop getName] [list eco1_clknet_leaf_$index 0.0]
+  }
+  lappend own_leaves [list eco1_clknet_leaf_$index [llength $members] [$parent getName]]
+  puts "eco_function: leaf buffer $index for [llength $members] flops, fed from [$parent getName]"
+}
+legalize_new_cells
+
 set leaf_counts {}
 dict for {name leaf} $leaves {
   lassign $leaf net driver sinks used places
   if {$used > 0} {
     lappend leaf_counts [list $name $sinks $used]
   }
+}
+foreach leaf $own_leaves {
+  lassign $leaf name used parent
+  lappend leaf_counts [list $name 0 $used]
 }
 
 # -----------------------------------------------------------------------------
