@@ -517,12 +517,15 @@ the five findings below were fixed in the plan before the change was made.
      - serious
      - The ECO script takes only leaves reached from ``clk`` through buffers
        and inverters, with no clock gate, each the leaf whose nearest sink is
-       nearest the new flop, and at most two new sinks a leaf. Hold is then
-       mended by delay cells at the failing ends alone.
+       nearest the new flop, and at most two new sinks a leaf. A flop with no
+       such leaf within 25 um takes a leaf buffer of its own, fed from the
+       net above the nearest leaf; without it one flop hung 92 um from its
+       leaf and failed the clock slew limit at TT by 4.2 ps (run eco_2). Hold
+       is mended by delay cells at the failing ends alone.
      - equivalence of the ECO layout with the patched RTL (``make
        equiv_eco1``, and the sign-off's equiv and rtl checks), ``+test=stalls``
        with ``lbl_ready`` low for 50,000 cycles and PERIOD read exactly
-       (56,672), sign-off clocks and slack, run eco_1
+       (56,672), sign-off clocks and slack (runs eco_2 and eco_3)
    * - E3 The released database has no free sites
      - Release 1.0's final database fills every row, so the first new cell
        could only be placed by removing fill; the timing ECO round can remove
@@ -533,7 +536,7 @@ the five findings below were fixed in the plan before the change was made.
        start cell held (no resizing, removal or move); hold is mended by added
        delay cells alone.
      - the ECO sign-off's frozen check: 463 cells added, 0 removed, 0 moved,
-       0 resized (run eco_1)
+       0 resized (runs eco_1 and eco_2); 459 with the leaf buffer (run eco_3)
    * - E4 Saturation needs 16.8 million cycles
      - Checking saturation in the top-level testbench needs 2^24 - 1 cycles
        without a label, which every netlist and mutant run would repeat.

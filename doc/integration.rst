@@ -560,3 +560,50 @@ The views leave out the following.
 - On-chip variation beyond the flat derates that the models include.
 
 No top has placed the abstract or read the models.
+
+9 Release 1.1 (ECO 1)
+=====================
+
+Release 1.1 is release 1.0 changed by ECO 1 (resia-kdc specification,
+section 10), made on release 1.0's routed database before fill. Outline,
+pins, pin order and the place of every release 1.0 cell are unchanged, so a
+top that has placed release 1.0 takes release 1.1 in the same place. This
+section gives what differs. ``make handoff`` writes its hand-off folder to
+``build/kdc_eco1/handoff/``, with the same files and manifest as section 7.1.
+
+9.1 Registers
+-------------
+
+The register map differs at two addresses (resia-kdc interface, sections
+4.2 and 4.3).
+
+======= ========== =========================== ===============================================
+Address Name       Release 1.0                 Release 1.1
+======= ========== =========================== ===============================================
+0x6     ID         0x4B44_4301                 0x4B44_4302
+0x7     PERIOD     unused, reads 0             ``clk`` cycles between the two latest
+                                               ``lbl_last`` transfers, saturating at 0xFF_FFFF
+======= ========== =========================== ===============================================
+
+9.2 Cells and scan chains
+-------------------------
+
+The ECO adds 459 cells: the 456 cells of its netlist, 74 of them flops,
+2 buffers of the slew repair and one clock leaf buffer, which drives 53 of
+the new flops; the other 21 hang on leaves of the release's tree, two at
+most a leaf. No cell of release 1.0 is removed, moved or resized (run
+eco_3). The new flops are scan flops, dealt out over the
+``clk`` chains, which changes their lengths and polarities as listed below
+(run release_10, ``build/scan_eco1/chains.txt``).
+
+========== ============ =============== ================
+Chain      Clock        Flops           Polarity
+========== ============ =============== ================
+0          ``cfg_clk``  93              inverting
+1          ``clk``      4,133           inverting
+2          ``clk``      4,134           non-inverting
+3          ``clk``      4,133           inverting
+4 to 7     ``clk``      4,134 each      non-inverting
+========== ============ =============== ================
+
+A load of the longest chain takes 4,134 cycles, or 41.34 us at 100 MHz.

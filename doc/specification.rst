@@ -1321,7 +1321,7 @@ The added flops are 74: 24 of the counter, its 2 carries and 24 of
 ``period_last`` in the sector control, and 24 of ``status_period`` in the
 core side's snapshot.
 
-The size of the change is given below (run eco_1).
+The size of the change is given below (runs eco_1 and eco_3).
 
 =================================================== ===========
 Item                                                Count
@@ -1330,7 +1330,7 @@ Cells of the patched RTL's synthesis                104,715
 Cells of the ECO netlist (new and changed cones)    456
 Flops of the ECO netlist                            74
 Registers rewired to a new next state               28
-Cells added to the layout (goal: at most 912)       463
+Cells added to the layout (goal: at most 912)       459
 Cells removed, moved or resized                     0
 =================================================== ===========
 
