@@ -21,6 +21,56 @@ the centre column and the lane stacks between them. It is drawn by
 commit 2d0ffc5); runs/routed_layout.png and runs/congestion.png come from the
 same run.
 
+## Release 1.1 (ECO 1, in progress)
+
+ECO 1 adds the read-only PERIOD register at address 0x7 (`clk` cycles
+between the two latest `lbl_last` transfers, saturating at 0xFF_FFFF) and
+raises the identifier to 0x4B44_4302 (resia-kdc interface, sections 4.2 and
+4.3). It is made on release 1.0's routed database before fill, so release
+1.0's RTL, bench and flow stay as they are and `make` still rebuilds and
+signs off release 1.0. The change lives in eco/: RTL and bench patches that
+make applies to a copy under build/kdc_eco1/src, the ECO netlist of 456
+cells copied out of the patched RTL's synthesis by eco/make_eco_netlist.py,
+and the make rules; the ECO script is flow/eco_function.tcl. Its sign-off
+configuration is signoff/kdc_eco1.toml, with the same locked limits, a
+`[frozen]` table from release 1.0's pre-fill DEF and goals of at most 912
+cells added and none removed or moved.
+
+Release 1.1 is **not released yet**. No clean-clone run has signed it off:
+
+| Figure | Target | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off of ECO 1 | SIGNOFF PASS | FAIL: 27 checks pass, clocks fails (one new flop's clock slew 64.2 ps at TT, limit 60) | eco_2, 8c4f138 |
+| Clock slew at the new flops | at most 60 ps | leaf buffer added; flow reads 60.0 ps at SS (89.3 before); sign-off's clocks check not finished | eco_3, 7a1ce97 |
+| Setup and hold with the leaf buffer, sign-off | WNS >= 0 | +61.0 ps at SS, +8.7 ps at FF (slack 42 of 42) | eco_3, 7a1ce97 |
+| Setup at SS, sign-off | WNS >= 0 | +53.3 ps | eco_2, 8c4f138 |
+| Hold at FF, sign-off | WNS >= 0 | +2.2 ps | eco_2, 8c4f138 |
+| Cells added, removed, moved | at most 912, 0, 0 | 463, 0, 0 (459, 0, 0 with the leaf buffer, eco_3) | eco_2, 8c4f138 |
+| Throughput, workload sector | at most 21,200 cycles | 19,265 | eco_2, 8c4f138 |
+| Gate-level runs, coverage | every run; at least 90% | 24 of 24; 99.9% lines, 99.7% branches | eco_2, 8c4f138 |
+| Mutants | at least 85% (70% control) | 28 of 30, 18 of 20 | eco_2, 8c4f138 |
+| Power, IR drop | none stated; at most 3% | 102.7 mW, 1.81% | eco_2, 8c4f138 |
+| Equivalence, ECO layout to patched RTL | equivalent | EQUIVALENT | release_10, 8c4f138 |
+| Own checks of the ECO layout | pass | floorplan, scan shift, four-state, unit 7 of 7, ECO netlist regenerated: pass; SRAM power not run (no sign-off power table) | release_10, 8c4f138 |
+| Hand-off of 1.1 | views checked | built and checked | release_10, 8c4f138 |
+| CI | about 30 minutes | 22.7 minutes, 17 of 17 steps | CI run on a clean clone of e248aa7 with an empty HOME |
+
+Open for release 1.1:
+
+- The clock slew failure of run eco_2 is addressed by a leaf buffer for new
+  flops far from any leaf with room (commit 7a1ce97). On that layout the
+  sign-off's slack check passes (run eco_3); its clocks check had not ended
+  when this was written. The whole sign-off of the changed layout has not
+  run, and its figures in runs/signoff.csv are still those of run eco_2.
+- The clean-clone release run: `make signoff` (release 1.0, then ECO 1 with
+  the release bars) and `make handoff`. Run release_10 stopped short
+  (runs/release_10.rst); the two sign-off runs no longer go side by side,
+  since one run alone needs 31.6 GB.
+- Mutants 16 and 24 of the patched RTL's sample survive the benches and have
+  no better test yet (run eco_2).
+- The hold margin of the ECO layout at FF was +2.2 ps in sign-off (run
+  eco_2) and +8.7 ps with the leaf buffer (run eco_3).
+
 ## Release 1.0
 
 Release 1.0 is commit 2d0ffc5. Run release_9 built it from a clean clone
