@@ -98,10 +98,7 @@ $(ECO1_FINAL): $(STAMPS)/eco1_final.sha
 	$(call run_layout,flow/final.tcl,$(@D))
 
 $(ECO1_GDS): $(STAMPS)/eco1_gds.sha
-	$(PYTHON_EXE) flow/gds.py --def $(ECO1_FINAL:.odb=.def) --setup $(SETUP) \
-	  --lyt $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) \
-	  --allow-empty '$(EMPTY_GDS)' --top $(TOP) --out $@ > $(@D)/gds_log.txt 2>&1 \
-	  || { tail -20 $(@D)/gds_log.txt; exit 1; }
+	$(call merge_gds,$(ECO1_FINAL:.odb=.def))
 
 $(ECO1_FINAL_V): private BUILD = $(ECO1)
 $(ECO1_FINAL_V): export NETLIST_STAGE = final

@@ -99,11 +99,16 @@ $(ECO_DB): $(STAMPS)/eco.sha
 $(FINAL_DB): $(STAMPS)/final.sha
 	$(call run_layout,flow/final.tcl,$(@D))
 
-$(GDS): $(STAMPS)/gds.sha
-	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DB:.odb=.def) --setup $(SETUP) \
+# $(1): final DEF; the GDS is the target, its log beside it
+define merge_gds
+	$(PYTHON_EXE) flow/gds.py --def $(1) --setup $(SETUP) \
 	  --lyt $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) \
 	  --allow-empty '$(EMPTY_GDS)' --top $(TOP) --out $@ > $(@D)/gds_log.txt 2>&1 \
 	  || { tail -20 $(@D)/gds_log.txt; exit 1; }
+endef
+
+$(GDS): $(STAMPS)/gds.sha
+	$(call merge_gds,$(FINAL_DB:.odb=.def))
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -21,11 +21,28 @@ use_layer_adjustment
 # Start state
 # -----------------------------------------------------------------------------
 
-use_extraction_resistance
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/start.spef
-read_spef  $stage_dir/start.spef
-use_estimate_resistance
+# Extraction of the routed wires; repaired nets are estimated again after it
+proc extract_again {spef_file} {
+  global extraction_rules
+  use_extraction_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef_file
+  read_spef  $spef_file
+  use_estimate_resistance
+}
+
+# Every net with a new or rewired pin loses its wire, and the router draws
+# it anew; the others keep theirs.
+proc clear_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+extract_again $stage_dir/start.spef
 set start_figures [stage_report $stage_dir start $corners]
 
 set start_cells {}
@@ -158,8 +175,10 @@ dict for {name cell} $eco_cells {
   lappend new_cells $inst
 }
 
-# Changed registers take their new next state
-set rewired {}
+# Changed registers take their new next state; the nets they leave keep
+# their other loads and are routed again
+set rewired  {}
+set old_nets {}
 dict for {target source} $eco_outputs {
   regexp {^(.+)/D$} $target -> inst_name
   set inst [$block findInst [db_name $inst_name]]
@@ -171,7 +190,9 @@ dict for {target source} $eco_outputs {
   $iterm disconnect
   $iterm connect [eco_net $source]
   lappend rewired $inst
-  dict set nets "old:$inst_name" $old_net
+  if {$old_net ne "NULL"} {
+    lappend old_nets $old_net
+  }
 }
 puts "eco_function: [llength $new_cells] cells added, [llength $new_flops] of them flops, [llength $rewired] registers rewired"
 
@@ -530,12 +551,6 @@ legalize_new_cells
 # Routing
 # -----------------------------------------------------------------------------
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Every net with a new or rewired pin loses its wire, and the router draws
-# it anew; the others keep theirs.
 proc touched_nets {cells} {
   set touched {}
   foreach inst $cells {
@@ -550,31 +565,18 @@ proc touched_nets {cells} {
 }
 
 set touched [touched_nets [concat $new_cells $rewired]]
-dict for {name net} $nets {
-  if {[string match old:* $name] && ![$net isSpecial]} {
+foreach net $old_nets {
+  if {![$net isSpecial]} {
     dict set touched [$net getName] $net
   }
 }
-foreach name [dict keys $touched] {
-  set wire [[dict get $touched $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+clear_wires $touched
 puts "eco_function: [dict size $touched] nets routed anew"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_edit.rpt
 set drc_count [route_details $stage_dir]
 puts "eco_function: $drc_count router violations after the edit"
 
-proc extract_again {} {
-  global stage_dir extraction_rules
-  use_extraction_resistance
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $stage_dir/kdc.spef
-  read_spef  $stage_dir/kdc.spef
-  use_estimate_resistance
-}
-extract_again
+extract_again $stage_dir/kdc.spef
 set edit_figures [stage_report $stage_dir edit $corners]
 
 # -----------------------------------------------------------------------------
@@ -643,17 +645,12 @@ proc repair_step {name body} {
   set added [new_since $known]
   lappend new_cells {*}$added
   set repaired [touched_nets $added]
-  foreach net_name [dict keys $repaired] {
-    set wire [[dict get $repaired $net_name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set touched $net_name [dict get $repaired $net_name]
-  }
+  clear_wires $repaired
+  set touched [dict merge $touched $repaired]
   puts "eco_function: $name, [llength $added] cells added, [dict size $repaired] nets routed anew"
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_$name.rpt
   set drc_count [route_details $stage_dir]
-  extract_again
+  extract_again $stage_dir/kdc.spef
   stage_report $stage_dir $name $corners
 }
 
