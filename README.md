@@ -51,7 +51,7 @@ Release 1.1 is **not released yet**. No clean-clone run has signed it off:
 | Mutants | at least 85% (70% control) | 28 of 30, 18 of 20 | eco_2, 8c4f138 |
 | Power, IR drop | none stated; at most 3% | 102.7 mW, 1.81% | eco_2, 8c4f138 |
 | Equivalence, ECO layout to patched RTL | equivalent | EQUIVALENT | release_10, 8c4f138 |
-| Own checks of the ECO layout | pass | floorplan, scan shift, four-state, unit 7 of 7, ECO netlist regenerated: pass; SRAM power not run (no sign-off power table) | release_10, 8c4f138 |
+| Own checks of the ECO layout | pass | floorplan, scan shift, four-state, unit 7 of 7, ECO netlist regenerated, utilization, SLVT, stage slack: pass; SRAM power failed (no sign-off power table in that run); wire delay 24.1%, 79.8% (listed miss) | release_10, 8c4f138 |
 | Hand-off of 1.1 | views checked | built and checked | release_10, 8c4f138 |
 | CI | about 30 minutes | 22.7 minutes, 17 of 17 steps | CI run on a clean clone of e248aa7 with an empty HOME |
 
