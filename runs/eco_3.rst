@@ -30,10 +30,12 @@ of their own, fed from the net that feeds the nearest leaf driver.
   +171.7 ps), hold +8.7 ps at FF (+29.5 ps at SS), against +53.3 ps and
   +2.2 ps in run eco_2.
 
-3 Not finished
-==============
+* Sign-off's clocks check, which failed in run eco_2 on the slew at TT,
+  passed 16 of 16 on this layout (4,662 s with 2 jobs).
 
-The sign-off's clocks check, which failed in run eco_2 on the slew at TT,
-had not ended when this record was written, so the fix of the slew is not
-yet shown by sign-off. The whole sign-off, the own checks and the hand-off
-of this layout have not run.
+3 Not run
+=========
+
+The whole sign-off, the own checks and the hand-off of this layout have not
+run. The ECO script was run again after a clean-up of its code (commit
+943632b) and gave the same ECO and final DEF, byte for byte.

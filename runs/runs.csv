@@ -69,4 +69,4 @@ mutant_proofs,2026-12-23,"make mutant_proofs: mutants 15, 95 (94) and 99 (98) pr
 eco_1,2026-12-23,"ECO 1 on release_9's routed database before fill (working build): 456-cell ECO netlist, 463 cells added, 0 removed or moved; setup +12.33 ps SS and hold +5.00 ps FF in the flow's extraction; frozen, lock, design, bench (19,265 cycles), equivalence, four-state, unit, floorplan, scan shift and hand-off view checks pass; whole sign-off not run",421ba97 to d835baa,,,34400,68,+12.33 (flow),0,+5.00 (FF; flow),,0,eco_1.rst
 release_10,2026-12-23,"first clean-clone run of release 1.1 at 8c4f138, stopped short: kdc_eco1 refused --release with --record; three sign-off runs at once ran out of memory and the two in the clone ended without a verdict; layouts equal to release_9 and eco_1; own checks pass but SRAM power (no sign-off power table) and the listed wire delay miss; both hand-off folders built and checked",8c4f138,,,34400,68,,,,,,release_10.rst
 eco_2,2026-12-23,"whole sign-off of kdc_eco1 with --record on the eco_1 layout (clone of 8c4f138): 27 checks pass, clocks fails (64.2 ps clock slew at TT on one status_period flop, limit 60); setup +53.3 ps SS, hold +2.2 ps FF; mutants 28 of 30 and 18 of 20; record rows written",8c4f138,104200,29037,34400,67.5,+53.3,0,+2.2 (FF),,0,eco_2.rst
-eco_3,2026-12-23,"ECO 1 with a leaf buffer of its own for 53 far flops (7a1ce97) on release_9s database: 459 cells added; flow +19.12 ps setup SS, +9.26 ps hold FF, clock pin slew 60.0 ps SS; sign-off slack 42 of 42 (setup +61.0 ps SS, hold +8.7 ps FF); sign-off clocks check not finished",7a1ce97,,,34400,68,+61.0,0,+8.7 (FF),,0,eco_3.rst
+eco_3,2026-12-23,"ECO 1 with a leaf buffer of its own for 53 far flops (7a1ce97) on release_9s database: 459 cells added; flow +19.12 ps setup SS, +9.26 ps hold FF, clock pin slew 60.0 ps SS; sign-off slack 42 of 42 (setup +61.0 ps SS, hold +8.7 ps FF) and clocks 16 of 16",7a1ce97,,,34400,68,+61.0,0,+8.7 (FF),,0,eco_3.rst

@@ -41,7 +41,7 @@ Release 1.1 is **not released yet**. No clean-clone run has signed it off:
 | Figure | Target | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off of ECO 1 | SIGNOFF PASS | FAIL: 27 checks pass, clocks fails (one new flop's clock slew 64.2 ps at TT, limit 60) | eco_2, 8c4f138 |
-| Clock slew at the new flops | at most 60 ps | leaf buffer added; flow reads 60.0 ps at SS (89.3 before); sign-off's clocks check not finished | eco_3, 7a1ce97 |
+| Clock slew at the new flops | at most 60 ps | sign-off's clocks check passes, 16 of 16, with the leaf buffer (flow: 60.0 ps at SS, 89.3 before) | eco_3, 7a1ce97 |
 | Setup and hold with the leaf buffer, sign-off | WNS >= 0 | +61.0 ps at SS, +8.7 ps at FF (slack 42 of 42) | eco_3, 7a1ce97 |
 | Setup at SS, sign-off | WNS >= 0 | +53.3 ps | eco_2, 8c4f138 |
 | Hold at FF, sign-off | WNS >= 0 | +2.2 ps | eco_2, 8c4f138 |
@@ -59,9 +59,9 @@ Open for release 1.1:
 
 - The clock slew failure of run eco_2 is addressed by a leaf buffer for new
   flops far from any leaf with room (commit 7a1ce97). On that layout the
-  sign-off's slack check passes (run eco_3); its clocks check had not ended
-  when this was written. The whole sign-off of the changed layout has not
-  run, and its figures in runs/signoff.csv are still those of run eco_2.
+  sign-off's clocks and slack checks pass (run eco_3). The whole sign-off of
+  the changed layout has not run, and its figures in runs/signoff.csv are
+  still those of run eco_2.
 - The clean-clone release run: `make signoff` (release 1.0, then ECO 1 with
   the release bars) and `make handoff`. Run release_10 stopped short
   (runs/release_10.rst); the two sign-off runs no longer go side by side,
