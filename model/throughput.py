@@ -12,7 +12,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import kdc_model as model
-from seed_spread import design_leaf, design_word, reverse
+from seed_spread import KINDS, RADIUS, curve, design_leaf, design_word, neighbours, connected, \
+    reverse, tests_per_query
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -47,6 +48,10 @@ DEFAULTS = {
     "label_reuse":        0,     # last complete log word kept for the next event
     "label_outstanding":  8,
     "label_stream":       0,     # labels of the one open cluster sent from the log before it completes
+    "retire":             0,     # idle absorbed tags freed after an owner sweep: 1 one kept use a tag,
+                                 # 2 any number, 3 one kept range a tag, extended under the same root
+    "retire_free":        1,     # a sweep starts while fewer tags than this are free
+    "retire_words":       0,     # 1 sweeps only the words that the tag has written
     "pop_cycles":         2,     # frontier word read for a pop
     "log_cycles":         5,     # member log word from the frontier SRAM
     "log_tail_cycles":    2,     # member log word from the tail buffer
@@ -191,7 +196,7 @@ class HitWord:
 
 class Event:
     __slots__ = ("mask", "first", "low", "high", "members", "ready", "labels", "returned", "scanned", "slots",
-                 "root", "streaming", "read_end", "scan_end")
+                 "root", "streaming", "read_end", "scan_end", "ranges")
 
     def __init__(self, mask, first, low, high, members, ready):
         self.mask = mask
@@ -208,6 +213,7 @@ class Event:
         self.streaming = False
         self.read_end = low
         self.scan_end = low
+        self.ranges = []
 
 
 class Expander:
@@ -248,6 +254,12 @@ class Expander:
         merge_queue = collections.deque()        # [ready, query tag, other tags of the present vector, hit word]
         pair_count = [0] * tags                  # pairs naming the tag, queued or in the commit stage
         check_pointer = 0
+
+        # retired uses of tags, kept on their root: [tag, first, last, members]
+        retired = [[] for _ in range(tags)]
+        sweep = None                             # [tag, next word, cycle of the last sweep write]
+        sweep_words = [0] * tags                 # words that hold the tag's owners, with retire_words
+        assert not (p["retire"] and p["label_stream"]), "retire and label_stream exclude each other"
 
         def resolve(word):
             outstanding[word.tag] -= 1
@@ -580,6 +592,7 @@ class Expander:
 
             def apply(kind, word, mask, extra):
                 stats["visited_ops"] += 1
+                extra["applied"] = t
                 base = word << 6
                 old = 0
                 for bit in range(64):
@@ -620,6 +633,7 @@ class Expander:
                             visited[base + bit] = True
                             owner[base + bit] = tag
                             owner_use[base + bit] = tag_use[tag]
+                            sweep_words[tag] |= 1 << word
                 results.append([t + p["visited_latency"], kind, word, bits, old, extra])
 
             command_go = False
@@ -628,10 +642,28 @@ class Expander:
                 command = None
                 command_go = True
 
+            port_used = command_go
             if decode is not None and decode[0] <= t and not command_go and op_ready:
                 _, word, mask, last, tag = decode
                 apply("hit", word, mask, {"tag": tag})
                 decode = None
+                port_used = True
+
+            # owner sweep of a retiring tag on a free cycle of the port: its owners take its root
+            while sweep is not None and sweep[1] < 32 and p["retire_words"] and not sweep_words[sweep[0]] >> sweep[1] & 1:
+                sweep[1] += 1
+            if sweep is not None and sweep[1] < 32 and not port_used:
+                retiring = sweep[0]
+                into = tag_root[retiring]
+                base = sweep[1] << 6
+                for slot in range(base, base + 64):
+                    if owner[slot] == retiring:
+                        owner[slot] = into
+                        owner_use[slot] = tag_use[into]
+                        sweep_words[into] |= 1 << sweep[1]
+                sweep[1] += 1
+                sweep[2] = t
+                stats["sweep_ops"] += 1
             if decode is None and capture is not None and capture[0] <= t:
                 decode = [t + 1] + capture[1:]
                 capture = None
@@ -663,6 +695,8 @@ class Expander:
                     for tag in range(tags):
                         if tag_state[tag] == OPEN and tag_root[tag] == absorbed:
                             tag_root[tag] = keep
+                    retired[keep] += retired[absorbed]
+                    retired[absorbed] = []
                 pair_count[first] -= 1
                 pair_count[other] -= 1
                 record.pairs -= 1
@@ -855,6 +889,7 @@ class Expander:
                     tag_state[tag] = OPEN
                     tag_root[tag] = tag
                     tag_use[tag] += 1
+                    sweep_words[tag] = 0
                     outstanding[tag] = 1
                     members[tag] = 0
                     log_first[tag] = -1
@@ -898,6 +933,11 @@ class Expander:
                 for tag in group:
                     tag_state[tag] = HELD
                 first = {tag: log_first[tag] for tag in group}
+                ranges = retired[candidate]
+                retired[candidate] = []
+                if sweep is not None and sweep[0] in group:
+                    sweep = None
+                    stats["sweeps_cancelled"] += 1
                 if stream is not None:
                     # the streamed cluster completes; its scan ends at its last entry
                     assert candidate == stream.root and len(group) == tags, "a cluster completed during a stream"
@@ -911,13 +951,50 @@ class Expander:
                         reader_event += 1
                     stream = None
                 else:
-                    events.append(Event(first, first, min(first.values()), max(log_last[tag] for tag in group),
-                                        sum(members[tag] for tag in group), t + p["member_sum_cycles"]))
+                    events.append(Event(first, first,
+                                        min(list(first.values()) + [item[1] for item in ranges]),
+                                        max([log_last[tag] for tag in group] + [item[2] for item in ranges]),
+                                        sum(members[tag] for tag in group) + sum(item[3] for item in ranges),
+                                        t + p["member_sum_cycles"]))
+                    events[-1].ranges = ranges
                 completed += 1
                 check_pointer = (candidate + 1) % tags
                 break
             else:
                 check_pointer = (check_pointer + width) % tags
+
+            # retirement: with no tag free and seeds left, an idle absorbed tag is swept and freed
+            if p["retire"] and sweep is None and tag_state.count(FREE) < p["retire_free"] \
+                    and (picking or search["word"] < search_words):
+                for tag in range(tags):
+                    if tag_state[tag] == OPEN and tag_root[tag] != tag and outstanding[tag] == 0 \
+                            and pair_count[tag] == 0 \
+                            and not (p["retire"] in (1, 3) and any(item[0] == tag for root in range(tags)
+                                                                    if p["retire"] == 1 or root != tag_root[tag]
+                                                                    for item in retired[root])) \
+                            and not (p["retire"] in (1, 3) and any(item[0] == tag for event in events[released:]
+                                                                    for item in event.ranges)):
+                        assert not retired[tag], "an absorbed tag keeps retired uses"
+                        sweep = [tag, 0, -1]
+                        stats["sweeps"] += 1
+                        break
+            if sweep is not None and sweep[1] == 32 and pair_count[sweep[0]] == 0 \
+                    and all(item[5].get("applied", t) > sweep[2] for item in results):
+                retiring = sweep[0]
+                assert outstanding[retiring] == 0 and tag_state[retiring] == OPEN, "a retiring tag became busy"
+                kept = [item for item in retired[tag_root[retiring]] if item[0] == retiring]
+                if members[retiring] and kept and p["retire"] == 3:
+                    # a second use under the same root extends the tag's kept range
+                    assert len(kept) == 1, "a tag keeps two uses under one root"
+                    kept[0][2] = log_last[retiring]
+                    kept[0][3] += members[retiring]
+                elif members[retiring]:
+                    retired[tag_root[retiring]].append([retiring, log_first[retiring], log_last[retiring],
+                                                        members[retiring]])
+                tag_state[retiring] = FREE
+                tag_root[retiring] = retiring
+                sweep = None
+                stats["retired"] += 1
 
             # label stream: the only open cluster holds every tag and its ID is known
             if p["label_stream"] and stream is None and consumer_event == len(events) \
@@ -1015,6 +1092,8 @@ class Expander:
                     for position in range(max(start, event.low), min(end, event.high + 1)):
                         _, slot, tag = frontier[position]
                         if tag in event.mask and 0 <= first[tag] <= position:
+                            consumer_matches.append(slot)
+                        elif any(item[0] == tag and item[1] <= position <= item[2] for item in event.ranges):
                             consumer_matches.append(slot)
                     if not consumer_matches:
                         stats["label_empty_words"] += 1
@@ -1129,6 +1208,46 @@ def case_table(paths, variants, workers):
             line += [figure(expansion), figure(expansion + params["swap_cycles"]), figure(peak), str(lag), "pass"]
         print("  ".join(line))
         sys.stdout.flush()
+
+
+def family_sector(job):
+    """Expansion of one generated line-like sector of one cluster, or None when it is not one."""
+    seed, number, variants = job
+    import random
+    rng = random.Random(seed * 100003 + number)
+    kind = KINDS[number % len(KINDS)]
+    points = curve(rng, kind)
+    random.Random(5).shuffle(points)
+    if not connected(neighbours(points)):
+        return None
+    tests = tests_per_query(points)
+    if tests > 32:
+        return None
+    with_index = [tuple(point) + (index,) for index, point in enumerate(points)]
+    cycles = []
+    for params in variants:
+        try:
+            cycles.append(expand_sector(with_index, RADIUS, params)[0] + params["swap_cycles"])
+        except AssertionError as failure:
+            cycles.append(f"FAIL:{failure}")
+    return number, kind, tests, cycles
+
+
+def family_table(seed, count, variants, workers):
+    """Expansion of generated line-like sectors of one cluster each under each variant."""
+    jobs = [(seed, number, [params for _, params in variants]) for number in range(count)]
+    with multiprocessing.Pool(workers) as pool:
+        outcomes = [outcome for outcome in pool.map(family_sector, jobs, chunksize=1) if outcome is not None]
+    print("  ".join(["sector", "kind", "tests/query"] + [label for label, _ in variants]))
+    for number, kind, tests, cycles in outcomes:
+        print("  ".join([str(number), kind, f"{tests:.1f}"] +
+                        [figure(value) if isinstance(value, int) else value.replace(" ", "_") for value in cycles]))
+    for index, (label, _) in enumerate(variants):
+        values = [cycles[index] for _, _, _, cycles in outcomes]
+        numbers = [value for value in values if isinstance(value, int)]
+        over = sum(1 for value in numbers if value > GOAL)
+        print(f"{label}: {len(numbers)} of {len(values)} sectors ran, mean {figure(sum(numbers) / max(1, len(numbers)))}, "
+              f"most {figure(max(numbers, default=0))}, {over} over {figure(GOAL)}")
 
 
 def sector_period(expansions, counts, params, build):
@@ -1529,6 +1648,8 @@ def main():
                         help="expansion of the named case files (shapes, others or all for sets), no record")
     parser.add_argument("--variant", action="append", default=[], metavar="LABEL:NAME=VALUE,...",
                         help="a column of --table with these parameters changed")
+    parser.add_argument("--family", metavar="SEED:COUNT",
+                        help="generated line-like sectors of one cluster (model/seed_spread.py), no record")
     arguments = parser.parse_args()
     params = dict(DEFAULTS)
 
@@ -1541,13 +1662,7 @@ def main():
     for item in arguments.set:
         assign(params, item)
 
-    if arguments.table:
-        names = sorted(name[:-4] for name in os.listdir(arguments.cases) if name.endswith(".hex"))
-        sets = {"all": names, "shapes": [name for name in names if name.startswith("shape_")],
-                "others": [name for name in names if not name.startswith(("workload_", "stress_", "shape_"))]}
-        chosen = []
-        for name in arguments.table.split(","):
-            chosen += sets.get(name, [name])
+    if arguments.table or arguments.family:
         variants = []
         for item in arguments.variant or ["model:"]:
             label, _, changes = item.partition(":")
@@ -1555,6 +1670,18 @@ def main():
             for change in filter(None, changes.split(",")):
                 assign(varied_params, change)
             variants.append((label, varied_params))
+    if arguments.family:
+        seed, _, count = arguments.family.partition(":")
+        family_table(int(seed), int(count), variants, arguments.jobs)
+        return 0
+
+    if arguments.table:
+        names = sorted(name[:-4] for name in os.listdir(arguments.cases) if name.endswith(".hex"))
+        sets = {"all": names, "shapes": [name for name in names if name.startswith("shape_")],
+                "others": [name for name in names if not name.startswith(("workload_", "stress_", "shape_"))]}
+        chosen = []
+        for name in arguments.table.split(","):
+            chosen += sets.get(name, [name])
         case_table([os.path.join(arguments.cases, name + ".hex") for name in chosen], variants, arguments.jobs)
         return 0
 
