@@ -41,6 +41,8 @@ module kdc_dispatcher #(
   output logic                          op_write,
   output logic                          op_claim,
   output logic [TAG_BITS-1:0]           op_owner,
+  output logic                          op_sweep,
+  output logic [TAG_BITS-1:0]           op_match,
   input  logic                          res_valid,
   output logic                          res_ready,
   input  logic [4:0]                    res_word,
@@ -48,6 +50,7 @@ module kdc_dispatcher #(
   input  logic                          res_full,
   input  logic                          res_write,
   input  logic                          res_claim,
+  input  logic                          res_sweep,
   input  logic [TAG_BITS-1:0]           res_owner,
   input  logic [TAGS-1:0]               res_present,
   input  logic                          visited_idle,
@@ -82,7 +85,13 @@ module kdc_dispatcher #(
   output logic [TAGS-1:0]               pairs_owners,
   input  logic [5:0]                    merge_pending,
   input  logic [TAGS-1:0][TAG_BITS-1:0] roots,
-  input  logic                          all_free
+  input  logic                          all_free,
+
+  input  logic [TAGS-1:0]               retire_ok,
+  input  logic [TAGS-1:0]               held_tags,
+  output logic                          retire_valid,
+  output logic [TAG_BITS-1:0]           retire_tag,
+  input  logic                          retire_end
 );
 
   localparam int ISSUE_DEPTH = 4;
@@ -178,16 +187,24 @@ module kdc_dispatcher #(
   logic [TAG_BITS-1:0] command_owner;
   logic                command_go;
   logic                command_free;
+  logic                sweep_valid;
+  logic [4:0]          sweep_word;
+  logic [TAG_BITS-1:0] sweep_tag;
+  logic                sweep_go;
 
-  assign op_valid     = command_valid || capture_valid;
-  assign op_word      = command_valid ? command_word : capture_word;
-  assign op_mask      = command_valid ? command_mask : capture_mask;
-  assign op_write     = command_valid ? command_write : 1'b1;
+  // A sweep takes the port only when no command or hit word wants it.
+  assign op_valid     = command_valid || capture_valid || sweep_valid;
+  assign op_word      = command_valid ? command_word : capture_valid ? capture_word : sweep_word;
+  assign op_mask      = command_valid ? command_mask : capture_valid ? capture_mask : 64'd0;
+  assign op_write     = command_valid ? command_write : capture_valid;
   assign op_claim     = command_valid && command_claim;
-  assign op_owner     = command_valid ? command_owner : capture_tag;
+  assign op_owner     = command_valid ? command_owner : capture_valid ? capture_tag : roots[sweep_tag];
+  assign op_sweep     = !command_valid && !capture_valid && sweep_valid;
+  assign op_match     = sweep_tag;
   assign command_go   = command_valid && op_ready;
   assign command_free = !command_valid || command_go;
   assign capture_go   = capture_valid && !command_valid && op_ready;
+  assign sweep_go     = op_sweep && op_ready;
 
   // A claim opens its tag when the bitmap takes it.
   assign open_valid = command_go && command_claim;
@@ -212,7 +229,7 @@ module kdc_dispatcher #(
   logic [TAGS-1:0]     same_root;
   logic [TAGS-1:0]     own_tag;
 
-  assign probe_return = res_valid && !res_write;
+  assign probe_return = res_valid && !res_write && !res_sweep;
   assign res_ready    = !res_write || !holder_valid || holder_finish;
   assign holder_load  = res_valid && res_write && res_ready;
 
@@ -667,6 +684,80 @@ module kdc_dispatcher #(
   end
 
   // ---------------------------------------------------------------------------
+  // Tag retirement
+  // ---------------------------------------------------------------------------
+
+  // With every tag in use and seeds still to claim, one absorbed tag without
+  // work is swept out of the owner field, word by word, and then handed back
+  // to the merge table. Results leave the bitmap in order, so once the last
+  // sweep result has been taken every pair of an earlier operation has
+  // reached the merge queue. A tag whose cluster completes meanwhile stays
+  // with its cluster: the rest of the sweep only writes owners of its own
+  // cluster or of a later use of the tag, and the hand-back is left out.
+  logic                retire_any;
+  logic                sweep_lost;
+  logic [TAG_BITS-1:0] retire_first;
+  logic                retire_start;
+  logic                sweep_wait;
+  logic [5:0]          sweep_returned;
+  logic                sweep_last_issued;
+  logic                sweep_return;
+
+  kdc_first_set #(.WIDTH(TAGS)) u_retire (
+    .bits  (retire_ok),
+    .any   (retire_any),
+    .index (retire_first)
+  );
+
+  assign sweep_return      = res_valid && res_ready && res_sweep;
+  assign sweep_last_issued = 6'(sweep_word) + 6'd1 == valid_words;
+  assign retire_start      = running && !free_any && !search_done && retire_any
+                          && !sweep_valid && !sweep_wait && !retire_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || go) begin
+      sweep_valid    <= 1'b0;
+      sweep_wait     <= 1'b0;
+      retire_valid   <= 1'b0;
+      sweep_returned <= 6'd0;
+    end else begin
+      if (retire_start) begin
+        sweep_valid    <= 1'b1;
+        sweep_returned <= 6'd0;
+      end else if (sweep_go && sweep_last_issued) begin
+        sweep_valid <= 1'b0;
+        sweep_wait  <= 1'b1;
+      end
+
+      if (sweep_return)
+        sweep_returned <= sweep_returned + 6'd1;
+
+      if (sweep_wait && !sweep_valid && sweep_returned == valid_words) begin
+        sweep_wait   <= 1'b0;
+        retire_valid <= !sweep_lost && !held_tags[sweep_tag];
+      end else if (retire_end) begin
+        retire_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_start) begin
+      sweep_tag  <= retire_first;
+      sweep_word <= 5'd0;
+    end else if (sweep_go) begin
+      sweep_word <= sweep_word + 5'd1;
+    end
+
+    if (retire_start)
+      sweep_lost <= 1'b0;
+    else if ((sweep_valid || sweep_wait) && held_tags[sweep_tag])
+      sweep_lost <= 1'b1;
+  end
+
+  assign retire_tag = sweep_tag;
+
+  // ---------------------------------------------------------------------------
   // Sector end
   // ---------------------------------------------------------------------------
 
@@ -674,7 +765,8 @@ module kdc_dispatcher #(
 
   assign drain_ready = search_done && all_free && !claim_pending && !(|lane_busy) && !capture_valid
                     && !holder_valid && visited_idle && frontier_empty && queue_head == queue_tail
-                    && !fetch_valid && !popped_valid && !command_valid;
+                    && !fetch_valid && !popped_valid && !command_valid
+                    && !sweep_valid && !sweep_wait && !retire_valid;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -271,6 +271,8 @@ module kdc_expander #(
   logic                op_write;
   logic                op_claim;
   logic [TAG_BITS-1:0] op_owner;
+  logic                op_sweep;
+  logic [TAG_BITS-1:0] op_match;
   logic                res_valid;
   logic                res_ready;
   logic [4:0]          res_word;
@@ -278,6 +280,7 @@ module kdc_expander #(
   logic                res_full;
   logic                res_write;
   logic                res_claim;
+  logic                res_sweep;
   logic [TAG_BITS-1:0] res_owner;
   logic [TAGS-1:0]     res_present;
   logic                visited_idle;
@@ -335,6 +338,15 @@ module kdc_expander #(
   logic                          release_valid;
   logic [TAGS-1:0]               release_tags;
 
+  logic [TAGS-1:0]               retire_ok;
+  logic                          retire_valid;
+  logic [TAG_BITS-1:0]           retire_tag;
+  logic                          retire_end;
+  logic [TAGS-1:0]               kept_valid;
+  logic [TAGS-1:0][TAG_BITS-1:0] kept_root;
+  logic [TAGS-1:0][10:0]         kept_first;
+  logic [TAGS-1:0][10:0]         kept_last;
+
   kdc_dispatcher #(
     .LANES    (LANES),
     .TAGS     (TAGS),
@@ -369,6 +381,8 @@ module kdc_expander #(
     .op_write        (op_write),
     .op_claim        (op_claim),
     .op_owner        (op_owner),
+    .op_sweep        (op_sweep),
+    .op_match        (op_match),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_word        (res_word),
@@ -376,6 +390,7 @@ module kdc_expander #(
     .res_full        (res_full),
     .res_write       (res_write),
     .res_claim       (res_claim),
+    .res_sweep       (res_sweep),
     .res_owner       (res_owner),
     .res_present     (res_present),
     .visited_idle    (visited_idle),
@@ -408,7 +423,12 @@ module kdc_expander #(
     .pairs_owners    (pairs_owners),
     .merge_pending   (merge_pending),
     .roots           (roots),
-    .all_free        (all_free)
+    .all_free        (all_free),
+    .retire_ok       (retire_ok),
+    .held_tags       (held_tags),
+    .retire_valid    (retire_valid),
+    .retire_tag      (retire_tag),
+    .retire_end      (retire_end)
   );
 
   kdc_visited #(
@@ -426,6 +446,8 @@ module kdc_expander #(
     .op_write         (op_write),
     .op_claim         (op_claim),
     .op_owner         (op_owner),
+    .op_sweep         (op_sweep),
+    .op_match         (op_match),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_word         (res_word),
@@ -433,6 +455,7 @@ module kdc_expander #(
     .res_full         (res_full),
     .res_write        (res_write),
     .res_claim        (res_claim),
+    .res_sweep        (res_sweep),
     .res_owner        (res_owner),
     .res_present      (res_present),
     .idle             (visited_idle),
@@ -483,6 +506,7 @@ module kdc_expander #(
   ) u_merge (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .start           (copy_start),
     .free_any        (free_any),
     .free_tag        (free_tag),
@@ -499,6 +523,10 @@ module kdc_expander #(
     .resolve_tag     (resolve_tag),
     .release_valid   (release_valid),
     .release_tags    (release_tags),
+    .retire_ok       (retire_ok),
+    .retire_valid    (retire_valid),
+    .retire_tag      (retire_tag),
+    .retire_end      (retire_end),
     .pairs_valid     (pairs_valid),
     .pairs_ready     (pairs_ready),
     .pairs_query     (pairs_query),
@@ -513,7 +541,11 @@ module kdc_expander #(
     .event_members   (event_members),
     .event_log_first (event_log_first),
     .event_log_last  (event_log_last),
-    .log_first       (log_first)
+    .log_first       (log_first),
+    .kept_valid      (kept_valid),
+    .kept_root       (kept_root),
+    .kept_first      (kept_first),
+    .kept_last       (kept_last)
   );
 
   // ---------------------------------------------------------------------------
@@ -538,6 +570,10 @@ module kdc_expander #(
     .log_first       (log_first),
     .roots           (roots),
     .held_tags       (held_tags),
+    .kept_valid      (kept_valid),
+    .kept_root       (kept_root),
+    .kept_first      (kept_first),
+    .kept_last       (kept_last),
     .release_valid   (release_valid),
     .release_tags    (release_tags),
     .log_req_valid   (log_req_valid),

@@ -23,6 +23,10 @@ module kdc_label #(
   input  logic [TAGS-1:0][10:0]   log_first,
   input  logic [TAGS-1:0][TAG_BITS-1:0] roots,
   input  logic [TAGS-1:0]         held_tags,
+  input  logic [TAGS-1:0]         kept_valid,
+  input  logic [TAGS-1:0][TAG_BITS-1:0] kept_root,
+  input  logic [TAGS-1:0][10:0]   kept_first,
+  input  logic [TAGS-1:0][10:0]   kept_last,
   output logic                    release_valid,
   output logic [TAGS-1:0]         release_tags,
 
@@ -89,6 +93,7 @@ module kdc_label #(
 
   logic            current_valid;
   logic [TAGS-1:0] current_tags;
+  logic [TAGS-1:0] current_kept;
   logic [10:0]     current_last;
   logic [15:0]     current_id;
   logic [15:0]     next_id;
@@ -121,17 +126,21 @@ module kdc_label #(
 
   logic [TAG_BITS-1:0] search_root;
   logic [TAGS-1:0]     search_tags;
+  logic [TAGS-1:0]     search_kept;
 
   assign search_root = queue_root[queue_search[TAG_BITS-1:0]];
 
   always_comb begin
-    for (int t = 0; t < TAGS; t++)
+    for (int t = 0; t < TAGS; t++) begin
       search_tags[t] = held_tags[t] && roots[t] == search_root;
+      search_kept[t] = kept_valid[t] && kept_root[t] == search_root;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (current_load) begin
       current_tags <= search_tags;
+      current_kept <= search_kept;
       current_last <= queue_last[queue_search[TAG_BITS-1:0]];
       current_id   <= head_accepted ? next_id : 16'd0;
     end
@@ -160,6 +169,10 @@ module kdc_label #(
   logic [7:0]                      response_word;
   logic [TAGS-1:0]                 tag_in_word;
   logic [TAGS-1:0][2:0]            tag_lowest;
+  logic [TAGS-1:0]                 kept_in_word;
+  logic [TAGS-1:0][2:0]            kept_lowest;
+  logic [TAGS-1:0][2:0]            kept_highest;
+  logic [TAGS-1:0][7:0]            tag_entries;
   logic [7:0][TAG_BITS-1:0]        response_tag;
   logic [7:0]                      response_member;
   logic                            spare_move;
@@ -211,9 +224,10 @@ module kdc_label #(
   // ---------------------------------------------------------------------------
 
   // An entry belongs to the cluster when its tag is one of the cluster's and
-  // it was written after that tag was last opened. Entries past the cluster's
-  // last one are left out, because the unwritten part of the tail word still
-  // holds older entries. The test is made as the word arrives.
+  // it was written after that tag was last opened, or when it lies in the
+  // range of a kept record of the cluster. Entries past the cluster's last
+  // one are left out, because the unwritten part of the tail word still holds
+  // older entries. The test is made as the word arrives.
   logic                       word_valid;
   logic [7:0]                 word_member;
   logic [7:0][10:0]           word_slot;
@@ -225,18 +239,26 @@ module kdc_label #(
   logic                       member_final;
   logic                       word_finish;
 
-  // Each tag of the cluster gives the lowest entry of the word that can be
-  // its own, from its first position, before the entries look up their tags.
+  // Each tag of the cluster gives the entries of the word that can be its
+  // own, from its first position and its kept range, before the entries look
+  // up their tags.
   assign response_word = ring_word[ring_response];
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      tag_in_word[t] = current_tags[t] && log_first[t][10:3] <= response_word;
-      tag_lowest[t]  = (log_first[t][10:3] == response_word) ? log_first[t][2:0] : 3'd0;
+      tag_in_word[t]  = current_tags[t] && log_first[t][10:3] <= response_word;
+      tag_lowest[t]   = (log_first[t][10:3] == response_word) ? log_first[t][2:0] : 3'd0;
+      kept_in_word[t] = current_kept[t] && kept_first[t][10:3] <= response_word
+                     && kept_last[t][10:3] >= response_word;
+      kept_lowest[t]  = (kept_first[t][10:3] == response_word) ? kept_first[t][2:0] : 3'd0;
+      kept_highest[t] = (kept_last[t][10:3] == response_word) ? kept_last[t][2:0] : 3'd7;
+      for (int j = 0; j < 8; j++)
+        tag_entries[t][j] = (tag_in_word[t] && 3'(j) >= tag_lowest[t])
+                         || (kept_in_word[t] && 3'(j) >= kept_lowest[t] && 3'(j) <= kept_highest[t]);
     end
     for (int j = 0; j < 8; j++) begin
       response_tag[j]    = log_rsp_data[j*ENTRY_BITS+11 +: TAG_BITS];
-      response_member[j] = tag_in_word[response_tag[j]] && 3'(j) >= tag_lowest[response_tag[j]]
+      response_member[j] = tag_entries[response_tag[j]][j]
                         && (response_word != current_last[10:3] || 3'(j) <= current_last[2:0]);
     end
   end

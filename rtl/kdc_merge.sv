@@ -10,6 +10,7 @@ module kdc_merge
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic                          start,
 
   // tags for seed claims
@@ -31,6 +32,12 @@ module kdc_merge
   input  logic                          release_valid,
   input  logic [TAGS-1:0]               release_tags,
 
+  // retirement of absorbed tags
+  output logic [TAGS-1:0]               retire_ok,
+  input  logic                          retire_valid,
+  input  logic [TAG_BITS-1:0]           retire_tag,
+  output logic                          retire_end,
+
   // present tags of one hit word
   input  logic                          pairs_valid,
   output logic                          pairs_ready,
@@ -48,7 +55,13 @@ module kdc_merge
   output logic [11:0]                   event_members,
   output logic [10:0]                   event_log_first,
   output logic [10:0]                   event_log_last,
-  output logic [TAGS-1:0][10:0]         log_first
+  output logic [TAGS-1:0][10:0]         log_first,
+
+  // kept records of retired tags
+  output logic [TAGS-1:0]               kept_valid,
+  output logic [TAGS-1:0][TAG_BITS-1:0] kept_root,
+  output logic [TAGS-1:0][10:0]         kept_first,
+  output logic [TAGS-1:0][10:0]         kept_last
 );
 
   // ---------------------------------------------------------------------------
@@ -62,6 +75,12 @@ module kdc_merge
   logic [10:0]         tag_log_first   [TAGS];
   logic [10:0]         tag_log_last    [TAGS];
 
+  logic                record_valid    [TAGS];
+  logic [TAG_BITS-1:0] record_root     [TAGS];
+  logic [11:0]         record_members  [TAGS];
+  logic [10:0]         record_first    [TAGS];
+  logic [10:0]         record_last     [TAGS];
+
   logic [TAGS-1:0] free_vector;
   logic [TAGS-1:0] open_vector;
 
@@ -72,6 +91,10 @@ module kdc_merge
       held_tags[t]   = tag_state[t] == TAG_HELD;
       roots[t]       = tag_root[t];
       log_first[t]   = tag_log_first[t];
+      kept_valid[t]  = record_valid[t];
+      kept_root[t]   = record_root[t];
+      kept_first[t]  = record_first[t];
+      kept_last[t]   = record_last[t];
     end
   end
 
@@ -105,6 +128,7 @@ module kdc_merge
   logic [TAG_BITS-1:0] commit_root_owner;
   logic                commit_apply;
   logic [TAGS-1:0]     absorb;
+  logic [TAGS-1:0]     record_absorb;
 
   kdc_first_set #(.WIDTH(TAGS)) u_queue_first (
     .bits  (queue_owners),
@@ -160,8 +184,10 @@ module kdc_merge
   // Only open tags follow a commit. A tag opened in the commit cycle is free
   // until the edge, so it is left out, and the open writes its root.
   always_comb begin
-    for (int t = 0; t < TAGS; t++)
-      absorb[t] = commit_apply && open_vector[t] && tag_root[t] == commit_root_owner;
+    for (int t = 0; t < TAGS; t++) begin
+      absorb[t]        = commit_apply && open_vector[t] && tag_root[t] == commit_root_owner;
+      record_absorb[t] = commit_apply && record_valid[t] && record_root[t] == commit_root_owner;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -179,6 +205,7 @@ module kdc_merge
   logic [TAG_BITS-1:0] select_root;
   logic                complete;
   logic [TAGS-1:0]     complete_tags;
+  logic [TAGS-1:0]     complete_records;
 
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
@@ -210,25 +237,58 @@ module kdc_merge
                  && !root_busy[select_root];
 
   always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      complete_tags[t]    = complete && open_vector[t] && tag_root[t] == select_root;
+      complete_records[t] = complete && record_valid[t] && record_root[t] == select_root;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retirement
+  // ---------------------------------------------------------------------------
+
+  // An absorbed tag with no work and no pair can give up its slot in the
+  // table once the dispatcher has swept it out of the owner field. Its counts
+  // move to its kept record, which stays with its root until the cluster's
+  // labels have left. No tag retires while its root is being checked for
+  // completion, which keeps the completion check off the counts' clears; a
+  // tag whose cluster completes is held with the others.
+  logic                retire_apply;
+  logic [TAGS-1:0]     retire_hit;
+
+  always_comb begin
     for (int t = 0; t < TAGS; t++)
-      complete_tags[t] = complete && open_vector[t] && tag_root[t] == select_root;
+      retire_ok[t] = open_vector[t] && tag_root[t] != TAG_BITS'(t) && tag_outstanding[t] == 12'd0
+                  && !merge_named[t] && !record_valid[t];
+  end
+
+  assign retire_apply = retire_valid && retire_ok[retire_tag]
+                     && !(select_valid && select_root == tag_root[retire_tag]);
+  assign retire_end   = retire_apply || (retire_valid && !open_vector[retire_tag]);
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++)
+      retire_hit[t] = retire_apply && retire_tag == TAG_BITS'(t);
   end
 
   // ---------------------------------------------------------------------------
   // Event sums
   // ---------------------------------------------------------------------------
 
-  // The member sum and the log range are reduced over the held tags in
-  // stages of two tree levels each, because the tags no longer change.
-  localparam int LEVELS = $clog2(TAGS);
-  localparam int STAGES = (LEVELS + 1) / 2;
+  // The member sum and the log range are reduced over the held tags and the
+  // kept records of the root in stages of two tree levels each, because
+  // neither changes any more.
+  localparam int ENTRIES = 2 * TAGS;
+  localparam int LEVELS  = $clog2(ENTRIES);
+  localparam int STAGES  = (LEVELS + 1) / 2;
 
   logic                event_start;
   logic [TAG_BITS-1:0] event_start_root;
   logic [TAGS-1:0]     event_start_tags;
-  logic [11:0]         base_sum   [TAGS];
-  logic [10:0]         base_first [TAGS];
-  logic [10:0]         base_last  [TAGS];
+  logic [TAGS-1:0]     event_start_records;
+  logic [11:0]         base_sum   [ENTRIES];
+  logic [10:0]         base_first [ENTRIES];
+  logic [10:0]         base_last  [ENTRIES];
 
   always_ff @(posedge clk) begin
     if (rst || start)
@@ -236,21 +296,25 @@ module kdc_merge
     else
       event_start <= complete;
     if (complete) begin
-      event_start_root <= select_root;
-      event_start_tags <= complete_tags;
+      event_start_root    <= select_root;
+      event_start_tags    <= complete_tags;
+      event_start_records <= complete_records;
     end
   end
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      base_sum[t]   = event_start_tags[t] ? tag_members[t] : 12'd0;
-      base_first[t] = event_start_tags[t] ? tag_log_first[t] : 11'h7FF;
-      base_last[t]  = event_start_tags[t] ? tag_log_last[t] : 11'd0;
+      base_sum[t]          = event_start_tags[t] ? tag_members[t] : 12'd0;
+      base_first[t]        = event_start_tags[t] ? tag_log_first[t] : 11'h7FF;
+      base_last[t]         = event_start_tags[t] ? tag_log_last[t] : 11'd0;
+      base_sum[TAGS+t]     = event_start_records[t] ? record_members[t] : 12'd0;
+      base_first[TAGS+t]   = event_start_records[t] ? record_first[t] : 11'h7FF;
+      base_last[TAGS+t]    = event_start_records[t] ? record_last[t] : 11'd0;
     end
   end
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int INPUTS  = TAGS >> (2 * s);
+    localparam int INPUTS  = ENTRIES >> (2 * s);
     localparam int WIDTH   = (INPUTS >= 4) ? 4 : INPUTS;
     localparam int OUTPUTS = INPUTS / WIDTH;
 
@@ -363,7 +427,7 @@ module kdc_merge
       push_hit[t]    = push_valid && push_tag == TAG_BITS'(t);
       word_hit[t]    = word_valid && word_tag == TAG_BITS'(t);
       resolve_hit[t] = resolve_valid && resolve_tag == TAG_BITS'(t);
-      free_hit[t]    = (resolve_hit[t] && resolve_fail) || (release_valid && release_tags[t]);
+      free_hit[t]    = (resolve_hit[t] && resolve_fail) || (release_valid && release_tags[t]) || retire_hit[t];
     end
   end
 
@@ -417,6 +481,47 @@ module kdc_merge
     end
   end
 
+  // A kept record follows the merges of its root as an open tag does, and is
+  // cleared with the tags of its cluster.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (rst || start)
+        record_valid[t] <= 1'b0;
+      else if (retire_hit[t])
+        record_valid[t] <= tag_members[t] != 12'd0;
+      else if (release_valid && release_tags[record_root[t]])
+        record_valid[t] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (retire_hit[t])
+        record_root[t] <= absorb[t] ? commit_root_query : tag_root[t];
+      else if (record_absorb[t])
+        record_root[t] <= commit_root_query;
+    end
+  end
+
+  // The counts of a record are written only at its retirement, through a
+  // clock gate of its own in place of a hold mux on each bit.
+  for (genvar t = 0; t < TAGS; t++) begin : g_record
+    logic record_clk;
+
+    kdc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (retire_hit[t]),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_members[t] <= tag_members[t];
+      record_first[t]   <= tag_log_first[t];
+      record_last[t]    <= tag_log_last[t];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
@@ -426,5 +531,8 @@ module kdc_merge
 
   assert property (@(posedge clk) disable iff (rst)
     pairs_valid && pairs_ready |-> open_vector[pairs_query]);
+
+  assert property (@(posedge clk) disable iff (rst)
+    retire_valid |-> !free_vector[retire_tag]);
 
 endmodule

@@ -15,6 +15,11 @@ module kdc_owner #(
   input  logic [63:0]         op_seen,
   input  logic [TAG_BITS-1:0] op_tag,
 
+  input  logic [TAG_BITS-1:0] match_tag,
+  input  logic                sweep_valid,
+  input  logic [4:0]          sweep_word,
+  input  logic [TAG_BITS-1:0] sweep_tag,
+
   output logic [TAGS-1:0]     present
 );
 
@@ -27,22 +32,33 @@ module kdc_owner #(
   // One common write word replaces a hold mux on each of the 2,048 owners.
   // The next operation on the word reads the new owners. The field needs no
   // clear: a slot is read only after an operation of this sector set it.
+  //
+  // A sweep writes its word one stage later, from the owners read and
+  // compared in the stage before, so that the compare stays off the write
+  // word. The bitmap accepts no operation in the cycle after a sweep, so no
+  // operation is in this stage while a sweep writes.
   logic [63:0][TAG_BITS-1:0] owner [32];
   logic [63:0][TAG_BITS-1:0] current_word;
   logic [63:0][TAG_BITS-1:0] write_word;
+  logic [63:0][TAG_BITS-1:0] read_owner;
+  logic [63:0]               read_match;
   logic [31:0]               word_clk;
 
   assign current_word = owner[op_word];
 
   always_comb begin
-    for (int b = 0; b < 64; b++)
-      write_word[b] = op_set[b] ? op_tag : current_word[b];
+    for (int b = 0; b < 64; b++) begin
+      if (sweep_valid)
+        write_word[b] = read_match[b] ? sweep_tag : read_owner[b];
+      else
+        write_word[b] = op_set[b] ? op_tag : current_word[b];
+    end
   end
 
   for (genvar w = 0; w < 32; w++) begin : g_word
     kdc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (op_valid && op_word == 5'(w) && op_set != 64'd0),
+      .enable    ((op_valid && op_word == 5'(w) && op_set != 64'd0) || (sweep_valid && sweep_word == 5'(w))),
       .scan_en   (scan_en),
       .gated_clk (word_clk[w])
     );
@@ -60,11 +76,12 @@ module kdc_owner #(
   // Tags present among the slots found set
   // ---------------------------------------------------------------------------
 
-  logic [63:0][TAG_BITS-1:0] read_owner;
   logic [63:0]               read_seen;
 
   always_ff @(posedge clk) begin
     read_owner <= current_word;
+    for (int b = 0; b < 64; b++)
+      read_match[b] <= current_word[b] == match_tag;
     read_seen  <= op_valid ? op_seen : 64'd0;
   end
 

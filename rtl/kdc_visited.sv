@@ -18,6 +18,8 @@ module kdc_visited #(
   input  logic                    op_write,
   input  logic                    op_claim,
   input  logic [OWNER_BITS-1:0]   op_owner,
+  input  logic                    op_sweep,
+  input  logic [OWNER_BITS-1:0]   op_match,
 
   output logic                    res_valid,
   input  logic                    res_ready,
@@ -26,6 +28,7 @@ module kdc_visited #(
   output logic                    res_full,
   output logic                    res_write,
   output logic                    res_claim,
+  output logic                    res_sweep,
   output logic [OWNER_BITS-1:0]   res_owner,
   output logic [TAGS-1:0]         res_present,
 
@@ -51,6 +54,8 @@ module kdc_visited #(
   logic                  s0_write;
   logic                  s0_claim;
   logic [OWNER_BITS-1:0] s0_owner;
+  logic                  s0_sweep;
+  logic [OWNER_BITS-1:0] s0_match;
 
   logic                  s1_valid;
   logic [4:0]            s1_word;
@@ -58,6 +63,8 @@ module kdc_visited #(
   logic                  s1_write;
   logic                  s1_claim;
   logic [OWNER_BITS-1:0] s1_owner;
+  logic                  s1_sweep;
+  logic [OWNER_BITS-1:0] s1_match;
 
   logic                  s2_valid;
   logic [4:0]            s2_word;
@@ -65,6 +72,8 @@ module kdc_visited #(
   logic                  s2_write;
   logic                  s2_claim;
   logic [OWNER_BITS-1:0] s2_owner;
+  logic                  s2_sweep;
+  logic [OWNER_BITS-1:0] s2_match;
   logic [63:0]           s2_old;
   logic [63:0]           s2_pushed;
   logic [63:0]           s2_seen;
@@ -75,6 +84,7 @@ module kdc_visited #(
   logic [63:0]           s3_bits;
   logic                  s3_full;
   logic                  s3_claim;
+  logic                  s3_sweep;
   logic                  s3_write;
   logic [OWNER_BITS-1:0] s3_owner;
   logic [TAGS-1:0]       s3_present;
@@ -84,8 +94,10 @@ module kdc_visited #(
   logic [3:0]            result_count;
   logic [2:0]            in_flight;
 
+  // A sweep writes the owner field from its last stage, so the operation
+  // behind it keeps one cycle of distance.
   assign in_flight = 3'(s0_valid) + 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid);
-  assign op_ready  = (4'(in_flight) + result_count) < 4'(RESULTS);
+  assign op_ready  = (4'(in_flight) + result_count) < 4'(RESULTS) && !(s0_valid && s0_sweep);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,22 +120,29 @@ module kdc_visited #(
       s0_write <= op_write;
       s0_claim <= op_claim;
       s0_owner <= op_owner;
+      s0_sweep <= op_sweep;
+      s0_match <= op_match;
     end
     s1_word  <= s0_word;
     s1_mask  <= s0_mask;
     s1_write <= s0_write;
     s1_claim <= s0_claim;
     s1_owner <= s0_owner;
+    s1_sweep <= s0_sweep;
+    s1_match <= s0_match;
     s2_word  <= s1_word;
     s2_mask  <= s1_mask;
     s2_write <= s1_write;
     s2_claim <= s1_claim;
     s2_owner <= s1_owner;
+    s2_sweep <= s1_sweep;
+    s2_match <= s1_match;
     s2_old   <= sram_rdata;
     s3_word  <= s2_word;
     s3_bits  <= s2_write ? s2_pushed : s2_old;
     s3_full  <= &s2_merged;
     s3_claim <= s2_claim;
+    s3_sweep <= s2_sweep;
     s3_write <= s2_write;
     s3_owner <= s2_owner;
   end
@@ -139,11 +158,15 @@ module kdc_visited #(
   kdc_owner #(.TAGS(TAGS), .TAG_BITS(OWNER_BITS)) u_owner (
     .clk      (clk),
     .scan_en  (scan_en),
-    .op_valid (s2_valid && s2_write),
-    .op_word  (s2_word),
-    .op_set   (s2_pushed),
-    .op_seen  (s2_seen),
-    .op_tag   (s2_owner),
+    .op_valid    (s2_valid && s2_write),
+    .op_word     (s2_word),
+    .op_set      (s2_pushed),
+    .op_seen     (s2_seen),
+    .op_tag      (s2_owner),
+    .match_tag   (s2_match),
+    .sweep_valid (s3_valid && s3_sweep),
+    .sweep_word  (s3_word),
+    .sweep_tag   (s3_owner),
     .present  (s3_present)
   );
 
@@ -279,6 +302,7 @@ module kdc_visited #(
   logic                  queue_full    [RESULTS];
   logic                  queue_write   [RESULTS];
   logic                  queue_claim   [RESULTS];
+  logic                  queue_sweep   [RESULTS];
   logic [OWNER_BITS-1:0] queue_owner   [RESULTS];
   logic [TAGS-1:0]       queue_present [RESULTS];
   logic [2:0]            queue_head;
@@ -311,6 +335,7 @@ module kdc_visited #(
       queue_full[queue_tail]    <= s3_full;
       queue_write[queue_tail]   <= s3_write;
       queue_claim[queue_tail]   <= s3_claim;
+      queue_sweep[queue_tail]   <= s3_sweep;
       queue_owner[queue_tail]   <= s3_owner;
       queue_present[queue_tail] <= s3_present;
     end
@@ -322,6 +347,7 @@ module kdc_visited #(
   assign res_full  = queue_full[queue_head];
   assign res_write   = queue_write[queue_head];
   assign res_claim   = queue_claim[queue_head];
+  assign res_sweep   = queue_sweep[queue_head];
   assign res_owner   = queue_owner[queue_head];
   assign res_present = queue_present[queue_head];
 

@@ -700,10 +700,17 @@ module tb_expander #(
             if (int'(dut.u_merge.tag_log_last[t]) > event_last)
               event_last = int'(dut.u_merge.tag_log_last[t]);
           end
+          if (dut.u_merge.record_valid[t] && dut.u_merge.record_root[t] == dut.event_root) begin
+            event_sum += int'(dut.u_merge.record_members[t]);
+            if (int'(dut.u_merge.record_first[t]) < event_first)
+              event_first = int'(dut.u_merge.record_first[t]);
+            if (int'(dut.u_merge.record_last[t]) > event_last)
+              event_last = int'(dut.u_merge.record_last[t]);
+          end
         end
         if (event_mask != dut.event_tags || event_sum != int'(dut.event_members)
             || event_first != int'(dut.event_log_first) || event_last != int'(dut.event_log_last))
-          fail($sformatf("cycle %0d: event of root %0d does not match its held tags", cycle, dut.event_root));
+          fail($sformatf("cycle %0d: event of root %0d does not match its held tags and kept records", cycle, dut.event_root));
       end
       if (dut.u_frontier.push_stage) begin
         if (pushed[dut.u_frontier.push_stage_slot])
