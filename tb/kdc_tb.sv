@@ -23,7 +23,7 @@ module kdc_tb;
   localparam int     ERROR_LIMIT      = 25;
   localparam int     READY_LIMIT      = 20000;
   localparam int     SCAN_CHAINS      = 8;
-  localparam int     IDENTIFIER       = 32'h4B44_4303;
+  localparam int     IDENTIFIER       = 32'h4B44_4304;
   localparam int     CORE_RESET_EDGES = 4;
   localparam int     PERIOD_MAX       = 32'h00FF_FFFF;
 
@@ -357,6 +357,13 @@ module kdc_tb;
   int                       view_out_last    [VIEW_TAGS_MAX];
   logic [VIEW_TAGS_MAX-1:0] view_named_last;
   logic [VIEW_TAGS_MAX-1:0] view_event_tags;
+  logic [VIEW_TAGS_MAX-1:0] view_retired;
+  bit                       view_record_last         [VIEW_TAGS_MAX];
+  bit                       view_record_next         [VIEW_TAGS_MAX];
+  int                       view_record_root_next    [VIEW_TAGS_MAX];
+  int                       view_record_members_next [VIEW_TAGS_MAX];
+  int                       view_record_first_next   [VIEW_TAGS_MAX];
+  int                       view_record_last_next    [VIEW_TAGS_MAX];
   bit                       view_known;
   longint                   view_labels;
   longint                   view_released;
@@ -377,14 +384,19 @@ module kdc_tb;
   bit                       view_offsets     [2 * NEAR_CYCLES + 1];
   longint                   view_open_cycles [$];
   int                       view_pending;
+  int                       view_retires;
+  int                       view_record_moves;
+  int                       view_record_events;
 
   function automatic void view_clear();
     foreach (view_items[tag]) begin
-      view_items[tag]      = 0;
-      view_state_next[tag] = TAG_FREE;
-      view_root_next[tag]  = tag;
+      view_items[tag]       = 0;
+      view_state_next[tag]  = TAG_FREE;
+      view_root_next[tag]   = tag;
+      view_record_next[tag] = 0;
     end
     view_known      = 0;
+    view_retired    = '0;
     view_labels     = 0;
     view_released   = 0;
     view_event_tags = '0;
@@ -401,7 +413,14 @@ module kdc_tb;
                      `KDC_MERGE.tag_outstanding[tag], view_items[tag]);
   endfunction
 
-  // Offset of a retire of an absorbed root's tag from the commit that
+  function automatic string view_record_text(int tag);
+    return $sformatf("kept record of tag %0d (valid %0b, root %0d, members %0d, log %0d to %0d)", tag,
+                     `KDC_MERGE.record_valid[tag], `KDC_MERGE.record_root[tag],
+                     `KDC_MERGE.record_members[tag], `KDC_MERGE.record_first[tag],
+                     `KDC_MERGE.record_last[tag]);
+  endfunction
+
+  // Offset of a resolve of an absorbed root's tag from the commit that
   // absorbed it, -3 to +3 cycles, for the sweep of the near pair.
   function automatic void view_near(longint resolve_cycle, longint commit_cycle);
     longint offset;
@@ -420,6 +439,11 @@ module kdc_tb;
     int                       first   [VIEW_TAGS_MAX];
     int                       last    [VIEW_TAGS_MAX];
     logic [VIEW_TAGS_MAX-1:0] named;
+    bit                       kept         [VIEW_TAGS_MAX];
+    int                       kept_root    [VIEW_TAGS_MAX];
+    int                       kept_members [VIEW_TAGS_MAX];
+    int                       kept_first   [VIEW_TAGS_MAX];
+    int                       kept_last    [VIEW_TAGS_MAX];
     longint                   counted [VIEW_TAGS_MAX];
     longint                   flying  [VIEW_TAGS_MAX];
     int                       open_count;
@@ -449,6 +473,9 @@ module kdc_tb;
       for (int tag = 0; tag < view_tags; tag++)
         if (`KDC_MERGE.tag_state[tag] != TAG_FREE)
           error($sformatf("first cycle after a core reset: %s is not free", view_tag_text(tag)));
+      for (int tag = 0; tag < view_tags; tag++)
+        if (`KDC_MERGE.record_valid[tag])
+          error($sformatf("first cycle after a core reset: %s is valid", view_record_text(tag)));
       if (`KDC_MERGE.merge_pending != 0)
         error($sformatf("first cycle after a core reset: merge_pending is %0d", `KDC_MERGE.merge_pending));
       if (`KDC_LABEL.event_used != 0)
@@ -465,6 +492,12 @@ module kdc_tb;
       first[tag]   = int'(`KDC_MERGE.tag_log_first[tag]);
       last[tag]    = int'(`KDC_MERGE.tag_log_last[tag]);
       named[tag]   = `KDC_MERGE.merge_named[tag];
+
+      kept[tag]         = `KDC_MERGE.record_valid[tag];
+      kept_root[tag]    = int'(`KDC_MERGE.record_root[tag]);
+      kept_members[tag] = int'(`KDC_MERGE.record_members[tag]);
+      kept_first[tag]   = int'(`KDC_MERGE.record_first[tag]);
+      kept_last[tag]    = int'(`KDC_MERGE.record_last[tag]);
       if (state[tag] == TAG_OPEN)
         open_count++;
     end
@@ -485,6 +518,9 @@ module kdc_tb;
                   error($sformatf("tag %0d became held while tag %0d of its root had outstanding %0d, named %0b",
                                   tag, other, view_out_last[other], view_named_last[other]));
           end
+          else if (view_retired[tag])
+            error($sformatf("tag %0d was retired at the last edge from state %0d and is in state %0d, not free",
+                            tag, view_state_last[tag], state[tag]));
           else
             error($sformatf("tag %0d went from state %0d to %0d without an event", tag,
                             view_state_last[tag], state[tag]));
@@ -503,6 +539,40 @@ module kdc_tb;
           error($sformatf("%s names root %0d beyond the table", view_tag_text(tag), root[tag]));
         else if (root[root[tag]] != root[tag] || state[root[tag]] != state[tag])
           error($sformatf("%s: its root is not a root (%s)", view_tag_text(tag), view_tag_text(root[tag])));
+      end
+
+    // kept records against the retire, release and commit of the last cycle
+    if (view_known)
+      for (int tag = 0; tag < view_tags; tag++) begin
+        if (kept[tag] && !view_record_next[tag]) begin
+          if (view_record_last[tag])
+            error($sformatf("%s was not cleared at the release of its root", view_record_text(tag)));
+          else
+            error($sformatf("%s became valid without a retire of its tag", view_record_text(tag)));
+        end
+        else if (!kept[tag] && view_record_next[tag]) begin
+          if (view_retired[tag])
+            error($sformatf("%s did not become valid at the retire of its tag", view_record_text(tag)));
+          else
+            error($sformatf("%s was cleared without a release of its root", view_record_text(tag)));
+        end
+        else if (kept[tag] && (kept_root[tag] != view_record_root_next[tag] ||
+                               kept_members[tag] != view_record_members_next[tag] ||
+                               kept_first[tag] != view_record_first_next[tag] ||
+                               kept_last[tag] != view_record_last_next[tag]))
+          error($sformatf("%s, expected root %0d, members %0d, log %0d to %0d from its retire and the commits since",
+                          view_record_text(tag), view_record_root_next[tag], view_record_members_next[tag],
+                          view_record_first_next[tag], view_record_last_next[tag]));
+      end
+
+    // root of every kept record is an open or held root
+    for (int tag = 0; tag < view_tags; tag++)
+      if (kept[tag]) begin
+        if (kept_root[tag] >= view_tags)
+          error($sformatf("%s names root %0d beyond the table", view_record_text(tag), kept_root[tag]));
+        else if (state[kept_root[tag]] == TAG_FREE || root[kept_root[tag]] != kept_root[tag])
+          error($sformatf("%s: its root is not an open or held root (%s)", view_record_text(tag),
+                          view_tag_text(kept_root[tag])));
       end
 
     // invariant 2: outstanding counts against the items in flight, per root
@@ -537,8 +607,13 @@ module kdc_tb;
     commit_x = int'(`KDC_MERGE.commit_query);
     commit_y = int'(`KDC_MERGE.commit_owner);
     for (int tag = 0; tag < view_tags; tag++) begin
-      view_state_next[tag] = state[tag];
-      view_root_next[tag]  = root[tag];
+      view_state_next[tag]          = state[tag];
+      view_root_next[tag]           = root[tag];
+      view_record_next[tag]         = kept[tag];
+      view_record_root_next[tag]    = kept_root[tag];
+      view_record_members_next[tag] = kept_members[tag];
+      view_record_first_next[tag]   = kept_first[tag];
+      view_record_last_next[tag]    = kept_last[tag];
     end
     if (commit) begin
       if (state[commit_x] != TAG_OPEN || state[commit_y] != TAG_OPEN)
@@ -560,6 +635,11 @@ module kdc_tb;
             view_root_next[tag] = root[commit_x];
             absorbed.tags[tag]  = 1;
           end
+        for (int tag = 0; tag < view_tags; tag++)
+          if (kept[tag] && kept_root[tag] == root[commit_y]) begin
+            view_record_root_next[tag] = root[commit_x];
+            view_record_moves++;
+          end
         view_absorbs++;
         view_last_query    = commit_x;
         view_last_owner    = commit_y;
@@ -579,11 +659,13 @@ module kdc_tb;
       longint                   sum;
       int                       low;
       int                       high;
+      bit                       records;
       event_root = int'(`KDC_MERGE.event_root);
       expected   = '0;
       sum        = 0;
       low        = SLOTS;
       high       = -1;
+      records    = 0;
       for (int tag = 0; tag < view_tags; tag++)
         if (state[tag] != TAG_FREE && root[tag] == event_root) begin
           expected[tag] = 1;
@@ -593,25 +675,62 @@ module kdc_tb;
           if (last[tag] > high)
             high = last[tag];
         end
+      for (int tag = 0; tag < view_tags; tag++)
+        if (kept[tag] && kept_root[tag] == event_root) begin
+          records = 1;
+          sum += kept_members[tag];
+          if (kept_first[tag] < low)
+            low = kept_first[tag];
+          if (kept_last[tag] > high)
+            high = kept_last[tag];
+        end
       view_event_tags = expected;
       if (VIEW_TAGS_MAX'(`KDC_MERGE.event_tags) != expected)
         error($sformatf("event of root %0d names tags %h, the table gives %h", event_root,
                         `KDC_MERGE.event_tags, expected));
       if (longint'(`KDC_MERGE.event_members) != sum)
-        error($sformatf("event of root %0d holds %0d members, its tags hold %0d", event_root,
+        error($sformatf("event of root %0d holds %0d members, its tags and kept records hold %0d", event_root,
                         `KDC_MERGE.event_members, sum));
       if (int'(`KDC_MERGE.event_log_first) != low || int'(`KDC_MERGE.event_log_last) != high)
-        error($sformatf("event of root %0d spans log %0d to %0d, its tags %0d to %0d", event_root,
+        error($sformatf("event of root %0d spans log %0d to %0d, its tags and kept records %0d to %0d", event_root,
                         `KDC_MERGE.event_log_first, `KDC_MERGE.event_log_last, low, high));
       if (`KDC_MERGE.event_ready) begin
         view_taken_tags.push_back(VIEW_TAGS_MAX'(`KDC_MERGE.event_tags));
         view_taken_members.push_back(int'(`KDC_MERGE.event_members));
+        if (records)
+          view_record_events++;
       end
     end
     if (int'(`KDC_LABEL.event_used) > view_tags)
       error($sformatf("event_used is %0d, above %0d", `KDC_LABEL.event_used, view_tags));
 
     // count events at the next edge
+    view_retired = '0;
+    if (`KDC_MERGE.retire_apply) begin
+      int tag;
+      tag = int'(`KDC_MERGE.retire_tag);
+      if (tag >= view_tags)
+        error($sformatf("retire of tag %0d beyond the table", tag));
+      else begin
+        if (state[tag] != TAG_OPEN || root[tag] == tag || out[tag] != 0 || named[tag] || kept[tag])
+          error($sformatf("retire of %s, merge_named %0b, %s", view_tag_text(tag), named[tag],
+                          view_record_text(tag)));
+        if (view_items[tag] != 0)
+          error($sformatf("retire of %s with items in flight", view_tag_text(tag)));
+
+        // The record takes the root after a commit of the same edge.
+        view_record_next[tag]         = 1;
+        view_record_root_next[tag]    = view_root_next[tag];
+        view_record_members_next[tag] = members[tag];
+        view_record_first_next[tag]   = first[tag];
+        view_record_last_next[tag]    = last[tag];
+        view_state_next[tag]          = TAG_FREE;
+        view_root_next[tag]           = tag;
+        view_items[tag]               = 0;
+        view_retired[tag]             = 1;
+        view_retires++;
+      end
+    end
     if (`KDC_MERGE.open_valid) begin
       int tag;
       tag = int'(`KDC_MERGE.open_tag);
@@ -658,13 +777,20 @@ module kdc_tb;
     end
     if (`KDC_MERGE.release_valid) begin
       logic [VIEW_TAGS_MAX-1:0] tags;
-      tags = VIEW_TAGS_MAX'(`KDC_MERGE.release_tags);
+      logic [VIEW_TAGS_MAX-1:0] roots;
+      tags  = VIEW_TAGS_MAX'(`KDC_MERGE.release_tags);
+      roots = '0;
       for (int tag = 0; tag < view_tags; tag++)
         if (tags[tag]) begin
           if (state[tag] != TAG_HELD)
             error($sformatf("release of %s, which is not held", view_tag_text(tag)));
+          else if (root[tag] < view_tags)
+            roots[root[tag]] = 1;
           view_state_next[tag] = TAG_FREE;
         end
+      for (int tag = 0; tag < view_tags; tag++)
+        if (kept[tag] && kept_root[tag] < view_tags && roots[kept_root[tag]])
+          view_record_next[tag] = 0;
       if (view_taken_tags.size() == 0)
         error($sformatf("release of tags %h with no event taken", tags));
       else begin
@@ -688,9 +814,10 @@ module kdc_tb;
       void'(view_resolved.pop_front());
 
     for (int tag = 0; tag < view_tags; tag++) begin
-      view_state_last[tag] = state[tag];
-      view_root_last[tag]  = root[tag];
-      view_out_last[tag]   = out[tag];
+      view_state_last[tag]  = state[tag];
+      view_root_last[tag]   = root[tag];
+      view_out_last[tag]    = out[tag];
+      view_record_last[tag] = kept[tag];
     end
     view_named_last = named;
     view_known      = 1;
@@ -1589,6 +1716,10 @@ module kdc_tb;
                    sectors_completed, points_accepted, labels_taken, accesses_done));
     note($sformatf("PERIOD: %0d reads judged exactly, %0d against one value and %0d against a change inside the read",
                    period_exact + period_either, period_exact, period_either));
+`ifdef KDC_MERGE_VIEW
+    note($sformatf("merge view: %0d tags retired, %0d kept records moved by a commit, %0d events taken with kept records",
+                   view_retires, view_record_moves, view_record_events));
+`endif
   endtask
 
   // ---------------------------------------------------------------------------

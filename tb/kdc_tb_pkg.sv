@@ -20,10 +20,10 @@ package kdc_tb_pkg;
   // and in the measured sector time of the specification.
   function automatic int documented_cycles(string figure);
     case (figure)
-      "sector_cycles":   return 19294;
+      "sector_cycles":   return 19208;
       "build_cycles":    return 16579;
-      "isolated_cycles": return 32806;
-      "fence_cycles":    return 117882;
+      "isolated_cycles": return 32887;
+      "fence_cycles":    return 117916;
       default:           return 0;
     endcase
   endfunction
