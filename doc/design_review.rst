@@ -618,6 +618,86 @@ findings below.
        of the testbench stay within the goal.
      - ``+test=sizes`` (1,025 points), ``+test=small``
 
+Review of tag retirement
+------------------------
+
+Tag retirement (specification, section 1.5) frees absorbed tags of a cluster
+for new seeds. The revision was reviewed from the requirements and the
+specification alone, before the RTL was final, with the findings below. Each
+failing case was worked through the cycle model with the revision's
+parameter (``retire=1``), in copies of the model changed to show the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - T1 A retirement and a commit in one cycle
+     - In build_2047_1 a tag retired in the cycle in which the commit stage
+       absorbed its root. A record that took the old root was not moved by
+       the commit, its cluster's event was one member short and log entry
+       1,970 got no label. The revision did not say whether the free or the
+       commit sets the tag's own root.
+     - serious
+     - The record takes the root after the commit of the same cycle, and the
+       free takes precedence over the commit for the tag's own root (section
+       1.5). Section 9.3 states both for the testbench.
+     - ``make unit-expander`` (event sums over tags and records), the
+       testbench's merge table view, run retire_1
+   * - T2 A cancelled sweep retires a later use of the tag
+     - In random_0 the cluster of the sweeping tag completed during the
+       sweep, its labels left and a seed opened the tag again. The pending
+       hand-back then retired the new use, whose owners had not been swept,
+       and a later hit read a stale owner. Over the 40 case files 532 of
+       1,232 sweeps saw their cluster complete during the sweep.
+     - serious
+     - The dispatcher notes a held state of the tag in every cycle from the
+       start of the sweep and then leaves the hand-back out (section 1.5).
+     - every testbench run against the reference model's labels,
+       ``make unit-expander``, run retire_1
+   * - T3 One-cluster sectors still over the goal
+     - One kept record a tag gives a single cluster at most 2T seeds. Of 69
+       generated one-cluster sectors of family seed 11 within 32 tests per
+       query, 6 stay over 21,200 model cycles (a helix at 29.4 tests per
+       query 25,233), against 34 without retirement.
+     - moderate
+     - None in this revision. The helix stands in the testbench as a listed
+       miss, and the specification (section 4.3) gives the model's figures.
+       More records a tag would leave 3 of the 69 over, at most 21,886.
+     - ``+test=shapes_open`` (helix), ``python3 model/throughput.py
+       --family 11:120``, run retire_1
+   * - T4 The verification view did not follow
+     - Section 9.3 held the event's member sum to the tags alone, so a
+       correct design would fail the testbench. The records had no signals,
+       no reset state and no rule, and clearing them by the release mask
+       would lose a record whose tag had been opened again in a cluster
+       released first.
+     - low
+     - Sections 9.1 to 9.3 name the records and the retirement, give their
+       reset state and rules, and records are cleared when their own root
+       is released.
+     - the testbench's merge table view (``make merge_view``), run retire_1
+   * - T5 Cost given in flops only
+     - The revision named 624 flops, and the headroom to the sign-off fit
+       was 4,340 cells.
+     - low
+     - Trial synthesis (run retire_1).
+     - run retire_1
+
+The review found sound: a hit on the sweep's word one cycle before or after
+the sweep operation, pairs still in the pipeline when the sweep starts, a
+commit during a sweep operation, completion in the cycle of the retirement,
+a reopened tag that merges into its earlier cluster again or completes on
+its own first, the label unit's queue of 16 events, the frontier port's
+bound, the argument of section 1.7, starvation of the sweep (at most 63
+cycles over the 40 case files) and trees below depth 4. It read no RTL and
+no testbench, ran no synthesis, checked no reset during a retirement and
+did not read the interface.
+
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten

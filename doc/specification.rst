@@ -25,14 +25,14 @@ Throughput goal                      at most 21,200 cycles per sector at four la
                                      of up to 2,048 points that averages at most 32 distance tests
                                      per query, design aim 20,100 (section 4.5). Other lane counts
                                      have no goal.
-Throughput measured                  19,294 cycles per workload sector, 17,297 to 20,168 on
-                                     long lines and rails, 24,738 on a switchback rail, which
-                                     misses the goal (section 4.3)
+Throughput measured                  19,208 cycles per workload sector, 17,281 to 18,687 on
+                                     long lines, rails and a switchback rail (section 4.3)
 Build                                at most about 19,000 cycles for 2,048 points (section 4.5),
                                      about 16,700 for a workload sector (section 4.4)
 Query latency                        about 125 cycles aimed, 140 in the cycle model at 91% busy
                                      contexts (sections 4.5 and 4.6)
-Cluster tags T                       16, so at most 16 clusters open at once (section 4.6)
+Cluster tags T                       16, so at most 16 clusters open at once, with absorbed tags
+                                     retired for new seeds (sections 1.5 and 4.6)
 Macros                               18 at four lanes (section 3), 14,630 um²
 Standard cells                       105,660 synthesized cells at four lanes, inside the sign-off fit
                                      of about 110,000 (section 6.1)
@@ -121,8 +121,9 @@ one bit, and it opens the free tag. If the bit was still clear, the slot is
 pushed with the new tag and is then popped and queried like any other entry.
 If a hit has set the bit in the meantime, the claim fails, the tag is freed
 and the search goes on. One claim is in flight at a time. While no tag is
-free, seeds wait. The open clusters still expand, and held tags are freed as
-labels leave, so the search always resumes.
+free, seeds wait. The open clusters still expand, held tags are freed as
+labels leave and absorbed tags are retired (section 1.5), so the search
+always resumes.
 
 The seed search picks the slot of a claim so that new clusters start away
 from those already growing. It keeps a touched flag for each group of 16
@@ -144,14 +145,17 @@ the bits k1, k1 ^ k2, 0 and k0 ^ k1 ^ k2 from bit 0 up, masked to the leaves
 that exist in trees of fewer than 16 leaves. Seeds that share the upper
 levels of the tree therefore lie apart in the lower ones as well.
 
-A cluster keeps its tags until its last label has left (section 4.6), so the
-first 16 seeds of a sector that is one long line of points are all the
-growth points that it gets. Its expansion then takes about one query latency
-for each hop of the within-radius graph from the nearest seed to the
-farthest point. Taken in slot order the seeds fill the first half of such a
-line, and the rest grows from one end (a 2,048-point line took 87,089 cycles
-a sector, about 80 cycles a hop at 10 tests per query). A folded rail at 22.5
-tests per query took about 146 cycles a hop (run seed_order).
+A sector that is one long line of points grows from its seeds at about one
+query latency for each hop of the within-radius graph from the nearest seed
+to the farthest point. Without retirement a cluster would keep every tag
+until its last label has left, so the first 16 seeds would be all the growth
+points that such a sector gets. Taken in slot order they fill the first half
+of the line, and the rest grows from one end (a 2,048-point line took 87,089
+cycles a sector, about 80 cycles a hop at 10 tests per query). A folded rail
+at 22.5 tests per query took about 146 cycles a hop (run seed_order).
+Retirement frees the tags of pieces that have merged and finished, so that
+later seeds start in the parts of the sector that no piece has reached yet
+(section 1.5).
 
 The order was chosen on generated line-like sectors of 2,048 points at 30 cm
 spacing (lines, folded rails, curving curbs, spirals, helices and switchback
@@ -161,14 +165,15 @@ a mean of 137 hops and at most 221 hops from the first 16 seeds, against 311
 and 842 with bit-reversed words and 560 and 1,089 in slot order (run
 seed_order). At 146 cycles a hop the goal's 21,150 cycles of expansion allow
 about 145 hops, so a sector of one long, folded line at more than about 20
-tests per query can still miss the goal. The switchback rail of the
-testbench leaves 169 hops and takes 24,738 cycles a sector, about 146 cycles
-a hop (section 4.3). In the cycle model a hop of that rail takes about 131
-cycles, 93 of them the query's own latency and 13 the wait in the frontier,
-and the cluster's 2,048 labels, which leave only once it is complete, take
-about 2,060 cycles more. Popping the newest frontier entry first gained 1.3%
-there and cost up to 5% on workload-like sectors, so the frontier keeps its
-first-in first-out order (run pop_order).
+tests per query would miss the goal without retirement. The switchback rail
+of the testbench leaves 169 hops from its first 16 seeds and took 24,738
+cycles a sector without retirement, about 146 cycles a hop (run bench_4). In
+the cycle model a hop of that rail takes about 131 cycles, 93 of them the
+query's own latency and 13 the wait in the frontier, and the cluster's 2,048
+labels, which leave only once it is complete, take about 2,060 cycles more.
+Popping the newest frontier entry first gained 1.3% there and cost up to 5%
+on workload-like sectors, so the frontier keeps its first-in first-out order
+(run pop_order).
 
 The search then reads the words
 of the tree in slot order, skipping words that are full, and claims the
@@ -252,6 +257,48 @@ with their table entries, until the last label of the cluster has been
 transferred on the label port, and are then freed (design review, finding
 V1).
 
+While no tag is free and the seed search has not ended, the dispatcher
+retires one absorbed tag at a time, so that a cluster that has merged from
+many pieces does not keep a tag for each of them. A tag can be retired when
+it is open, is not its own root, has an outstanding count of zero, is named
+by no pair in the merge queue or the commit stage, and has no kept record
+(below). The lowest such tag is taken. Nothing of its cluster can give it
+new work, because only the queries of its own entries push with it and
+claims take free tags.
+
+The dispatcher first sweeps the tag out of the owner field. It issues one
+sweep operation for each word of the tree (words below 2^D / 16) on the
+bitmap's operation port, in cycles that no claim, probe or hit word takes.
+A sweep operation carries the tag and its root as read at issue. It reads
+the word's owners after the writes of all earlier operations, and every
+slot whose owner is the tag takes the root. It sets no bit, gives no pair
+and pushes nothing. When the result of the last sweep operation has been
+taken, the results of all earlier operations have been taken too, so every
+pair that named the tag has entered the merge queue. The dispatcher then
+hands the tag to the merge table, which retires it in the first cycle in
+which it still meets the conditions above and its root is not being checked
+for completion. If the tag's cluster completes at any time from the start of
+the sweep to the retirement, the tag is held with the others and the
+retirement is cancelled. The dispatcher notes the held state in every cycle
+of the sweep, so a tag that has meanwhile been freed and opened again for
+another cluster is never retired on the strength of the earlier sweep. The
+rest of a cancelled sweep still runs. It changes only owners of the
+completed cluster, which no query can hit again, or owners of the tag's new
+use to a root of that same cluster.
+
+A retired tag's member count and log positions move to its kept record,
+which also names the tag's root, and the tag becomes free with its own root
+and clear counts. When a commit of the same cycle absorbs the tag's root,
+the record takes the new root, and the tag's own entry takes its own root,
+because a free takes precedence over a commit. Each tag has one kept record, so a tag retires again only
+after its record has been cleared. A commit that gives the open tags of a
+root ry the root rx gives the kept records of ry the root rx as well. At
+completion the event's member sum and log range take in the kept records of
+the root with its open tags, and the records are cleared when the cluster's
+last label has been transferred, with its tags. A record's range holds no
+entry of another use of its tag, because the tag was opened before the
+range's first entry and is freed only after its last.
+
 1.6 Labels
 ----------
 
@@ -260,14 +307,15 @@ cluster is accepted when its member sum reaches the minimum size, and then
 takes the next ID, or else ID 0. The unit reads the frontier log from the
 word of the event's first position to the word of its last position, eight
 entries a word, and sends a label for each entry whose tag is in the event's
-mask and whose position is at or after that tag's first position. Entries of
-an earlier use of a tag lie before that position, because a tag is reopened
-only after it has been freed. The index of each label is fetched from the
+mask and whose position is at or after that tag's first position, and for
+each entry whose tag has a kept record of the cluster and whose position
+lies in the record's range. Entries of an earlier use of a tag lie before
+that position, because a tag is reopened only after it has been freed. The index of each label is fetched from the
 point set, at best one label a cycle, and the labels of one cluster leave
 together.
 
 The sector is complete when the seed search has no word left, each tag is
-free and all units are idle. Its last label carries ``lbl_last``.
+free, no tag is being retired and all units are idle. Its last label carries ``lbl_last``.
 
 1.7 Why merges are complete
 ---------------------------
@@ -288,7 +336,15 @@ within r, also where equal coordinates fall on both sides of a split
 After a tag is freed and opened again, slots of its earlier cluster still
 hold it as their owner. No later query can hit them, because any point
 within r of such a slot was marked and queried before that cluster completed,
-and belongs to it. A merge pair therefore names only open tags.
+and belongs to it. A retired tag holds no slot of its open cluster, because
+the sweep gave those slots its root, and a hit on such a slot reads the root,
+which belongs to the same cluster. A merge pair therefore names only open
+tags, and a reopened tag is never taken for its earlier cluster.
+
+Retirement keeps the argument above. A retired tag had no item in flight, so
+each edge at one of its slots was found by its own query or is found by a
+later query of the other point, which then reads the root. The pairs that
+named the tag were committed before it was freed.
 
 Merging changes only timing. Cluster membership is the set of connected
 components of the graph whose edges join points within r, and the reference
@@ -472,8 +528,9 @@ operations on one word follow each other in consecutive cycles without a
 bypass. The pushed mask is mask & ~old, and the result leaves 4 cycles after
 the operation was accepted, with up to eight results in flight.
 
-The operations are test-and-sets of hit words, claims of one bit for a seed
-and probes of the seed search, which only read. The clear of the fill half
+The operations are test-and-sets of hit words, claims of one bit for a seed,
+probes of the seed search, which only read, and sweeps of a retiring tag
+(section 1.5), which write only the owner field. The clear of the fill half
 starts at the fill sector's last point, writes each word with its
 invalid-slot mask in cycles without a test-and-set write, and ends before the
 set change.
@@ -489,6 +546,13 @@ is cleared, and each remaining bit gives a merge pair (g, t) to the merge
 queue, one a cycle. The word select (32 to 1 over 64 · log2 T bits) and the
 reduction may take stages of their own. They lengthen the time to resolve a
 hit word, which waits for its pairs anyway, and not the operation rate.
+
+A sweep of tag y with root x compares the owners of its word with y in the
+stage in which a test-and-set writes its owners, and writes the word with x
+in the matching slots one stage later. The bitmap accepts no operation in
+the cycle after a sweep, so no other operation reads or writes the owner
+field while the sweep writes it, and the next operation on the word reads
+the swept owners.
 
 The owner field is neither reset nor cleared at the set change. It is read
 only for hit slots that were already marked, and each of those was marked in
@@ -519,7 +583,8 @@ sector.
 ------------------------------
 
 The merge table (module ``kdc_merge``) holds the state, root, counts and log
-positions of each tag (section 9.1), 52 bits a tag at T = 16, or 832 flops.
+positions of each tag (section 9.1), 52 bits a tag at T = 16, or 832 flops,
+and a kept record of 39 bits for each tag, 624 flops more.
 Count events come from the dispatcher, the frontier and the label unit. Each
 changes the counts of one tag, and the changes of one cycle are added per
 tag, so none is lost when events meet.
@@ -534,12 +599,12 @@ each event's root and takes the tag mask of the root from the table, where
 the held tags keep their roots until they are freed. Each event holds at
 least one tag until its labels have left, so the queue cannot overflow. The
 member sum and the log range of an event are formed by a pipelined tree over
-the tags of its root, so an event reaches the label unit a few cycles after
-its cluster completes.
+the tags and the kept records of its root, 2T entries in three stages, so an
+event reaches the label unit a few cycles after its cluster completes.
 
 The label unit reads the log words of an event through the frontier's port,
-and the first position of each of the event's tags from the table, which
-keeps them while the tags are held. It requests the next log word while the
+and the first position of each of the event's tags and the range of each of
+its kept records from the table, which keeps them while the tags are held. It requests the next log word while the
 labels of the current one are fetched, so that a word without an entry of
 the cluster costs little more than its port cycle. It frees the event's tags
 in the cycle after the transfer of the cluster's last label.
@@ -633,33 +698,42 @@ Source                                     ``LANES`` Cycles
 Goal (section 4.5)                         4         21,200
 Design aim (section 4.5)                   4         20,100
 Throughput model run, period at T = 16     4         19,716
-Workload run of the top-level testbench    4         19,294
+Workload run of the top-level testbench    4         19,208
 First design, one open cluster (release_3) 4         65,205
 ========================================== ========= ========
 
 The model's period assumes a build of 17,500 cycles, and its expansion of
-19,250 cycles sets it. The testbench's figure is 2.1% under the model's.
+19,250 cycles sets it, without retirement. The testbench's figure is 2.6%
+under the model's.
 
 The goal holds for every sector that averages at most 32 tests per query,
 whatever the shape of its clusters. The testbench holds the sectors below to
-it, each sent five times back to back (``+test=shapes``, run bench_4). All
-but the switchback rail meet it, with periods set by input and build or close
-to them. The switchback rail leaves 169 hops from the first 16 seeds to its
-farthest point and misses the goal by 3,538 cycles (section 1.4).
+it, each sent five times back to back (``+test=shapes``, and
+``+test=shapes_open`` for the switchback rail, run retire_1). Every one meets
+it. Before retirement the switchback rail, whose farthest point lies 169
+hops from the first 16 seeds, took 24,738 cycles (run bench_4).
 
-=================================== =========== =========
-Sector                              Tests per   Cycles
-                                    query
-=================================== =========== =========
-Line of 2,048 points, 31 cm apart   10.1        17,297
-The line's first 1,200 points       19.9        18,268
+=================================== =========== ========= =========
+Sector                              Tests per   Cycles    Before
+                                    query                 retirement
+=================================== =========== ========= =========
+Line of 2,048 points, 31 cm apart   10.1        17,309    17,297
+The line's first 1,200 points       19.9        18,268    18,268
 beside 848 of workload objects
-Two curbs and a rail                26.0        20,168
-Guard rail folded every 32 points   22.5        18,128
-Ring of 98 m radius                 25.0        17,710
-Switchback rail, six legs joined    26.0        24,738
+Two curbs and a rail                26.0        18,390    20,168
+Guard rail folded every 32 points   22.5        18,121    18,128
+Ring of 98 m radius                 25.0        17,281    17,710
+Switchback rail, six legs joined    26.0        18,687    24,738
 by U-turns of 1.82 m radius
-=================================== =========== =========
+=================================== =========== ========= =========
+
+Generated line-like sectors of one cluster can still miss the goal. In the
+cycle model, over 35 such sectors within 32 tests per query that took no
+part in any choice (``python3 model/throughput.py --set tags=16 --set
+seed_order=1 --family 404:72``), retirement brings the sectors over the goal
+from 19 to 4, all of them helices of 24 to 31 tests per query at 22,545 to
+24,076 model cycles (run retire_1). The model runs 1% to 7% slow on such
+sectors, so these are estimates of the RTL.
 
 The block is cycle-deterministic. The same inputs at the same cycles give the
 same outputs at the same cycles once reset has acted, and the gate-level runs
@@ -668,16 +742,16 @@ same figures for the first design. The four figures below are therefore
 exact, and the testbench fails when any of them differs from its value here
 by a single cycle, either way. They are the block's documented throughput and
 a check of its timing, so a change of the design that moves any of them has
-to restate it here. They were measured by the testbench on the RTL of
-release 1.2 (run bench_4).
+to restate it here. They were measured by the testbench on the RTL with tag
+retirement (run retire_1).
 
 ============================================== ========
 Figure of the top-level testbench              Cycles
 ============================================== ========
-Workload sector, mean over the run             19,294
+Workload sector, mean over the run             19,208
 Build of 2,048 points (``BUILD`` register)     16,579
-Stress sector, every point isolated            32,806
-Stress sector, one long fence                  117,882
+Stress sector, every point isolated            32,887
+Stress sector, one long fence                  117,916
 ============================================== ========
 
 The stress sectors count from ``pt_last`` to ``lbl_last``, so each holds its
@@ -779,8 +853,8 @@ the workload and a floor of 16,000 cycles.
 The tag count T must meet the following conditions.
 
 1. Tags must not run short. A cluster holds its tags from its seed until its
-   last label has left, and a context idles when no entry is ready and no tag
-   is free.
+   last label has left or they are retired (section 1.5), and a context idles
+   when no entry is ready and no tag is free.
 2. A tagged entry must fit eight to a frontier word, 8 · (11 + log2 T) bits
    of the 128, so log2 T is at most 5 and T at most 32. At T = 64 an entry
    takes 17 bits, seven fit a word, and the 256 words hold 1,792 entries,
@@ -1288,6 +1362,12 @@ Signal                                           Width      Meaning
 ``event_members``                                12         sum of the member counts over ``event_tags``
 ``event_log_first``, ``event_log_last``          11         log range of the cluster
 ``event_used`` of ``kdc_label`` (``u_label``)    6          events waiting in the label unit, 0 to T
+``record_valid[t]``                              1          tag t has a kept record
+``record_root[t]``                               TAG_BITS   root of the cluster of the kept record
+``record_members[t]``                            12         member count of the record, valid with ``record_valid[t]``
+``record_first[t]``, ``record_last[t]``          11         log range of the record, valid with ``record_valid[t]``
+``retire_apply``                                 1          tag ``retire_tag`` is retired at this edge
+``retire_tag``                                   TAG_BITS   the tag handed back by the dispatcher
 ================================================ ========== =========================================================
 
 9.2 Count events and items in flight
@@ -1312,8 +1392,11 @@ Event input                         Tag                Change                   
                                                                                                        ``hit_ready``, ``hit_last`` low, ``hit_tag``)
 ``resolve_valid``, ``resolve_fail`` ``resolve_tag``    outstanding - 1, with ``resolve_fail`` also     a hit word or a claim resolved
                                                        open to free
-``release_valid``                   ``release_tags``   held to free for the tags of the mask           the label unit, after the transfer of the
-                                                                                                       cluster's last label
+``release_valid``                   ``release_tags``   held to free for the tags of the mask, and      the label unit, after the transfer of the
+                                                       the kept records of their root cleared          cluster's last label
+``retire_apply``                    ``retire_tag``     open to free, root itself, counts cleared; the  the dispatcher's hand-back after a sweep
+                                                       kept record takes the tag's members, first and  (section 1.5), applied by the merge table
+                                                       last positions and root
 =================================== ================== =============================================== ==================================================
 
 A hit word is resolved when its bitmap result has been taken, each slot that
@@ -1359,13 +1442,23 @@ It also asserts the following rules, on which the design relies.
 * A tag becomes held only in a cycle in which each tag of its root has an
   outstanding count of zero and a clear bit in ``merge_named``.
 * The tags of an event are exactly those whose root is ``event_root``, and
-  ``event_members`` is the sum of their member counts.
+  ``event_members`` is the sum of their member counts and those of the kept
+  records whose root is ``event_root``. ``event_log_first`` and
+  ``event_log_last`` are the smallest first and the largest last position
+  over the same tags and records.
+* A tag is retired only in a cycle in which it is open, is not its own root,
+  has an outstanding count of zero, a clear bit in ``merge_named`` and no
+  kept record. At that edge its kept record becomes valid with its member
+  count, its first and last positions and its root (after any commit of the
+  same edge).
+* The root of every kept record is an open or held root, and a record
+  follows the commits of its root as the open tags do.
 * Events are released in the order in which they were taken. At each
   release the label transfers of the sector up to the cycle before it number
   the member sums of the events released so far, this one included.
 * The items of a tag are never negative.
-* In the first cycle after a core reset all tags are free, ``merge_pending``
-  is zero and ``event_used`` is zero.
+* In the first cycle after a core reset all tags are free, no kept record is
+  valid, ``merge_pending`` is zero and ``event_used`` is zero.
 
 
 10 ECO 1: sector period register
