@@ -1980,13 +1980,14 @@ module kdc_tb;
   endtask
 
   task automatic test_shapes();
-    send_shapes('{"shape_line", "shape_line_objects", "shape_rails", "shape_zigzag", "shape_ring"});
+    send_shapes('{"shape_line", "shape_line_objects", "shape_rails", "shape_zigzag", "shape_ring",
+                  "shape_switchback"});
   endtask
 
-  // The switchback sector misses the goal on the design. It is run outside
-  // the sign-off benches so that their coverage and mutant checks can run.
+  // The helix sector misses the goal on the design. It is run outside the
+  // sign-off benches so that their coverage and mutant checks can run.
   task automatic test_shapes_open();
-    send_shapes('{"shape_switchback"});
+    send_shapes('{"shape_helix"});
   endtask
 
   // Each sector is offered only after the BUILD read of the one before, so
