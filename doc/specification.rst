@@ -25,8 +25,9 @@ Throughput goal                      at most 21,200 cycles per sector at four la
                                      of up to 2,048 points that averages at most 32 distance tests
                                      per query, design aim 20,100 (section 4.5). Other lane counts
                                      have no goal.
-Throughput measured                  19,208 cycles per workload sector, 17,281 to 18,687 on
-                                     long lines, rails and a switchback rail (section 4.3)
+Throughput measured                  19,208 cycles per workload sector, 17,281 to 18,667 on
+                                     long lines, rails and a switchback rail, 23,190 on a
+                                     generated helix, which misses the goal (section 4.3)
 Build                                at most about 19,000 cycles for 2,048 points (section 4.5),
                                      about 16,700 for a workload sector (section 4.4)
 Query latency                        about 125 cycles aimed, 140 in the cycle model at 91% busy
@@ -708,10 +709,10 @@ under the model's.
 
 The goal holds for every sector that averages at most 32 tests per query,
 whatever the shape of its clusters. The testbench holds the sectors below to
-it, each sent five times back to back (``+test=shapes``, and
-``+test=shapes_open`` for the switchback rail, run retire_1). Every one meets
-it. Before retirement the switchback rail, whose farthest point lies 169
-hops from the first 16 seeds, took 24,738 cycles (run bench_4).
+it, each sent five times back to back (``+test=shapes``, run retire_1).
+Every one meets it. Before retirement the switchback rail, whose farthest
+point lies 169 hops from the first 16 seeds, took 24,738 cycles (run
+bench_4).
 
 =================================== =========== ========= =========
 Sector                              Tests per   Cycles    Before
@@ -723,7 +724,7 @@ beside 848 of workload objects
 Two curbs and a rail                26.0        18,390    20,168
 Guard rail folded every 32 points   22.5        18,121    18,128
 Ring of 98 m radius                 25.0        17,281    17,710
-Switchback rail, six legs joined    26.0        18,687    24,738
+Switchback rail, six legs joined    26.0        18,667    24,738
 by U-turns of 1.82 m radius
 =================================== =========== ========= =========
 
@@ -732,8 +733,11 @@ cycle model, over 35 such sectors within 32 tests per query that took no
 part in any choice (``python3 model/throughput.py --set tags=16 --set
 seed_order=1 --family 404:72``), retirement brings the sectors over the goal
 from 19 to 4, all of them helices of 24 to 31 tests per query at 22,545 to
-24,076 model cycles (run retire_1). The model runs 1% to 7% slow on such
-sectors, so these are estimates of the RTL.
+24,076 model cycles (run retire_1). The model runs 1% to 9% slow on such
+sectors, so these are estimates of the RTL. The testbench holds one of them,
+a helix of 29.4 tests per query from family seed 11, to the goal
+(``+test=shapes_open``). It takes 23,190 cycles a sector, 1,990 over, against
+25,233 in the model, and stands in the pending list.
 
 The block is cycle-deterministic. The same inputs at the same cycles give the
 same outputs at the same cycles once reset has acted, and the gate-level runs
