@@ -515,11 +515,21 @@ module kdc_merge
       .gated_clk (record_clk)
     );
 
+    // Registers of their own, so that the arrays are plain wires and read as
+    // flops, not as a memory with a write port for each clock.
+    logic [11:0] members_q;
+    logic [10:0] first_q;
+    logic [10:0] last_q;
+
     always_ff @(posedge record_clk) begin
-      record_members[t] <= tag_members[t];
-      record_first[t]   <= tag_log_first[t];
-      record_last[t]    <= tag_log_last[t];
+      members_q <= tag_members[t];
+      first_q   <= tag_log_first[t];
+      last_q    <= tag_log_last[t];
     end
+
+    assign record_members[t] = members_q;
+    assign record_first[t]   = first_q;
+    assign record_last[t]    = last_q;
   end
 
   // ---------------------------------------------------------------------------
