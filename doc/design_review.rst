@@ -585,11 +585,12 @@ findings below.
        by the parity of the others, so the first 16 words fall in both
        halves of every node of level 4, and the leaf mix was chosen again on
        a family that holds switchback rails. The rail now leaves 169 hops.
-       No fixed order holds every shape, so a long folded line above about
-       20 tests per query can still miss the goal (specification, section
-       1.4).
-     - ``+test=shapes_open`` (switchback rail), runs seed_order and
-       pop_order
+       No fixed order holds every shape. Tag retirement (review of tag
+       retirement, below) then brought the rail within the goal, at 18,667
+       cycles, and a generated helix still misses it (specification,
+       section 4.3).
+     - ``+test=shapes`` (switchback rail), ``+test=shapes_open`` (helix),
+       runs seed_order, pop_order and retire_1
    * - R2 The hop figures were not turned into cycles
      - The specification quoted hops from the first seeds without a time a
        hop, and over sectors of which about half exceed 32 tests per query.

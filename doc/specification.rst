@@ -1064,13 +1064,14 @@ and divides by the starting utilization of 62%. The die is 4:1, long side
 east-west, with a margin of 1.08 um around the core and a whole number of
 0.27 um rows, 415 rows at four lanes (456.84 by 114.21 um). The four-lane
 block keeps that outline, because chip integration places the block by it,
-and the netlist of release 1.2 fills 62.3% of its core in this count. Other
+and the netlist of release 1.3 fills 63.9% of its core in this count (release
+1.2's filled 62.3%). Other
 lane counts size their own core.
 
-The requirements ask for about 80,000 instances. Release 1.2 synthesizes to
-105,660 cells at four lanes, the lowest lane count of the accepted range, as
-the sign-off command counts them (run route_11), and release 1.0 to 103,625
-(run release_7).
+The requirements ask for about 80,000 instances. Release 1.3 synthesizes to
+111,505 cells at four lanes, the lowest lane count of the accepted range, as
+the sign-off command counts them (run release_13), release 1.2 to 105,660
+(run route_11) and release 1.0 to 103,625 (run release_7).
 Synthesis counts the same netlist with its 18 macros, 103,643 cells. The
 steps from the first design are given below in synthesis's own count, with
 the units of the revised expander as measured at T = 16 in run trial_size_2.
@@ -1091,6 +1092,8 @@ Revised expander at T = 16 (run trial_size_2)    728e667   +20,256   102,871
 Faster builder (run release_4)                   3825583   +704      103,575
 Hole masks cleared at reset (run release_6)      922061a   +288      103,863
 Builder arrays declared packed (run rtl_3)       13f557a   -220      103,643
+Release 1.2, seed order and builder spread       6342d4c   +2,035    105,678
+Tag retirement (run retire_1)                    5e80830   +6,216    111,894
 ================================================ ========= ========= =========
 
 The owner field, the merge table and the label unit add 23,553 cells. The
@@ -1107,9 +1110,13 @@ at reset adds 288 (finding G1). Declaring the builder's registered arrays
 packed gives back 220 (finding L6). The sign-off command counts the netlist of
 run release_4 as 103,557 cells, again without the macros.
 
-The block is therefore 29.5% over the 80,000 instances of the
-requirements and 3.6% over the budget of about 100,000 cells of section 4.6.
-It stays inside the sign-off fit of about 110,000 cells by 6,375. The four lanes take 43,340
+The block is therefore 39.4% over the 80,000 instances of the
+requirements and 11.5% over the budget of about 100,000 cells of section 4.6.
+Tag retirement takes it 1.4% over the sign-off fit of about 110,000 cells,
+which the sign-off run of release_13 took (its size check passed). The
+merge table grows by 3,750 cells with the kept records and the event sums
+over 32 entries, the label unit by 896 with the range test and the owner
+field by 721 with the sweep (run retire_1). The four lanes take 43,340
 cells (run trial_size_2), about 10,800 a lane. Three lanes would bring the
 block near 93,000 cells, but their tests alone would take 65,536 / 3 =
 21,846 cycles per workload sector, over the goal of 21,200 (section 4.5), so

@@ -80,3 +80,5 @@ pop_order,2026-12-24,"cycle model, frontier pop order on the switchback rail: ne
 mutant_proofs_2,2026-12-24,"proofs for the mutant survivors of release 1.2 (renumbered by the new RTL): 16 and 94 proved (114 s), 14 fails as the bad input, 24 undecided with one of three parts proved",06155d7,,,,,,,,,,mutant_proofs_2.rst
 release_12,2026-12-24,"clean-clone release run of release 1.2 at 6342d4c: make signoff gave SIGNOFF PASS kdc (28 checks), setup +61.2 ps SS, hold +14.4 ps FF, figures equal to route_11; own checks pass but the listed wire delay miss and the switchback rail (shapes_open); hand-off folder built and checked",6342d4c,105660,,34425,68,+61.2,0,+14.4 (FF),,0,release_12.rst
 rail_options,2026-12-24,"cycle model, what would close the switchback rail: a label stream of the sole open cluster gains about 100 cycles; 24 tags give 20,406 and 32 tags 19,847 cycles (16 tags 25,468); no latency change alone reaches the aim; 24 tags estimated near 116,000 cells, over the fit; RTL unchanged",0ce42b1 and working tree,,,,,,,,,,rail_options.rst
+retire_1,2026-12-24,"tag retirement, cycle model then RTL: switchback rail 24,738 to 18,667 testbench cycles (goal 21,200), workload 19,294 to 19,208, generated helix 23,190 (listed miss); model families 19 of 35 and 34 of 69 one-cluster sectors over the goal before, 4 and 6 after; flow to final in its own build folder: +30.77 ps setup SS, +14.65 ps hold FF, 0 router violations; bench, coverage and mutants (28 of 30, 19 of 20) pass",5e80830,111894,,35525,70,+30.8,0,+14.65 (FF),,0,retire_1.rst
+release_13,2026-12-24,"clean-clone release run of release 1.3 at 41d2869: make signoff --record gave 26 checks passed and rtl failed (the record arrays read as a memory, mended in d12588c); setup +58.8 ps SS, hold +12.1 ps FF, IR 1.84%, 103.7 mW; own checks pass but the listed wire delay miss and the generated helix (shapes_open)",41d2869,111505,,35181,69,+58.8,0,+12.1 (FF),,0,release_13.rst
