@@ -14,7 +14,11 @@ A clean clone of commit 41d2869, with an empty build folder linked under
 SIGNOFF_FLAGS=--record`` from 22:46, so that runs/signoff.csv takes the
 figures of the new layout. The clone has no lock folder beside it, so the
 sign-off command's lock check did not apply there. The flow reached its
-final stage in about 10 minutes.
+final stage in about 10 minutes, and ``make signoff`` ended at 01:03 with an
+error for the ``rtl`` check and the two listed misses.
+``make handoff HANDOFF_RUN=release_13`` then built the hand-off folder in
+23 s. Its manifest names commit 41d2869 as dirty, because the run itself
+had rewritten runs/signoff.csv and the three pictures in the clone.
 
 2 Results
 =========
@@ -37,8 +41,15 @@ three memories. Commit d12588c writes each record into registers of its
 own generate block and joins them to the arrays by continuous assigns, with
 the same logic; the same read then finds no memory. The ``rtl`` check
 was run again on d12588c (``--only rtl``, its own output folder, with the
-final DEF and netlist of this run): RTL_RERUN. The whole sign-off was not
-run again at d12588c.
+final DEF and netlist of this run) and passed, so the mended RTL also
+matches this run's netlist:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1360 s
+           note: not a full proof: 243 of 92033 compare points rest on 20000 random cycles
+
+The whole sign-off was not run again at d12588c.
 
 The figures of the sign-off command are below.
 
@@ -79,9 +90,11 @@ Wire delay          miss, listed: 24.2% at the median and 76.0% at the 95th
 Scan shift          pass, 8 chains (93 and 7 of 4,282 flops), 512 random
                     bits each, 0 mismatches
 Four-state reset    pass, 2,638 output samples, 0 unknown
-Merge table view    MERGE_VIEW
-Generated helix     HELIX_RESULT
-Views               VIEWS_RESULT
+Merge table view    pass, ``+test=chain`` and ``+test=stress``
+Generated helix     miss, listed: 23,190 cycles a sector, 1,990 over the goal
+Views               pass, 195 signal and 2 supply ports against the LEF and 3
+                    Liberty views, 6 SDC files read back, stand-alone SDC at
+                    most 4.8 ps tighter at slow than the project's
 =================== =========================================================
 
 The point pins of the north side moved with the new netlist, from x =

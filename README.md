@@ -6,7 +6,8 @@ x, y and z in centimetres) on a 64-bit valid/ready stream, builds a kd-tree of
 four-point leaves in one of two point sets while the other set is clustered,
 grows clusters breadth first with radius queries on the tree, and returns one
 label per point (point index and cluster ID) on a 32-bit stream. Up to 16
-clusters grow at once under tags, and clusters that meet merge. Radius and
+clusters grow at once under tags, clusters that meet merge, and the tags of
+merged pieces that have finished are retired for new seeds. Radius and
 minimum cluster size are set through a request/acknowledge register port on
 its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 100 C, with four query lanes and 18 SRAM macros, in an outline of 456.84 by
@@ -14,70 +15,72 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 
 ![Placed layout of kdc](doc/layout.png)
 
-The picture shows the placed and routed block of release 1.2 (456.84 by
+The picture shows the placed and routed block of release 1.3 (456.84 by
 114.21 um, 4:1) with the point banks on both flanks, the frontier, node
 banks and visited bitmap in the centre column and the lane stacks between
 them. It is drawn by `make readme_pictures` from the final layout of run
-release_12 (a clean clone of commit 6342d4c), which drew it byte for byte as
-run route_11 had; runs/routed_layout.png and runs/congestion.png come from
-the same run.
+release_13 (a clean clone of commit 41d2869); runs/routed_layout.png and
+runs/congestion.png come from the same run.
 
 ## Status
 
-Three releases stand in this repository.
+Four releases stand in this repository.
 
-- **Release 1.2** is the current source: the RTL of release 1.1 with the
-  PERIOD register in the RTL itself, a seed search that spreads the first
-  seeds of a sector over the whole tree, a builder that spreads a sector
-  of fewer than 2,048 points a leaf a cycle, hold repair with the kit's
-  delay cells, lane stacks that place at every lane count from 4 to 10,
-  and the frozen outline. It reads 0x4B44_4303 from ID. Run release_12
-  built it from a clean clone of commit 6342d4c, with `SIGNOFF PASS kdc: 28
-  passed` and the hand-off views (runs/release_12.rst). It misses the
-  throughput goal on one sector that the testbench holds to it, a
-  switchback rail (24,738 cycles against 21,200, listed in
-  `signoff/pending`), so the goal does not hold for every shape of sector
-  as the requirements ask, and it is **not signed off** as a whole.
+- **Release 1.3** is the current source (commit d12588c): release 1.2 with
+  tag retirement, which frees the tags of merged pieces that have finished
+  so that new seeds start where no piece has reached (specification,
+  section 1.5). It reads 0x4B44_4304 from ID. Run release_13 built commit
+  41d2869 from a clean clone with `make signoff`. The sign-off command
+  passed 26 checks and failed one, `rtl`: the kept records' counts, written
+  into unpacked arrays under sixteen gated clocks, read to it as a memory
+  (`$mem_v2`). Commit d12588c writes them as plain registers with the same
+  logic, and the `rtl` check then passed on its own (runs/release_13.rst).
+  The whole sign-off has not been run again at d12588c. The switchback rail
+  now meets the throughput goal (18,667 cycles against 21,200), but a
+  generated helix of one cluster still misses it (23,190 cycles, listed in
+  `signoff/pending`), so release 1.3 is **not signed off** as a whole.
+- **Release 1.2** is commit 6342d4c (run release_12, `SIGNOFF PASS kdc: 28
+  passed`). It missed the goal on the switchback rail (24,738 cycles).
 - **Release 1.1** is commit 4b9c9d9: release 1.0 changed by ECO 1 (the
   PERIOD register at 0x7, identifier 0x4B44_4302) on release 1.0's routed
-  database. Run release_11 built it from a clean clone of that commit. The
-  sign-off command passed on it with the release bars, `SIGNOFF PASS
-  kdc_eco1: 30 passed`, after `make signoff` had run that sign-off before
-  the ECO's synthesis existed, so the command was run again by hand in the
-  same clone (runs/release_11.rst). Its ECO scripts and patches (eco/,
-  `flow/eco_function.tcl`, `signoff/kdc_eco1.toml`) stay in the tree and
-  run at that commit, outside the build and CI.
-- **Release 1.0** is commit 2d0ffc5 (run release_9), rebuilt
-  and signed off again in run release_11 (`SIGNOFF PASS kdc: 29 passed`).
+  database (run release_11, `SIGNOFF PASS kdc_eco1: 30 passed`). Its ECO
+  scripts and patches (eco/, `flow/eco_function.tcl`,
+  `signoff/kdc_eco1.toml`) stay in the tree and run at that commit, outside
+  the build and CI.
+- **Release 1.0** is commit 2d0ffc5 (run release_9), rebuilt and signed off
+  again in run release_11 (`SIGNOFF PASS kdc: 29 passed`).
 
-No release is signed off as a whole. Besides the throughput miss of 1.2,
-the wire delay study, the first correlation result of the exit criteria,
-misses its target on every release and stands in `signoff/pending` after
-three attempts: the placement estimate differs from sign-off's extraction
-by 24.1% at the median and 79.1% to 79.5% at the 95th percentile, against
-10% and 25%. The second correlation result, the stage slack check, passes.
+No release is signed off as a whole. Besides the throughput miss, the wire
+delay study, the first correlation result of the exit criteria, misses its
+target on every release and stands in `signoff/pending` after three
+attempts: the placement estimate differs from sign-off's extraction by
+24.2% at the median and 76.0% at the 95th percentile on release 1.3,
+against 10% and 25%. The second correlation result, the stage slack check,
+passes.
 
 Open items:
 
-- The switchback rail above. A cluster keeps its 16 tags until its labels
-  have left, so a sector that is one long, folded line grows from at most
-  16 seeds. No fixed seed order holds every shape (run seed_order), 32
-  tags synthesized to 121,844 cells, over the sign-off fit, and a
-  newest-first frontier pop gained 1.3% in the cycle model (run
-  pop_order). Three attempts have missed it. In the cycle model only more
-  tags close it: 24 tags give 20,406 cycles, but would put the block near
-  116,000 cells, over the fit (run rail_options).
+- The generated helix above. A tag keeps one record of the entries of its
+  retired use, so a sector that is one long cluster grows from at most 32
+  seeds. In the cycle model 6 of 69 and 4 of 35 generated one-cluster
+  sectors of two families stay over the goal, all but one of them helices,
+  against 34 and 19 before retirement (run retire_1). Four attempts have
+  been made: the seed order, 32 tags, a newest-first frontier pop and tag
+  retirement, which closed the switchback rail.
+- The whole sign-off of the current source, after the change of d12588c.
 - The wire delay study above.
-- Findings R1 (the switchback rail) and R4 (the seed search's leaf pass
-  claims no leaf of fewer than four points) of the review of release 1.2
-  stay open (doc/design_review.rst).
-- Survivor 24 of the mutant sample of release 1.2's RTL has no better test
-  and no proof (one of its three proof parts proves, run
-  mutant_proofs_2). `make mutant_proofs` proves that survivors 16 and 94
-  change no output.
+- Finding T3 (the helix) of the review of tag retirement and R4 (the seed
+  search's leaf pass claims no leaf of fewer than four points) of the
+  review of release 1.2 stay open (doc/design_review.rst).
+- Survivor 24 of the mutant sample has no better test and no proof (one of
+  its three proof parts proves, run mutant_proofs_2). `make mutant_proofs`
+  proves that survivors 16 and 94 change no output. The sample of release
+  1.3 has the same three survivors under the same numbers.
 - DRC runs on the 111 of 552 windows that the sign-off command samples.
-- Synthesis gives 105,660 cells, over the requirements' 80,000
-  instances; the specification derives the size (section 6.1).
+- Synthesis gives 111,505 cells as the sign-off command counts them, over
+  the requirements' 80,000 instances and 1.4% over the sign-off fit of
+  about 110,000, which the sign-off run took (its size check passed); the
+  specification derives the size (section 6.1).
 - The builder misses its share of the goal on narrow data (19,930 cycles
   for 2,048 points of seven values on each axis, 828 over).
 
@@ -85,30 +88,29 @@ Open items:
 
 Each figure names the run that made it and its commit. The runs are listed
 in runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
-holds the figures that the sign-off command recorded.
+holds the figures that the sign-off command recorded in run release_13.
 
-| Target | Specification | Release 1.2 (release_12, 6342d4c) | Release 1.1 (release_11, 4b9c9d9) |
+| Target | Specification | Release 1.3 (release_13, 41d2869) | Release 1.2 (release_12, 6342d4c) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (command run again after make) |
-| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +61.2 ps | +61.0 ps |
-| Hold at FF, sign-off | WNS >= 0 | +14.4 ps | +8.7 ps |
-| Throughput, workload sector | at most 21,200 cycles | 19,294 (bench_4, release_12) | 19,265 |
-| Throughput, long lines and rails | at most 21,200 cycles | 17,297 to 20,168 on five shapes; 24,738 on a switchback rail, **missed** (bench_4, release_12) | not measured |
-| Build of 2,047 and 2,000 points | at most 21,150 - N | 17,038 to 17,483 on eight workload-like sectors (bench_4, release_12) | 18,945 and 18,865 (build_cycles) |
+| Sign-off | SIGNOFF PASS | 26 checks pass, `rtl` failed (memory read from the record arrays; passes at d12588c) | SIGNOFF PASS, 28 checks |
+| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +58.8 ps | +61.2 ps |
+| Hold at FF, sign-off | WNS >= 0 | +12.1 ps | +14.4 ps |
+| Throughput, workload sector | at most 21,200 cycles | 19,208 | 19,294 |
+| Throughput, long lines and rails | at most 21,200 cycles | 17,281 to 18,667 on six shapes with the switchback rail; 23,190 on a generated helix, **missed** | 17,297 to 20,168 on five shapes; 24,738 on the switchback rail, **missed** |
+| Build of 2,047 and 2,000 points | at most 21,150 - N | 17,038 to 17,483 on eight workload-like sectors | 17,038 to 17,483 on eight workload-like sectors |
 | Outline (die area) | at most 52,176 um² | 456.84 by 114.21 um, 52,175.70 um² | 456.84 by 114.21 um, 52,175.70 um² |
-| Starting utilization | 62% | 62.3% of the frozen outline | 61.9% |
+| Starting utilization | 62% | 63.9% of the frozen outline, which release 1.2's netlist filled to 62.3% | 62.3% of the frozen outline |
 | Gate-level runs | every run passes | 24 of 24 | 24 of 24 |
 | Coverage | at least 90% | 99.9% lines, 99.7% branches | 99.9% lines, 99.7% branches |
 | Mutants | at least 85% (70% control) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Size | about 100,000 cells (specification, section 6.1) | 105,660 synthesized | 104,200 synthesized |
-| DRC, LVS, equivalence, rtl | pass | pass (DRC on 111 of 552 windows) | pass (DRC on 111 of 552 windows) |
-| IR drop | at most 3% | 2.17% | 1.81% |
-| Power | none stated | 102.2 mW | 102.6 mW |
-| Cells added, removed, moved by ECO 1 | at most 912, 0, 0 | (no ECO) | 459, 0, 0 |
+| Size | about 100,000 cells (specification, section 6.1) | 111,505 synthesized | 105,660 synthesized |
+| DRC, LVS, equivalence | pass | pass (DRC on 111 of 552 windows) | pass (DRC on 111 of 552 windows) |
+| IR drop | at most 3% | 1.84% | 2.17% |
+| Power | none stated | 103.7 mW | 102.2 mW |
 | Stage slack against sign-off | no stage optimistic | 0 of 5 stages | 0 of 5 stages |
-| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 79.5% on 14,133 nets (miss, listed) | 24.1%, 79.3% (miss, listed) |
-| Hand-off views | read back | built and checked, stand-alone SDC up to 9.8 ps tighter at slow | built and checked |
-| CI | about 30 minutes | 24.2 minutes, 12 of 13 steps, `open` a listed miss (clean clone of 0ce42b1, empty HOME; 27.5 minutes on 6342d4c with model runs beside it) | 25.9 minutes, 17 of 17 (clean clone of 8accec4) |
+| Wire delay, estimate against extraction | 10%, 25% | 24.2%, 76.0% on 14,116 nets (miss, listed) | 24.1%, 79.5% on 14,133 nets (miss, listed) |
+| Hand-off views | read back | built and checked, stand-alone SDC up to 4.8 ps tighter at slow; hand-off folder built (`make handoff`) | built and checked, stand-alone SDC up to 9.8 ps tighter at slow |
+| CI | about 30 minutes | 27.3 minutes, 12 of 13 steps, `open` (the helix) a listed miss (clean clone of d12588c, empty HOME) | 24.2 minutes, 12 of 13 steps, `open` a listed miss (clean clone of 0ce42b1) |
 
 ## Using the repository
 
@@ -127,7 +129,7 @@ model's self-test, a regeneration of the committed cases, the four-state
 reset check and the sign-off function checks (lock, design, bench, coverage,
 mutants). The second runs the unit testbenches, the runs from random start
 states (`make reset_random`) and the merge table view (the chain and stress
-runs with the every-cycle checks of the merge table) and the shape sector
+runs with the every-cycle checks of the merge table) and the generated helix
 that misses the throughput goal (`make shapes_open`, a listed miss). The
 third runs the
 flow through detailed routing and the ECO rounds with the early sign-off
@@ -145,10 +147,11 @@ Other targets:
 | `make place`, `make route`, `make gds` | the flow up to that stage, restarting from the stage whose inputs changed by content |
 | `make signoff` | the block rebuilt to GDS, the sign-off of `signoff/kdc.toml`, then the own checks of the layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make floorplan_lanes` | synthesis and floorplan at 5 and 10 lanes in build folders of their own |
-| `make shapes_open` | the testbench's shape sector that misses the throughput goal |
+| `make shapes_open` | the testbench's generated helix, which misses the throughput goal |
 | `make unit`, `make xcheck`, `make reset_random` | unit tests, four-state reset check, runs from random start states |
 | `make merge_view` | the testbench's chain and stress runs with the every-cycle checks of the merge table |
 | `python3 model/seed_spread.py` | hops from the first 16 seeds on generated line-like sectors, and the search of the seed order |
+| `python3 model/throughput.py --family SEED:COUNT` | the cycle model on generated line-like sectors of one cluster |
 | `make equiv`, `make equiv_route`, `make equiv_final` | equivalence of the placed, routed or final netlist with the RTL |
 | `make check_floorplan`, `make measure`, `make scan_shift` | floorplan, utilization, SLVT, SRAM power, correlation and scan checks |
 | `make views`, `make check_views` | the hand-off views of the final layout (abstract, timing models, parasitics, netlist, stand-alone constraints) and their check against its DEF, with the constraints read back in a fresh session |
