@@ -7,6 +7,7 @@ import argparse
 import collections
 import multiprocessing
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -1213,7 +1214,6 @@ def case_table(paths, variants, workers):
 def family_sector(job):
     """Expansion of one generated line-like sector of one cluster, or None when it is not one."""
     seed, number, variants = job
-    import random
     rng = random.Random(seed * 100003 + number)
     kind = KINDS[number % len(KINDS)]
     points = curve(rng, kind)

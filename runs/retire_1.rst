@@ -110,7 +110,8 @@ route_11).
 
 The sign-off command's bench, coverage and mutant checks (``--only
 bench,coverage,mutants``, its own output folder) passed on the RTL of
-5e80830 with the testbench of 9d519fd: 16 of 16 bench items, coverage, and
+3ccfb3c (5e80830 with the new ID) and the testbench of 9d519fd, whose
+shapes run did not yet hold the switchback rail: 16 of 16 bench items, coverage, and
 28 of 30 and 19 of 20 mutants caught, with the same three survivors as
 release 1.2 under the same numbers (16, 24 and 94, run mutant_proofs_2).
 
