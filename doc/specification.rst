@@ -35,8 +35,8 @@ Query latency                        about 125 cycles aimed, 140 in the cycle mo
 Cluster tags T                       16, so at most 16 clusters open at once, with absorbed tags
                                      retired for new seeds (sections 1.5 and 4.6)
 Macros                               18 at four lanes (section 3), 14,630 um²
-Standard cells                       105,660 synthesized cells at four lanes, inside the sign-off fit
-                                     of about 110,000 (section 6.1)
+Standard cells                       111,505 synthesized cells at four lanes, 1.4% over the sign-off
+                                     fit of about 110,000 (section 6.1, run release_13)
 Core                                 4:1, long side east-west, sized at 62% utilization
 SLVT share                           at most 35% of instances
 Static IR drop                       at most 3% of the supply per rail

@@ -50,7 +50,8 @@ DEFAULTS = {
     "label_outstanding":  8,
     "label_stream":       0,     # labels of the one open cluster sent from the log before it completes
     "retire":             0,     # idle absorbed tags freed after an owner sweep: 1 one kept use a tag,
-                                 # 2 any number, 3 one kept range a tag, extended under the same root
+                                 # 2 any number, 3 one kept range a tag, extended under the same root,
+                                 # 4 as 3 while no use of the tag with members has been released since
     "retire_free":        1,     # a sweep starts while fewer tags than this are free
     "retire_words":       0,     # 1 sweeps only the words that the tag has written
     "pop_cycles":         2,     # frontier word read for a pop
@@ -258,6 +259,7 @@ class Expander:
 
         # retired uses of tags, kept on their root: [tag, first, last, members]
         retired = [[] for _ in range(tags)]
+        foreign = [False] * tags                 # a use of the tag with members was released after its kept range
         sweep = None                             # [tag, next word, cycle of the last sweep write]
         sweep_words = [0] * tags                 # words that hold the tag's owners, with retire_words
         assert not (p["retire"] and p["label_stream"]), "retire and label_stream exclude each other"
@@ -970,10 +972,11 @@ class Expander:
                 for tag in range(tags):
                     if tag_state[tag] == OPEN and tag_root[tag] != tag and outstanding[tag] == 0 \
                             and pair_count[tag] == 0 \
-                            and not (p["retire"] in (1, 3) and any(item[0] == tag for root in range(tags)
+                            and not (p["retire"] in (1, 3, 4) and any(item[0] == tag for root in range(tags)
                                                                     if p["retire"] == 1 or root != tag_root[tag]
                                                                     for item in retired[root])) \
-                            and not (p["retire"] in (1, 3) and any(item[0] == tag for event in events[released:]
+                            and not (p["retire"] == 4 and foreign[tag]) \
+                            and not (p["retire"] in (1, 3, 4) and any(item[0] == tag for event in events[released:]
                                                                     for item in event.ranges)):
                         assert not retired[tag], "an absorbed tag keeps retired uses"
                         sweep = [tag, 0, -1]
@@ -984,7 +987,7 @@ class Expander:
                 retiring = sweep[0]
                 assert outstanding[retiring] == 0 and tag_state[retiring] == OPEN, "a retiring tag became busy"
                 kept = [item for item in retired[tag_root[retiring]] if item[0] == retiring]
-                if members[retiring] and kept and p["retire"] == 3:
+                if members[retiring] and kept and p["retire"] in (3, 4):
                     # a second use under the same root extends the tag's kept range
                     assert len(kept) == 1, "a tag keeps two uses under one root"
                     kept[0][2] = log_last[retiring]
@@ -1056,8 +1059,14 @@ class Expander:
                 assert event is events[released], "clusters leave out of completion order"
                 released += 1
                 self.output.append(sorted(event.slots))
+                for item in getattr(event, "ranges", []):
+                    foreign[item[0]] = False
                 for tag in event.mask:
                     tag_state[tag] = FREE
+                    if members[tag] and (any(item[0] == tag for root in range(tags) for item in retired[root])
+                                         or any(item[0] == tag for later in events[released:]
+                                                for item in getattr(later, "ranges", []))):
+                        foreign[tag] = True
 
             while label_returns and label_returns[0][0] <= t:
                 _, event, slot = label_returns.popleft()
