@@ -1984,10 +1984,13 @@ module kdc_tb;
                   "shape_switchback"});
   endtask
 
-  // The helix sector misses the goal on the design. It is run outside the
-  // sign-off benches so that their coverage and mutant checks can run.
+  // The helix sectors miss the goal on the design in most arrival orders.
+  // They are run outside the sign-off benches so that their coverage and
+  // mutant checks can run.
   task automatic test_shapes_open();
-    send_shapes('{"shape_helix"});
+    send_shapes('{"shape_helix",
+                  "shape_helix_300_0", "shape_helix_300_1", "shape_helix_300_2", "shape_helix_300_3",
+                  "shape_helix_800_0", "shape_helix_800_1", "shape_helix_800_2", "shape_helix_800_3"});
   endtask
 
   // Each sector is offered only after the BUILD read of the one before, so
