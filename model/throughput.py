@@ -51,7 +51,11 @@ DEFAULTS = {
     "label_stream":       0,     # labels of the one open cluster sent from the log before it completes
     "retire":             0,     # idle absorbed tags freed after an owner sweep: 1 one kept use a tag,
                                  # 2 any number, 3 one kept range a tag, extended under the same root,
-                                 # 4 as 3 while no use of the tag with members has been released since
+                                 # 4 as 3 while no use of the tag with members has been released since,
+                                 # 5 as 4 for the tag's latest record, with retire_records records a tag
+    "retire_records":     2,     # kept records a tag with retire=5
+    "label_early":        0,     # 1 sends the kept records of an open cluster of at least the minimum
+                                 # size while the label unit is idle, and the rest at its completion
     "retire_free":        1,     # a sweep starts while fewer tags than this are free
     "retire_words":       0,     # 1 sweeps only the words that the tag has written
     "pop_cycles":         2,     # frontier word read for a pop
@@ -198,7 +202,7 @@ class HitWord:
 
 class Event:
     __slots__ = ("mask", "first", "low", "high", "members", "ready", "labels", "returned", "scanned", "slots",
-                 "root", "streaming", "read_end", "scan_end", "ranges")
+                 "root", "streaming", "read_end", "scan_end", "ranges", "early", "final", "pending", "scan")
 
     def __init__(self, mask, first, low, high, members, ready):
         self.mask = mask
@@ -216,6 +220,10 @@ class Event:
         self.read_end = low
         self.scan_end = low
         self.ranges = []
+        self.early = False                       # records sent while the cluster is open
+        self.final = False                       # the cluster has completed
+        self.pending = collections.deque()       # records still to be read: [tag, first, last, members, sent]
+        self.scan = None                         # pass over the log: [records, last position, next word]
 
 
 class Expander:
@@ -335,6 +343,8 @@ class Expander:
         released = 0
         stream = None
         stream_size = max(1, self.min_size)
+        early = None                             # event of the open cluster whose records are being sent
+        assert not p["label_early"] or p["retire"], "label_early needs retire"
         frontier_end = 1 << 30
         tags_peak = 0
         held_peak = 0
@@ -700,6 +710,8 @@ class Expander:
                             tag_root[tag] = keep
                     retired[keep] += retired[absorbed]
                     retired[absorbed] = []
+                    if early is not None and early.root == absorbed:
+                        early.root = keep
                 pair_count[first] -= 1
                 pair_count[other] -= 1
                 record.pairs -= 1
@@ -784,7 +796,24 @@ class Expander:
                 event = events[reader_event]
                 word = event.read_end >> 3
                 visible = len(frontier) - (1 if frontier and frontier[-1][0] > t else 0)
-                if event.streaming and event.read_end >= visible:
+                ranged = event.early and (event.scan is not None or bool(event.pending) or not event.final)
+                if ranged and event.scan is None and event.pending:
+                    # one pass over the log reads every record that is waiting
+                    items = list(event.pending)
+                    event.pending.clear()
+                    event.scan = [items, max(item[2] for item in items), min(item[1] for item in items) >> 3]
+                    stats["early_passes"] += 1
+                if ranged:
+                    word = None if event.scan is None else event.scan[2]
+                if ranged and word is None:
+                    stats["early_waits"] += 1
+                elif ranged and word == tail_word:
+                    log_read = (t + p["log_tail_cycles"], word)
+                    stats["log_tail_reads"] += 1
+                elif ranged:
+                    assert written[word], "a record lies in an unwritten word"
+                    log_request = word
+                elif event.streaming and event.read_end >= visible:
                     stats["stream_waits"] += 1
                 elif word == tail_word:
                     log_read = (t + p["log_tail_cycles"], word)
@@ -811,14 +840,23 @@ class Expander:
                     last_log_word = log_read[1]
                 event = events[reader_event]
                 end = (log_read[1] + 1) << 3
-                if event.streaming:
+                if event.scan is not None:
+                    # one word of a pass: the entries inside a record of the pass
+                    items, high, word = event.scan
+                    label_words.append([log_read[0], event, word << 3, min(end, high + 1), items])
+                    event.scan[2] += 1
+                    if event.scan[2] << 3 > high:
+                        event.scan = None
+                    log_read = None
+                elif event.streaming:
                     # the scan cannot pass the tail, so a part of the tail word is read again later
                     end = min(end, len(frontier) - (1 if frontier[-1][0] > t else 0))
                     stats["stream_reads"] += 1
-                label_words.append([log_read[0], event, event.read_end, end])
-                event.read_end = end
-                if not event.streaming and end > event.high:
-                    reader_event += 1
+                if log_read is not None:
+                    label_words.append([log_read[0], event, event.read_end, end, None])
+                    event.read_end = end
+                    if not event.streaming and end > event.high:
+                        reader_event += 1
 
             # ------------------------------------------------------------------
             # Dispatcher: pop to query point fetch, seed claims
@@ -941,7 +979,20 @@ class Expander:
                 if sweep is not None and sweep[0] in group:
                     sweep = None
                     stats["sweeps_cancelled"] += 1
-                if stream is not None:
+                if early is not None and candidate == early.root:
+                    # the rest of a cluster whose records have been sent: its tags and unsent records
+                    rest = [item for item in ranges if len(item) == 4]
+                    early.mask = first
+                    early.first = first
+                    early.low = min(list(first.values()) + [item[1] for item in rest])
+                    early.high = max([log_last[tag] for tag in group] + [item[2] for item in rest])
+                    early.members = sum(members[tag] for tag in group) + sum(item[3] for item in ranges)
+                    early.ranges = ranges
+                    early.read_end = early.low
+                    early.scan_end = early.low
+                    early.final = True
+                    early = None
+                elif stream is not None:
                     # the streamed cluster completes; its scan ends at its last entry
                     assert candidate == stream.root and len(group) == tags, "a cluster completed during a stream"
                     stream.mask = first
@@ -969,9 +1020,21 @@ class Expander:
             # retirement: with no tag free and seeds left, an idle absorbed tag is swept and freed
             if p["retire"] and sweep is None and tag_state.count(FREE) < p["retire_free"] \
                     and (picking or search["word"] < search_words):
+                def kept_uses(tag):
+                    uses = [item for root in range(tags) for item in retired[root] if item[0] == tag]
+                    return uses + [item for event in events[released:] for item in event.ranges if item[0] == tag]
+
+                def extendable(tag):
+                    uses = kept_uses(tag)
+                    latest = max(uses, key=lambda item: item[2]) if uses else None
+                    return latest is not None and not foreign[tag] and len(latest) == 4 \
+                        and any(item is latest for item in retired[tag_root[tag]])
+
                 for tag in range(tags):
                     if tag_state[tag] == OPEN and tag_root[tag] != tag and outstanding[tag] == 0 \
                             and pair_count[tag] == 0 \
+                            and not (p["retire"] == 5 and not extendable(tag)
+                                     and len(kept_uses(tag)) >= p["retire_records"]) \
                             and not (p["retire"] in (1, 3, 4) and any(item[0] == tag for root in range(tags)
                                                                     if p["retire"] == 1 or root != tag_root[tag]
                                                                     for item in retired[root])) \
@@ -987,7 +1050,17 @@ class Expander:
                 retiring = sweep[0]
                 assert outstanding[retiring] == 0 and tag_state[retiring] == OPEN, "a retiring tag became busy"
                 kept = [item for item in retired[tag_root[retiring]] if item[0] == retiring]
-                if members[retiring] and kept and p["retire"] in (3, 4):
+                if p["retire"] == 5:
+                    uses = [item for root in range(tags) for item in retired[root] if item[0] == retiring] + \
+                        [item for event in events[released:] for item in event.ranges if item[0] == retiring]
+                    latest = max(uses, key=lambda item: item[2]) if uses else None
+                    if latest is not None and not foreign[retiring] and len(latest) == 4 \
+                            and any(item is latest for item in kept):
+                        kept = [latest]
+                    elif members[retiring]:
+                        kept = []
+                        foreign[retiring] = False
+                if members[retiring] and kept and p["retire"] in (3, 4, 5):
                     # a second use under the same root extends the tag's kept range
                     assert len(kept) == 1, "a tag keeps two uses under one root"
                     kept[0][2] = log_last[retiring]
@@ -999,6 +1072,25 @@ class Expander:
                 tag_root[retiring] = retiring
                 sweep = None
                 stats["retired"] += 1
+
+            # early labels: with the label unit idle, the records of an open cluster that has reached
+            # the minimum size are sent, and then every record that joins it until it completes
+            if p["label_early"] and early is None and consumer_event == len(events) \
+                    and reader_event == len(events) and not label_words:
+                for root in range(tags):
+                    if tag_state[root] == OPEN and tag_root[root] == root and retired[root] \
+                            and sum(item[3] for item in retired[root]) >= stream_size:
+                        early = Event({}, {}, 0, -1, 0, t + 1)
+                        early.early = True
+                        early.root = root
+                        events.append(early)
+                        stats["early_streams"] += 1
+                        break
+            if early is not None:
+                for item in retired[early.root]:
+                    if len(item) == 4:
+                        item.append(True)
+                        early.pending.append(item)
 
             # label stream: the only open cluster holds every tag and its ID is known
             if p["label_stream"] and stream is None and consumer_event == len(events) \
@@ -1085,7 +1177,9 @@ class Expander:
             sent = False
             while consumer_event < len(events) and events[consumer_event].ready <= t:
                 event = events[consumer_event]
-                if consumer_matches is None and not event.streaming and event.scan_end > event.high:
+                if consumer_matches is None and not event.streaming and event.scan_end > event.high \
+                        and not (event.early and not event.final) and not (label_words and label_words[0][1] is event
+                                                                            and label_words[0][4] is not None):
                     # the completion came after the scan had reached the last entry
                     assert event.labels == event.members, "member log and member count differ"
                     event.scanned = True
@@ -1096,15 +1190,22 @@ class Expander:
                 if consumer_matches is None:
                     if not label_words or label_words[0][0] > t:
                         break
-                    _, _, start, end = label_words[0]
+                    _, _, start, end, record_tag = label_words[0]
                     first = log_first if event.first is None else event.first
                     consumer_matches = []
-                    for position in range(max(start, event.low), min(end, event.high + 1)):
-                        _, slot, tag = frontier[position]
-                        if tag in event.mask and 0 <= first[tag] <= position:
-                            consumer_matches.append(slot)
-                        elif any(item[0] == tag and item[1] <= position <= item[2] for item in event.ranges):
-                            consumer_matches.append(slot)
+                    if record_tag is not None:
+                        for position in range(start, end):
+                            _, slot, tag = frontier[position]
+                            if any(item[0] == tag and item[1] <= position <= item[2] for item in record_tag):
+                                consumer_matches.append(slot)
+                    else:
+                        for position in range(max(start, event.low), min(end, event.high + 1)):
+                            _, slot, tag = frontier[position]
+                            if tag in event.mask and 0 <= first[tag] <= position:
+                                consumer_matches.append(slot)
+                            elif any(item[0] == tag and item[1] <= position <= item[2] and len(item) == 4
+                                     for item in event.ranges):
+                                consumer_matches.append(slot)
                     if not consumer_matches:
                         stats["label_empty_words"] += 1
                 if consumer_matches:
@@ -1124,9 +1225,13 @@ class Expander:
                     break
 
                 # word done; a filter stage ahead of the sender drops empty words without a cycle
-                _, _, _, end = label_words.popleft()
-                event.scan_end = end
+                _, _, _, end, record_tag = label_words.popleft()
                 consumer_matches = None
+                if record_tag is not None:
+                    if not p["label_filter"]:
+                        break
+                    continue
+                event.scan_end = end
                 if not event.streaming and end > event.high:
                     assert event.labels == event.members, "member log and member count differ"
                     event.scanned = True
