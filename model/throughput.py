@@ -344,7 +344,8 @@ class Expander:
         stream = None
         stream_size = max(1, self.min_size)
         early = None                             # event of the open cluster whose records are being sent
-        assert not p["label_early"] or p["retire"], "label_early needs retire"
+        # A record extended after its labels have left would lose the entries of its extension.
+        assert not p["label_early"] or p["retire"] in (1, 2), "label_early needs retire=1 or 2"
         frontier_end = 1 << 30
         tags_peak = 0
         held_peak = 0
