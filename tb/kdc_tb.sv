@@ -23,7 +23,7 @@ module kdc_tb;
   localparam int     ERROR_LIMIT      = 25;
   localparam int     READY_LIMIT      = 20000;
   localparam int     SCAN_CHAINS      = 8;
-  localparam int     IDENTIFIER       = 32'h4B44_4304;
+  localparam int     IDENTIFIER       = 32'h4B44_4305;
   localparam int     CORE_RESET_EDGES = 4;
   localparam int     PERIOD_MAX       = 32'h00FF_FFFF;
 
@@ -360,6 +360,7 @@ module kdc_tb;
   logic [VIEW_TAGS_MAX-1:0] view_retired;
   bit                       view_record_last         [VIEW_TAGS_MAX];
   bit                       view_record_next         [VIEW_TAGS_MAX];
+  bit                       view_record_closed       [VIEW_TAGS_MAX];
   int                       view_record_root_next    [VIEW_TAGS_MAX];
   int                       view_record_members_next [VIEW_TAGS_MAX];
   int                       view_record_first_next   [VIEW_TAGS_MAX];
@@ -387,13 +388,17 @@ module kdc_tb;
   int                       view_retires;
   int                       view_record_moves;
   int                       view_record_events;
+  int                       view_record_extends;
+  int                       view_record_closes;
+  int                       view_closed_waits;
 
   function automatic void view_clear();
     foreach (view_items[tag]) begin
-      view_items[tag]       = 0;
-      view_state_next[tag]  = TAG_FREE;
-      view_root_next[tag]   = tag;
-      view_record_next[tag] = 0;
+      view_items[tag]         = 0;
+      view_state_next[tag]    = TAG_FREE;
+      view_root_next[tag]     = tag;
+      view_record_next[tag]   = 0;
+      view_record_closed[tag] = 0;
     end
     view_known      = 0;
     view_retired    = '0;
@@ -414,10 +419,10 @@ module kdc_tb;
   endfunction
 
   function automatic string view_record_text(int tag);
-    return $sformatf("kept record of tag %0d (valid %0b, root %0d, members %0d, log %0d to %0d)", tag,
-                     `KDC_MERGE.record_valid[tag], `KDC_MERGE.record_root[tag],
-                     `KDC_MERGE.record_members[tag], `KDC_MERGE.record_first[tag],
-                     `KDC_MERGE.record_last[tag]);
+    return $sformatf("kept record of tag %0d (valid %0b, foreign %0b, root %0d, members %0d, log %0d to %0d)",
+                     tag, `KDC_MERGE.record_valid[tag], `KDC_MERGE.record_foreign[tag],
+                     `KDC_MERGE.record_root[tag], `KDC_MERGE.record_members[tag],
+                     `KDC_MERGE.record_first[tag], `KDC_MERGE.record_last[tag]);
   endfunction
 
   // Offset of a resolve of an absorbed root's tag from the commit that
@@ -440,6 +445,7 @@ module kdc_tb;
     int                       last    [VIEW_TAGS_MAX];
     logic [VIEW_TAGS_MAX-1:0] named;
     bit                       kept         [VIEW_TAGS_MAX];
+    bit                       foreign      [VIEW_TAGS_MAX];
     int                       kept_root    [VIEW_TAGS_MAX];
     int                       kept_members [VIEW_TAGS_MAX];
     int                       kept_first   [VIEW_TAGS_MAX];
@@ -450,6 +456,7 @@ module kdc_tb;
     bit                       commit;
     int                       commit_x;
     int                       commit_y;
+    logic [VIEW_TAGS_MAX-1:0] closing;
     if (!reset_applied)
       return;
     if (view_tags == 0)
@@ -474,8 +481,8 @@ module kdc_tb;
         if (`KDC_MERGE.tag_state[tag] != TAG_FREE)
           error($sformatf("first cycle after a core reset: %s is not free", view_tag_text(tag)));
       for (int tag = 0; tag < view_tags; tag++)
-        if (`KDC_MERGE.record_valid[tag])
-          error($sformatf("first cycle after a core reset: %s is valid", view_record_text(tag)));
+        if (`KDC_MERGE.record_valid[tag] || `KDC_MERGE.record_foreign[tag])
+          error($sformatf("first cycle after a core reset: %s is valid or closed", view_record_text(tag)));
       if (`KDC_MERGE.merge_pending != 0)
         error($sformatf("first cycle after a core reset: merge_pending is %0d", `KDC_MERGE.merge_pending));
       if (`KDC_LABEL.event_used != 0)
@@ -494,6 +501,7 @@ module kdc_tb;
       named[tag]   = `KDC_MERGE.merge_named[tag];
 
       kept[tag]         = `KDC_MERGE.record_valid[tag];
+      foreign[tag]      = `KDC_MERGE.record_foreign[tag];
       kept_root[tag]    = int'(`KDC_MERGE.record_root[tag]);
       kept_members[tag] = int'(`KDC_MERGE.record_members[tag]);
       kept_first[tag]   = int'(`KDC_MERGE.record_first[tag]);
@@ -563,6 +571,9 @@ module kdc_tb;
           error($sformatf("%s, expected root %0d, members %0d, log %0d to %0d from its retire and the commits since",
                           view_record_text(tag), view_record_root_next[tag], view_record_members_next[tag],
                           view_record_first_next[tag], view_record_last_next[tag]));
+        if (foreign[tag] != view_record_closed[tag])
+          error($sformatf("%s, expected foreign %0b from the releases and retires of its tag",
+                          view_record_text(tag), view_record_closed[tag]));
       end
 
     // root of every kept record is an open or held root
@@ -704,26 +715,52 @@ module kdc_tb;
     if (int'(`KDC_LABEL.event_used) > view_tags)
       error($sformatf("event_used is %0d, above %0d", `KDC_LABEL.event_used, view_tags));
 
+    // retires held back by a closed record
+    for (int tag = 0; tag < view_tags; tag++)
+      if (state[tag] == TAG_OPEN && root[tag] != tag && out[tag] == 0 && !named[tag] && kept[tag] &&
+          kept_root[tag] == root[tag] && view_record_closed[tag]) begin
+        view_closed_waits++;
+        break;
+      end
+
     // count events at the next edge
     view_retired = '0;
+    closing      = '0;
     if (`KDC_MERGE.retire_apply) begin
       int tag;
       tag = int'(`KDC_MERGE.retire_tag);
       if (tag >= view_tags)
         error($sformatf("retire of tag %0d beyond the table", tag));
       else begin
-        if (state[tag] != TAG_OPEN || root[tag] == tag || out[tag] != 0 || named[tag] || kept[tag])
-          error($sformatf("retire of %s, merge_named %0b, %s", view_tag_text(tag), named[tag],
-                          view_record_text(tag)));
+        if (state[tag] != TAG_OPEN || root[tag] == tag || out[tag] != 0 || named[tag])
+          error($sformatf("retire of %s, merge_named %0b", view_tag_text(tag), named[tag]));
         if (view_items[tag] != 0)
           error($sformatf("retire of %s with items in flight", view_tag_text(tag)));
 
-        // The record takes the root after a commit of the same edge.
-        view_record_next[tag]         = 1;
-        view_record_root_next[tag]    = view_root_next[tag];
-        view_record_members_next[tag] = members[tag];
-        view_record_first_next[tag]   = first[tag];
-        view_record_last_next[tag]    = last[tag];
+        // extension of a valid record, or a new record
+        if (kept[tag]) begin
+          if (view_record_closed[tag])
+            error($sformatf("retire of %s extends its %s, which a release with members has closed",
+                            view_tag_text(tag), view_record_text(tag)));
+          else if (kept_root[tag] != root[tag])
+            error($sformatf("retire of %s extends its %s, which names another root",
+                            view_tag_text(tag), view_record_text(tag)));
+          if (members[tag] != 0 && first[tag] <= kept_last[tag])
+            error($sformatf("retire of %s extends its %s from log %0d, not after the record's range",
+                            view_tag_text(tag), view_record_text(tag), first[tag]));
+          view_record_members_next[tag] = kept_members[tag] + members[tag];
+          view_record_last_next[tag]    = last[tag];
+          view_record_extends++;
+        end
+        else begin
+          // The record takes the root after a commit of the same edge.
+          view_record_next[tag]         = 1;
+          view_record_root_next[tag]    = view_root_next[tag];
+          view_record_members_next[tag] = members[tag];
+          view_record_first_next[tag]   = first[tag];
+          view_record_last_next[tag]    = last[tag];
+        end
+        view_record_closed[tag]       = 0;
         view_state_next[tag]          = TAG_FREE;
         view_root_next[tag]           = tag;
         view_items[tag]               = 0;
@@ -765,6 +802,8 @@ module kdc_tb;
       if (`KDC_MERGE.resolve_fail) begin
         if (state[tag] != TAG_OPEN || view_items[tag] != 0)
           error($sformatf("failed claim frees %s", view_tag_text(tag)));
+        if (members[tag] != 0)
+          error($sformatf("failed claim frees %s with %0d members", view_tag_text(tag), members[tag]));
         view_state_next[tag] = TAG_FREE;
       end
       resolved.cycle     = cycle;
@@ -787,6 +826,8 @@ module kdc_tb;
           else if (root[tag] < view_tags)
             roots[root[tag]] = 1;
           view_state_next[tag] = TAG_FREE;
+          if (members[tag] != 0)
+            closing[tag] = 1;
         end
       for (int tag = 0; tag < view_tags; tag++)
         if (kept[tag] && kept_root[tag] < view_tags && roots[kept_root[tag]])
@@ -806,6 +847,15 @@ module kdc_tb;
     end
     if (lbl_valid === 1'b1 && lbl_ready === 1'b1)
       view_labels++;
+
+    // The view keeps its own closed mark and checks record_foreign against it.
+    // A release with members sets the mark even as it clears the record.
+    for (int tag = 0; tag < view_tags; tag++)
+      if (closing[tag]) begin
+        if (view_record_next[tag] && !view_record_closed[tag])
+          view_record_closes++;
+        view_record_closed[tag] = 1;
+      end
 
     // window of the near-pair sweep
     while (view_absorbed.size() > 0 && view_absorbed[0].cycle < cycle - NEAR_CYCLES)
@@ -1717,8 +1767,10 @@ module kdc_tb;
     note($sformatf("PERIOD: %0d reads judged exactly, %0d against one value and %0d against a change inside the read",
                    period_exact + period_either, period_exact, period_either));
 `ifdef KDC_MERGE_VIEW
-    note($sformatf("merge view: %0d tags retired, %0d kept records moved by a commit, %0d events taken with kept records",
-                   view_retires, view_record_moves, view_record_events));
+    note($sformatf("merge view: %0d tags retired, %0d of them extending a kept record, %0d kept records moved by a commit, %0d events taken with kept records",
+                   view_retires, view_record_extends, view_record_moves, view_record_events));
+    note($sformatf("merge view: %0d kept records closed to extension, %0d cycles in which a closed record held back an idle absorbed tag of its root",
+                   view_record_closes, view_closed_waits));
 `endif
   endtask
 
