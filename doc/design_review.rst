@@ -699,6 +699,82 @@ cycles over the 40 case files) and trees below depth 4. It read no RTL and
 no testbench, ran no synthesis, checked no reset during a retirement and
 did not read the interface.
 
+Review of kept-record extension
+-------------------------------
+
+The extension of kept records (specification, section 1.5) lets a tag whose
+record is valid retire again under the same root, so that one cluster can
+grow from more than 2T seeds. The revision was reviewed from the
+requirements, the specification and the interface alone, with the findings
+below. Each failing case was worked step by step through the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1 The verification view did not follow
+     - Section 9.3 still held a retirement to a tag without a record and a
+       record to the tag's own counts, so every extension of a correct
+       design would fail the testbench, while a design that ignored the
+       closed mark would pass every merge table check. Without the mark a
+       tag used in a released cluster between two uses under one root would
+       label that cluster's entries a second time.
+     - serious
+     - Section 9.3 states the extension and the mark, and section 9.1 lists
+       ``record_foreign``.
+     - the testbench's merge table view (``make merge_view``,
+       ``make shapes_open``), run extend_1
+   * - E2 A commit in the cycle of an extension
+     - The text said that an extended record keeps its root. Read as a
+       record whose root is not written, a commit of the same cycle that
+       absorbs that root would leave the record on a root that is no longer
+       a root, its cluster's event short of its members and its entries
+       unlabelled.
+     - moderate
+     - The record's root follows a commit of the same cycle at an extension
+       as at any retirement (sections 1.5 and 9.2).
+     - the merge table view, run extend_1
+   * - E3 A release that marks and clears in one cycle
+     - The release of a cluster frees a tag with members, which marks its
+       record, and clears that record, whose root is the released root, at
+       one edge. Nothing said which wins.
+     - moderate
+     - The clear decides, and the mark counts only while the record is
+       valid (section 1.5).
+     - the merge table view, run extend_1
+   * - E4 Storage and reset of the mark
+     - The mark was missing from the storage of section 2.5, from the signal
+       list and from the reset rule.
+     - low
+     - Section 2.5 gives 40 bits a record, section 9.1 the signal and
+       section 9.3 its reset state.
+     - trial synthesis in run extend_1
+   * - E5 A failed claim with members
+     - The text let a failed claim mark a record, although a failed claim
+       pushes no entry, so a testbench could model a rule that cannot apply.
+     - low
+     - Only the release after the last label marks a record (section 1.5).
+     - the merge table view, run extend_1
+   * - E6 Exact figures not restated
+     - Section 4.3 gave the four exact figures of the testbench as measured
+       before the revision.
+     - low
+     - The figures were measured again on the revised RTL (run extend_1).
+     - the testbench's workload and stress runs, run extend_1
+
+The review found sound: a record and its tag in different clusters, a record
+whose root becomes the tag itself, a commit that joins the record's and the
+tag's clusters in the retire cycle, a root under a completion check, the
+release of another cluster in the retire cycle, a cancelled sweep, the
+clearing of every record by the end of a sector, the 12-bit member sums and
+the 11-bit positions, and the bound on the label unit's log reads. It read
+no RTL and no testbench and ran no simulation or synthesis.
+
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten

@@ -26,8 +26,10 @@ Throughput goal                      at most 21,200 cycles per sector at four la
                                      per query, design aim 20,100 (section 4.5). Other lane counts
                                      have no goal.
 Throughput measured                  19,208 cycles per workload sector, 17,281 to 18,667 on
-                                     long lines, rails and a switchback rail, 23,190 on a
-                                     generated helix, which misses the goal (section 4.3)
+                                     long lines, rails and a switchback rail, 18,765 to 20,698 on
+                                     a helix of 20.5 tests per query, 22,137 to 24,245 on a helix
+                                     of 30.9 and 22,212 on a generated helix of 29.4, which miss
+                                     the goal (section 4.3)
 Build                                at most about 19,000 cycles for 2,048 points (section 4.5),
                                      about 16,700 for a workload sector (section 4.4)
 Query latency                        about 125 cycles aimed, 140 in the cycle model at 91% busy
@@ -262,8 +264,8 @@ While no tag is free and the seed search has not ended, the dispatcher
 retires one absorbed tag at a time, so that a cluster that has merged from
 many pieces does not keep a tag for each of them. A tag can be retired when
 it is open, is not its own root, has an outstanding count of zero, is named
-by no pair in the merge queue or the commit stage, and has no kept record
-(below). The lowest such tag is taken. Nothing of its cluster can give it
+by no pair in the merge queue or the commit stage, and has either no kept
+record or one that it can extend (below). The lowest such tag is taken. Nothing of its cluster can give it
 new work, because only the queries of its own entries push with it and
 claims take free tags.
 
@@ -291,14 +293,31 @@ A retired tag's member count and log positions move to its kept record,
 which also names the tag's root, and the tag becomes free with its own root
 and clear counts. When a commit of the same cycle absorbs the tag's root,
 the record takes the new root, and the tag's own entry takes its own root,
-because a free takes precedence over a commit. Each tag has one kept record, so a tag retires again only
-after its record has been cleared. A commit that gives the open tags of a
-root ry the root rx gives the kept records of ry the root rx as well. At
-completion the event's member sum and log range take in the kept records of
-the root with its open tags, and the records are cleared when the cluster's
-last label has been transferred, with its tags. A record's range holds no
-entry of another use of its tag, because the tag was opened before the
-range's first entry and is freed only after its last.
+because a free takes precedence over a commit. A commit that gives the open
+tags of a root ry the root rx gives the kept records of ry the root rx as
+well. At completion the event's member sum and log range take in the kept
+records of the root with its open tags, and the records are cleared when the
+cluster's last label has been transferred, with its tags.
+
+Each tag has one kept record. A tag whose record is valid retires again only
+by extending it, and it can do so only while the record names the same root
+as the tag and no use of the tag that pushed an entry has been freed since
+the record was last written. The extension adds the tag's member count to
+the record's and moves the record's last position to the tag's last. The
+record keeps its first position, and its root follows a commit of the same
+cycle as at any retirement. The release after the last label of a tag's
+cluster marks the tag's record as closed to extension, and every retirement
+of the tag clears the mark. A failed claim pushes no entry and leaves the
+mark as it is. When a release clears a record and marks it in one cycle, the
+clear decides, because the mark counts only while the record is valid. A
+tag whose valid record is closed, or names another root, keeps its slot
+until the record has been cleared.
+
+A record's range therefore holds only entries of its own cluster. The uses
+that it covers all retired under roots of one cluster, since roots only
+merge. Between two of them the tag was freed only by retirement or by a
+failed claim, which pushes no entry, and the tag's current use starts after
+the range's last entry, because the tag was opened after its last retirement.
 
 1.6 Labels
 ----------
@@ -585,7 +604,7 @@ sector.
 
 The merge table (module ``kdc_merge``) holds the state, root, counts and log
 positions of each tag (section 9.1), 52 bits a tag at T = 16, or 832 flops,
-and a kept record of 39 bits for each tag, 624 flops more.
+and a kept record of 40 bits for each tag with its mark, 640 flops more.
 Count events come from the dispatcher, the frontier and the label unit. Each
 changes the counts of one tag, and the changes of one cycle are added per
 tag, so none is lost when events meet.
@@ -728,16 +747,47 @@ Switchback rail, six legs joined    26.0        18,667    24,738
 by U-turns of 1.82 m radius
 =================================== =========== ========= =========
 
-Generated line-like sectors of one cluster can still miss the goal. In the
-cycle model, over 35 such sectors within 32 tests per query that took no
-part in any choice (``python3 model/throughput.py --set tags=16 --set
-seed_order=1 --family 404:72``), retirement brings the sectors over the goal
-from 19 to 4, all of them helices of 24 to 31 tests per query at 22,545 to
-24,076 model cycles (run retire_1). The model runs 1% to 9% slow on such
-sectors, so these are estimates of the RTL. The testbench holds one of them,
-a helix of 29.4 tests per query from family seed 11, to the goal
-(``+test=shapes_open``). It takes 23,190 cycles a sector, 1,990 over, against
-25,233 in the model, and stands in the pending list.
+Sectors of one cluster wound into a helix can still miss the goal. The
+testbench holds the helices below to it, each sent five times back to back
+(``+test=shapes_open``, run extend_1). A helix of radius R rises H per turn
+with its points 30 cm apart along the curve, so the whole sector is one
+cluster, and each helix is sent in four arrival orders. The generated helix
+comes from the line-like family of seed 11 (sector 82). The 800 cm helix
+meets the goal in every order. The 300 cm helix and the generated one miss
+it, and they stand in the pending list.
+
+=================================== =========== ================= =================
+Sector                              Tests per   Cycles            Before extension
+                                    query                         of kept records
+=================================== =========== ================= =================
+Helix, R 800 cm, H 160 cm, 4 orders 20.5        18,765 to 20,698  18,950 to 21,239
+Helix, R 300 cm, H 100 cm, 4 orders 30.9        22,137 to 24,245  22,243 to 24,996
+Generated helix                     29.4        22,212            23,190
+=================================== =========== ================= =================
+
+The 300 cm helix sits at the floor of a sector of one cluster. Its labels
+can leave only once the cluster is complete (section 1.6), because until the
+pieces grown from separate seeds have met, none of them is known to belong
+to the cluster of another. The sector period is therefore at least the
+expansion up to completion, plus about 2,060 cycles for the 2,048 labels,
+plus the set change. In the cycle model the sixteen contexts are busy for
+18,600 to 18,960 cycles each on this helix in its four orders (about 150
+cycles a query at 30.9 tests per query), which leaves at most 540 cycles of
+the goal for the start of the sector and for its last pieces, against more
+than 2,000 in every order that the model ran. The model runs up to 15% slow
+on these sectors, so the figures are estimates of the RTL. Any number of
+kept records a tag (``retire=2``) gives 22,916 to 23,864 model cycles, and
+sending the labels of kept records while the cluster is still open
+(``label_early=1``) moves them by -628 to +421 cycles and leaves every order
+over the goal, because the pieces of a helix merge with each other only
+near its end (run extend_1). A sector of one cluster near 31
+tests per query therefore needs a shorter query latency or more query
+contexts to meet the goal, which the requirements fix at four a lane.
+
+In the cycle model, over 69 generated one-cluster sectors of family seed 11
+(``python3 model/throughput.py --set tags=16 --set seed_order=1 --family
+11:120``), the sectors over the goal fall from 34 without retirement to 6
+with one record a tag and 5 with the extension (runs retire_1 and extend_1).
 
 The block is cycle-deterministic. The same inputs at the same cycles give the
 same outputs at the same cycles once reset has acted, and the gate-level runs
@@ -1377,6 +1427,8 @@ Signal                                           Width      Meaning
 ``record_root[t]``                               TAG_BITS   root of the cluster of the kept record
 ``record_members[t]``                            12         member count of the record, valid with ``record_valid[t]``
 ``record_first[t]``, ``record_last[t]``          11         log range of the record, valid with ``record_valid[t]``
+``record_foreign[t]``                            1          the record is closed to extension, meaningful with
+                                                            ``record_valid[t]``
 ``retire_apply``                                 1          tag ``retire_tag`` is retired at this edge
 ``retire_tag``                                   TAG_BITS   the tag handed back by the dispatcher
 ================================================ ========== =========================================================
@@ -1405,9 +1457,12 @@ Event input                         Tag                Change                   
                                                        open to free
 ``release_valid``                   ``release_tags``   held to free for the tags of the mask, and      the label unit, after the transfer of the
                                                        the kept records of their root cleared          cluster's last label
-``retire_apply``                    ``retire_tag``     open to free, root itself, counts cleared; the  the dispatcher's hand-back after a sweep
-                                                       kept record takes the tag's members, first and  (section 1.5), applied by the merge table
-                                                       last positions and root
+``retire_apply``                    ``retire_tag``     open to free, root itself, counts cleared; a    the dispatcher's hand-back after a sweep
+                                                       kept record that is not valid takes the tag's   (section 1.5), applied by the merge table
+                                                       members, first and last positions, a valid
+                                                       one adds the members and takes the last
+                                                       position; the record takes the tag's root
+                                                       after any commit of the same edge
 =================================== ================== =============================================== ==================================================
 
 A hit word is resolved when its bitmap result has been taken, each slot that
@@ -1458,10 +1513,18 @@ It also asserts the following rules, on which the design relies.
   ``event_log_last`` are the smallest first and the largest last position
   over the same tags and records.
 * A tag is retired only in a cycle in which it is open, is not its own root,
-  has an outstanding count of zero, a clear bit in ``merge_named`` and no
-  kept record. At that edge its kept record becomes valid with its member
-  count, its first and last positions and its root (after any commit of the
-  same edge).
+  has an outstanding count of zero and a clear bit in ``merge_named``, and
+  either has no valid kept record or has one whose root equals the tag's
+  root and whose ``record_foreign`` bit is clear, all values before the
+  edge. At that edge a record that was not valid becomes valid with the
+  tag's member count, its first and last positions and its root, and a
+  valid record adds the tag's member count, takes the tag's last position
+  and keeps its first. In both cases the record's root is the tag's root
+  after any commit of the same edge, and ``record_foreign`` is clear after
+  the edge.
+* ``record_foreign[t]`` is set after an edge at which ``release_valid``
+  frees tag t with a nonzero member count, is cleared after a core reset and
+  after a retirement of t, and changes at no other edge.
 * The root of every kept record is an open or held root, and a record
   follows the commits of its root as the open tags do.
 * Events are released in the order in which they were taken. At each
@@ -1469,7 +1532,8 @@ It also asserts the following rules, on which the design relies.
   the member sums of the events released so far, this one included.
 * The items of a tag are never negative.
 * In the first cycle after a core reset all tags are free, no kept record is
-  valid, ``merge_pending`` is zero and ``event_used`` is zero.
+  valid, no ``record_foreign`` bit is set, ``merge_pending`` is zero and
+  ``event_used`` is zero.
 
 
 10 ECO 1: sector period register

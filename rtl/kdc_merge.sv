@@ -76,6 +76,7 @@ module kdc_merge
   logic [10:0]         tag_log_last    [TAGS];
 
   logic                record_valid    [TAGS];
+  logic                record_foreign  [TAGS];
   logic [TAG_BITS-1:0] record_root     [TAGS];
   logic [11:0]         record_members  [TAGS];
   logic [10:0]         record_first    [TAGS];
@@ -253,13 +254,21 @@ module kdc_merge
   // labels have left. No tag retires while its root is being checked for
   // completion, which keeps the completion check off the counts' clears; a
   // tag whose cluster completes is held with the others.
+  //
+  // A record is extended by a later use of its tag under the same root only
+  // while no use of the tag with members has been released in between,
+  // because the extended range would otherwise cover entries of another
+  // cluster.
   logic                retire_apply;
   logic [TAGS-1:0]     retire_hit;
+  logic [TAGS-1:0]     record_extend;
 
   always_comb begin
-    for (int t = 0; t < TAGS; t++)
-      retire_ok[t] = open_vector[t] && tag_root[t] != TAG_BITS'(t) && tag_outstanding[t] == 12'd0
-                  && !merge_named[t] && !record_valid[t];
+    for (int t = 0; t < TAGS; t++) begin
+      record_extend[t] = record_valid[t] && record_root[t] == tag_root[t] && !record_foreign[t];
+      retire_ok[t]     = open_vector[t] && tag_root[t] != TAG_BITS'(t) && tag_outstanding[t] == 12'd0
+                      && !merge_named[t] && (!record_valid[t] || record_extend[t]);
+    end
   end
 
   assign retire_apply = retire_valid && retire_ok[retire_tag]
@@ -488,9 +497,18 @@ module kdc_merge
       if (rst || start)
         record_valid[t] <= 1'b0;
       else if (retire_hit[t])
-        record_valid[t] <= tag_members[t] != 12'd0;
+        record_valid[t] <= record_valid[t] || tag_members[t] != 12'd0;
       else if (release_valid && release_tags[record_root[t]])
         record_valid[t] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (rst || retire_hit[t])
+        record_foreign[t] <= 1'b0;
+      else if (release_valid && release_tags[t] && tag_members[t] != 12'd0)
+        record_foreign[t] <= 1'b1;
     end
   end
 
@@ -503,8 +521,8 @@ module kdc_merge
     end
   end
 
-  // The counts of a record are written only at its retirement, through a
-  // clock gate of its own in place of a hold mux on each bit.
+  // The counts of a record are written only at a retirement of its tag,
+  // through a clock gate of its own in place of a hold mux on each bit.
   for (genvar t = 0; t < TAGS; t++) begin : g_record
     logic record_clk;
 
@@ -522,9 +540,15 @@ module kdc_merge
     logic [10:0] last_q;
 
     always_ff @(posedge record_clk) begin
-      members_q <= tag_members[t];
-      first_q   <= tag_log_first[t];
-      last_q    <= tag_log_last[t];
+      if (record_valid[t]) begin
+        members_q <= members_q + tag_members[t];
+        if (tag_members[t] != 12'd0)
+          last_q <= tag_log_last[t];
+      end else begin
+        members_q <= tag_members[t];
+        first_q   <= tag_log_first[t];
+        last_q    <= tag_log_last[t];
+      end
     end
 
     assign record_members[t] = members_q;
