@@ -2568,7 +2568,35 @@ module kdc_tb;
     send(make_scene(random, "2,049 points", 2049, 30, 3, 6, 60));
     wait_idle();
     expect_register(2, 2, "STATUS after 2,049 points");
+
+    // minimum size at the cluster size
+    minimum_at_count("shape_helix_300_0");
+    minimum_at_count("shape_switchback");
+    wait_idle();
   endtask
+
+  // A sector of one cluster of N points is sent with the minimum size N and
+  // then N + 1. Only an exact member sum gives the right acceptance, so a kept
+  // record that loses or gains members shows at the label port.
+  task automatic minimum_at_count(string name);
+    kdc_tb_sector sector;
+    sector = load_case(name);
+    if (sector == null)
+      return;
+    send(with_minimum(sector, sector.count, 1));
+    send(with_minimum(sector, sector.count + 1, 0));
+  endtask
+
+  function automatic kdc_tb_sector with_minimum(kdc_tb_sector sector, int min_size, int clusters);
+    kdc_tb_sector twin;
+    twin          = copy(sector, $sformatf("%s, minimum %0d", sector.name, min_size));
+    twin.min_size = min_size;
+    twin.reference();
+    if (twin.clusters != clusters)
+      error($sformatf("%s: the bench reference finds %0d accepted clusters, expected %0d", twin.name,
+                      twin.clusters, clusters));
+    return twin;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // test=sizes
