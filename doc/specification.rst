@@ -797,7 +797,8 @@ exact, and the testbench fails when any of them differs from its value here
 by a single cycle, either way. They are the block's documented throughput and
 a check of its timing, so a change of the design that moves any of them has
 to restate it here. They were measured by the testbench on the RTL with tag
-retirement (run retire_1).
+retirement (run retire_1) and are unchanged by the extension of kept records
+(run extend_1).
 
 ============================================== ========
 Figure of the top-level testbench              Cycles
@@ -1144,6 +1145,8 @@ Hole masks cleared at reset (run release_6)      922061a   +288      103,863
 Builder arrays declared packed (run rtl_3)       13f557a   -220      103,643
 Release 1.2, seed order and builder spread       6342d4c   +2,035    105,678
 Tag retirement (run retire_1)                    5e80830   +6,216    111,894
+Records in plain registers (run release_14)      d12588c   -371      111,523
+Extension of kept records (run extend_1)         cbe14f0   +621      112,144
 ================================================ ========= ========= =========
 
 The owner field, the merge table and the label unit add 23,553 cells. The
