@@ -215,7 +215,10 @@ proc buffer_bare_ports {} {
 # A round repairs on the extracted wires, legalizes the new and resized
 # cells around the others, routes the changed nets anew and extracts again.
 # A net that the router draws longer than its estimate can still break a
-# limit after a round, so rounds go on while one does, up to a bound.
+# limit after a round, so rounds go on while one does, up to a bound. Router
+# violations that a round leaves do not end the rounds, because the clearing
+# below takes them after the last round, and a slew left over would reach
+# sign-off.
 proc repair_round {round repair_setup repair_hold} {
   global block stage_dir electrical_margin setup_target hold_target extraction_rules
 
@@ -315,7 +318,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "eco: round $round, $electrical_after slew, load and fanout violations"
   set repair_setup [expr {[dict get $figures setup_wns_slow] < 0}]
   set repair_hold  [expr {min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) < 0}]
-  if {$drc_count > 0 || ($electrical_after == 0 && !$repair_setup && !$repair_hold)} {
+  if {$electrical_after == 0 && !$repair_setup && !$repair_hold} {
     break
   }
 }
