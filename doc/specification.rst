@@ -25,7 +25,7 @@ Throughput goal                      at most 21,200 cycles per sector at four la
                                      of up to 2,048 points that averages at most 32 distance tests
                                      per query, design aim 20,100 (section 4.5). Other lane counts
                                      have no goal.
-Throughput measured                  19,208 cycles per workload sector, 17,281 to 18,667 on
+Throughput measured                  19,208 cycles per workload sector, 17,277 to 18,698 on
                                      long lines, rails and a switchback rail, 18,765 to 20,698 on
                                      a helix of 20.5 tests per query, 22,137 to 24,245 on a helix
                                      of 30.9 and 22,212 on a generated helix of 29.4, which miss
@@ -37,8 +37,8 @@ Query latency                        about 125 cycles aimed, 140 in the cycle mo
 Cluster tags T                       16, so at most 16 clusters open at once, with absorbed tags
                                      retired for new seeds (sections 1.5 and 4.6)
 Macros                               18 at four lanes (section 3), 14,630 um²
-Standard cells                       111,505 synthesized cells at four lanes, 1.4% over the sign-off
-                                     fit of about 110,000 (section 6.1, run release_13)
+Standard cells                       112,126 synthesized cells at four lanes, 1.9% over the sign-off
+                                     fit of about 110,000 (section 6.1, run release_16)
 Core                                 4:1, long side east-west, sized at 62% utilization
 SLVT share                           at most 35% of instances
 Static IR drop                       at most 3% of the supply per rail
@@ -728,7 +728,8 @@ under the model's.
 
 The goal holds for every sector that averages at most 32 tests per query,
 whatever the shape of its clusters. The testbench holds the sectors below to
-it, each sent five times back to back (``+test=shapes``, run retire_1).
+it, each sent five times back to back (``+test=shapes``, runs retire_1 and
+release_16).
 Every one meets it. Before retirement the switchback rail, whose farthest
 point lies 169 hops from the first 16 seeds, took 24,738 cycles (run
 bench_4).
@@ -742,8 +743,8 @@ The line's first 1,200 points       19.9        18,268    18,268
 beside 848 of workload objects
 Two curbs and a rail                26.0        18,390    20,168
 Guard rail folded every 32 points   22.5        18,121    18,128
-Ring of 98 m radius                 25.0        17,281    17,710
-Switchback rail, six legs joined    26.0        18,667    24,738
+Ring of 98 m radius                 25.0        17,277    17,710
+Switchback rail, six legs joined    26.0        18,698    24,738
 by U-turns of 1.82 m radius
 =================================== =========== ========= =========
 
@@ -1115,13 +1116,14 @@ and divides by the starting utilization of 62%. The die is 4:1, long side
 east-west, with a margin of 1.08 um around the core and a whole number of
 0.27 um rows, 415 rows at four lanes (456.84 by 114.21 um). The four-lane
 block keeps that outline, because chip integration places the block by it,
-and the netlist of release 1.3 fills 63.9% of its core in this count (release
+and the netlist of release 1.4 fills 64.1% of its core in this count (release
 1.2's filled 62.3%). Other
 lane counts size their own core.
 
-The requirements ask for about 80,000 instances. Release 1.3 synthesizes to
-111,505 cells at four lanes, the lowest lane count of the accepted range, as
-the sign-off command counts them (run release_13), release 1.2 to 105,660
+The requirements ask for about 80,000 instances. Release 1.4 synthesizes to
+112,126 cells at four lanes, the lowest lane count of the accepted range, as
+the sign-off command counts them (run release_16), release 1.3 to 111,505
+(run release_14), release 1.2 to 105,660
 (run route_11) and release 1.0 to 103,625 (run release_7).
 Synthesis counts the same netlist with its 18 macros, 103,643 cells. The
 steps from the first design are given below in synthesis's own count, with
@@ -1165,8 +1167,9 @@ run release_4 as 103,557 cells, again without the macros.
 
 The block is therefore 39.4% over the 80,000 instances of the
 requirements and 11.5% over the budget of about 100,000 cells of section 4.6.
-Tag retirement takes it 1.4% over the sign-off fit of about 110,000 cells,
-which the sign-off run of release_13 took (its size check passed). The
+Tag retirement and the extension of kept records take it 1.9% over the
+sign-off fit of about 110,000 cells, which the sign-off run of release_16
+took (its size check passed). The
 merge table grows by 3,750 cells with the kept records and the event sums
 over 32 entries, the label unit by 896 with the range test and the owner
 field by 721 with the sweep (run retire_1). The four lanes take 43,340

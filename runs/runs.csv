@@ -85,3 +85,4 @@ release_13,2026-12-24,"clean-clone release run of release 1.3 at 41d2869: make s
 extend_1,2026-12-25,"extension of kept records, cycle model then RTL: 800 cm helix 18,765 to 20,698 testbench cycles in four orders (was up to 21,239), 300 cm helix 22,137 to 24,245 (was 22,243 to 24,996, listed miss), generated helix 23,190 to 22,212; model: any number of records or early labels leave the 300 cm helix over the goal; synthesis only (112,144 cells); documented testbench figures unchanged",cbe14f0,112144,30091,30121,,,,,,,extend_1.rst
 release_14,2026-12-25,"clean-clone whole sign-off of release 1.3 at d12588c (clone of e808d00): SIGNOFF PASS kdc, 27 passed; setup +37.2 ps SS, hold +10.2 ps FF, IR 1.80%, 104.7 mW; own checks pass but the listed wire delay miss (24.1%, 76.2%) and the generated helix (shapes_open)",d12588c,111505,,35359,69,+37.2,0,+10.2 (FF),,0,release_14.rst
 release_15,2026-12-25,"clean-clone release run of release 1.4 at d9dee58, stopped after the electrical check failed on one pin over its slew limit (load_slew43974/A, 368.6 ps against 320 ps at SS) that the ECO rounds had left; 15 checks passed before the stop; flow final +45.59 ps setup SS, +14.85 ps hold FF; the mended ECO (b5c8676) on a copy of its build folder left no slew violation",d9dee58,112144,,35530,70,+45.6 (flow),0,+14.85 (flow FF),,0,release_15.rst
+release_16,2026-12-25,"clean-clone release run of release 1.4 at b5c8676: SIGNOFF PASS kdc, 27 passed; setup +59.2 ps SS, hold +14.2 ps FF, IR 1.85%, 104.1 mW, mutants 27 of 30 (new survivor 2); own checks pass but the listed wire delay miss (24.1%, 79.1%) and the helices",b5c8676,112126,,35530,70,+59.2,0,+14.2 (FF),,0,release_16.rst

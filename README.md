@@ -15,30 +15,30 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 
 ![Placed layout of kdc](doc/layout.png)
 
-The picture shows the placed and routed block of release 1.3 (456.84 by
+The picture shows the placed and routed block of release 1.4 (456.84 by
 114.21 um, 4:1) with the point banks on both flanks, the frontier, node
 banks and visited bitmap in the centre column and the lane stacks between
 them. It is drawn by `make readme_pictures` from the final layout of run
-release_13 (a clean clone of commit 41d2869); runs/routed_layout.png and
+release_16 (a clean clone of commit b5c8676); runs/routed_layout.png and
 runs/congestion.png come from the same run.
 
 ## Status
 
-Four releases stand in this repository.
+Five releases stand in this repository.
 
-- **Release 1.3** is the current source (commit d12588c): release 1.2 with
-  tag retirement, which frees the tags of merged pieces that have finished
-  so that new seeds start where no piece has reached (specification,
-  section 1.5). It reads 0x4B44_4304 from ID. Run release_13 built commit
-  41d2869 from a clean clone with `make signoff`. The sign-off command
-  passed 26 checks and failed one, `rtl`: the kept records' counts, written
-  into unpacked arrays under sixteen gated clocks, read to it as a memory
-  (`$mem_v2`). Commit d12588c writes them as plain registers with the same
-  logic, and the `rtl` check then passed on its own (runs/release_13.rst).
-  The whole sign-off has not been run again at d12588c. The switchback rail
-  now meets the throughput goal (18,667 cycles against 21,200), but a
-  generated helix of one cluster still misses it (23,190 cycles, listed in
-  `signoff/pending`), so release 1.3 is **not signed off** as a whole.
+- **Release 1.4** is the current source (commit b5c8676): release 1.3 with
+  kept records that a later use of their tag under the same root extends,
+  so that a cluster of many pieces keeps retiring its tags (specification,
+  section 1.5). It reads 0x4B44_4305 from ID. Run release_16 built it from
+  a clean clone with `make signoff`: `SIGNOFF PASS kdc: 27 passed`, after an earlier run of the same RTL (release_15) had found one slew left by the ECO rounds, which the ECO script now repairs (commit b5c8676). The helix of 800 cm
+  radius now meets the throughput goal in all four arrival orders (18,765
+  to 20,698 cycles), but the helix of 300 cm radius (22,137 to 24,245
+  cycles, 30.9 tests per query) and a generated helix (22,212) still miss
+  it and stand in `signoff/pending`, so release 1.4 is **not signed off** as
+  a whole.
+- **Release 1.3** is commit d12588c: release 1.2 with tag retirement. Run
+  release_14 built it from a clean clone (`SIGNOFF PASS kdc: 27 passed`).
+  It missed the goal on the helices.
 - **Release 1.2** is commit 6342d4c (run release_12, `SIGNOFF PASS kdc: 28
   passed`). It missed the goal on the switchback rail (24,738 cycles).
 - **Release 1.1** is commit 4b9c9d9: release 1.0 changed by ECO 1 (the
@@ -54,31 +54,35 @@ No release is signed off as a whole. Besides the throughput miss, the wire
 delay study, the first correlation result of the exit criteria, misses its
 target on every release and stands in `signoff/pending` after three
 attempts: the placement estimate differs from sign-off's extraction by
-24.2% at the median and 76.0% at the 95th percentile on release 1.3,
-against 10% and 25%. The second correlation result, the stage slack check,
-passes.
+24.1% at the median and 79.1% at the 95th percentile on release 1.4, against 10% and 25%. The second correlation
+result, the stage slack check, passes.
 
 Open items:
 
-- The generated helix above. A tag keeps one record of the entries of its
-  retired use, so a sector that is one long cluster grows from at most 32
-  seeds. In the cycle model 6 of 69 and 4 of 35 generated one-cluster
-  sectors of two families stay over the goal, all but one of them helices,
-  against 34 and 19 before retirement (run retire_1). Four attempts have
-  been made: the seed order, 32 tags, a newest-first frontier pop and tag
-  retirement, which closed the switchback rail.
-- The whole sign-off of the current source, after the change of d12588c.
+- The 300 cm helix and the generated helix above. A sector of one cluster
+  sends its 2,048 labels only after the cluster completes, and in the cycle
+  model the sixteen contexts are busy for 18,600 to 18,960 cycles each on
+  the 300 cm helix, so at most 540 cycles of the goal remain for the start
+  of the sector and its last pieces. Any number of kept records a tag and
+  labels sent early from kept records both leave it over the goal in the
+  model (run extend_1). Five attempts have been made: the seed order, 32
+  tags, a newest-first frontier pop, tag retirement and the extension of
+  kept records. A mend needs a shorter query latency or more query contexts
+  than the requirements' four a lane.
 - The wire delay study above.
-- Finding T3 (the helix) of the review of tag retirement and R4 (the seed
+- Findings T3 (the helix) of the review of tag retirement and R4 (the seed
   search's leaf pass claims no leaf of fewer than four points) of the
   review of release 1.2 stay open (doc/design_review.rst).
 - Survivor 24 of the mutant sample has no better test and no proof (one of
   its three proof parts proves, run mutant_proofs_2). `make mutant_proofs`
-  proves that survivors 16 and 94 change no output. The sample of release
-  1.3 has the same three survivors under the same numbers.
+  proves that survivors 16 and 94 change no output. The sample of release 1.4 adds survivor 2, the closed mark of a kept record stuck at 1, which only stops extensions and changes no label; no test holds a throughput figure that it moves, and it has no proof.
+- The member sum of an extended kept record reaches the ports only through
+  a cluster's acceptance. `+test=limits` holds two one-cluster sectors at
+  minimum sizes 2,048 and 2,049 for it, and no faulty design with a sum that
+  is too large has been run (run extend_1).
 - DRC runs on the 111 of 552 windows that the sign-off command samples.
-- Synthesis gives 111,505 cells as the sign-off command counts them, over
-  the requirements' 80,000 instances and 1.4% over the sign-off fit of
+- Synthesis gives 112,126 cells as the sign-off command counts them, over
+  the requirements' 80,000 instances and 1.9% over the sign-off fit of
   about 110,000, which the sign-off run took (its size check passed); the
   specification derives the size (section 6.1).
 - The builder misses its share of the goal on narrow data (19,930 cycles
@@ -88,29 +92,29 @@ Open items:
 
 Each figure names the run that made it and its commit. The runs are listed
 in runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
-holds the figures that the sign-off command recorded in run release_13.
+holds the figures that the sign-off command recorded in run release_16.
 
-| Target | Specification | Release 1.3 (release_13, 41d2869) | Release 1.2 (release_12, 6342d4c) |
+| Target | Specification | Release 1.4 (release_16, b5c8676) | Release 1.3 (release_14, d12588c) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | 26 checks pass, `rtl` failed (memory read from the record arrays; passes at d12588c) | SIGNOFF PASS, 28 checks |
-| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +58.8 ps | +61.2 ps |
-| Hold at FF, sign-off | WNS >= 0 | +12.1 ps | +14.4 ps |
-| Throughput, workload sector | at most 21,200 cycles | 19,208 | 19,294 |
-| Throughput, long lines and rails | at most 21,200 cycles | 17,281 to 18,667 on six shapes with the switchback rail; 23,190 on a generated helix, **missed** | 17,297 to 20,168 on five shapes; 24,738 on the switchback rail, **missed** |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
+| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +59.2 ps | +37.2 ps |
+| Hold at FF, sign-off | WNS >= 0 | +14.2 ps | +10.2 ps |
+| Throughput, workload sector | at most 21,200 cycles | 19,208 | 19,208 |
+| Throughput, long lines, rails and helices | at most 21,200 cycles | 17,277 to 18,698 on six shapes with the switchback rail; 800 cm helix 18,765 to 20,698 in four orders; 300 cm helix 22,137 to 24,245 and generated helix 22,212, **missed** (run extend_1) | 17,281 to 18,667 on six shapes; 800 cm helix 18,950 to 21,239; 300 cm helix 22,243 to 24,996 and generated helix 23,190, **missed** (run extend_1) |
 | Build of 2,047 and 2,000 points | at most 21,150 - N | 17,038 to 17,483 on eight workload-like sectors | 17,038 to 17,483 on eight workload-like sectors |
 | Outline (die area) | at most 52,176 um² | 456.84 by 114.21 um, 52,175.70 um² | 456.84 by 114.21 um, 52,175.70 um² |
-| Starting utilization | 62% | 63.9% of the frozen outline, which release 1.2's netlist filled to 62.3% | 62.3% of the frozen outline |
+| Starting utilization | 62% | 64.1% of the frozen outline, which release 1.2's netlist filled to 62.3% | 63.9% of the frozen outline |
 | Gate-level runs | every run passes | 24 of 24 | 24 of 24 |
-| Coverage | at least 90% | 99.9% lines, 99.7% branches | 99.9% lines, 99.7% branches |
-| Mutants | at least 85% (70% control) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Size | about 100,000 cells (specification, section 6.1) | 111,505 synthesized | 105,660 synthesized |
+| Coverage | at least 90% | 99.9% lines, 99.6% branches | 99.9% lines, 99.7% branches |
+| Mutants | at least 85% (70% control) | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Size | about 100,000 cells (specification, section 6.1) | 112,126 synthesized | 111,505 synthesized |
 | DRC, LVS, equivalence | pass | pass (DRC on 111 of 552 windows) | pass (DRC on 111 of 552 windows) |
-| IR drop | at most 3% | 1.84% | 2.17% |
-| Power | none stated | 103.7 mW | 102.2 mW |
+| IR drop | at most 3% | 1.85% | 1.80% |
+| Power | none stated | 104.1 mW | 104.7 mW |
 | Stage slack against sign-off | no stage optimistic | 0 of 5 stages | 0 of 5 stages |
-| Wire delay, estimate against extraction | 10%, 25% | 24.2%, 76.0% on 14,116 nets (miss, listed) | 24.1%, 79.5% on 14,133 nets (miss, listed) |
-| Hand-off views | read back | built and checked, stand-alone SDC up to 4.8 ps tighter at slow; hand-off folder built (`make handoff`) | built and checked, stand-alone SDC up to 9.8 ps tighter at slow |
-| CI | about 30 minutes | 27.3 minutes, 12 of 13 steps, `open` (the helix) a listed miss (clean clone of d12588c, empty HOME) | 24.2 minutes, 12 of 13 steps, `open` a listed miss (clean clone of 0ce42b1) |
+| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 79.1% on 14,845 nets (miss, listed) | 24.1%, 76.2% on 14,445 nets (miss, listed) |
+| Hand-off views | read back | built and checked, stand-alone SDC up to 25.2 ps tighter at slow (same layout built in a trial folder); hand-off folder built (`make handoff`) | built and checked, stand-alone SDC up to 13.1 ps tighter at slow |
+| CI | about 30 minutes | not run whole on this commit; its model, reset, unit, early, route and equivalence steps passed one by one on the same layout | 26.0 minutes on the landing of e808d00 (d12588c's code) |
 
 ## Using the repository
 
@@ -129,8 +133,8 @@ model's self-test, a regeneration of the committed cases, the four-state
 reset check and the sign-off function checks (lock, design, bench, coverage,
 mutants). The second runs the unit testbenches, the runs from random start
 states (`make reset_random`) and the merge table view (the chain and stress
-runs with the every-cycle checks of the merge table) and the generated helix
-that misses the throughput goal (`make shapes_open`, a listed miss). The
+runs with the every-cycle checks of the merge table) and the helices that
+miss the throughput goal (`make shapes_open`, a listed miss). The
 third runs the
 flow through detailed routing and the ECO rounds with the early sign-off
 check on the placed layout, the floorplan check, the final stage's check
@@ -147,7 +151,7 @@ Other targets:
 | `make place`, `make route`, `make gds` | the flow up to that stage, restarting from the stage whose inputs changed by content |
 | `make signoff` | the block rebuilt to GDS, the sign-off of `signoff/kdc.toml`, then the own checks of the layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make floorplan_lanes` | synthesis and floorplan at 5 and 10 lanes in build folders of their own |
-| `make shapes_open` | the testbench's generated helix, which misses the throughput goal |
+| `make shapes_open` | the testbench's helix sectors, five copies each, held to the throughput goal that the 300 cm and generated helices miss |
 | `make unit`, `make xcheck`, `make reset_random` | unit tests, four-state reset check, runs from random start states |
 | `make merge_view` | the testbench's chain and stress runs with the every-cycle checks of the merge table |
 | `python3 model/seed_spread.py` | hops from the first 16 seeds on generated line-like sectors, and the search of the seed order |
