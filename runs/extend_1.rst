@@ -68,10 +68,12 @@ to 5 of 69 (``--family 11:120``) and from 4 to 3 of 35 (``--family
 number 3 and 2. The workload and the other case files do not change.
 
 The testbench on the RTL with the extension (Poppy, one run of each test,
-``+test=shapes_open`` for the helices) gives the figures below. The four
-figures that the testbench holds to the cycle (workload 19,208, build
-16,579, isolated 32,887, fence 117,916) and every sector of ``+test=shapes``
-are unchanged.
+``+test=shapes_open`` for the helices) gives the figures below; the
+merge-view simulator gave the same helix figures. The four figures that the
+testbench holds to the cycle (workload 19,208, build 16,579, isolated
+32,887, fence 117,916) are unchanged. Every sector of ``+test=shapes`` still
+meets the goal, the ring at 17,277 cycles instead of 17,281 and the
+switchback rail at 18,698 instead of 18,667.
 
 =========================================== ================= =================
 Sector, mean period of five copies          Before            Extension
