@@ -71,6 +71,7 @@ module kdc_dispatcher #(
   input  logic                          frontier_empty,
 
   input  logic                          free_any,
+  input  logic                          free_single,
   input  logic [TAG_BITS-1:0]           free_tag,
   output logic                          open_valid,
   output logic [TAG_BITS-1:0]           open_tag,
@@ -91,7 +92,8 @@ module kdc_dispatcher #(
   input  logic [TAGS-1:0]               held_tags,
   output logic                          retire_valid,
   output logic [TAG_BITS-1:0]           retire_tag,
-  input  logic                          retire_end
+  input  logic                          retire_end,
+  output logic                          reroot_want
 );
 
   localparam int ISSUE_DEPTH = 4;
@@ -687,21 +689,33 @@ module kdc_dispatcher #(
   // Tag retirement
   // ---------------------------------------------------------------------------
 
-  // With every tag in use and seeds still to claim, one absorbed tag without
-  // work is swept out of the owner field, word by word, and then handed back
-  // to the merge table. Results leave the bitmap in order, so once the last
-  // sweep result has been taken every pair of an earlier operation has
-  // reached the merge queue. A tag whose cluster completes meanwhile stays
-  // with its cluster: the rest of the sweep only writes owners of its own
-  // cluster or of a later use of the tag, and the hand-back is left out.
+  // While at most one tag is free and seeds are still to claim, one absorbed
+  // tag without work is swept out of the owner field and then handed back to
+  // the merge table, so that the next claim finds a tag. The sweep visits
+  // only the words that the tag may own. Each tag keeps a mark for each group
+  // of four bitmap words in which an operation wrote it as owner since its
+  // claim, and a sweep marks its group for the root that it writes. Results
+  // leave the bitmap in order, so once the last sweep result has been taken
+  // every pair of an earlier operation has reached the merge queue. A tag
+  // whose cluster completes meanwhile stays with its cluster: the rest of the
+  // sweep only writes owners of its own cluster or of a later use of the tag,
+  // and the hand-back is left out. When no tag can be swept, the merge table
+  // is asked to pass a root without work to a tag of its piece that has work,
+  // which makes the old root an absorbed tag.
   logic                retire_any;
   logic                sweep_lost;
   logic [TAG_BITS-1:0] retire_first;
   logic                retire_start;
+  logic                tags_short;
   logic                sweep_wait;
+  logic [5:0]          sweep_issued;
   logic [5:0]          sweep_returned;
   logic                sweep_last_issued;
   logic                sweep_return;
+  logic [TAGS-1:0][7:0] owned_groups;
+  logic [31:0]         sweep_row;
+  logic [31:0]         sweep_left;
+  logic                sweep_left_any;
 
   kdc_first_set #(.WIDTH(TAGS)) u_retire (
     .bits  (retire_ok),
@@ -709,9 +723,36 @@ module kdc_dispatcher #(
     .index (retire_first)
   );
 
+  kdc_first_set #(.WIDTH(32)) u_sweep_next (
+    .bits  (sweep_left),
+    .any   (sweep_left_any),
+    .index (sweep_word)
+  );
+
+  // A claim starts its tag's marks afresh, because the owners of an earlier
+  // use were swept at its retirement or belong to a released cluster, whose
+  // points no later query reaches.
+  always_ff @(posedge clk) begin
+    if (go) begin
+      owned_groups <= '0;
+    end else if (op_valid && op_ready) begin
+      if (op_claim)
+        owned_groups[op_owner] <= 8'd1 << op_word[4:2];
+      else if (op_write || op_sweep)
+        owned_groups[op_owner][op_word[4:2]] <= 1'b1;
+    end
+  end
+
+  always_comb
+    for (int w = 0; w < 32; w++)
+      sweep_row[w] = owned_groups[retire_first][w / 4] && 6'(w) < valid_words;
+
+  assign tags_short        = !free_any || free_single;
   assign sweep_return      = res_valid && res_ready && res_sweep;
-  assign sweep_last_issued = 6'(sweep_word) + 6'd1 == valid_words;
-  assign retire_start      = running && !free_any && !search_done && retire_any
+  assign sweep_last_issued = (sweep_left & (sweep_left - 32'd1)) == 32'd0;
+  assign retire_start      = running && tags_short && !search_done && retire_any
+                          && !sweep_valid && !sweep_wait && !retire_valid;
+  assign reroot_want       = running && tags_short && !search_done && !retire_any
                           && !sweep_valid && !sweep_wait && !retire_valid;
 
   always_ff @(posedge clk) begin
@@ -719,20 +760,26 @@ module kdc_dispatcher #(
       sweep_valid    <= 1'b0;
       sweep_wait     <= 1'b0;
       retire_valid   <= 1'b0;
+      sweep_issued   <= 6'd0;
       sweep_returned <= 6'd0;
     end else begin
       if (retire_start) begin
-        sweep_valid    <= 1'b1;
+        sweep_valid    <= sweep_row != 32'd0;
+        sweep_wait     <= sweep_row == 32'd0;
+        sweep_issued   <= 6'd0;
         sweep_returned <= 6'd0;
-      end else if (sweep_go && sweep_last_issued) begin
-        sweep_valid <= 1'b0;
-        sweep_wait  <= 1'b1;
+      end else begin
+        if (sweep_go && sweep_last_issued) begin
+          sweep_valid <= 1'b0;
+          sweep_wait  <= 1'b1;
+        end
+        if (sweep_go)
+          sweep_issued <= sweep_issued + 6'd1;
+        if (sweep_return)
+          sweep_returned <= sweep_returned + 6'd1;
       end
 
-      if (sweep_return)
-        sweep_returned <= sweep_returned + 6'd1;
-
-      if (sweep_wait && !sweep_valid && sweep_returned == valid_words) begin
+      if (sweep_wait && !sweep_valid && sweep_returned == sweep_issued) begin
         sweep_wait   <= 1'b0;
         retire_valid <= !sweep_lost && !held_tags[sweep_tag];
       end else if (retire_end) begin
@@ -744,9 +791,9 @@ module kdc_dispatcher #(
   always_ff @(posedge clk) begin
     if (retire_start) begin
       sweep_tag  <= retire_first;
-      sweep_word <= 5'd0;
+      sweep_left <= sweep_row;
     end else if (sweep_go) begin
-      sweep_word <= sweep_word + 5'd1;
+      sweep_left[sweep_word] <= 1'b0;
     end
 
     if (retire_start)

@@ -310,6 +310,8 @@ module kdc_expander #(
   logic [8*ENTRY_BITS-1:0] log_rsp_data;
 
   logic                          free_any;
+  logic                          free_single;
+  logic                          reroot_want;
   logic [TAG_BITS-1:0]           free_tag;
   logic                          all_free;
   logic                          open_valid;
@@ -409,6 +411,7 @@ module kdc_expander #(
     .pop_tag         (pop_tag),
     .frontier_empty  (frontier_empty),
     .free_any        (free_any),
+    .free_single     (free_single),
     .free_tag        (free_tag),
     .open_valid      (open_valid),
     .open_tag        (open_tag),
@@ -428,7 +431,8 @@ module kdc_expander #(
     .held_tags       (held_tags),
     .retire_valid    (retire_valid),
     .retire_tag      (retire_tag),
-    .retire_end      (retire_end)
+    .retire_end      (retire_end),
+    .reroot_want     (reroot_want)
   );
 
   kdc_visited #(
@@ -509,6 +513,7 @@ module kdc_expander #(
     .scan_en         (scan_en),
     .start           (copy_start),
     .free_any        (free_any),
+    .free_single     (free_single),
     .free_tag        (free_tag),
     .all_free        (all_free),
     .open_valid      (open_valid),
@@ -527,6 +532,7 @@ module kdc_expander #(
     .retire_valid    (retire_valid),
     .retire_tag      (retire_tag),
     .retire_end      (retire_end),
+    .reroot_want     (reroot_want),
     .pairs_valid     (pairs_valid),
     .pairs_ready     (pairs_ready),
     .pairs_query     (pairs_query),

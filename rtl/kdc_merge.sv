@@ -15,6 +15,7 @@ module kdc_merge
 
   // tags for seed claims
   output logic                          free_any,
+  output logic                          free_single,
   output logic [TAG_BITS-1:0]           free_tag,
   output logic                          all_free,
 
@@ -37,6 +38,7 @@ module kdc_merge
   input  logic                          retire_valid,
   input  logic [TAG_BITS-1:0]           retire_tag,
   output logic                          retire_end,
+  input  logic                          reroot_want,
 
   // present tags of one hit word
   input  logic                          pairs_valid,
@@ -99,13 +101,34 @@ module kdc_merge
     end
   end
 
+  // A claim takes a free tag without a kept record where it can, since a
+  // record whose cluster is still open keeps its tag from retiring under
+  // another root.
+  logic [TAGS-1:0]     plain_vector;
+  logic                plain_any;
+  logic [TAG_BITS-1:0] plain_tag;
+  logic [TAG_BITS-1:0] any_tag;
+
+  always_comb
+    for (int t = 0; t < TAGS; t++)
+      plain_vector[t] = free_vector[t] && !record_valid[t];
+
+  kdc_first_set #(.WIDTH(TAGS)) u_plain (
+    .bits  (plain_vector),
+    .any   (plain_any),
+    .index (plain_tag)
+  );
+
   kdc_first_set #(.WIDTH(TAGS)) u_free (
     .bits  (free_vector),
     .any   (free_any),
-    .index (free_tag)
+    .index (any_tag)
   );
 
-  assign all_free = &free_vector;
+  assign free_tag = plain_any ? plain_tag : any_tag;
+
+  assign all_free    = &free_vector;
+  assign free_single = free_vector != '0 && (free_vector & (free_vector - TAGS'(1))) == '0;
 
   // ---------------------------------------------------------------------------
   // Merge queue and commit stage
@@ -182,12 +205,80 @@ module kdc_merge
   assign commit_root_owner = tag_root[commit_owner];
   assign commit_apply      = commit_valid && commit_root_query != commit_root_owner;
 
-  // Only open tags follow a commit. A tag opened in the commit cycle is free
+  // ---------------------------------------------------------------------------
+  // Root moves
+  // ---------------------------------------------------------------------------
+
+  // A tag with no outstanding items gets no more work, since only its own
+  // queries push under it. A root in that state cannot retire, so while the
+  // dispatcher wants a tag and none can retire, the root of such a piece
+  // passes to a tag of the piece that still has items, and the old root
+  // becomes an absorbed tag that can retire. The root is chosen a cycle
+  // ahead and checked again, with its heir, in the cycle in which the move
+  // is applied, which no commit uses.
+  logic [TAGS-1:0]     working;
+  logic [TAGS-1:0]     reroot_candidate;
+  logic                reroot_any;
+  logic [TAG_BITS-1:0] reroot_first;
+  logic                reroot_valid;
+  logic [TAG_BITS-1:0] reroot_root;
+  logic [TAGS-1:0]     heirs;
+  logic                heir_any;
+  logic [TAG_BITS-1:0] reroot_heir;
+  logic                reroot_apply;
+  logic                move_apply;
+  logic [TAG_BITS-1:0] move_from;
+  logic [TAG_BITS-1:0] move_to;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++)
+      working[t] = open_vector[t] && tag_outstanding[t] != 12'd0;
+    for (int r = 0; r < TAGS; r++) begin
+      reroot_candidate[r] = 1'b0;
+      for (int t = 0; t < TAGS; t++)
+        if (working[t] && tag_root[t] == TAG_BITS'(r) && t != r)
+          reroot_candidate[r] = 1'b1;
+      reroot_candidate[r] = reroot_candidate[r] && open_vector[r] && tag_root[r] == TAG_BITS'(r) && !working[r];
+    end
+    for (int t = 0; t < TAGS; t++)
+      heirs[t] = working[t] && tag_root[t] == reroot_root && TAG_BITS'(t) != reroot_root;
+  end
+
+  kdc_first_set #(.WIDTH(TAGS)) u_reroot (
+    .bits  (reroot_candidate),
+    .any   (reroot_any),
+    .index (reroot_first)
+  );
+
+  kdc_first_set #(.WIDTH(TAGS)) u_heir (
+    .bits  (heirs),
+    .any   (heir_any),
+    .index (reroot_heir)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      reroot_valid <= 1'b0;
+    else
+      reroot_valid <= reroot_want && reroot_any;
+    reroot_root <= reroot_first;
+  end
+
+  assign reroot_apply = reroot_valid && !commit_valid && heir_any && open_vector[reroot_root]
+                     && tag_root[reroot_root] == reroot_root && !working[reroot_root];
+
+  // A commit moves the owner's root under the query's root, a root move
+  // moves a root under its heir.
+  assign move_apply = commit_apply || reroot_apply;
+  assign move_from  = commit_valid ? commit_root_owner : reroot_root;
+  assign move_to    = commit_valid ? commit_root_query : reroot_heir;
+
+  // Only open tags follow a move. A tag opened in the move's cycle is free
   // until the edge, so it is left out, and the open writes its root.
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      absorb[t]        = commit_apply && open_vector[t] && tag_root[t] == commit_root_owner;
-      record_absorb[t] = commit_apply && record_valid[t] && record_root[t] == commit_root_owner;
+      absorb[t]        = move_apply && open_vector[t] && tag_root[t] == move_from;
+      record_absorb[t] = move_apply && record_valid[t] && record_root[t] == move_from;
     end
   end
 
@@ -258,20 +349,24 @@ module kdc_merge
   // A record is extended by a later use of its tag under the same root only
   // while no use of the tag with members has been released in between,
   // because the extended range would otherwise cover entries of another
-  // cluster.
+  // cluster. The dispatcher is offered the tags that extend their record
+  // first, because a retirement that opens a new record makes its tag harder
+  // to retire under another root later.
   logic                retire_apply;
   logic [TAGS-1:0]     retire_hit;
   logic [TAGS-1:0]     record_extend;
+  logic [TAGS-1:0]     retire_can;
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       record_extend[t] = record_valid[t] && record_root[t] == tag_root[t] && !record_foreign[t];
-      retire_ok[t]     = open_vector[t] && tag_root[t] != TAG_BITS'(t) && tag_outstanding[t] == 12'd0
+      retire_can[t]    = open_vector[t] && tag_root[t] != TAG_BITS'(t) && tag_outstanding[t] == 12'd0
                       && !merge_named[t] && (!record_valid[t] || record_extend[t]);
     end
+    retire_ok = ((retire_can & record_extend) != '0) ? (retire_can & record_extend) : retire_can;
   end
 
-  assign retire_apply = retire_valid && retire_ok[retire_tag]
+  assign retire_apply = retire_valid && retire_can[retire_tag]
                      && !(select_valid && select_root == tag_root[retire_tag]);
   assign retire_end   = retire_apply || (retire_valid && !open_vector[retire_tag]);
 
@@ -460,7 +555,7 @@ module kdc_merge
       if (rst || start || open_hit[t] || free_hit[t])
         tag_root[t] <= TAG_BITS'(t);
       else if (absorb[t])
-        tag_root[t] <= commit_root_query;
+        tag_root[t] <= move_to;
     end
   end
 
@@ -515,9 +610,9 @@ module kdc_merge
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (retire_hit[t])
-        record_root[t] <= absorb[t] ? commit_root_query : tag_root[t];
+        record_root[t] <= absorb[t] ? move_to : tag_root[t];
       else if (record_absorb[t])
-        record_root[t] <= commit_root_query;
+        record_root[t] <= move_to;
     end
   end
 

@@ -49,7 +49,7 @@ module kdc_reg_port
 
   localparam logic [RADIUS_BITS-1:0] RADIUS_RESET   = 12'd50;
   localparam logic [SIZE_BITS-1:0]   MIN_SIZE_RESET = 12'd3;
-  localparam logic [31:0]            ID_VALUE       = 32'h4B44_4305;
+  localparam logic [31:0]            ID_VALUE       = 32'h4B44_4306;
 
   // ---------------------------------------------------------------------------
   // Synchronizers

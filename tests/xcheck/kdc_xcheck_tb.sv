@@ -18,7 +18,7 @@ module kdc_xcheck_tb;
   localparam int REPORT_LIMIT   = 10;
   localparam int POINTS         = 12;
   localparam int RADIUS         = 60;
-  localparam int IDENTIFIER     = 32'h4B44_4305;
+  localparam int IDENTIFIER     = 32'h4B44_4306;
   localparam int LANES          = 4;
 
   // ---------------------------------------------------------------------------

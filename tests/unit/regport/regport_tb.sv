@@ -312,7 +312,7 @@ module regport_tb;
     check("MIN_SIZE", data, 32'h007);
     start(1'b0, 4'h6, 32'd0);
     finish(data);
-    check("ID", data, 32'h4B44_4305);
+    check("ID", data, 32'h4B44_4306);
     start(1'b0, 4'hC, 32'd0);
     finish(data);
     check("unused address", data, 32'd0);
