@@ -23,7 +23,7 @@ module kdc_tb;
   localparam int     ERROR_LIMIT      = 25;
   localparam int     READY_LIMIT      = 20000;
   localparam int     SCAN_CHAINS      = 8;
-  localparam int     IDENTIFIER       = 32'h4B44_4305;
+  localparam int     IDENTIFIER       = 32'h4B44_4306;
   localparam int     CORE_RESET_EDGES = 4;
   localparam int     PERIOD_MAX       = 32'h00FF_FFFF;
 
@@ -387,6 +387,7 @@ module kdc_tb;
   int                       view_pending;
   int                       view_retires;
   int                       view_record_moves;
+  int                       view_root_moves;
   int                       view_record_events;
   int                       view_record_extends;
   int                       view_record_closes;
@@ -534,7 +535,7 @@ module kdc_tb;
                             view_state_last[tag], state[tag]));
         end
         if (state[tag] != TAG_FREE && root[tag] != view_root_next[tag])
-          error($sformatf("tag %0d has root %0d, expected %0d from the last commit", tag, root[tag],
+          error($sformatf("tag %0d has root %0d, expected %0d from the last commit or root move", tag, root[tag],
                           view_root_next[tag]));
         if (view_event_tags[tag] && state[tag] != TAG_HELD)
           error($sformatf("tag %0d of a completion event is in state %0d, not held", tag, state[tag]));
@@ -549,7 +550,7 @@ module kdc_tb;
           error($sformatf("%s: its root is not a root (%s)", view_tag_text(tag), view_tag_text(root[tag])));
       end
 
-    // kept records against the retire, release and commit of the last cycle
+    // kept records against the retire, release, commit and root move of the last cycle
     if (view_known)
       for (int tag = 0; tag < view_tags; tag++) begin
         if (kept[tag] && !view_record_next[tag]) begin
@@ -568,7 +569,7 @@ module kdc_tb;
                                kept_members[tag] != view_record_members_next[tag] ||
                                kept_first[tag] != view_record_first_next[tag] ||
                                kept_last[tag] != view_record_last_next[tag]))
-          error($sformatf("%s, expected root %0d, members %0d, log %0d to %0d from its retire and the commits since",
+          error($sformatf("%s, expected root %0d, members %0d, log %0d to %0d from its retire and the root changes since",
                           view_record_text(tag), view_record_root_next[tag], view_record_members_next[tag],
                           view_record_first_next[tag], view_record_last_next[tag]));
         if (foreign[tag] != view_record_closed[tag])
@@ -659,6 +660,29 @@ module kdc_tb;
           if ((view_resolved[number].tags & absorbed.tags) != 0)
             view_near(view_resolved[number].cycle, cycle);
         view_absorbed.push_back(absorbed);
+      end
+    end
+
+    // root move
+    if (`KDC_MERGE.reroot_apply) begin
+      int moved;
+      int heir;
+      moved = int'(`KDC_MERGE.reroot_root);
+      heir  = int'(`KDC_MERGE.reroot_heir);
+      if (moved >= view_tags || heir >= view_tags)
+        error($sformatf("root move of root %0d to tag %0d beyond the table", moved, heir));
+      else begin
+        if (commit || state[moved] != TAG_OPEN || root[moved] != moved || out[moved] != 0 ||
+            heir == moved || state[heir] != TAG_OPEN || root[heir] != moved || out[heir] == 0)
+          error($sformatf("root move of %s to %s, commit_valid %0b", view_tag_text(moved),
+                          view_tag_text(heir), commit));
+        for (int tag = 0; tag < view_tags; tag++)
+          if (state[tag] == TAG_OPEN && root[tag] == moved)
+            view_root_next[tag] = heir;
+        for (int tag = 0; tag < view_tags; tag++)
+          if (kept[tag] && kept_root[tag] == moved)
+            view_record_root_next[tag] = heir;
+        view_root_moves++;
       end
     end
 
@@ -753,7 +777,7 @@ module kdc_tb;
           view_record_extends++;
         end
         else begin
-          // The record takes the root after a commit of the same edge.
+          // The record takes the root after a commit or root move of the same edge.
           view_record_next[tag]         = 1;
           view_record_root_next[tag]    = view_root_next[tag];
           view_record_members_next[tag] = members[tag];
@@ -1767,8 +1791,8 @@ module kdc_tb;
     note($sformatf("PERIOD: %0d reads judged exactly, %0d against one value and %0d against a change inside the read",
                    period_exact + period_either, period_exact, period_either));
 `ifdef KDC_MERGE_VIEW
-    note($sformatf("merge view: %0d tags retired, %0d of them extending a kept record, %0d kept records moved by a commit, %0d events taken with kept records",
-                   view_retires, view_record_extends, view_record_moves, view_record_events));
+    note($sformatf("merge view: %0d tags retired, %0d of them extending a kept record, %0d kept records moved by a commit, %0d root moves, %0d events taken with kept records",
+                   view_retires, view_record_extends, view_record_moves, view_root_moves, view_record_events));
     note($sformatf("merge view: %0d kept records closed to extension, %0d cycles in which a closed record held back an idle absorbed tag of its root",
                    view_record_closes, view_closed_waits));
 `endif

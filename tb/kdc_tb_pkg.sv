@@ -20,18 +20,18 @@ package kdc_tb_pkg;
   // and in the measured sector time of the specification.
   function automatic int documented_cycles(string figure);
     case (figure)
-      "sector_cycles":      return 19208;
+      "sector_cycles":      return 19166;
       "build_cycles":       return 16579;
       "isolated_cycles":    return 32887;
       "fence_cycles":       return 117916;
 
       // mean period of the copies of each shape
       "shape_line":         return 17309;
-      "shape_line_objects": return 18268;
+      "shape_line_objects": return 18284;
       "shape_rails":        return 18390;
-      "shape_zigzag":       return 18121;
-      "shape_ring":         return 17277;
-      "shape_switchback":   return 18698;
+      "shape_zigzag":       return 18144;
+      "shape_ring":         return 17252;
+      "shape_switchback":   return 18724;
 
       default:              return 0;
     endcase
