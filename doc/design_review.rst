@@ -775,6 +775,63 @@ clearing of every record by the end of a sector, the 12-bit member sums and
 the 11-bit positions, and the bound on the label unit's log reads. It read
 no RTL and no testbench and ran no simulation or synthesis.
 
+Review of root moves and marked sweeps
+--------------------------------------
+
+Release 1.5 moves a root without work to a tag of its cluster that has work,
+starts retirement with one tag free, prefers retirements that extend a
+record and claims that take a tag without one, and sweeps only the bitmap
+words that a tag may own (specification, section 1.5). The revision was
+reviewed from the requirements, the specification and the interface alone,
+with the findings below. Each failing case was worked step by step through
+the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1 A root move and a retirement at one edge
+     - Tag 7 of root 2 is handed back while a pair (5, 7) waits. Two cycles
+       later the pair has been skipped, tag 7 retires and root 2 moves to
+       tag 5 at the same edge. Section 9.3 asked every tag open with root 2
+       to take root 5, tag 7 included, which would give a free tag a root
+       other than its own.
+     - moderate
+     - Section 9.3 now exempts a tag retired at the edge, which is free with
+       its own root, and gives a record written at that edge the root that
+       the tag's root takes by the move. Section 1.5 defines when the
+       dispatcher wants a tag.
+     - the testbench's merge table view (``make merge_view``), run reroot_1
+   * - M2 The sweep's word bound lost its ceiling
+     - At 32 points or fewer the tree has at most 8 leaves, and 2^D / 16
+       words read as none, so a sweep would leave the tag's owners behind.
+     - low
+     - The text now gives ceil(2^D / 16), the bound that the search and the
+       sweep use.
+     - ``+test=small``, ``+test=limits``, run reroot_1
+   * - M3 No cell count for the revision
+     - The marks add 128 flops and the move a root search and an heir
+       encoder, on a block already over the sign-off fit.
+     - low
+     - Trial synthesis gives 114,602 cells, 2,458 more than release 1.4
+       (specification, section 6.1).
+     - run reroot_1
+
+The review found sound: every owner write of a tag marks its group, a claim
+clearing its tag's marks, a cancelled sweep, a move never in a commit cycle
+and never at a completion of its root, each tag moved at most once a use,
+pairs that name a moved root, records following the move, record ranges
+against the label unit's test, the bound on the label unit's log reads, and
+the start of a sector. It read no RTL and no testbench, ran no simulation or
+synthesis, and did not check the timing of the root search, contention for
+the bitmap port between probes and sweeps, or the reset state of the move's
+registers.
+
 The records show the following results. The floorplan check passed in runs
 place_1, place_3, place_4, release_2 and release_3. The four-state reset check passed
 once the label unit held ``lbl_last`` low with no label offered, and the ten

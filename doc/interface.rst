@@ -12,11 +12,12 @@ own. This document gives what is seen at the ports and registers, fully
 enough to verify the block from. The design itself is described in the
 resia-kdc specification.
 
-It describes release 1.4. Release 1.0 has no PERIOD register and reads
+It describes release 1.5. Release 1.0 has no PERIOD register and reads
 0x4B44_4301 from ID, release 1.1 reads 0x4B44_4302, release 1.2 reads
-0x4B44_4303 and release 1.3 reads 0x4B44_4304. The five releases differ at
-the ports and registers in nothing else, while releases 1.2 to 1.4 take
-fewer cycles on some sectors (resia-kdc specification, sections 1.5 and 4.3).
+0x4B44_4303, release 1.3 reads 0x4B44_4304 and release 1.4 reads
+0x4B44_4305. The six releases differ at the ports and registers in nothing
+else, while releases 1.2 to 1.5 take fewer cycles on some sectors
+(resia-kdc specification, sections 1.5 and 4.3).
 
 
 1 Ports
@@ -213,7 +214,7 @@ Address Name       Access Reset value  Fields
 0x3     SECTORS    ro     0x0000_0000  [31:0] ``lbl_last`` transfers since ``rst_n``, wraps at 2^32
 0x4     CLUSTERS   ro     0x0000_0000  [11:0] accepted clusters of the last completed sector
 0x5     BUILD      ro     0x0000_0000  [15:0] ``clk`` cycles of the last completed build, saturating
-0x6     ID         ro     0x4B44_4305  [31:0] block identifier
+0x6     ID         ro     0x4B44_4306  [31:0] block identifier
 0x7     PERIOD     ro     0x0000_0000  [23:0] ``clk`` cycles between the two latest ``lbl_last`` transfers,
                                        saturating at 0xFF_FFFF
 0x8-0xF            ro     0x0000_0000  unused

@@ -25,10 +25,10 @@ Throughput goal                      at most 21,200 cycles per sector at four la
                                      of up to 2,048 points that averages at most 32 distance tests
                                      per query, design aim 20,100 (section 4.5). Other lane counts
                                      have no goal.
-Throughput measured                  19,208 cycles per workload sector, 17,277 to 18,698 on
-                                     long lines, rails and a switchback rail, 18,765 to 20,698 on
-                                     a helix of 20.5 tests per query, 22,137 to 24,245 on a helix
-                                     of 30.9 and 22,212 on a generated helix of 29.4, which miss
+Throughput measured                  19,166 cycles per workload sector, 17,252 to 18,724 on
+                                     long lines, rails and a switchback rail, 18,824 to 20,308 on
+                                     a helix of 20.5 tests per query, 21,934 to 23,180 on a helix
+                                     of 30.9 and 21,509 on a generated helix of 29.4, which miss
                                      the goal (section 4.3)
 Build                                at most about 19,000 cycles for 2,048 points (section 4.5),
                                      about 16,700 for a workload sector (section 4.4)
@@ -229,8 +229,8 @@ its count until its last pair has been committed. The commit stage takes one
 pair (x, y) a cycle. It reads the roots rx of x and ry of y from the table as
 it stands in that cycle. When rx equals ry the pair is skipped. Otherwise
 every open tag whose root is ry takes the root rx in the same cycle, so the
-table does not hold a chain of roots. Only the commit stage and the opening
-of a tag write roots. A tag opened in a cycle takes its own root in that
+table does not hold a chain of roots. Only the commit stage, the root move
+(below) and the opening of a tag write roots. A tag opened in a cycle takes its own root in that
 cycle whatever the commit stage writes. A hit word therefore gives one pair per tag rather than one per
 distinct root as first planned, because the commit stage resolves roots from
 the current table and skips a second tag of a root that is already absorbed
@@ -260,19 +260,45 @@ with their table entries, until the last label of the cluster has been
 transferred on the label port, and are then freed (design review, finding
 V1).
 
-While no tag is free and the seed search has not ended, the dispatcher
-retires one absorbed tag at a time, so that a cluster that has merged from
-many pieces does not keep a tag for each of them. A tag can be retired when
-it is open, is not its own root, has an outstanding count of zero, is named
-by no pair in the merge queue or the commit stage, and has either no kept
-record or one that it can extend (below). The lowest such tag is taken. Nothing of its cluster can give it
+While at most one tag is free and the seed search has not ended, the
+dispatcher retires one absorbed tag at a time, so that a cluster that has
+merged from many pieces does not keep a tag for each of them, and so that the
+next claim finds a free tag without waiting for a sweep. A tag can be retired
+when it is open, is not its own root, has an outstanding count of zero, is
+named by no pair in the merge queue or the commit stage, and has either no
+kept record or one that it can extend (below). The lowest such tag that
+extends its record is taken, or else the lowest such tag, because a
+retirement that writes a new record leaves the tag unable to retire under
+another root until that record is cleared. Nothing of its cluster can give it
 new work, because only the queries of its own entries push with it and
-claims take free tags.
+claims take free tags. For the same reason a claim takes the lowest free tag
+without a valid kept record, or else the lowest free tag.
 
-The dispatcher first sweeps the tag out of the owner field. It issues one
-sweep operation for each word of the tree (words below 2^D / 16) on the
-bitmap's operation port, in cycles that no claim, probe or hit word takes.
-A sweep operation carries the tag and its root as read at issue. It reads
+A root whose own outstanding count is zero gets no more work either, but it
+cannot be retired while it stands for its cluster. The dispatcher wants a tag
+while at most one tag is free, the seed search has not ended, no sweep runs
+and no hand-back waits. While it wants a tag and none can be retired, the
+merge table therefore moves such a root.
+It picks the lowest open root r with an outstanding count of zero that has
+another open tag of its cluster with a nonzero count. In the next cycle, if
+the commit stage is empty and r still meets that condition, every open tag
+and kept record with root r takes the root h, the lowest tag of r with a
+nonzero count. The
+root r is then an absorbed tag like any other and can be retired. A move
+changes which tag stands for a cluster, never which tags belong to it, so
+the completion check, whose candidate is registered, sees either the old
+root busy (h has work) or the new one.
+
+The dispatcher first sweeps the tag out of the owner field. Each tag keeps a
+mark for each group of four words of the bitmap, set when an operation
+writes a word of the group with the tag as owner. A claim clears its tag's
+marks and sets the one of its word, because the owners of a tag's earlier use
+were swept at its retirement or belong to a released cluster, whose points no
+query reaches again. A sweep operation sets the mark of its word for the root
+that it writes. The dispatcher issues one sweep operation for each word of
+the tree (words below ceil(2^D / 16)) in a marked group on the bitmap's operation port, in cycles that no
+claim, probe or hit word takes, and hands the tag back at once when no word
+is marked. A sweep operation carries the tag and its root as read at issue. It reads
 the word's owners after the writes of all earlier operations, and every
 slot whose owner is the tag takes the root. It sets no bit, gives no pair
 and pushes nothing. When the result of the last sweep operation has been
@@ -295,7 +321,7 @@ and clear counts. When a commit of the same cycle absorbs the tag's root,
 the record takes the new root, and the tag's own entry takes its own root,
 because a free takes precedence over a commit. A commit that gives the open
 tags of a root ry the root rx gives the kept records of ry the root rx as
-well. At completion the event's member sum and log range take in the kept
+well, and so does a root move. At completion the event's member sum and log range take in the kept
 records of the root with its open tags, and the records are cleared when the
 cluster's last label has been transferred, with its tags.
 
@@ -315,7 +341,7 @@ until the record has been cleared.
 
 A record's range therefore holds only entries of its own cluster. The uses
 that it covers all retired under roots of one cluster, since roots only
-merge. Between two of them the tag was freed only by retirement or by a
+merge or move inside a cluster. Between two of them the tag was freed only by retirement or by a
 failed claim, which pushes no entry, and the tag's current use starts after
 the range's last entry, because the tag was opened after its last retirement.
 
@@ -718,18 +744,17 @@ Source                                     ``LANES`` Cycles
 Goal (section 4.5)                         4         21,200
 Design aim (section 4.5)                   4         20,100
 Throughput model run, period at T = 16     4         19,716
-Workload run of the top-level testbench    4         19,208
+Workload run of the top-level testbench    4         19,166
 First design, one open cluster (release_3) 4         65,205
 ========================================== ========= ========
 
 The model's period assumes a build of 17,500 cycles, and its expansion of
-19,250 cycles sets it, without retirement. The testbench's figure is 2.6%
+19,250 cycles sets it, without retirement. The testbench's figure is 2.8%
 under the model's.
 
 The goal holds for every sector that averages at most 32 tests per query,
 whatever the shape of its clusters. The testbench holds the sectors below to
-it, each sent five times back to back (``+test=shapes``, runs retire_1 and
-release_16).
+it, each sent five times back to back (``+test=shapes``, run reroot_1).
 Every one meets it. Before retirement the switchback rail, whose farthest
 point lies 169 hops from the first 16 seeds, took 24,738 cycles (run
 bench_4).
@@ -752,18 +777,18 @@ Sector                              Tests per   Cycles    Before
                                     query                 retirement
 =================================== =========== ========= =========
 Line of 2,048 points, 31 cm apart   10.1        17,309    17,297
-The line's first 1,200 points       19.9        18,268    18,268
+The line's first 1,200 points       19.9        18,284    18,268
 beside 848 of workload objects
 Two curbs and a rail                26.0        18,390    20,168
-Guard rail folded every 32 points   22.5        18,121    18,128
-Ring of 98 m radius                 25.0        17,277    17,710
-Switchback rail, six legs joined    26.0        18,698    24,738
+Guard rail folded every 32 points   22.5        18,144    18,128
+Ring of 98 m radius                 25.0        17,252    17,710
+Switchback rail, six legs joined    26.0        18,724    24,738
 by U-turns of 1.82 m radius
 =================================== =========== ========= =========
 
 Sectors of one cluster wound into a helix can still miss the goal. The
 testbench holds the helices below to it, each sent five times back to back
-(``+test=shapes_open``, run extend_1). A helix of radius R rises H per turn
+(``+test=shapes_open``, run reroot_1). A helix of radius R rises H per turn
 with its points 30 cm apart along the curve, so the whole sector is one
 cluster, and each helix is sent in four arrival orders. The generated helix
 comes from the line-like family of seed 11 (sector 82). The 800 cm helix
@@ -771,32 +796,36 @@ meets the goal in every order. The 300 cm helix and the generated one miss
 it, and they stand in the pending list.
 
 =================================== =========== ================= =================
-Sector                              Tests per   Cycles            Before extension
-                                    query                         of kept records
+Sector                              Tests per   Cycles            Release 1.4,
+                                    query                         without root moves
 =================================== =========== ================= =================
-Helix, R 800 cm, H 160 cm, 4 orders 20.5        18,765 to 20,698  18,950 to 21,239
-Helix, R 300 cm, H 100 cm, 4 orders 30.9        22,137 to 24,245  22,243 to 24,996
-Generated helix                     29.4        22,212            23,190
+Helix, R 800 cm, H 160 cm, 4 orders 20.5        18,824 to 20,308  18,765 to 20,698
+Helix, R 300 cm, H 100 cm, 4 orders 30.9        21,934 to 23,180  22,137 to 24,245
+Generated helix                     29.4        21,509            22,212
 =================================== =========== ================= =================
 
-The 300 cm helix sits at the floor of a sector of one cluster. Its labels
-can leave only once the cluster is complete (section 1.6), because until the
-pieces grown from separate seeds have met, none of them is known to belong
-to the cluster of another. The sector period is therefore at least the
-expansion up to completion, plus about 2,060 cycles for the 2,048 labels,
-plus the set change. In the cycle model the sixteen contexts are busy for
-18,600 to 18,960 cycles each on this helix in its four orders (about 150
-cycles a query at 30.9 tests per query), which leaves at most 540 cycles of
-the goal for the start of the sector and for its last pieces, against more
-than 2,000 in every order that the model ran. The model runs up to 15% slow
-on these sectors, so the figures are estimates of the RTL. Any number of
-kept records a tag (``retire=2``) gives 22,916 to 23,864 model cycles, and
-sending the labels of kept records while the cluster is still open
-(``label_early=1``) moves them by -628 to +421 cycles and leaves every order
-over the goal, because the pieces of a helix merge with each other only
-near its end (run extend_1). A sector of one cluster near 31
-tests per query therefore needs a shorter query latency or more query
-contexts to meet the goal, which the requirements fix at four a lane.
+A point of these helices has a neighbour on each side only, so a piece grown
+from one seed has two fronts, each with one query in flight, and a piece
+that has met another on one side has one. The sixteen contexts are kept busy
+only while more fronts grow than there are contexts, because a front's next
+query reaches a lane some 20 cycles after its last hit word. The tags
+therefore set the pace. A tag whose fronts have both met other pieces holds
+its slot until it is retired, which before release 1.5 it could not be while
+it stood for its cluster, and which it still cannot be while its kept record
+names another root. Root moves, the sweep of marked words and retirement
+from one free tag on take the 300 cm helix from 22,137 to 24,245 cycles to
+21,934 to 23,180, and the generated helix from 22,212 to 21,509 (run
+reroot_1). One order gains 1,135 cycles and another loses 72, because a
+helix's seeds meet in a different pattern once tags come back sooner.
+
+Records are the next limit, and the dispatch latency the one after it. On
+copies of the RTL that are not kept, two records a tag gave 21,720 to 22,561
+cycles on the 300 cm helix and four gave 21,597 to 22,043. With four records
+nearly every tag has work, and the contexts still stand idle about 10,000 to
+14,000 context-cycles a sector with entries on their way to them (run reroot_1). The
+goal on these sectors therefore needs more kept records than the sign-off fit
+leaves room for together with a shorter path from a hit word to the next
+query of its front.
 
 In the cycle model, over 69 generated one-cluster sectors of family seed 11
 (``python3 model/throughput.py --set tags=16 --set seed_order=1 --family
@@ -810,14 +839,14 @@ same figures for the first design. The four figures below are therefore
 exact, and the testbench fails when any of them differs from its value here
 by a single cycle, either way. They are the block's documented throughput and
 a check of its timing, so a change of the design that moves any of them has
-to restate it here. They were measured by the testbench on the RTL with tag
-retirement (run retire_1) and are unchanged by the extension of kept records
-(run extend_1).
+to restate it here. They were measured by the testbench on the RTL of
+release 1.5 (run reroot_1). Root moves and the earlier retirement move the
+workload sector from 19,208 cycles and leave the other three unchanged.
 
 ============================================== ========
 Figure of the top-level testbench              Cycles
 ============================================== ========
-Workload sector, mean over the run             19,208
+Workload sector, mean over the run             19,166
 Build of 2,048 points (``BUILD`` register)     16,579
 Stress sector, every point isolated            32,887
 Stress sector, one long fence                  117,916
@@ -1162,6 +1191,7 @@ Release 1.2, seed order and builder spread       6342d4c   +2,035    105,678
 Tag retirement (run retire_1)                    5e80830   +6,216    111,894
 Records in plain registers (run release_14)      d12588c   -371      111,523
 Extension of kept records (run extend_1)         cbe14f0   +621      112,144
+Root moves and marked sweeps (run reroot_1)      fcf53c0   +2,458    114,602
 ================================================ ========= ========= =========
 
 The owner field, the merge table and the label unit add 23,553 cells. The
@@ -1450,6 +1480,9 @@ Signal                                           Width      Meaning
                                                             ``record_valid[t]``
 ``retire_apply``                                 1          tag ``retire_tag`` is retired at this edge
 ``retire_tag``                                   TAG_BITS   the tag handed back by the dispatcher
+``reroot_apply``                                 1          a root move is applied at this edge (section 1.5)
+``reroot_root``, ``reroot_heir``                 TAG_BITS   the root that is moved and the tag that becomes the
+                                                            root, meaningful with ``reroot_apply``
 ================================================ ========== =========================================================
 
 9.2 Count events and items in flight
@@ -1481,7 +1514,10 @@ Event input                         Tag                Change                   
                                                        members, first and last positions, a valid
                                                        one adds the members and takes the last
                                                        position; the record takes the tag's root
-                                                       after any commit of the same edge
+                                                       after any commit or root move of the same edge
+``reroot_apply``                    ``reroot_root``,   every open tag and every valid kept record      the merge table, while the dispatcher asks for a
+                                    ``reroot_heir``    whose root is ``reroot_root`` takes the root    tag (section 1.5)
+                                                       ``reroot_heir``; no count changes
 =================================== ================== =============================================== ==================================================
 
 A hit word is resolved when its bitmap result has been taken, each slot that
@@ -1538,14 +1574,24 @@ It also asserts the following rules, on which the design relies.
   edge. At that edge a record that was not valid becomes valid with the
   tag's member count, its first and last positions and its root, and a
   valid record adds the tag's member count, takes the tag's last position
-  and keeps its first. In both cases the record's root is the tag's root
-  after any commit of the same edge, and ``record_foreign`` is clear after
-  the edge.
+  and keeps its first. In both cases the record's root is the root that the
+  tag's root takes at that edge by a commit or a root move, or the tag's
+  root when neither moves it, and ``record_foreign`` is clear after the
+  edge.
+* A root move is applied only in a cycle in which ``commit_valid`` is low,
+  ``reroot_root`` is an open tag that is its own root and has an outstanding
+  count of zero, and ``reroot_heir`` is another open tag whose root is
+  ``reroot_root`` and whose outstanding count is not zero, all values before
+  the edge. After the edge every tag that was open with root
+  ``reroot_root``, ``reroot_root`` itself included, and is still open has
+  the root ``reroot_heir``, and so has every valid kept record whose root
+  was ``reroot_root``. A tag retired at the same edge is free with its own
+  root. No state, count or other root changes by the move.
 * ``record_foreign[t]`` is set after an edge at which ``release_valid``
   frees tag t with a nonzero member count, is cleared after a core reset and
   after a retirement of t, and changes at no other edge.
 * The root of every kept record is an open or held root, and a record
-  follows the commits of its root as the open tags do.
+  follows the commits and root moves of its root as the open tags do.
 * Events are released in the order in which they were taken. At each
   release the label transfers of the sector up to the cycle before it number
   the member sums of the events released so far, this one included.
