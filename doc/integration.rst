@@ -8,23 +8,31 @@ with its power grid on the M1 and M2 rails and on M7, M8 and M9. The ports
 and their protocols are specified in the resia-kdc interface, and the
 floorplan, clocking and power grid in the resia-kdc specification.
 
-These notes describe release 1.4, commit b5c8676, which reads 0x4B44_4305
-from its ID register. In it a tag whose kept record names the tag's root and
-is not closed retires again by adding its members and last position to the
-record (resia-kdc specification, section 1.5). It is laid out anew. The
-figures come from run release_16, the whole sign-off of a clean clone of
-b5c8676, and each table names the file of that run that it was read from.
-The sign-off command gave SIGNOFF PASS (27 checks passed) in run release_16.
-Run release_18, the whole sign-off of a clean clone of 17b01f8 (the same RTL
-with a revised testbench), built the same final DEF byte for byte, gave
-SIGNOFF PASS with the same recorded figures and wrote the hand-off folder.
-The block is not signed off as a whole, because two targets are missed and
-stand in the pending list (section 8.2).
+These notes describe release 1.5, commit fcf53c0, which reads 0x4B44_4306
+from its ID register. It changes only the tag management of the merge table
+and the dispatcher. While the dispatcher wants a tag and none can be
+retired, the merge table moves a cluster's root from a tag without work to
+one with work, so that the old root can be retired, and a sweep reads only
+the bitmap words that were written with the tag as owner (resia-kdc
+specification, section 1.5). It is laid out anew. The figures come from run
+release_19, the whole sign-off of a clean clone of a3c5f27 (the RTL of
+fcf53c0 with the testbench of release 1.5), and each table names the file of
+that run that it was read from. The sign-off command ended run release_19
+with the line below (``build/signoff/kdc.log``).
 
-Releases 1.0 (0x4B44_4301), 1.1 (0x4B44_4302), 1.2 (0x4B44_4303) and 1.3
-(0x4B44_4304) have the same ports, outline, pin sides, power grid and clock
-periods as release 1.4, but another layout. Section 9 gives how they differ,
-with figures from their own runs.
+.. code-block:: text
+
+   SIGNOFF FAIL kdc (not signed off): 26 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its gate-level check failed because the runs of ``+test=shapes`` on the
+final netlist gave no verdict within the command's 20 minutes. Every other
+check passed. The block is therefore not signed off, and two targets are
+missed as well and stand in the pending list (section 8.2).
+
+Releases 1.0 (0x4B44_4301), 1.1 (0x4B44_4302), 1.2 (0x4B44_4303), 1.3
+(0x4B44_4304) and 1.4 (0x4B44_4305) have the same ports, outline, pin sides,
+power grid and clock periods as release 1.5, but another layout. Section 9
+gives how they differ, with figures from their own runs.
 
 
 1 Outline and pins
@@ -33,7 +41,7 @@ with figures from their own runs.
 1.1 Outline
 -----------
 
-The outline of the final DEF of run release_16 (``build/kdc/final/kdc.def``)
+The outline of the final DEF of run release_19 (``build/kdc/final/kdc.def``)
 is given below. Coordinates in these notes are in um from the die's
 south-west corner.
 
@@ -53,13 +61,13 @@ Macros       18, 14,630 um², all inside the core
 The block has 195 signal pins and two supply pins (section 2). Each signal
 pin is a 0.024 by 0.084 um shape at the die edge, and neighbouring pins are
 at least two tracks (0.096 um) apart. The sides and layers in the final DEF
-of run release_16 are listed below.
+of run release_19 are listed below.
 
 ====== ====== ==== ====================================================== ============================
 Side   Layer  Pins Ports                                                  Place along the edge (um)
 ====== ====== ==== ====================================================== ============================
 North  M5     67   ``pt_valid``, ``pt_ready``, ``pt_last``, ``pt_data``   x = 192.49 to 198.83
-South  M5     35   ``lbl_valid``, ``lbl_ready``, ``lbl_last``,            x = 202.96 to 261.23
+South  M5     35   ``lbl_valid``, ``lbl_ready``, ``lbl_last``,            x = 208.14 to 227.24
                    ``lbl_data``
 West   M4     93   register port, clocks, resets and test pins            y = 2.03 to 112.14
 East          0    none
@@ -67,22 +75,21 @@ East          0    none
 
 The point pins stand side by side, two tracks apart, over the east end of
 the west lane zone, which ends at x = 200.92 um. The label pins lie under the
-centre column (resia-kdc specification, section 6.3) in two groups.
-``lbl_valid``, ``lbl_ready``, ``lbl_last`` and ``lbl_data[31:16]`` stand side
-by side at x = 202.96 to 204.68 um by the column's west edge, and
-``lbl_data[15:0]`` lie at x = 253.16 to 261.23 um, in no order of bit. The
-neighbour's point ports should therefore face x = 192 to 199 um, and its
-label ports both groups. The west pins are placed as follows.
+west part of the centre column (resia-kdc specification, section 6.3), spread
+over x = 208.14 to 227.24 um in no order of bit. The neighbour's point ports
+should therefore face x = 192 to 199 um, and its label ports x = 208 to
+228 um. The west pins are placed as follows.
 
 ===================== =====================================================================
 y (um)                Ports
 ===================== =====================================================================
-2.03 to 2.32          ``scan_in[7:4]``
-9.13 to 21.04         ``cfg_rdata``, ``cfg_addr``, ``cfg_req``, ``cfg_write``, ``cfg_clk``,
-                      ``cfg_ack``, ``cfg_wdata[11:0]``, ``rst_n``, ``test_mode``,
-                      ``cfg_rst_n``
-55.50 to 57.13        ``scan_out[7:0]``, with ``scan_en`` at 56.36 among them
-60.97                 ``clk``
+2.03 to 2.12          ``scan_in[7:6]``
+2.22 to 8.94          ``cfg_rdata``, ``cfg_addr``, ``cfg_wdata[11:0]``, ``cfg_write``, ``cfg_req``,
+                      ``cfg_ack``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode``, ``rst_n``
+49.93                 ``clk``
+57.23                 ``scan_en``
+58.76 to 60.11        ``scan_out[7:0]``
+106.86 to 106.96      ``scan_in[5:4]``
 109.93 to 110.22      ``scan_in[3:0]``
 110.32 to 112.14      ``cfg_wdata[31:12]``
 ===================== =====================================================================
@@ -103,7 +110,7 @@ M9 straps 1.6 um wide that run from y = 1.071 to 113.139 um. The ``VDD``
 straps are centred at x = 3.24 + 12.96 i um (3.24 to 443.88) and the ``VSS``
 straps at x = 9.72 + 12.96 i um (9.72 to 450.36), so the two rails alternate
 every 6.48 um over the whole width. The grid of the final DEF of run
-release_16, written by ``flow/pdn.tcl``, is listed below.
+release_19, written by ``flow/pdn.tcl``, is listed below.
 
 ======== ============ ========== ============== ========== ==========================================
 Layer    Direction    Width (um) Pitch per net  Straps     Placement
@@ -139,7 +146,7 @@ VDD    29.16, 81.00, 119.88, 132.84, 171.72, 223.56, 275.40, 327.24, 379.08, 430
 VSS    48.60, 100.44, 152.28, 204.12, 255.96, 294.84, 307.80, 346.68, 398.52, 450.36
 ====== ===========================================================================================
 
-The IR analysis of run release_16 feeds these straps at 1 um steps under
+The IR analysis of run release_19 feeds these straps at 1 um steps under
 each bump, 340 points per rail, and nowhere else (``build/kdc_power.toml``,
 written by ``flow/power_sources.py`` from the final DEF). The results in the
 sign-off report of that run (``build/signoff/kdc/report.json``) are given
@@ -148,9 +155,9 @@ below, against the limit of 3% of 0.63 V (18.9 mV).
 =================================== ===================================================================================================================================
 Figure                              Value
 =================================== ===================================================================================================================================
-Worst static drop, ``VDD``          1.74%, 12.2 mV, at the stack SRAM of lane 1, (192.54, 54.96)
-Worst static drop, ``VSS``          1.85%, 13.0 mV, at the clock buffer clkbuf_5_1_0_clk, (229.88, 82.62)
-Power, TT, workload activity        104.1 mW
+Worst static drop, ``VDD``          1.73%, 12.1 mV, at the stack SRAM of lane 1, (192.54, 54.96)
+Worst static drop, ``VSS``          2.27%, 15.9 mV, at the clock buffer ``clkbuf_8_5__f_clk``, (230.31, 64.80)
+Power, TT, workload activity        103.7 mW
 =================================== ===================================================================================================================================
 
 The drop is counted from the bumps. Drop in the bumps, the package and the
@@ -164,8 +171,8 @@ only while the chip feeds the straps at the places above or closer together.
 3.1 Clock entries
 -----------------
 
-Both clocks enter on the west edge on M4, ``clk`` at y = 60.97 um and
-``cfg_clk`` at y = 18.64 um. Their periods are given below. The two clocks
+Both clocks enter on the west edge on M4, ``clk`` at y = 49.93 um and
+``cfg_clk`` at y = 7.12 um. Their periods are given below. The two clocks
 are asynchronous in both modes, and every crossing between them lies inside
 the block (resia-kdc specification, section 5.4). No port uses a divided
 clock.
@@ -182,7 +189,7 @@ Clock        Functional mode  Shift mode     Sinks
 3.2 Insertion delay and skew
 ----------------------------
 
-The final stage's clock report of run release_16 (``build/kdc/final/clock.txt``,
+The final stage's clock report of run release_19 (``build/kdc/final/clock.txt``,
 written by ``flow/clock_report.tcl``) gives the latencies below in ps. Each
 latency is the midpoint of the early and late arrival of the rising edge at a
 register, with each clock port driven by a BUFx4 cell. Port registers are the
@@ -194,26 +201,24 @@ against the report's limit of 30.0 ps.
 ======== ============ ========== ====== ====== ====== ====== ==============
 Corner   Clock        Registers  Mean   Least  Most   Skew   Port registers
 ======== ============ ========== ====== ====== ====== ====== ==============
-slow     ``clk``      29,994     356.4  339.3  379.0  39.6   20.5
-fast     ``clk``      29,994     224.7  209.7  247.8  38.1   21.7
-slow     ``cfg_clk``  97         111.1  109.4  111.8  2.5    0.7
-fast     ``cfg_clk``  97         65.7   64.5   66.8   2.3    0.9
+slow     ``clk``      30,160     379.2  367.5  402.6  35.1   12.3
+fast     ``clk``      30,160     238.1  224.4  260.4  36.0   9.2
+slow     ``cfg_clk``  97         70.3   69.7   71.0   1.3    0.6
+fast     ``cfg_clk``  97         41.2   40.3   42.0   1.7    0.8
 ======== ============ ========== ====== ====== ====== ====== ==============
 
-The clock pins of the SRAMs lie from 3.1 to 25.9 ps after the mean of
-``clk`` at slow, and from 1.3 ps before it to 15.5 ps after it at fast. The
-worst slew at a clock pin is 40.8 ps on ``clk`` and 16.5 ps on ``cfg_clk``.
+The clock pins of the SRAMs lie from 4.9 ps before the mean of ``clk`` to
+32.5 ps after it at slow, and from 6.6 ps before it to 27.8 ps after it at
+fast. The worst slew at a clock pin is 42.2 ps on ``clk`` and 15.9 ps on
+``cfg_clk``.
 
 The sign-off command's clock check in the same run
 (``build/signoff/kdc/report.json``) times the clock on its own extraction.
-It gives a mean arrival of ``clk`` of 355.3 ps at SS,
-271.3 ps at TT and
-224.8 ps at FF, with every port register within
-21.3, 21.8 and 22.4 ps of it
-against a limit of 46.85 ps. For ``cfg_clk`` it gives
-113.3, 83.4 and 67.0 ps, with the
-port registers within 0.6, 0.8 and 0.9 ps
-against a limit of 200 ps.
+It gives a mean arrival of ``clk`` of 379.3 ps at SS, 289.3 ps at TT and
+239.3 ps at FF, with every port register within 11.7, 10.0 and 9.6 ps of it
+against a limit of 46.85 ps. For ``cfg_clk`` it gives 69.9, 51.0 and
+41.1 ps, with the port registers within 0.6, 0.8 and 0.9 ps against a limit
+of 200 ps.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the clock pin (section 4.1). The top must therefore clock the
@@ -236,7 +241,7 @@ the functional mode and 2,000 ps in the shift mode (section 6).
 4.2 Timing models
 -----------------
 
-The timing models of run release_16
+The timing models of run release_19
 (``build/kdc/views/kdc_CORNER.lib``) give the port figures below in ps,
 counted from the edge at the block's clock pin. They are read at 0 ps
 transition on every port and 4 fF on every output. A setup or hold range
@@ -246,42 +251,42 @@ late time. The point inputs are ``pt_valid``, ``pt_last`` and ``pt_data``,
 and the register inputs ``cfg_req``, ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata[11:0]``.
 
-====================== =========== ============= ============== ==============
-Inputs and check       Clock       slow          fast           typical
-====================== =========== ============= ============== ==============
-Point inputs, setup    ``clk``     -95.3 to 71.8 -94.4 to -13.2 -94.7 to 15.3
-Point inputs, hold     ``clk``     95.5 to 210.5 118.9 to 163.5 110.1 to 179.2
-``lbl_ready``, setup   ``clk``     58.7          -5.6           14.4
-``lbl_ready``, hold    ``clk``     256.6         170.3          200.1
-Register inputs, setup ``cfg_clk`` 30.2 to 467.9 1.2 to 213.2   11.3 to 303.4
-Register inputs, hold  ``cfg_clk`` -49.6 to 31.5 -12.2 to 30.9  -23.6 to 33.1
-====================== =========== ============= ============== ==============
+====================== =========== ============== =============== ===============
+Inputs and check       Clock       slow           fast            typical
+====================== =========== ============== =============== ===============
+Point inputs, setup    ``clk``     -145.2 to 30.5 -123.6 to -27.7 -130.4 to -13.8
+Point inputs, hold     ``clk``     190.3 to 265.9 155.7 to 181.8  167.9 to 207.1
+``lbl_ready``, setup   ``clk``     40.3           -10.8           4.3
+``lbl_ready``, hold    ``clk``     263.6          179.9           207.3
+Register inputs, setup ``cfg_clk`` 70.5 to 541.3  26.0 to 252.3   42.6 to 354.1
+Register inputs, hold  ``cfg_clk`` -69.9 to -12.3 -26.0 to 2.8    -40.1 to -1.2
+====================== =========== ============== =============== ===============
 
 The clock-to-output times of the outputs are given next.
 
 ========================================= =========== ============== ============== ==============
 Outputs                                   Clock       slow           fast           typical
 ========================================= =========== ============== ============== ==============
-``pt_ready``                              ``clk``     536.5 to 684.4 326.2 to 416.7 402.0 to 512.1
-``lbl_valid``, ``lbl_last``, ``lbl_data`` ``clk``     494.6 to 727.4 297.9 to 430.0 369.7 to 536.3
-``cfg_ack``, ``cfg_rdata``                ``cfg_clk`` 221.7 to 383.3 122.0 to 205.9 158.4 to 268.9
+``pt_ready``                              ``clk``     597.2 to 732.2 348.4 to 425.3 439.0 to 531.9
+``lbl_valid``, ``lbl_last``, ``lbl_data`` ``clk``     544.7 to 770.4 315.6 to 451.8 398.4 to 565.0
+``cfg_ack``, ``cfg_rdata``                ``cfg_clk`` 188.3 to 367.2 99.3 to 191.0  131.7 to 254.1
 ========================================= =========== ============== ============== ==============
 
 The models also give the clock tree paths and the minimum period of ``clk``
 below. The minimum period is the 937 ps period less the worst setup slack
 between registers of ``clk`` in the session that wrote the model, so it
 counts the 28 ps setup uncertainty. The worst setup slack of the slow session
-is 45.6 ps, between registers of ``clk`` (``build/kdc/views/log_slow.txt``).
-The worst setup slacks of the fast and typical sessions (286.5 ps and
-214.4 ps, ``build/kdc/views/log_CORNER.txt``) lie on paths that the minimum
+is 19.5 ps, between registers of ``clk`` (``build/kdc/views/log_slow.txt``).
+The worst setup slacks of the fast and typical sessions (277.0 ps and
+207.6 ps, ``build/kdc/views/log_CORNER.txt``) lie on paths that the minimum
 period does not count.
 
 ====================== ============== ============== ==============
 Figure                 slow           fast           typical
 ====================== ============== ============== ==============
-``clk`` tree path      321.5 to 378.7 201.5 to 248.5 246.3 to 294.5
-``cfg_clk`` tree path  80.9 to 88.2   53.3 to 58.6   63.3 to 69.3
-``clk`` minimum period 891.4          569.3          642.6
+``clk`` tree path      348.2 to 408.5 216.1 to 265.7 264.3 to 316.8
+``cfg_clk`` tree path  48.5 to 53.8   31.4 to 35.5   37.4 to 42.0
+``clk`` minimum period 917.5          613.1          672.6
 ====================== ============== ============== ==============
 
 The setup times at ``clk`` are small or negative and the hold times large,
@@ -291,10 +296,10 @@ is 0 from the block's mean arrival, so a neighbour clocked with that latency
 (section 3.2) meets the hold times.
 
 The resets have setup arcs without a hold arc. At slow they are up to
-497.6 ps for ``rst_n`` to ``clk``, 317.6 ps for ``rst_n`` to ``cfg_clk`` and
-200.7 ps for ``cfg_rst_n`` to ``cfg_clk``. The models hold combinational arcs
-from ``rst_n`` to ``pt_ready``, ``lbl_valid`` and ``lbl_last`` (356.7 to
-423.9 ps at slow), and from ``cfg_rst_n`` to ``cfg_ack`` (191.0 to 229.6 ps
+408.7 ps for ``rst_n`` to ``clk``, 353.7 ps for ``rst_n`` to ``cfg_clk`` and
+294.8 ps for ``cfg_rst_n`` to ``cfg_clk``. The models hold combinational arcs
+from ``rst_n`` to ``pt_ready``, ``lbl_valid`` and ``lbl_last`` (273.1 to
+336.1 ps at slow), and from ``cfg_rst_n`` to ``cfg_ack`` (220.1 to 264.7 ps
 at slow), which act only on assertion. The scan ports carry arcs of the
 functional mode alone.
 
@@ -327,24 +332,23 @@ lowered by the folded arrival, because their bound ignores clock latency.
 Each file's header gives these figures. Where the output paths of a clock
 get different credits, the smallest serves them all, so an output's budget
 is then tighter than the project's SDC by up to the spread, which the header
-states. In run release_16 the largest spread is 25.178 ps, on the setup and
-hold credits of ``clk`` at slow. At fast the spread of ``clk`` is 8.548 ps and
-at typical 4.715 ps, and the spreads of ``cfg_clk`` are 4.670, 2.607 and
-3.380 ps. Each views session times every port under
+states. In run release_19 the largest spread is 4.833 ps, on the setup and
+hold credits of ``cfg_clk`` at slow. At typical the spread of ``cfg_clk`` is
+3.795 ps. The credits of ``clk`` do not spread at any corner, and those of
+``cfg_clk`` do not spread at fast. Each views session times every port under
 the project's SDC and under the stand-alone file of each mode on the block's
 extracted parasitics, and ``make check_views`` fails where a port is looser
 under the stand-alone file, or tighter by more than the spread. In run
-release_16 (``build/kdc/views/CORNER/kdc_MODE_CORNER_slack.txt``) the
-stand-alone files are tighter only at outputs, both modes alike except that
-the shift mode leaves the setup of ``lbl_last`` at slow untouched, as follows.
+release_19 (``build/kdc/views/CORNER/kdc_MODE_CORNER_slack.txt``) the
+stand-alone files are tighter only at outputs of ``cfg_clk``, in both modes
+alike and at no port at fast, as follows.
 
-======= =========================================================================================================================================== ===============
-Corner  Outputs and checks                                                                                                                          Tighter by (ps)
-======= =========================================================================================================================================== ===============
-slow    setup and hold of ``lbl_data``, ``lbl_last``, ``scan_out`` bits 7 to 1 and ``cfg_rdata`` bit 10, and hold of ``lbl_valid`` and ``pt_ready`` up to 25.179
-fast    setup and hold of ``cfg_rdata`` bits 0, 8 and 9                                                                                             up to 2.607
-typical setup and hold of ``cfg_rdata`` bit 10                                                                                                      up to 3.380
-======= =========================================================================================================================================== ===============
+======= ============================================================================================= ===============
+Corner  Outputs and checks                                                                            Tighter by (ps)
+======= ============================================================================================= ===============
+slow    setup and hold of ``cfg_rdata`` bits 16, 17, 19 to 22 and 24 to 31, and of ``scan_out`` bit 0 up to 4.834
+typical setup and hold of ``cfg_rdata`` bits 16, 17, 19 to 22 and 24 to 31, and of ``scan_out`` bit 0 up to 3.796
+======= ============================================================================================= ===============
 
 Every other port agrees within 0.001 ps. The files hold this layout's clock
 arrivals, so they are written again with the views.
@@ -418,28 +422,27 @@ resets act directly.
 The block has eight scan chains, chain i running from ``scan_in[i]`` to
 ``scan_out[i]``. In the shift mode ``test_mode`` and ``scan_en`` are held at
 1 and both clocks run at 10 ns (100 MHz). Chain 0 shifts on ``cfg_clk`` and
-chains 1 to 7 on ``clk``. The chains of run release_16, as stitched in the
+chains 1 to 7 on ``clk``. The chains of run release_19, as stitched in the
 placed layout (``build/scan/chains.txt``, written by
 ``tests/scan/scan_chains.py``), are listed below.
 
-================= ============ =============== ================
-Chains            Clock        Flops           Polarity
-================= ============ =============== ================
-0                 ``cfg_clk``  93              inverting
-1 to 3, 5 and 6   ``clk``      4,284 each      non-inverting
-4 and 7           ``clk``      4,285 each      inverting
-================= ============ =============== ================
+========== ============ =============== ================
+Chains     Clock        Flops           Polarity
+========== ============ =============== ================
+0          ``cfg_clk``  93              inverting
+1 to 7     ``clk``      4,308 each      non-inverting
+========== ============ =============== ================
 
-The chains hold 30,083 flops. The 8 flops of the two reset synchronizers
+The chains hold 30,249 flops. The 8 flops of the two reset synchronizers
 stay out of them. Every scan flop shifts through its inverted output, and the
 inverters that repair adds to a chain come in pairs, so a chain inverts when
-its length is odd. A load of the longest chain takes 4,285 cycles, or
-42.85 us at 100 MHz.
+its length is odd. A load of the longest chain takes 4,308 cycles, or
+43.08 us at 100 MHz.
 
 The shift-mode SDC gives each scan port 2,000 ps outside the block, a fifth
 of the shift period, from the mean arrival of its chain's clock. In run
-release_16 the shift mode signed off with +120.5 ps of setup slack at SS and
-+14.2 ps of hold slack at FF (``build/signoff/kdc/report.json``), and the
+release_19 the shift mode signed off with +177.3 ps of setup slack at SS and
++14.4 ps of hold slack at FF (``build/signoff/kdc/report.json``), and the
 shift simulation of the final netlist passed on 8 of 8 chains with no mismatch
 (the method is that of run scan_shift).
 
@@ -458,10 +461,11 @@ routed netlist, both SPEF files, the six stand-alone SDC files and the
 flow's generated technology set-up (``setup_generated.tcl``) into
 ``build/kdc/handoff/``, with a manifest (``MANIFEST.txt``) that gives each
 file's size and SHA-256, the commit of the checkout and the name of the run
-(``HANDOFF_RUN``). The manifest of run release_18 names run release_18 and
-commit 17b01f8 as a clean checkout. Its files are those of run release_16,
-whose manifest named b5c8676 marked dirty because that run rewrote
-runs/signoff.csv and three pictures in its clone.
+(``HANDOFF_RUN``). ``make signoff`` does not run ``make handoff``, and no
+hand-off folder has been built from run release_19. These notes read the
+views in that run's ``build/kdc/views/``. The last hand-off folder, of
+release 1.4, was built by run release_18, whose manifest names run
+release_18 and commit 17b01f8 as a clean checkout.
 
 ====================== ======================================================
 File                   Content
@@ -525,10 +529,11 @@ an ``sdf_cond`` holding the early times and the other the late times, as
 each model's header states.
 
 Because of the driver and the extraction, the mean arrival of ``clk`` that
-the sessions of run release_16 logged (347.0 ps at slow, 220.3 ps at fast
-and 265.7 ps at typical, ``build/kdc/views/log_CORNER.txt``) differs from the
-figures of section 3.2, by 9.4 and 4.4 ps under
-and by 8.3, 5.6 and 4.5 ps under.
+the sessions of run release_19 logged (368.8 ps at slow, 233.3 ps at fast
+and 282.0 ps at typical, ``build/kdc/views/log_CORNER.txt``) differs from the
+figures of section 3.2. It lies 10.4 and 4.8 ps under the final stage's
+clock report at slow and fast, and 10.5, 7.3 and 6.0 ps under the sign-off
+command's clock check at SS, TT and FF.
 
 
 8 Estimates and known misses
@@ -556,47 +561,53 @@ through no macro (resia-kdc specification, section 5.4).
 8.2 Known misses
 ----------------
 
-The following misses stand as of run release_16. The first two miss targets
-of the block and stand in the pending list (``signoff/pending``), so the block
-is not signed off as a whole.
+The following misses stand as of run release_19. The first two miss targets
+of the block and stand in the pending list (``signoff/pending``), and the
+third is the check that failed in the sign-off command, so the block is not
+signed off.
 
 - The wire delay study, the first correlation result, misses its target
   after three attempts (runs measure_3, measure_4 and measure_5). In run
-  release_16 the placement estimate differs from extraction by
-  24.1% at the median and
-  79.1% at the 95th percentile, against 10% and 25%, on
-  14,845 nets over 20 um
-  (``build/measure/wire_rc/summary.txt``). The cause is the nets' topology.
-  The detailed router lays only 65% of a two-pin net's length on the layers
-  of its global-route path at the median, and the placement estimate knows
-  neither the detour nor the layers of a net. The timing of these notes
-  rests on extracted wires, so the miss does not change it. The second
-  correlation, the stage slack check,
-  passed with 0 of 5 stages more optimistic than sign-off at the slow corner
+  release_19 the placement estimate differs from extraction by 25.9% at the
+  median and 78.5% at the 95th percentile, against 10% and 25%, on
+  14,936 nets over 20 um (``build/measure/wire_rc/summary.txt``). The cause
+  is the nets' topology. The detailed router lays only 65% of a two-pin
+  net's length on the layers of its global-route path at the median, and
+  the placement estimate knows neither the detour nor the layers of a net.
+  The timing of these notes rests on extracted wires, so the miss does not
+  change it. The second correlation, the stage slack check, passed with 0 of
+  5 stages more optimistic than sign-off at the slow corner
   (``build/measure/stage_slack.txt``).
 - A sector of one cluster wound into a helix can miss the throughput goal
   of 21,200 cycles. Labels stay correct. The testbench holds helices of
   800 cm and 300 cm radius, each in four arrival orders, and the generated
-  helix to the goal (``make shapes_open``). The 300 cm helix, rising 100 cm
-  a turn at 30.9 tests per query, took 22,137 to 24,245 cycles a sector,
-  and the generated helix, at 29.4 tests per query, 22,212 cycles, 1,012
-  over the goal (run extend_1). The 800 cm helix and every shape of
-  ``+test=shapes`` meet the goal. The 2,048 labels of a sector of one
-  cluster can leave only after the cluster completes, and they take about
-  2,060 cycles. In the cycle model the sixteen query contexts are busy for
-  18,600 to 18,960 cycles each on the 300 cm helix, so at most 540 cycles
-  of the goal remain for the start of the sector and its last pieces. A
-  mend needs a shorter query latency or more query contexts than the four a
-  lane of the requirements (resia-kdc specification, sections 1.5 and 4.3).
-  ``make shapes_open`` gives 22,137 to 24,245 cycles for the 300 cm helix,
-  18,765 to 20,698 for the 800 cm helix and 22,212 for the generated helix on
-  the RTL of release 1.4 (run extend_1). In run release_16 the switchback rail took
-  18,698 cycles, 2,502 under the goal
+  helix to the goal (``make shapes_open``). On release 1.5 the 300 cm helix,
+  rising 100 cm a turn at 30.9 tests per query, takes 21,934 to 23,180
+  cycles a sector, and the generated helix, at 29.4 tests per query,
+  21,509 cycles, 309 over the goal (run reroot_1). On release 1.4 they took
+  22,137 to 24,245 and 22,212 cycles (run extend_1). The 800 cm helix
+  (18,824 to 20,308 cycles) and every shape of ``+test=shapes`` meet the
+  goal. A point of a helix has a neighbour on each side only, so a piece
+  grown from one seed has at most two fronts, each with one query in
+  flight, and the sixteen query contexts are kept busy only while more
+  fronts grow than there are contexts. The tags therefore set the pace. A
+  tag whose fronts have both met other pieces holds its slot until it is
+  retired, which it cannot be while its kept record names another root. A
+  mend needs more kept records than the sign-off fit leaves room for,
+  together with a shorter path from a hit word to the next query of its
+  front (resia-kdc specification, sections 1.5 and 4.3). In run release_19
+  the switchback rail took 18,724 cycles, 2,476 under the goal
   (``build/signoff/kdc/bench/run.test=shapes.log``).
-- DRC ran on 111 of the die's 552 windows, because the sign-off
-  command samples them. Of its 258 rules,
-  15 that stock blocks also break gave
-  97,683 markers, which are not judged.
+- The sign-off command's gate-level runs of ``+test=shapes`` on the final
+  netlist gave no verdict within its limit of 20 minutes, from each of the
+  four start states (``build/signoff/kdc/report.json``), so its gate-level
+  check failed. The same test passed on the synthesized netlist from all
+  four start states and in the RTL run, and the other eleven tests passed on
+  both netlists. On release 1.4 the final-netlist runs of that test took
+  934 to 948 s (run release_16).
+- DRC ran on 111 of the die's 552 windows, because the sign-off command
+  samples them. Of its 258 rules, 15 that stock blocks also break gave
+  98,810 markers, which are not judged.
 - The kit has no LVS deck. The sign-off command traced the GDS's metal and
   vias to the cells' pins and extracted no device.
 - The GDS leaves the four SRAM cells empty, because the kit has no layout
@@ -605,10 +616,9 @@ is not signed off as a whole.
   seven values on each axis take 19,930 build cycles, 828 over the build's
   share of the sector goal. ``pt_ready`` then holds the source back for
   longer, and no point is lost. That figure comes from the builder's unit
-  bench (run build_cycles_2), which run release_16 does not run.
-  Workload-like sectors of 2,047 and 2,000 points build in
-  17,038 to 17,483 cycles, at least
-  1,667 inside their shares
+  bench (run build_cycles_2), which run release_19 does not run.
+  Workload-like sectors of 2,047 and 2,000 points build in 17,038 to
+  17,483 cycles, at least 1,667 inside their shares
   (``build/signoff/kdc/bench/run.test=sizes.log``).
 
 8.3 Limits of the views
@@ -630,7 +640,7 @@ The views leave out the following.
 No top has placed the abstract or read the models.
 
 
-9 Releases 1.0 to 1.3
+9 Releases 1.0 to 1.4
 =====================
 
 Release 1.0 is commit 2d0ffc5, with the RTL frozen at 13f557a. Its figures
@@ -672,11 +682,24 @@ with the RTL, testbench and flow of d12588c, gave SIGNOFF PASS (27 checks
 passed) on a layout of its own, from which no hand-off was built. Section
 9.2 gives both layouts.
 
-Release 1.4 keeps the outline, the pin sides, the power grid and the bump
+Release 1.4 is commit b5c8676. Its RTL is that of release 1.5 without root
+moves, marked sweeps and the preferences of retirement and claim, and with
+its own ID, so a root whose own search has ended cannot retire while it
+stands for its cluster, and every sweep reads all 32 bitmap words. The
+testbench's 300 cm helix took 22,137 to 24,245 cycles a sector and the
+generated helix 22,212, over the goal (run extend_1). Its figures come from
+run release_16, the whole sign-off and hand-off of a clean clone of b5c8676,
+in which the sign-off command gave SIGNOFF PASS (27 checks passed). Run
+release_18, the whole sign-off of a clean clone of 17b01f8 (the same RTL
+with a revised testbench), built the same final DEF byte for byte, gave
+SIGNOFF PASS with the same recorded figures and wrote the hand-off folder
+again.
+
+Release 1.5 keeps the outline, the pin sides, the power grid and the bump
 feed points of the earlier releases. Its layout is new, so its pin places,
 clock latencies, port timing and scan chains differ, and a top that has
 placed an earlier release must take its views again. Its point pins stand
-where those of releases 1.0 to 1.2 stood.
+where those of releases 1.0 to 1.2 and 1.4 stood.
 
 9.1 Registers
 -------------
@@ -684,44 +707,45 @@ where those of releases 1.0 to 1.2 stood.
 The register map differs at two addresses (resia-kdc interface, sections
 4.2 and 4.3).
 
-======= ====== =========== =========== =========== =========== ===============================================
-Address Name   Release 1.0 Release 1.1 Release 1.2 Release 1.3 Release 1.4
-======= ====== =========== =========== =========== =========== ===============================================
-0x6     ID     0x4B44_4301 0x4B44_4302 0x4B44_4303 0x4B44_4304 0x4B44_4305
-0x7     PERIOD unused,     as 1.4      as 1.4      as 1.4      ``clk`` cycles between the two latest
-               reads 0                                         ``lbl_last`` transfers, saturating at 0xFF_FFFF
-======= ====== =========== =========== =========== =========== ===============================================
+======= ====== =========== =========== =========== =========== =========== ===============================================
+Address Name   Release 1.0 Release 1.1 Release 1.2 Release 1.3 Release 1.4 Release 1.5
+======= ====== =========== =========== =========== =========== =========== ===============================================
+0x6     ID     0x4B44_4301 0x4B44_4302 0x4B44_4303 0x4B44_4304 0x4B44_4305 0x4B44_4306
+0x7     PERIOD unused,     as 1.5      as 1.5      as 1.5      as 1.5      ``clk`` cycles between the two latest
+               reads 0                                                     ``lbl_last`` transfers, saturating at 0xFF_FFFF
+======= ====== =========== =========== =========== =========== =========== ===============================================
 
 9.2 Layout figures
 ------------------
 
 The figures of the earlier layouts are given below beside those of release
-1.4, each from the run named in its column. Release 1.1 shares the pin
+1.5, each from the run named in its column. Release 1.1 shares the pin
 places of release 1.0. Its clock latencies are not given, because no run
 record of release 1.1 states them.
 
-=================================== ================ ============== ================ ================ ================ ================================
-Figure                              Release 1.0      Release 1.1    Release 1.2      Release 1.3      Release 1.3      Release 1.4
-                                    (release_9)      (release_11)   (release_12)     (release_13)     (release_14)     (release_16)
-=================================== ================ ============== ================ ================ ================ ================================
-Point pins, north (x, um)           192.49 to 198.83 as 1.0         192.49 to 198.83 128.17 to 164.08 192.49 to 198.83 192.49 to 198.83
-Label pins, south (x, um)           202.96 to 206.22 as 1.0         202.96 to 206.22 202.96 to 206.22 202.96 to 260.65 202.96 to 261.23
-Register port group, west (y, um)   13.84 to 23.72   as 1.0         5.10 to 12.11    14.99 to 26.89   11.82 to 24.49   9.13 to 21.04
-``cfg_clk`` pin (y, um)             19.88            as 1.0         10.09            24.30            21.61            18.64
-``clk`` pin (y, um)                 48.49            as 1.0         48.49            60.88            58.67            60.97
-``scan_en`` pin (y, um)             56.65            as 1.0         58.76            55.50            56.36            56.36
-``scan_out[7:0]`` pins (y, um)      87.28 to 88.24   as 1.0         85.16 to 86.22   54.73 to 55.40   54.92 to 55.60   55.50 to 57.13
-``clk`` registers                   28,866           not given      29,006           29,978           29,978           29,994
-``clk`` mean latency, slow (ps)     360.0            not given      360.9            371.4            366.0            356.4
-``clk`` skew, slow (ps)             42.2             not given      33.5             38.8             43.1             39.6
-``cfg_clk`` mean latency, slow (ps) 74.6             not given      63.5             60.6             87.7             111.1
-Setup at SS, sign-off (ps)          +61.0            +61.0          +61.2            +58.8            +37.2            +59.2
-Hold at FF, sign-off (ps)           +10.8            +8.7           +14.4            +12.1            +10.2            +14.2
-Power, TT, workload (mW)            102.5            102.6          102.2            103.7            104.7            104.1
-Worst static drop                   1.81%            1.81%          2.17%            1.84%            1.80%            1.85%
-Flops of the ``clk`` chains         4,123 to 4,124   4,133 to 4,134 4,143 to 4,144   4,282            4,282            4,284 to 4,285
-=================================== ================ ============== ================ ================ ================ ================================
+=================================== ================ ============== ================ ================ ================ ================ ================
+Figure                              Release 1.0      Release 1.1    Release 1.2      Release 1.3      Release 1.3      Release 1.4      Release 1.5
+                                    (release_9)      (release_11)   (release_12)     (release_13)     (release_14)     (release_16)     (release_19)
+=================================== ================ ============== ================ ================ ================ ================ ================
+Point pins, north (x, um)           192.49 to 198.83 as 1.0         192.49 to 198.83 128.17 to 164.08 192.49 to 198.83 192.49 to 198.83 192.49 to 198.83
+Label pins, south (x, um)           202.96 to 206.22 as 1.0         202.96 to 206.22 202.96 to 206.22 202.96 to 260.65 202.96 to 261.23 208.14 to 227.24
+Register port group, west (y, um)   13.84 to 23.72   as 1.0         5.10 to 12.11    14.99 to 26.89   11.82 to 24.49   9.13 to 21.04    2.22 to 8.94
+``cfg_clk`` pin (y, um)             19.88            as 1.0         10.09            24.30            21.61            18.64            7.12
+``clk`` pin (y, um)                 48.49            as 1.0         48.49            60.88            58.67            60.97            49.93
+``scan_en`` pin (y, um)             56.65            as 1.0         58.76            55.50            56.36            56.36            57.23
+``scan_out[7:0]`` pins (y, um)      87.28 to 88.24   as 1.0         85.16 to 86.22   54.73 to 55.40   54.92 to 55.60   55.50 to 57.13   58.76 to 60.11
+``clk`` registers                   28,866           not given      29,006           29,978           29,978           29,994           30,160
+``clk`` mean latency, slow (ps)     360.0            not given      360.9            371.4            366.0            356.4            379.2
+``clk`` skew, slow (ps)             42.2             not given      33.5             38.8             43.1             39.6             35.1
+``cfg_clk`` mean latency, slow (ps) 74.6             not given      63.5             60.6             87.7             111.1            70.3
+Setup at SS, sign-off (ps)          +61.0            +61.0          +61.2            +58.8            +37.2            +59.2            +28.3
+Hold at FF, sign-off (ps)           +10.8            +8.7           +14.4            +12.1            +10.2            +14.2            +14.4
+Power, TT, workload (mW)            102.5            102.6          102.2            103.7            104.7            104.1            103.7
+Worst static drop                   1.81%            1.81%          2.17%            1.84%            1.80%            1.85%            2.27%
+Flops of the ``clk`` chains         4,123 to 4,124   4,133 to 4,134 4,143 to 4,144   4,282            4,282            4,284 to 4,285   4,308
+=================================== ================ ============== ================ ================ ================ ================ ================
 
+The pin places come from each run's ``build/kdc/final/kdc.def``, the clock
 latencies from its ``build/kdc/final/clock.txt``, the sign-off figures from
 its ``build/signoff/kdc/report.json``
 (``build/signoff/kdc_eco1/report.json`` for release 1.1) and the chains from

@@ -37,8 +37,8 @@ Query latency                        about 125 cycles aimed, 140 in the cycle mo
 Cluster tags T                       16, so at most 16 clusters open at once, with absorbed tags
                                      retired for new seeds (sections 1.5 and 4.6)
 Macros                               18 at four lanes (section 3), 14,630 um²
-Standard cells                       112,126 synthesized cells at four lanes, 1.9% over the sign-off
-                                     fit of about 110,000 (section 6.1, run release_16)
+Standard cells                       114,584 synthesized cells at four lanes, 4.2% over the sign-off
+                                     fit of about 110,000 (section 6.1, run release_19)
 Core                                 4:1, long side east-west, sized at 62% utilization
 SLVT share                           at most 35% of instances
 Static IR drop                       at most 3% of the supply per rail
@@ -769,8 +769,10 @@ the extension of one tag's record alone (tag 13), which leaves the six
 shapes as they were. Holding the 800 cm helix in its second order exactly
 in ``+test=shapes`` caught it, but made the gate-level run of that test
 overrun the sign-off command's 20 minutes, so the helix stays in
-``+test=shapes_open`` and the mutant stays a survivor (runs bench_7 and
-function_19).
+``+test=shapes_open`` (runs bench_7 and function_19). On release 1.5 the
+mutant is caught, and the final netlist's gate-level run of
+``+test=shapes`` itself takes 1,603 s, over the command's 20 minutes (run
+release_19).
 
 =================================== =========== ========= =========
 Sector                              Tests per   Cycles    Before
@@ -1158,13 +1160,14 @@ and divides by the starting utilization of 62%. The die is 4:1, long side
 east-west, with a margin of 1.08 um around the core and a whole number of
 0.27 um rows, 415 rows at four lanes (456.84 by 114.21 um). The four-lane
 block keeps that outline, because chip integration places the block by it,
-and the netlist of release 1.4 fills 64.1% of its core in this count (release
-1.2's filled 62.3%). Other
+and the netlist of release 1.5 fills 64.5% of its core in this count (release
+1.4's filled 64.1% and release 1.2's 62.3%). Other
 lane counts size their own core.
 
-The requirements ask for about 80,000 instances. Release 1.4 synthesizes to
-112,126 cells at four lanes, the lowest lane count of the accepted range, as
-the sign-off command counts them (run release_16), release 1.3 to 111,505
+The requirements ask for about 80,000 instances. Release 1.5 synthesizes to
+114,584 cells at four lanes, the lowest lane count of the accepted range, as
+the sign-off command counts them (run release_19), release 1.4 to 112,126
+(run release_16), release 1.3 to 111,505
 (run release_14), release 1.2 to 105,660
 (run route_11) and release 1.0 to 103,625 (run release_7).
 Synthesis counts the same netlist with its 18 macros, 103,643 cells. The
@@ -1208,11 +1211,12 @@ at reset adds 288 (finding G1). Declaring the builder's registered arrays
 packed gives back 220 (finding L6). The sign-off command counts the netlist of
 run release_4 as 103,557 cells, again without the macros.
 
-The block is therefore 39.4% over the 80,000 instances of the
-requirements and 11.5% over the budget of about 100,000 cells of section 4.6.
-Tag retirement and the extension of kept records take it 1.9% over the
-sign-off fit of about 110,000 cells, which the sign-off run of release_16
-took (its size check passed). The
+In the sign-off command's count release 1.5 is 43.2% over the 80,000
+instances of the requirements and 14.6% over the budget of about 100,000
+cells of section 4.6.
+Tag retirement, the extension of kept records and the root moves with
+marked sweeps take it 4.2% over the sign-off fit of about 110,000 cells,
+which the sign-off run of release_19 took (its size check passed). The
 merge table grows by 3,750 cells with the kept records and the event sums
 over 32 entries, the label unit by 896 with the range test and the owner
 field by 721 with the sweep (run retire_1). The four lanes take 43,340

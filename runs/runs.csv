@@ -93,3 +93,5 @@ bench_7,2026-12-25,"the sign-off mutant of survivor 2 stops the extension of tag
 release_17,2026-12-25,"release run of dae6ba1 (clean clone), stopped in the sign-off command after its LVS check when run bench_6 changed the testbench; its final DEF was byte for byte that of release_16",b5c8676,,,,,,,,,,release_18.rst
 release_18,2026-12-25,"clean-clone release run of 17b01f8 (release 1.4 RTL, testbench of bench_5 and bench_6): SIGNOFF PASS kdc, 27 passed; final DEF, recorded figures and pictures byte for byte those of release_16; setup +59.2 ps SS, hold +14.2 ps FF, IR 1.85%, 104.1 mW, mutants 27 of 30 (survivor 2 left: the command's mutant blocks tag 13 alone); own checks pass but the listed wire delay miss and the helices; hand-off folder built",b5c8676,112126,,35530,70,+59.2,0,+14.2 (FF),,0,release_18.rst
 function_19,2026-12-25,"sign-off function checks alone on 7c9c327 (helix held exactly in +test=shapes): bench and coverage pass, mutants 28 of 30 and 19 of 20 (survivor 2 caught), gatesim fails: final-netlist +test=shapes gave no verdict within 20 minutes; the testbench change was taken back",b5c8676,,,,,,,,,,function_19.rst
+reroot_1,2026-12-25,"root moves, sweeps of marked words, retirement from one free tag and two preferences (release 1.5): 300 cm helix 21,934 to 23,180 cycles in four orders (22,137 to 24,245 on release 1.4), generated helix 21,509 (22,212), workload 19,166; copies with two and four records a tag 21,720 to 22,561 and 21,597 to 22,043, all over the goal; synthesis 114,602 cells; flow in the working tree setup +19.5 ps SS, hold +14.8 ps FF (flow figures), no router violation",fcf53c0,114602,,,,,,,,,reroot_1.rst
+release_19,2026-12-25,"clean-clone release run of a3c5f27 (release 1.5 RTL fcf53c0 with its testbench): SIGNOFF FAIL kdc, 26 passed, gatesim failed on the final netlist's +test=shapes (no verdict in 20 minutes, listed); setup +28.3 ps SS, hold +14.4 ps FF, IR 2.27%, 103.7 mW, mutants 28 of 30 and 19 of 20 (survivors 16, 24, 94), coverage 99.9% and 99.6%; workload 19,166 and the shapes exact in the sign-off simulator",fcf53c0,114584,30257,35674,70,+28.3,0,+14.4 (FF),,0,release_19.rst

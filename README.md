@@ -15,31 +15,36 @@ its own clock. The block is flat on ASAP7 at 1.067 GHz (0.937 ns) at SS 0.63 V
 
 ![Placed layout of kdc](doc/layout.png)
 
-The picture shows the placed and routed block of release 1.4 (456.84 by
+The picture shows the placed and routed block of release 1.5 (456.84 by
 114.21 um, 4:1) with the point banks on both flanks, the frontier, node
 banks and visited bitmap in the centre column and the lane stacks between
 them. It is drawn by `make readme_pictures` from the final layout of run
-release_16 (a clean clone of commit b5c8676); runs/routed_layout.png and
-runs/congestion.png come from the same run. Run release_18 drew all three
-again, byte for byte the same.
+release_19 (a clean clone of commit a3c5f27); runs/routed_layout.png and
+runs/congestion.png come from the same run.
 
 ## Status
 
-Five releases stand in this repository.
+Six releases stand in this repository.
 
-- **Release 1.4** is the current source. Its RTL is that of commit b5c8676:
-  release 1.3 with kept records that a later use of their tag under the
-  same root extends, so that a cluster of many pieces keeps retiring its
-  tags (specification, section 1.5). It reads 0x4B44_4305 from ID. Run
-  release_18 built it from a clean clone of 17b01f8, whose testbench holds
-  the shape sectors exactly and sends the same stimulus in both simulators
-  (runs bench_5 and bench_6), with `make signoff`: `SIGNOFF PASS kdc: 27
-  passed`, on a layout byte for byte that of run release_16 (b5c8676). The
-  testbench of the current commit is that of 17b01f8. The helix of 800 cm radius meets the throughput goal in
-  all four arrival orders (18,765 to 20,698 cycles, run extend_1), but the
-  helix of 300 cm radius (22,137 to 24,245 cycles, 30.9 tests per query)
-  and a generated helix (22,212) still miss it and stand in
-  `signoff/pending`, so release 1.4 is **not signed off** as a whole.
+- **Release 1.5** is the current source. Its RTL is that of commit fcf53c0:
+  release 1.4 with root moves, sweeps of marked words only, retirement
+  from one free tag on, and claims and retirements that prefer tags without
+  a new kept record (specification, section 1.5). It reads 0x4B44_4306
+  from ID. Run release_19 built it from a clean clone of a3c5f27 (the same
+  RTL with the testbench of release 1.5) with `make signoff`: `SIGNOFF
+  FAIL kdc (not signed off): 26 passed; failed: gatesim`. The final
+  netlist's gate-level run of `+test=shapes` gave no verdict within the
+  command's 20 minutes (it took 1,065 to 1,104 s on release 1.4), and the
+  item stands in `signoff/pending`. Every other check of the command
+  passed. The helix of 300 cm radius (21,934 to 23,180 cycles in four arrival orders,
+  30.9 tests per query) and a generated helix (21,509) still miss the
+  throughput goal and stand in `signoff/pending`, so release 1.5 is **not
+  signed off** as a whole (run reroot_1).
+- **Release 1.4** is commit b5c8676: release 1.3 with kept records that a
+  later use of their tag under the same root extends. Run release_16 built
+  it from a clean clone, and run release_18 again with the testbench of
+  17b01f8 (`SIGNOFF PASS kdc: 27 passed` both). It missed the goal on the
+  same helices (22,137 to 24,245 and 22,212 cycles).
 - **Release 1.3** is commit d12588c: release 1.2 with tag retirement. Run
   release_14 built it from a clean clone (`SIGNOFF PASS kdc: 27 passed`).
   It missed the goal on the helices.
@@ -58,21 +63,25 @@ No release is signed off as a whole. Besides the throughput miss, the wire
 delay study, the first correlation result of the exit criteria, misses its
 target on every release and stands in `signoff/pending` after three
 attempts: the placement estimate differs from sign-off's extraction by
-24.1% at the median and 79.1% at the 95th percentile on release 1.4, against 10% and 25%. The second correlation
-result, the stage slack check, passes.
+25.9% at the median and 78.5% at the 95th percentile on 14,936 nets on release 1.5, against 10% and 25%. The second correlation result,
+the stage slack check, passes.
 
 Open items:
 
-- The 300 cm helix and the generated helix above. A sector of one cluster
-  sends its 2,048 labels only after the cluster completes, and in the cycle
-  model the sixteen contexts are busy for 18,600 to 18,960 cycles each on
-  the 300 cm helix, so at most 540 cycles of the goal remain for the start
-  of the sector and its last pieces. Any number of kept records a tag and
-  labels sent early from kept records both leave it over the goal in the
-  model (run extend_1). Five attempts have been made: the seed order, 32
-  tags, a newest-first frontier pop, tag retirement and the extension of
-  kept records. A mend needs a shorter query latency or more query contexts
-  than the requirements' four a lane.
+- The 300 cm helix and the generated helix above. A point of a helix has a
+  neighbour on each side only, so a piece has at most two fronts with one
+  query in flight each, and the sixteen contexts stay busy only while more
+  fronts grow than there are contexts. Release 1.5 frees roots without work
+  and shortens sweeps, which brought the 300 cm helix from 22,137 to 24,245
+  cycles down to 21,934 to 23,180. Tags whose kept record names another
+  root still hold slots, and each front's next query reaches a lane about
+  20 cycles after its last hit word. Copies of the RTL with two and four
+  records a tag gave 21,720 to 22,561 and 21,597 to 22,043 cycles, still
+  over (run reroot_1). Six attempts have been made: the seed order, 32
+  tags, a newest-first frontier pop, tag retirement, the extension of kept
+  records, and root moves with marked sweeps. A mend needs more kept records
+  than the sign-off fit leaves room for and a shorter path from a hit word
+  to the next query of its front.
 - The wire delay study above.
 - Findings T3 (the helix) of the review of tag retirement and R4 (the seed
   search's leaf pass claims no leaf of fewer than four points) of the
@@ -80,16 +89,11 @@ Open items:
 - Survivor 24 of the mutant sample has no better test and no proof (one of
   its three proof parts proves, and the other two stay undecided with a
   limit of 3,600 s each, run mutant_proofs_3). `make mutant_proofs`
-  proves that survivors 16 and 94 change no output. The sample of release 1.4 added survivor 2, the closed mark of tag 13's
-  kept record stuck at 1, which only stops that tag's extensions and changes
-  no label. `+test=shapes` holds each shape's period exactly, which catches
-  a design that never extends any record (run bench_5) but not this
-  mutant. Holding the 800 cm helix in its second order exactly in
-  `+test=shapes` caught it in the sign-off command's mutant check, but the
-  gate-level run of that test then overran the command's 20 minutes, so
-  the change was taken back and survivor 2 stays (runs bench_7 and
-  function_19). The gate-level run of `+test=shapes` takes about 18
-  minutes of those 20 already (run release_18).
+  proves that survivors 16 and 94 change no output. Survivor 2 of release
+  1.4 is caught on release 1.5 (run release_19).
+- The final netlist's gate-level run of `+test=shapes` overran the sign-off
+  command's 20 minutes in run release_19. Splitting the test into two bench
+  runs of three shapes is the mend, not yet made.
 - The member sum of an extended kept record reaches the ports only through
   a cluster's acceptance. `+test=limits` holds two one-cluster sectors at
   minimum sizes 2,048 and 2,049 for it, and no faulty design with a sum that
@@ -100,10 +104,13 @@ Open items:
   choice. Both simulators of the project send the same stimulus on every
   sign-off bench run (run bench_6), but a third one could differ.
 - DRC runs on the 111 of 552 windows that the sign-off command samples.
-- Synthesis gives 112,126 cells as the sign-off command counts them, over
-  the requirements' 80,000 instances and 1.9% over the sign-off fit of
+- Synthesis gives 114,584 cells as the sign-off command counts them, over
+  the requirements' 80,000 instances and 4.2% over the sign-off fit of
   about 110,000, which the sign-off run took (its size check passed); the
   specification derives the size (section 6.1).
+- The review of release 1.5 read no RTL and did not check the timing of
+  the root search, the bitmap port's share between probes and sweeps, or
+  the reset state of the move's registers (doc/design_review.rst).
 - The builder misses its share of the goal on narrow data (19,930 cycles
   for 2,048 points of seven values on each axis, 828 over).
 
@@ -111,30 +118,29 @@ Open items:
 
 Each figure names the run that made it and its commit. The runs are listed
 in runs/runs.csv, with a record for each deciding run, and runs/signoff.csv
-holds the figures that the sign-off command recorded in runs release_16
-and release_18, which are the same.
+holds the figures that the sign-off command recorded in run release_19.
 
-| Target | Specification | Release 1.4 (release_18, 17b01f8; RTL of b5c8676) | Release 1.3 (release_14, d12588c) |
+| Target | Specification | Release 1.5 (release_19, a3c5f27; RTL of fcf53c0) | Release 1.4 (release_18, 17b01f8; RTL of b5c8676) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
-| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +59.2 ps | +37.2 ps |
-| Hold at FF, sign-off | WNS >= 0 | +14.2 ps | +10.2 ps |
-| Throughput, workload sector | at most 21,200 cycles | 19,208 | 19,208 |
-| Throughput, long lines, rails and helices | at most 21,200 cycles | 17,277 to 18,698 on six shapes with the switchback rail; 800 cm helix 18,765 to 20,698 in four orders; 300 cm helix 22,137 to 24,245 and generated helix 22,212, **missed** (run extend_1) | 17,281 to 18,667 on six shapes; 800 cm helix 18,950 to 21,239; 300 cm helix 22,243 to 24,996 and generated helix 23,190, **missed** (run extend_1) |
-| Build of 2,047 and 2,000 points | at most 21,150 - N | 17,038 to 17,483 on eight workload-like sectors | 17,038 to 17,483 on eight workload-like sectors |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, gatesim failed (final-netlist `+test=shapes` over 20 minutes, listed) | SIGNOFF PASS, 27 checks |
+| Setup at SS, sign-off | WNS >= 0 at 0.937 ns | +28.3 ps | +59.2 ps |
+| Hold at FF, sign-off | WNS >= 0 | +14.4 ps | +14.2 ps |
+| Throughput, workload sector | at most 21,200 cycles | 19,166 | 19,208 |
+| Throughput, long lines, rails and helices | at most 21,200 cycles | 17,252 to 18,724 on six shapes with the switchback rail; 800 cm helix 18,824 to 20,308 in four orders; 300 cm helix 21,934 to 23,180 and generated helix 21,509, **missed** (run reroot_1) | 17,277 to 18,698 on six shapes; 800 cm helix 18,765 to 20,698; 300 cm helix 22,137 to 24,245 and generated helix 22,212, **missed** (run extend_1) |
+| Build of 2,047 and 2,000 points | at most 21,150 - N | 17,038 to 17,483 on eight workload-like sectors (run reroot_1) | 17,038 to 17,483 on eight workload-like sectors |
 | Outline (die area) | at most 52,176 um² | 456.84 by 114.21 um, 52,175.70 um² | 456.84 by 114.21 um, 52,175.70 um² |
-| Starting utilization | 62% | 64.1% of the frozen outline, which release 1.2's netlist filled to 62.3% | 63.9% of the frozen outline |
-| Gate-level runs | every run passes | 24 of 24 | 24 of 24 |
-| Coverage | at least 90% | 99.9% lines, 99.6% branches | 99.9% lines, 99.7% branches |
-| Mutants | at least 85% (70% control) | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Size | about 100,000 cells (specification, section 6.1) | 112,126 synthesized | 111,505 synthesized |
+| Starting utilization | 62% | 64.5% of the frozen outline | 64.1% of the frozen outline, which release 1.2's netlist filled to 62.3% |
+| Gate-level runs | every run passes | 23 of 24 (final-netlist `+test=shapes` time-out, listed) | 24 of 24 |
+| Coverage | at least 90% | 99.9% lines, 99.6% branches | 99.9% lines, 99.6% branches |
+| Mutants | at least 85% (70% control) | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| Size | about 100,000 cells (specification, section 6.1) | 114,584 synthesized | 112,126 synthesized |
 | DRC, LVS, equivalence | pass | pass (DRC on 111 of 552 windows) | pass (DRC on 111 of 552 windows) |
-| IR drop | at most 3% | 1.85% | 1.80% |
-| Power | none stated | 104.1 mW | 104.7 mW |
+| IR drop | at most 3% | 2.27% | 1.85% |
+| Power | none stated | 103.7 mW | 104.1 mW |
 | Stage slack against sign-off | no stage optimistic | 0 of 5 stages | 0 of 5 stages |
-| Wire delay, estimate against extraction | 10%, 25% | 24.1%, 79.1% on 14,845 nets (miss, listed) | 24.1%, 76.2% on 14,445 nets (miss, listed) |
-| Hand-off views | read back | built and checked, stand-alone SDC up to 25.2 ps tighter at slow (runs release_16 and release_18); hand-off folder built (`make handoff`, run release_18) | built and checked, stand-alone SDC up to 13.1 ps tighter at slow |
-| CI | about 30 minutes | 31.8 minutes on the landing of cbe7cfc (b5c8676's code); `.ci/run` on a clean clone of 1a50eb7 (this testbench) passed in 34.8 minutes with the helices as the one listed miss | 26.0 minutes on the landing of e808d00 (d12588c's code) |
+| Wire delay, estimate against extraction | 10%, 25% | 25.9% at the median and 78.5% at the 95th percentile on 14,936 nets (miss, listed) | 24.1%, 79.1% on 14,845 nets (miss, listed) |
+| Hand-off views | read back | built and checked, stand-alone SDC up to 4.8 ps tighter at slow (run release_19); no hand-off folder built for release 1.5 | built and checked, stand-alone SDC up to 25.2 ps tighter at slow (runs release_16 and release_18); hand-off folder built (`make handoff`, run release_18) |
+| CI | about 30 minutes | not yet run on release 1.5; 35.0 minutes on the landing of cf9aee4 (b5c8676's code) | 31.8 minutes on the landing of cbe7cfc (b5c8676's code) |
 
 ## Using the repository
 
